@@ -1,0 +1,200 @@
+==========================
+Torrent-ARE design review
+==========================
+
+The plan was reviewed against the requirements by readers who had no part in
+it, each working concrete cases through it. Findings R1 to R18 come from that
+review, and cases C1 to C4 from a second reading of the plan. Each row gives
+the failing case, its severity, the change that it made to the design or the
+reason for none, and the test or run that covers it. Testbench runs are named
+by their plusarg, and signoff checks by their name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Four lanes of 100 x 178 um fill 400 of the 410 um die width before the
+       channels, the 33.6 um register files do not fit a 27 um strip, and the
+       strip's busiest cut has about 714 nets for about 684 usable M4 and M6
+       tracks.
+     - high
+     - SRAMs in a row along each lane's south edge, so lane height is free.
+       Strip sized from its busiest cut. Forwarded all-gather beats reach gout
+       through the lanes, which removes 256 crossing nets. Counting each lane
+       at its outline for the 52% was not taken, because the requirement counts
+       cells and macros and the top would be left at about 7%.
+     - trial floorplan and global route records of both levels in ``runs/``,
+       the utilization script, signoff placement and routing
+   * - R2
+     - With N = 2 the global sum of g+1 can return near cycle 1,300 while engine 0
+       rescales g in cycles 2,055 to 3,080, so one scale register clips part of
+       g with the scale of g+1. N = 4 at p = 2 fails the same way.
+     - high
+     - one scale register and one nonfinite bit for each half, written by
+       group number
+     - ``+test=ring4_short_scalar``, ``murphi/issue.m`` (the variant with one
+       scale register fails)
+   * - R3
+     - With N = 3 at p = 0, gin stalls near the end of the last reduce-scatter chunk.
+       The last lane beat issues at t and the first all-gather beat cuts
+       through at t+1, reaches ltx first, and engine 1 stores a BF16 beat in
+       its FP32 shard.
+     - high
+     - a cut-through beat issues only while no lane beat for ltx is between
+       the issue unit and the transmit register
+     - ``murphi/issue.m`` (the variant without the wait fails),
+       ``+test=ring3_turn``
+   * - R4
+     - A transmit counter that starts at 0 and waits for initial credits hangs
+       RS0 when the upstream engine leaves reset 200 cycles late. A lone core
+       reset leaves the upstream engine with 256 credits for 128 entries, or 0
+       if the counter wraps.
+     - high
+     - counter reset to ``RX_DEPTH`` with no initial credits. Both ends of a
+       link reset together, software starts every engine after all are out of
+       reset, a lone core reset needs the ring reset, and a credit returns for
+       every beat that leaves the receive path.
+     - ``murphi/link.m`` (the lone reset and short reset variants fail),
+       ``+test=reset_core``, ``+test=reset_both``
+   * - R5
+     - With the phase flipped only at a reduce-scatter start, G = 2 rescales
+       AG1 from half 0 again and G = 1 reads half 1, which was never written.
+     - medium
+     - the phase flips at every group boundary and before the last all-gather
+     - ``+test=groups1``, ``+test=groups2``, ``+test=workload`` (G of at least
+       3), ``murphi/issue.m`` (the variant fails)
+   * - R6
+     - After a lone core reset the core's configuration copies return to reset
+       values while AHB reads the written ones. A status read right after a
+       start sees busy at 0 for three or four fabric cycles.
+     - medium
+     - snapshot of the configuration at each start, busy from the start write,
+       ERROR for a configuration write while busy
+     - ``+test=reset_core`` (core reset between configuration and start),
+       ``+test=ahb_errors`` (status read right after a start)
+   * - R7
+     - core_rst_n falls in a cycle with gin_valid and gin_ready high. The
+       registered ready holds 1 until the next edge, so the source counts a
+       beat that the reset drops. HREADYOUT under fab_rst_n does the same.
+     - medium
+     - every ready and valid output ANDed with its domain's synchronized reset
+     - ``+test=reset_core``, ``+test=reset_fab``, ``+test=reset_both`` (no
+       transfer at or after the first edge after the assertion)
+   * - R8
+     - A clipped output FIFO as deep as the issue-to-output latency L runs at
+       L / (L+1) of full rate, 14.5 elements a cycle for L = 10 at four
+       multipliers.
+     - medium
+     - the clipped output holds at least the whole reservation loop, issue to
+       release
+     - ``+test=workload`` figures with gout_ready high, signoff goals
+   * - R9
+     - Handling chunks in increasing q leaves each link idle for one chunk time
+       in each phase. With N = 2 the reduce-scatter takes about 1,030 cycles
+       rather than 512.
+     - medium
+     - none. The proposed order, each engine first taking its own chunk,
+       deadlocks with a 128-beat receive buffer. The idle time is kept and
+       stated, and the per-chunk rates still meet their targets.
+     - ``murphi/link.m`` (the own chunk first variant fails), ``+test=workload``
+       figures
+   * - R10
+     - Signoff adds 3 mW a macro to the Liberty power. Each register file
+       clock pin takes about 4.3 mW at 800 MHz, and each lane SRAM about
+       2.15 mW from its clock whether accessed or not.
+     - medium
+     - each macro clock gated by its enable inside its wrapper, and the IR
+       split held against the power that signoff measures
+     - signoff power and ir at both levels
+   * - R11
+     - Sizing RESCALE_MULS from synthesis counts misses the 2 to 5 hold
+       buffers on each of the 2,208 lane and 640 register-file macro inputs,
+       5,700 cells or more.
+     - medium
+     - the parameter is set from the expected placed count. Fixing it at 2
+       was not taken, because the requirements name it as the sizing parameter.
+     - trial synthesis and placement records in ``runs/``, signoff size
+   * - R12
+     - max_norm = eps = 0 with an all-zero group gives 0/0.
+     - lesser
+     - minNum, so a NaN quotient gives a scale of 1
+     - ``+test=nonfinite``, reference model
+   * - R13
+     - A ring size of 1 puts chunk 0 on the start and store rows and hangs.
+     - lesser
+     - N from 2 to 64 and p below N, other values get ERROR
+     - ``+test=ahb_errors``
+   * - R14
+     - The link transmit registers stand 185 to 246 um from the A0 pins, so
+       they are not registered at the pin as stated.
+     - lesser
+     - the wire is stated and the budgets are given after uncertainty, 525 ps
+       in A0 and 401 ps in B0
+     - signoff slack at the slow corner for A0 and B0
+   * - R15
+     - With scan_mode and scan_en both opening the clock gates, OpenSTA passes
+       no edge through an ICG whose test enable is held at 1.
+     - lesser
+     - scan_en alone drives the test enable, left free in the flow
+     - signoff slack in shift mode, signoff sdc
+   * - R16
+     - Feeding the top's grid at one point a bump reads about twice the drop
+       of feeding it along the straps under the bump.
+     - lesser
+     - sources along the M9 straps under each bump
+     - signoff ir at the top
+   * - R17
+     - Signoff holds port registers within 62.5 ps of the level's mean clock
+       arrival, tighter than the skew target, and the east capture registers
+       and the transmit registers lie far apart.
+     - lesser
+     - stated as a target of the clock tree
+     - signoff clocks at the top
+   * - R18
+     - A bypassed beat never takes a buffer entry, so a credit for each freed
+       entry strands the peer's credits after 128 bypassed beats.
+     - lesser
+     - a credit for every beat that leaves the receive path
+     - ``murphi/link.m`` (the variant fails), ``+test=workload``
+   * - C1
+     - gout_ready registered at the pin is known a cycle late, so the output
+       register either takes beat A twice or loses it. sc_out has the same
+       fault, and HREADYOUT after an IDLE needs the address-phase pins.
+     - high
+     - gout_ready, sc_out_ready and the AHB address-phase inputs feed the
+       output registers' next state directly, timed within their port budgets
+     - ``+test=random_stalls``, ``+test=ahb_errors``, signoff slack on the
+       gout, sc and ahb port budgets
+   * - C2
+     - After a core reset in mid-group the done never returns, so busy stays
+       set and every configuration write gets ERROR. A fabric reset alone
+       clears busy while the core runs, and a new start then meets the old run.
+     - medium
+     - core_in_reset crosses into the fabric domain, aborts the start
+       handshake and clears busy. After a fabric reset busy follows the core's
+       busy, and the status handshake is repeated.
+     - ``+test=reset_core``, ``+test=reset_fab``
+   * - C3
+     - The first write after fab_rst_n ends completes its address phase while
+       another slave owns the data phase, but this slave's synchronizer still
+       holds it in reset. The write is lost and then answered OKAY.
+     - medium
+     - a flop without reset records the address phase, and the slave answers
+       it with ERROR once the reset ends
+     - ``+test=reset_fab`` with ahb_hready driven as by another slave,
+       ``+test=reset_both``
+   * - C4
+     - The register files block M1 to M4. In a 38 um strip about 410 nets can
+       cross a macro column, against 512 link nets at the east end and as
+       many gin and gout nets at the west end.
+     - high
+     - strip sized at the macro columns, counting only M6 over the macros and
+       M4 beside them, about 45 um, taken before the lanes' outline is frozen
+     - trial floorplan and global route records of the top in ``runs/``, the
+       floorplan check script
