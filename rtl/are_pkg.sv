@@ -24,7 +24,11 @@ package are_pkg;
   localparam int CREDIT_BITS = 8;
 
   // pipeline latencies
-  localparam int LANE_LATENCY = 12;
+  localparam int FP32_ADD_LATENCY = 4;
+  localparam int RESCALE_MUL_LATENCY = 3;
+  localparam int RESCALE_BEAT_CYCLES = 4 / RESCALE_MULS;
+  localparam int LANE_LATENCY = 4 + RESCALE_MUL_LATENCY + RESCALE_BEAT_CYCLES;
+  localparam int LANE_RESULT_STAGE = FP32_ADD_LATENCY + 2;
   localparam int CUT_THROUGH_CYCLES = 4;
   localparam int SOS_ACCUMULATORS = 4;
 
