@@ -7,7 +7,8 @@ it, each working concrete cases through it. Findings R1 to R18 come from that
 review, and cases C1 to C4 from a second reading of the plan. Each row gives
 the failing case, its severity, the change that it made to the design or the
 reason for none, and the test or run that covers it. Testbench runs are named
-by their plusarg, and signoff checks by their name.
+by their plusarg, directed cases by their identifier in the Specification,
+section Directed cases, and signoff checks by their name.
 
 .. list-table::
    :header-rows: 1
@@ -36,10 +37,10 @@ by their plusarg, and signoff checks by their name.
        rescales g in cycles 2,055 to 3,080, so one scale register clips part of
        g with the scale of g+1. N = 4 at p = 2 fails the same way.
      - high
-     - one scale register and one nonfinite bit for each half, written by
-       group number
-     - ``+test=ring4_short_scalar``, ``murphi/issue.m`` (the variant with one
-       scale register fails)
+     - one scale register for each half, written by group number, and a
+       wait of the whole all-gather for its own half's scale
+     - ``+test=ring4_short_scalar`` with case I2, ``murphi/issue.m`` (the
+       variant with one scale register fails)
    * - R3
      - With N = 3 at p = 0, gin stalls near the end of the last reduce-scatter chunk.
        The last lane beat issues at t and the first all-gather beat cuts
@@ -47,9 +48,10 @@ by their plusarg, and signoff checks by their name.
        its FP32 shard.
      - high
      - a cut-through beat issues only while no lane beat for ltx is between
-       the issue unit and the transmit register
+       the issue unit and the transmit register, counted from issue to the
+       transmit register
      - ``murphi/issue.m`` (the variant without the wait fails),
-       ``+test=ring3_turn``
+       ``+test=ring3_turn`` with case I1
    * - R4
      - A transmit counter that starts at 0 and waits for initial credits hangs
        RS0 when the upstream engine leaves reset 200 cycles late. A lone core
@@ -60,15 +62,16 @@ by their plusarg, and signoff checks by their name.
        link reset together, software starts every engine after all are out of
        reset, a lone core reset needs the ring reset, and a credit returns for
        every beat that leaves the receive path.
-     - ``murphi/link.m`` (the lone reset and short reset variants fail),
-       ``+test=reset_core``, ``+test=reset_both``
+     - ``murphi/link.m`` (the lone reset, short reset and early drop variants
+       fail), ``+test=reset_core`` and ``+test=reset_both`` with cases L3 and
+       L4, case L5
    * - R5
      - With the phase flipped only at a reduce-scatter start, G = 2 rescales
        AG1 from half 0 again and G = 1 reads half 1, which was never written.
      - medium
      - the phase flips at every group boundary and before the last all-gather
-     - ``+test=groups1``, ``+test=groups2``, ``+test=workload`` (G of at least
-       3), ``murphi/issue.m`` (the variant fails)
+     - ``+test=groups1``, ``+test=groups2`` with case I3, ``+test=workload``
+       (G of at least 3), ``murphi/issue.m`` (the variant fails)
    * - R6
      - After a lone core reset the core's configuration copies return to reset
        values while AHB reads the written ones. A status read right after a
@@ -91,8 +94,8 @@ by their plusarg, and signoff checks by their name.
        L / (L+1) of full rate, 14.5 elements a cycle for L = 10 at four
        multipliers.
      - medium
-     - the clipped output holds at least the whole reservation loop, issue to
-       release
+     - the clipped output FIFO holds the whole reservation loop, issue to
+       release, ``LANE_LATENCY`` + 3 = 12 entries before the output register
      - ``+test=workload`` figures with gout_ready high, signoff goals
    * - R9
      - Handling chunks in increasing q leaves each link idle for one chunk time
@@ -102,8 +105,8 @@ by their plusarg, and signoff checks by their name.
      - none. The proposed order, each engine first taking its own chunk,
        deadlocks with a 128-beat receive buffer. The idle time is kept and
        stated, and the per-chunk rates still meet their targets.
-     - ``murphi/link.m`` (the own chunk first variant fails), ``+test=workload``
-       figures
+     - ``murphi/link.m`` (the own chunk first variant fails), case L1,
+       ``+test=workload`` figures
    * - R10
      - Signoff adds 3 mW a macro to the Liberty power. Each register file
        clock pin takes about 4.3 mW at 800 MHz, and each lane SRAM about
@@ -161,7 +164,7 @@ by their plusarg, and signoff checks by their name.
        entry strands the peer's credits after 128 bypassed beats.
      - lesser
      - a credit for every beat that leaves the receive path
-     - ``murphi/link.m`` (the variant fails), ``+test=workload``
+     - ``murphi/link.m`` (the variant fails), ``+test=workload`` with case L2
    * - C1
      - gout_ready registered at the pin is known a cycle late, so the output
        register either takes beat A twice or loses it. sc_out has the same
@@ -177,8 +180,9 @@ by their plusarg, and signoff checks by their name.
        clears busy while the core runs, and a new start then meets the old run.
      - medium
      - core_in_reset crosses into the fabric domain, aborts the start
-       handshake and clears busy. After a fabric reset busy follows the core's
-       busy, and the status handshake is repeated.
+       handshake and clears busy. The core to fabric synchronizers keep
+       sampling through a fabric reset, so busy follows the core at once, and
+       the status fields are taken again from the word that the core holds.
      - ``+test=reset_core``, ``+test=reset_fab``
    * - C3
      - The first write after fab_rst_n ends completes its address phase while

@@ -73,15 +73,21 @@ Ring wiring
    credit pulse once and in order.
 
 Link timing
-   For full rate the link layer may take about 100 core cycles for the flight
-   of a beat and of its returned credit together (Specification, section Sizes
-   and margins). Every beat and credit must arrive within the minimum reset
-   length, so that nothing sent before a ring reset arrives after it.
+   The link keeps full rate while the flight of a beat and of its returned
+   credit take at most 112 core cycles together (Specification, section Sizes
+   and margins, Credit depth).
 
-Ring reset
+Ring reset and link timing
    Both ends of every link are reset together. A core reset of any engine must
    be a core reset of every engine of the ring, because the peers hold credits
-   and beats of the dropped run.
+   and beats of the dropped run. Nothing sent before a ring reset may arrive
+   after it, and the block cannot check this itself. At each end of a link the
+   core reset must therefore be released later than the core reset assertion
+   at the other end plus the longest one-way flight of a beat or a credit on
+   that link. With resets of equal length, the reset must last longer than that
+   flight plus the skew between the two ends' resets. The block's own minimum
+   of 32 core cycles (Specification, section Resets) does not include the
+   flight, and a longer link needs a longer ring reset.
 
 Software start
    Software configures every engine of the ring with the same ring size N,
@@ -95,8 +101,11 @@ Scalar network
    sc_out and returns the global sum, with the same group number, to every
    engine on sc_in. The order of its additions is its own. The engine holds at
    most two local sums, so the network must take them and return the sums in
-   time for the ring to proceed. A round trip within about one reduce-scatter
-   of a group is hidden.
+   time for the ring to proceed. The engine takes at most one sum every other
+   cycle, and none while it computes a scale. A round trip from the sc_out
+   transfer to the sc_in transfer that is shorter than N x 512 - 159 cycles is
+   hidden in runs of more than one group (Specification, section Sizes and
+   margins).
 
 Local gradient and clipped output
    The local gradient source offers, for each group, its N chunks in order on
@@ -106,9 +115,9 @@ Local gradient and clipped output
 AHB-Lite fabric
    The slave serves 32-bit word accesses at offsets 0x00 to 0x14. ahb_hready
    is the bus HREADY, not this slave's own ahb_hreadyout. The bus must show
-   HREADY high in at least one cycle while fab_rst_n is asserted, because the
-   flop that records an address phase taken during reset has no reset of its
-   own.
+   HREADY high at one rising edge of fab_clk at least while fab_rst_n is
+   asserted, because the flop that records an address phase taken during reset
+   has no reset of its own.
 
 
 Scan

@@ -98,7 +98,7 @@ Clocks, resets and scan
      - north, east half
      - scan shift enable and the test enable of every clock gate. 0 in func,
        1 in shift.
-     - static in each mode
+     - 250 ps, against both clocks
    * - scan_mode
      - in
      - 1
@@ -114,14 +114,14 @@ Clocks, resets and scan
      - north, east half
      - scan chain inputs. Index 8k+i is chain i of lane k (0 to 31), 32 to 37
        the top's core_clk chains, 38 its fab_clk chain.
-     - 5.0 ns in shift
+     - 500 ps
    * - scan_out
      - out
      - 39
      - chain's own
      - north, east half
      - scan chain outputs, indexed as scan_in. Tied low in the RTL.
-     - 5.0 ns in shift
+     - 500 ps
 
 Link receive and transmit
 -------------------------
@@ -388,7 +388,7 @@ AHB-Lite slave
      - read data
      - 800 ps
 
-The budgets hold in func. In shift only the scan ports are timed.
+The same external delays are set in func and in shift.
 
 
 Ports of are_lane
@@ -396,8 +396,8 @@ Ports of are_lane
 
 Every lane pin is on the lane's north edge on M5, with core_clk at its centre.
 Every lane input goes straight into a lane input register, and every lane
-output comes straight from a register. The lane budget is 875 ps outside the
-lane for inputs and outputs alike (70% of the period), measured from the lane's
+output comes straight from a register. The lane budget is 750 ps outside the
+lane for inputs and outputs alike (60% of the period), measured from the lane's
 mean clock arrival. The top's part of these paths carries the wire from the
 strip, and the lane's part only the short run from the pin to its register.
 
@@ -424,16 +424,16 @@ strip, and the lane's part only the short run from the pin to its register.
      - 1
      - core_clk
      - north
-     - synchronous reset, active low, from the top's core reset synchronizer.
-       Retimed once inside the lane.
-     - 875 ps
+     - synchronous reset, active low, from a register after the top's core
+       reset synchronizer. Retimed once inside the lane.
+     - 750 ps
    * - scan_en
      - in
      - 1
      - core_clk
      - north
      - scan shift enable and clock gate test enable
-     - 875 ps
+     - 750 ps
    * - scan_in
      - in
      - 8
@@ -441,50 +441,51 @@ strip, and the lane's part only the short run from the pin to its register.
      - north
      - scan chain inputs (``LANE_SCAN_CHAINS``). Unused in the RTL, stitched
        by the flow.
-     - 5.0 ns in shift
+     - 750 ps
    * - scan_out
      - out
      - 8
      - core_clk
      - north
      - scan chain outputs. Tied low in the RTL.
-     - 5.0 ns in shift
+     - 750 ps
    * - cmd_valid
      - in
      - 1
      - core_clk
      - north
      - a command is present
-     - 875 ps
+     - 750 ps
    * - cmd_op
      - in
      - 3
      - core_clk
      - north
      - operation (``OP_START`` 0, ``OP_FORWARD`` 1, ``OP_STORE`` 2,
-       ``OP_RESCALE`` 3, ``OP_PASS`` 4)
-     - 875 ps
+       ``OP_RESCALE`` 3, ``OP_PASS`` 4). Codes 5 to 7 are reserved, never
+       sent, and their result is not defined.
+     - 750 ps
    * - cmd_to_tx
      - in
      - 1
      - core_clk
      - north
      - the result goes to link transmit, passed to out_to_tx
-     - 875 ps
+     - 750 ps
    * - cmd_to_out
      - in
      - 1
      - core_clk
      - north
      - the result goes to the clipped output, passed to out_to_out
-     - 875 ps
+     - 750 ps
    * - cmd_word
      - in
      - 9
      - core_clk
      - north
      - word index (0 to 511) in the half, for ``OP_STORE`` and ``OP_RESCALE``
-     - 875 ps
+     - 750 ps
    * - cmd_last
      - in
      - 1
@@ -492,92 +493,105 @@ strip, and the lane's part only the short run from the pin to its register.
      - north
      - last store beat of the chunk, which finishes the partial sum. Used
        with ``OP_STORE`` only.
-     - 875 ps
+     - 750 ps
    * - cmd_peer
      - in
      - 64
      - core_clk
      - north
-     - peer slice, 4 BF16
-     - 875 ps
+     - peer slice, 4 BF16. Not used by ``OP_START`` and ``OP_RESCALE``, for
+       which the top leaves it stale.
+     - 750 ps
    * - cmd_local
      - in
      - 64
      - core_clk
      - north
-     - local slice, 4 BF16
-     - 875 ps
+     - local slice, 4 BF16. Not used by ``OP_RESCALE`` and ``OP_PASS``.
+     - 750 ps
    * - phase
      - in
      - 1
      - core_clk
      - north
      - a store writes half phase, a rescale reads half ~phase. Taken with each
-       command.
-     - 875 ps
+       command and carried with it.
+     - 750 ps
    * - scale
      - in
      - 32
      - core_clk
      - north
-     - FP32 scale of the read half. Taken with each command.
-     - 875 ps
+     - FP32 scale of the read half. Taken at the first stage of each
+       ``OP_RESCALE`` command.
+     - 750 ps
    * - out_valid
      - out
      - 1
      - core_clk
      - north
      - a result beat, ``LANE_LATENCY`` cycles after its command
-     - 875 ps
+     - 750 ps
    * - out_to_tx
      - out
      - 1
      - core_clk
      - north
      - cmd_to_tx of the command
-     - 875 ps
+     - 750 ps
    * - out_to_out
      - out
      - 1
      - core_clk
      - north
      - cmd_to_out of the command
-     - 875 ps
+     - 750 ps
    * - out_data
      - out
      - 64
      - core_clk
      - north
      - result slice, 4 BF16
-     - 875 ps
+     - 750 ps
    * - sos_valid
      - out
      - 1
      - core_clk
      - north
      - one-cycle pulse with the partial sum of squares of the chunk just stored
-     - 875 ps
+     - 750 ps
    * - sos_sum
      - out
      - 32
      - core_clk
      - north
      - FP32 partial sum of squares
-     - 875 ps
+     - 750 ps
 
 Lane command rules
 ------------------
 
 The top sends at most one command a cycle. If cmd_valid is high in cycle c at
-the lane pins, out_valid is high in cycle c + ``LANE_LATENCY`` at the lane pins
-for every operation but ``OP_STORE``, which has no result. The result carries
-the command's cmd_to_tx and cmd_to_out. ``OP_RESCALE`` commands are at least
-4 / ``RESCALE_MULS`` cycles apart. phase and scale are taken into the lane's
-input registers with each command, and each command uses the values of its own
-cycle. After the ``OP_STORE`` command with cmd_last, sos_valid pulses once a
-fixed number of cycles later, before the next store chunk can begin. All four
-lanes receive the same commands in the same cycle, so their outputs and their
-sos_valid pulses come in the same cycle.
+the lane pins, out_valid is high in cycle c + ``LANE_LATENCY`` at the lane
+pins for every operation but ``OP_STORE``, which has no result. out_to_tx and
+out_to_out carry the command's cmd_to_tx and cmd_to_out and are low while
+out_valid is low. All four lanes receive the same commands in the same cycle,
+so their outputs and their sos_valid pulses come in the same cycle. The top
+keeps these rules.
+
+* ``OP_RESCALE`` commands are at least ``RESCALE_BEAT_CYCLES`` cycles apart.
+* A store uses the phase of its own cycle. A rescale reads half ~phase of its
+  own cycle, and is multiplied by the scale taken with it as long as no
+  ``OP_RESCALE`` with another scale follows within ``RESCALE_BEAT_CYCLES`` + 1
+  cycles. The top changes the scale only between rescale chunks, which are at
+  least 512 cycles apart.
+* After the ``OP_STORE`` command with cmd_last in cycle c, sos_valid pulses for
+  one cycle in cycle c + 31 with sos_sum. No ``OP_STORE`` command may come in
+  cycles c + 1 to c + 15, because the final sum reuses the accumulator adder.
+* Accumulator k starts from +0 at the store of word k (0 to 3), and word w
+  adds to accumulator w mod 4, so the partial covers the chunk's stores from
+  word 0 to the one with cmd_last, grouped as in the Specification, section
+  Sum of squares.
 
 
 Link protocol
@@ -592,23 +606,29 @@ pulse for one cycle per credit and may pulse in consecutive cycles.
   credits are sent. ltx_valid rises only when a credit was free at the beat's
   reservation, so the number of beats on ltx less the pulses on ltx_credit
   since reset never exceeds ``RX_DEPTH``.
+* The counter never exceeds ``RX_DEPTH``. A pulse on ltx_credit with the
+  counter at ``RX_DEPTH`` is dropped.
 * lrx_credit pulses once for every beat that leaves the receive path, taken
-  from the buffer or bypassed. It pulses only for beats taken since the last
-  core reset.
+  from the buffer or bypassed, in the cycle after it leaves. It pulses only for
+  beats taken since the last core reset.
 * Beats are taken on lrx whenever the core is out of reset, in or out of a run.
   Beats and credit pulses that arrive while the core is in reset are dropped,
-  and no credit returns for them.
+  and no credit returns for them. A beat that arrives while ``RX_DEPTH`` beats
+  are buffered was sent without a credit and is dropped with no credit, and
+  what the run does after it is not specified.
 * The beats on ltx come in the order of the group schedule (Specification,
   section Group schedule). In a run, each of lrx and ltx carries
   G x 2 x (N-1) x 512 beats.
 * A beat on lrx that finds the cut-through path free is on ltx
   ``CUT_THROUGH_CYCLES`` cycles later. The Specification, section Cut-through and
   ordering, says when a beat finds the path free.
+* Between the last beat on ltx that came through the lanes and the first
+  cut-through beat after it, ltx is idle for at least 2 cycles.
 
 Both ends of a link must be in reset together, and software starts traffic only
-when every engine of the ring is out of reset. The link layer must deliver
-every beat and credit within the minimum reset length, so that nothing sent
-before a ring reset arrives after it.
+when every engine of the ring is out of reset. Nothing sent before a ring reset
+may arrive after it, which bounds the link's flight time against the reset
+length as the Integration notes state.
 
 
 Local gradient and clipped output
@@ -617,14 +637,18 @@ Local gradient and clipped output
 gin and gout are valid and ready streams of one beat a cycle at most.
 
 * gin_ready is high only during a run, while the run still expects local beats
-  and the staging buffer can take a beat at the end of that cycle. A run takes
-  G x N x 512 local beats, in the order of the group schedule (for each group,
-  chunks q = 0 to N-1).
+  and the staging buffer can take a beat. A run takes G x N x 512 local beats,
+  in the order of the group schedule (for each group, chunks q = 0 to N-1), and
+  no transfer beyond them completes. The exact rule is in the Specification,
+  section Local stream. gin_ready may drop for one cycle before the last beat
+  of a run.
 * gout_valid, once high, stays high with gout_data unchanged until the
   transfer. The engine never withdraws a beat. A run gives G x N x 512 clipped
   beats, for each group its chunks q = 0 to N-1 in order.
 * With gout_ready held high the clipped output runs at the rate at which the
-  beats are produced, with no gap of its own.
+  beats are produced, with no gap of its own. With gout_ready low the engine
+  holds up to 12 beats in its FIFO beyond the one shown, and then stops
+  issuing commands bound for gout.
 * gout_ready may change in any cycle, and every beat is transferred exactly
   once.
 
@@ -648,23 +672,80 @@ sc_out and sc_in are valid and ready streams of one 64-bit word a transfer.
    * - sc_in_data
      - global sum S, FP32
      - group number g
-     - ignored
+     - not read
 
 * The engine sends one local sum for each group of the run, in group order,
   once the group's store chunk is done. sc_out_valid, once high, holds with
   sc_out_data until the transfer. At most two groups' sums wait to be sent.
 * A group is outstanding from its sc_out transfer until its global sum is
   taken. A sum taken on sc_in for an outstanding group sets the scale of that
-  group. A sum for a group that is not outstanding is taken and discarded.
-* sc_in_ready is registered, low while the core is in reset and while the unit
-  computes a scale. Every sum transferred while sc_in_ready is high is taken,
-  and sums are processed in the order taken.
+  group. A sum for a group that is not outstanding is taken and discarded. A
+  run start clears every outstanding group.
+* sc_in_ready is registered and low while the core is in reset. While the
+  scale engine is idle it is high in every other cycle, so two sums never
+  transfer in consecutive cycles. After a transfer in cycle t it is low in
+  cycles t+1 and t+2 if the sum is discarded or is a NaN, an infinity or
+  negative, and otherwise low in cycles t+1 to t+113, or up to 2 cycles longer
+  when the eps addition waits for the adder. Every sum transferred is taken, and
+  sums are processed in the order taken.
 * The all-gather of group g waits until the global sum of g has been taken and
   its scale computed. A long scalar round trip therefore stalls the engine but
   loses nothing.
 
 The scale computed from S is defined in the Specification, section Local sum
 and scale.
+
+
+Latencies at the ports
+======================
+
+The table gives the cycles from an event at the pins to its first effect at
+the pins, with L = ``LANE_LATENCY`` = 9, when nothing else holds the engine
+back (the buffers empty, credits and output slots free, the other input of the
+command already staged). An event in cycle t has its effect in cycle t + n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 20 18
+
+   * - From, to
+     - Cycles
+     - At L = 9
+   * - beat on lrx, to the same beat on ltx by the cut-through
+     - ``CUT_THROUGH_CYCLES``
+     - 4
+   * - beat on lrx, to its lrx_credit pulse
+     - 2
+     - 2
+   * - beat on lrx, to its partial or rescaled result on ltx through the lanes
+     - L + 4
+     - 13
+   * - beat on lrx, to the same beat on gout (all-gather)
+     - L + 4
+     - 13
+   * - transfer on gin, to its result on ltx (start chunk)
+     - L + 5
+     - 14
+   * - ltx_credit pulse with no credit left, to the beat that waited on ltx
+     - 5 by the cut-through, L + 5 through the lanes
+     - 5, 14
+   * - last store beat of a chunk on lrx, to sc_out_valid
+     - 46
+     - 46
+   * - sc_in transfer of a finite sum while the all-gather waits, to its
+       first beat on ltx by the cut-through, or on ltx or gout through the
+       lanes
+     - 117 by the cut-through, 114 + L + 3 through the lanes
+     - 117, 126
+   * - sc_in transfer of a NaN, infinite or negative sum while the all-gather
+       waits, to its first beat out, as above
+     - 6 by the cut-through, 3 + L + 3 through the lanes
+     - 6, 15
+
+A beat that finds the cut-through path free takes exactly
+``CUT_THROUGH_CYCLES``, and the testbench reports the most over such beats as
+``cut_through_cycles``. The other figures are least values, and stalls only
+add to them.
 
 
 AHB-Lite registers
@@ -743,8 +824,12 @@ to 0xFC are not mapped.
      - groups of the run that are done, G at its end. Cleared by a start.
 
 When busy reads 0 after a run, groups done and nonfinite hold the run's final
-values. The status word crosses from the core clock, so a read during a run
-shows the count of the last word taken, which may lag the core by a few cycles.
+values. They keep them through a later core reset alone, and show them again
+from the first edge after a fabric reset alone (Specification, section
+Resets). The status word crosses from the core
+clock, so a read during a run shows the count of the last word taken, which may
+lag the core by a few cycles. Each group is counted by the core 2 cycles after
+the transfer of its last clipped beat on gout.
 
 Wait states and responses
 -------------------------
@@ -821,8 +906,9 @@ buffer, counter or handshake, or states that the order is free.
      - both count, and the credit counter is unchanged
    * - ltx_credit pulse with the counter at ``RX_DEPTH``
      - a fault of the downstream engine. The pulse is dropped.
-   * - beat on lrx with the receive buffer full (sent without a credit)
-     - a fault of the upstream engine. The behaviour is not specified.
+   * - beat on lrx with ``RX_DEPTH`` beats buffered (sent without a credit)
+     - a fault of the upstream engine. The beat is dropped and returns no
+       credit, and what the run does after it is not specified.
    * - beat on lrx before this engine's own start
      - buffered. Its credit returns when it leaves the receive path in the run.
    * - beat on lrx and a pulse on lrx_credit in the same cycle
@@ -849,8 +935,10 @@ buffer, counter or handshake, or states that the order is free.
    * - sum on sc_in for a group not outstanding (duplicate, not yet sent, or
        outside a run)
      - taken and discarded
-   * - two sums on sc_in in consecutive cycles with sc_in_ready high
-     - both taken and processed in order
+   * - two sums offered on sc_in in consecutive cycles
+     - cannot both transfer, because sc_in_ready is never high in two
+       consecutive cycles. The second waits for the next cycle with
+       sc_in_ready high.
    * - local sum of g+1 ready while the scale of g is computed
      - independent. The order is free.
    * - beat or credit on the link while the core is in reset
@@ -868,13 +956,18 @@ buffer, counter or handshake, or states that the order is free.
    * - core reset during the start handshake
      - nothing starts, busy falls
    * - core reset during a status handshake
-     - busy falls. groups done and nonfinite are not defined until the next
-       start.
+     - busy falls. groups done and nonfinite keep the last values taken.
    * - fabric reset during the start handshake
      - the run starts with the configuration written before the start, or
        nothing starts. busy shows which.
+   * - STATUS read whose address phase completes at the first edge after the
+       fabric release edge
+     - busy 1 if the core holds a status word up (a run in flight or a
+       finished one), groups done 0 and nonfinite 0. Later reads show the
+       held word.
    * - fabric reset during a status handshake
-     - the handshake is repeated after the reset
+     - the handshake completes after the reset, and the fields are taken again
+       from the word that the core holds up
    * - both resets released, in either order
      - the engine is idle and busy reads 0 once both crossings have settled
 

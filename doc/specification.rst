@@ -123,8 +123,8 @@ The top contains its own units, the four lanes and eight register-file macros.
      - output FIFO sized to its reservation loop, output register
    * - scalar
      - ``are_scalar``, ``are_fp32_sqrt``, ``are_fp32_div``
-     - sum of the lane partials, scalar port, iterative square root and
-       divide, two scale registers
+     - sum of the lane partials on one shared FP32 adder, scalar port,
+       iterative square root and divide, two scale registers
    * - run control
      - ``are_run_control``
      - core side of the start and status handshakes, configuration snapshot,
@@ -388,8 +388,8 @@ max_norm and eps come from the run's configuration snapshot.
 
 1. S gets the input flush, so a subnormal S is a zero.
 2. If S is a NaN, an infinity, or negative (sign 1 and nonzero after the
-   flush), the group's nonfinite bit and the sticky status flag nonfinite are
-   set, and the scale is 1.0 (0x3F800000). The remaining steps are skipped.
+   flush), the sticky status flag nonfinite is set and the scale is 1.0
+   (0x3F800000). The remaining steps are skipped.
 3. ``r = fp32_sqrt(S)``, correctly rounded to nearest even, with
    sqrt(+0) = +0 and sqrt(-0) = -0.
 4. ``d = fp32_add(r, eps)``.
@@ -527,9 +527,10 @@ while its sender stores or rescales. A group therefore takes N chunk times of
 reduce-scatter and N shard times of all-gather at every engine. With N = 2 the
 reduce-scatter takes about 1,030 cycles rather than 512.
 
-A group is done when its all-gather has issued its last beat and no beat of it
-is left in the engine (lanes, transmit path and clipped output included). The
-run is done when its last group is done.
+A group is done 2 cycles after the transfer of its last clipped beat on gout.
+Every ltx beat of the group has left the engine by then, because no beat of
+the group issues after that clipped beat and no path to ltx is longer than
+the path to gout. The run is done when its last group is done.
 
 
 Memories, phase bit and scale registers
@@ -556,23 +557,27 @@ writes half g mod 2, and AG g reads half g mod 2. With G = 2 the halves are
 RS0 to 0, RS1 to 1, AG0 from 0, AG1 from 1. With G = 1, RS0 writes half 0 and
 AG0 reads half 0 (Design review, R5).
 
-The lane registers ``phase`` and ``scale`` at its inputs in the cycle of each
-command and carries the values down its pipeline with the command. Each
-command therefore uses the values that the lane pins had in its own cycle, and
-the top may change phase in the cycle of the first command of a new phase
-without draining the lanes. The issue model (``murphi/issue.m``) shows that a
-lane that used the pins' current value at its memory or multiply stage would,
-at a phase turn, write a half that still holds a group not yet rescaled, or
-rescale with another group's scale.
+The lane takes ``phase`` into its input register with every command and
+carries it down the pipeline with the command. A store uses it at its write
+stage and a rescale at its read stage. The lane takes ``scale`` at the first
+stage of every rescale command into one scale register, which its multipliers
+use until the next rescale command replaces it. The top drives phase and the
+scale of the read half from registers that move in step with each command, and
+changes them in the cycle after the last command of a phase, without draining
+the lanes. The issue model (``murphi/issue.m``) shows that a lane that used the
+pins' current value at its memory or multiply stage would, at a phase turn,
+write a half that still holds a group not yet rescaled, or rescale with
+another group's scale.
 
-The scalar unit keeps one scale register and one nonfinite bit for each half,
+The scalar unit keeps one scale register and one valid bit for each half,
 written from the scalar port by group number. The sum of group g writes
-scale[g mod 2] and nonfinite[g mod 2] and sets scale_valid[g mod 2]. The
-all-gather of group g starts only when scale_valid[g mod 2] is set, and the
-issue of its last rescale beat clears it. Two registers are needed because the
-global sum of g+1 can return before the engine has rescaled its shard of g
-(Design review, R2). A run start clears both registers, both valid bits and
-the sticky flag.
+scale[g mod 2] and sets scale_valid[g mod 2]. A nonfinite group is marked only
+by its scale of 1.0 and by the sticky flag, and no nonfinite bit is kept for
+each half. The release of a half pulses in the cycle after the issue of its
+last rescale beat (word 511), and its valid bit clears at the next edge. Two
+registers are needed because the global sum of g+1 can return before the
+engine has rescaled its shard of g (Design review, R2). A run start clears
+both registers, both valid bits and the sticky flag.
 
 
 Issue and flow control
@@ -588,38 +593,66 @@ issues only when all of these hold.
   taken at issue.
 * A slot of the clipped output is free where the result goes to gout, and the
   slot is reserved at issue.
-* For ``OP_RESCALE``, the group's scale is valid and the previous rescale
-  command issued at least 4 / ``RESCALE_MULS`` cycles earlier.
+* In an all-gather, the scale of the group's half has been valid at some
+  cycle since the phase began. The wait is taken once at the start of the
+  phase and holds every chunk of it, also chunks that need no scale. It stays
+  open to the end of the phase, after the last rescale beat has cleared the
+  valid bit.
+* For ``OP_RESCALE``, the previous rescale command issued at least
+  ``RESCALE_BEAT_CYCLES`` = 4 / ``RESCALE_MULS`` cycles earlier.
 * For a cut-through beat, the ordering rule below allows it.
 
-Every command with a result leaves the lanes exactly ``LANE_LATENCY`` cycles
-after it enters them (the value is set in ``rtl/are_pkg.sv``). ``OP_STORE`` has
-no output beat. The lanes pass the ``to_tx`` and ``to_out`` flags of the command
-through to their output.
+No other condition stalls the issue. A command reaches the lane pins 2 cycles
+after its issue, through two register stages that also carry phase and the
+scale of the read half. Every command with a result leaves the lanes exactly
+``LANE_LATENCY`` cycles after it enters them (see Package constants).
+``OP_STORE`` has no output beat. The lanes pass the ``to_tx`` and ``to_out``
+flags of the command through to their output. The
+lanes run in lockstep, so the top takes the output flags and ``sos_valid`` of
+lane 0 for all four. Where an operation does not use the peer or local slice
+(``OP_START`` and ``OP_RESCALE`` the peer, ``OP_RESCALE`` and ``OP_PASS`` the
+local), the top leaves it stale, and the lane supplies the -0 of
+``OP_START`` itself.
 
 Receive path
 ------------
 
-A beat on lrx is taken into the capture register at the pins. If the receive
-buffer is empty and the issue unit takes the beat in that cycle, it bypasses
-the buffer. Otherwise it is written into the buffer, and the beats leave the
-buffer in arrival order. A beat that arrives at an empty buffer is never read
-from it in the cycle of its write, because the bypass serves that case.
+A beat on lrx is taken into the capture register at the pins, which loads in
+every cycle, so that no enable sits on the pin path. In the next cycle the
+beat bypasses the buffer if the buffer is empty and the issue unit takes the
+beat in that cycle. Otherwise it is written into the buffer, and the beats
+leave the buffer in arrival order. A beat counts as buffered from the cycle of
+its write, so a beat that arrives at an empty buffer is never read from it at
+the edge of its write, because the bypass serves that case.
 
 The receive path takes beats whenever the core is out of reset, in or out of a
 run, because an upstream engine that software started earlier may send before
-this engine's own start. Credits keep the buffer from overflowing.
+this engine's own start. Credits keep the buffer from overflowing. A beat that
+arrives while ``RX_DEPTH`` beats are already buffered was sent without a
+credit. It is dropped and returns no credit, and what the run does after it is
+not specified.
 
 A credit returns on lrx_credit for every beat that leaves the receive path,
-from the buffer or by the bypass (Design review, R18). A beat that arrives
-while the core is in reset is dropped and returns no credit.
+from the buffer or by the bypass (Design review, R18). The credit of a
+buffered beat returns when the beat is issued, not when it arrives. A beat
+that arrives while the core is in reset is dropped and returns no credit.
 
 Local stream
 ------------
 
-The staging buffer holds ``STAGE_DEPTH`` local beats. gin_ready is registered
-and is high only while a run still expects local beats and the buffer can take
-a beat at the end of that cycle. A beat written into the buffer is read at the
+The staging buffer holds ``STAGE_DEPTH`` local beats behind a capture register
+at the pins. gin_ready is registered, so the value for the next cycle is
+formed in this cycle and counts a transfer that may complete in it. gin_ready
+is high in the next cycle only if both of these hold in this cycle.
+
+* The run still expects more local beats than the one in the capture register
+  and the one that may transfer in this cycle. A run expects G x N x 512
+  local beats from its start.
+* The buffered beats, the beat in the capture register and the possible
+  transfer of this cycle number at most 127.
+
+gin_ready may therefore drop for one cycle before the last beat of a run, and
+it is low outside a run. A beat written into the buffer is read at the
 earliest in the next cycle.
 
 Link transmit and credits
@@ -632,8 +665,9 @@ engine's receive buffer.
   initial credits are sent on the link.
 * It decrements when a beat for ltx is reserved at issue, a lane beat or a
   cut-through beat.
-* It increments on each ltx_credit pulse. A pulse and a reservation in the same
-  cycle leave it unchanged.
+* It increments on each ltx_credit pulse, which is registered at the pin and
+  can be used by the issue unit 2 cycles after it was on the pin. A pulse and a
+  reservation in the same cycle leave it unchanged.
 * It never exceeds ``RX_DEPTH``. A credit that arrives at ``RX_DEPTH`` is a
   fault of the peer and is dropped.
 
@@ -642,10 +676,10 @@ The transmit output register takes at most one beat a cycle, from the lanes
 meeting.
 
 Both ends of a link are reset together, and traffic starts only when software
-has started every engine of the ring. A reset lasts at least as long as any
-beat or credit sent before it takes to arrive, so nothing sent before a ring
-reset is taken after it (see Resets, and Protocol models for the link model
-that checks both rules).
+has started every engine of the ring. Nothing sent before a ring reset may be
+taken after it, which the Integration notes turn into a bound on the link's
+flight time against the reset length (see Resets, and Protocol models for the
+link model that checks both rules).
 
 Cut-through and ordering
 ------------------------
@@ -656,12 +690,13 @@ path once. It goes to ltx by the cut-through path and to gout by an
 the same cycle.
 
 The cut-through path has ``CUT_THROUGH_CYCLES`` = 4 registers from the lrx
-pins to the ltx pins, which are the capture register, the bypass select, one
-transport register and the transmit output register. A beat that finds the
-path free is on ltx 4 cycles after it was on lrx. A beat finds the path
-free when it arrives at an empty receive buffer during a cut-through chunk with
-a transmit credit and an output slot free and no ordering wait pending. Other
-beats take the buffered path and leave later.
+pins to the ltx pins (see Sizes and margins, Cut-through stages). A beat that
+finds the path free is on ltx 4 cycles after it was on lrx. A beat finds the
+path free when all of these hold in the cycle after its arrival: the receive
+buffer is empty, the issue unit is in a cut-through chunk of an all-gather
+whose scale wait has opened, a transmit credit and an output slot are free, and
+no lane beat bound for ltx remains. Other beats take the buffered path and
+leave later.
 
 The lane path to ltx is longer than the cut-through, so a cut-through beat
 issued right after lane beats bound for ltx would overtake them. At the turn
@@ -671,36 +706,45 @@ downstream engine's FP32 shard (Design review, R3). The rule is therefore this.
    A cut-through beat is issued only in a cycle in which no lane command with
    ``to_tx`` is between the issue unit and the transmit output register.
 
-The rule applies at every turn from lane traffic to cut-through, which is the
-turn from a reduce-scatter to an all-gather and the turn from a rescale chunk
-to a later cut-through chunk. A lane beat issued after cut-through beats takes
-the longer path and cannot overtake them. The clipped output is fed only by the
-lanes, so its order is the issue order.
+The issue unit counts these commands, up at issue and down in the cycle in
+which the transmit register loads the beat, and a registered copy of the
+count being zero allows a cut-through beat. ltx therefore shows at least 2
+idle cycles between the last lane beat and the first cut-through beat after
+it. The rule applies at every turn from lane traffic to cut-through. In the
+schedule that is the turn from a reduce-scatter to an all-gather, because
+inside an all-gather the last-hop chunk always separates the rescale chunk
+from a later cut-through chunk. A lane beat issued after cut-through beats
+takes the longer path and cannot overtake them. The clipped output is fed only
+by the lanes, so its order is the issue order.
 
 Clipped output
 --------------
 
-The clipped output FIFO and the output register hold beats for gout. A slot is
-reserved at issue and released when its beat leaves on gout. The sizing rule
-follows from that loop.
+The clipped output FIFO and the output register hold beats for gout. A slot
+of the FIFO is reserved at issue and released when its beat enters the output
+register, directly from the lanes when the FIFO is empty and the register is
+free. The sizing rule follows from that loop.
 
-   The clipped output holds at least as many beats as there are cycles from
-   the reservation of a slot at issue to the first cycle in which the same slot
+   The FIFO has at least as many entries as there are cycles from the
+   reservation of a slot at issue to the first cycle in which the same slot
    can be reserved again, with gout_ready held high.
 
 A shorter FIFO limits gout to depth / loop of full rate (Design review, R8).
-The depth is set in ``rtl/are_pkg.sv`` from this rule, and the derivation is in
-Sizes and margins. gout_ready feeds the next state of the output register
-directly, so a beat is neither lost nor repeated when gout_ready changes in
-any cycle (Design review, C1).
+The FIFO has ``LANE_LATENCY`` + 3 = 12 entries (``rtl/are_clipped_out.sv``),
+derived in Sizes and margins, and the output register holds one beat more.
+gout_ready feeds the next state of the output register directly, so a beat is
+neither lost nor repeated when gout_ready changes in any cycle (Design review,
+C1).
 
 Rescale rate
 ------------
 
-Each lane has ``RESCALE_MULS`` multipliers of one element a cycle. A rescale
-beat (4 elements a lane) therefore takes 4 / ``RESCALE_MULS`` cycles, and the
-issue unit sends ``OP_RESCALE`` commands at least that far apart. The engine
-rescales 4 x ``RESCALE_MULS`` elements a cycle.
+Each lane has ``RESCALE_MULS`` multipliers of one element a cycle, each a
+pipeline of ``RESCALE_MUL_LATENCY`` stages (three 24 x 8 bit partial
+products, their exact 48-bit sum, then the rounding and the special cases). A
+rescale beat (4 elements a lane) therefore takes ``RESCALE_BEAT_CYCLES`` cycles,
+and the issue unit sends ``OP_RESCALE`` commands at least that far apart. The
+engine rescales 4 x ``RESCALE_MULS`` elements a cycle.
 
 ``RESCALE_MULS`` is supported at 1, 2 and 4. A value of 3 is not supported,
 because 3 does not divide the 4-element slice. Beats would then finish in a
@@ -714,23 +758,53 @@ Scalar unit
 ===========
 
 After the store chunk of group g the four lanes pulse ``sos_valid`` in the
-same cycle with their partials. The pulse comes a fixed number of cycles after
-the store command with ``cmd_last`` and always before the next store chunk can
-start. The scalar unit forms S_local and sends it on sc_out with the group
-number g. It holds each half's local sum until sent, so at most two groups
-are outstanding, one per half.
+same cycle with their partials, 31 cycles after the store command with
+``cmd_last`` reached their pins. The scalar unit forms S_local on one
+pipelined FP32 adder of ``FP32_ADD_LATENCY`` cycles, which does all four of
+its additions: p0 + p1 in the cycle of the pulse, p2 + p3 in the next, their
+sum when p2 + p3 leaves the adder, and later root + eps. The pulse and the
+partial sums have priority, and the eps addition takes the adder in the first
+cycle that they leave free. sc_out_valid rises 12 cycles after ``sos_valid``,
+with the group number g that the issue unit recorded at the chunk's last store
+beat. The output register and one entry behind it hold up to two local sums
+until sent, and no third can arise, because the store of group g+2 follows the
+all-gather of group g.
 
 Group g is outstanding from its sc_out transfer until its global sum is taken
 on sc_in. A sum taken on sc_in whose group number is outstanding sets the
 scale of that group's half. A sum whose group number is not outstanding (a
 duplicate, a group not yet sent, or any sum outside a run) is discarded and has
 no effect. A group's sum cannot find its half still in use, because the store
-of group g+2 comes after the all-gather of group g ends.
+of group g+2 comes after the all-gather of group g ends. A run start clears
+the outstanding groups, both local sum entries and the adder's work in flight.
 
-The square root and the divide are iterative and share one unit for both
-halves, so sc_in_ready is low while a scale is computed. Their latencies are
-fixed by the RTL (``rtl/are_fp32_sqrt.sv``, ``rtl/are_fp32_div.sv``). Sums
-taken on sc_in are processed in the order taken.
+One scale engine serves both halves and takes one sum at a time. sc_in is
+registered at the pin, so sc_in_ready is high only in every other cycle while
+the engine is idle, and a second sum can never transfer in the cycle after the
+first. The steps take these times, counted in edges from the sc_in transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Cycles
+   * - sum taken from the pin register, group matched and checked
+     - 1
+   * - square root (``are_fp32_sqrt``), one bit every two cycles
+     - 52, or 1 for a zero operand
+   * - root + eps on the shared adder
+     - 1 + ``FP32_ADD_LATENCY``, plus at most 2 while the adder serves a lane
+       pulse
+   * - divide (``are_fp32_div``), one bit every two cycles
+     - 53, or 2 for a special operand or a result out of range
+   * - minNum and write of the scale register
+     - 1
+
+With ordinary operands the scale register is written at the 112th edge after
+the transfer. A NaN, infinite or negative sum writes the scale 1.0 at the
+first edge, and a discarded sum writes nothing. Sums are processed in the order
+taken.
 
 
 Run control and clock-domain crossings
@@ -739,7 +813,10 @@ Run control and clock-domain crossings
 The AHB slave and the register map are in the fab_clk domain, and everything
 else is in the core_clk domain. The clocks are asynchronous. Every single-bit
 crossing goes through ``are_sync``. Multi-bit values cross only as qualified
-buses that are held stable while their request is high.
+buses that are held stable while their request is high. The two fabric to core
+synchronizers reset with the core. The four core to fabric synchronizers have
+their reset tied inactive and keep sampling through a fabric reset, so the
+fabric side knows the core's state in the first cycle after its own reset.
 
 .. list-table::
    :header-rows: 1
@@ -754,18 +831,21 @@ buses that are held stable while their request is high.
        seen or while core_in_reset is seen.
    * - configuration (ring, groups, max_norm, eps)
      - fab to core
-     - qualified by start_req. Held stable because configuration writes are
-       refused while busy.
+     - copied at the start write into start registers that have no reset, and
+       sampled by the core qualified by the synchronized start_req. Neither a
+       configuration write (refused while busy) nor a fabric reset changes
+       them.
    * - start_ack
      - core to fab
      - level, synchronized. Raised with the snapshot, lowered when start_req
        is seen low.
    * - status_req, status_ack
      - core to fab, fab to core
-     - four-phase handshake for each change of the status word
+     - four-phase handshake for each new status word
    * - status_word (groups done, nonfinite)
      - core to fab
-     - qualified by status_req, held while status_req is high
+     - qualified by status_req. Changes only while status_req and the
+       synchronized status_ack are both low. Has no reset.
    * - core_busy
      - core to fab
      - level, synchronized. High from the run start until the final status
@@ -775,22 +855,26 @@ buses that are held stable while their request is high.
      - level, synchronized. The inverted output of the core reset
        synchronizer.
 
-A start write raises start_req. The core sees it through its synchronizer,
-takes the snapshot of the configuration, raises start_ack and starts the run.
-The fabric side lowers start_req when it sees start_ack, and the core lowers
-start_ack when it sees start_req low. The core then runs the groups and raises a
-status handshake whenever its status word (groups done and nonfinite) has
-changed and the previous handshake is complete, so the run never waits for the
-fabric. It keeps core_busy high until the final word is acknowledged.
+A start write copies the configuration into the start registers and raises
+start_req at the same edge. The core sees start_req through its synchronizer,
+takes the snapshot from the start registers, raises start_ack and starts the
+run. The fabric side lowers start_req when it sees start_ack, and the core
+lowers start_ack when it sees start_req low. A run therefore starts with the
+configuration written before its start, or not at all.
+
+Each run start forces one status handshake, raised once start_ack has fallen.
+After that the core raises a handshake whenever its status word (groups done
+and nonfinite) differs from the last word sent and the previous handshake is
+complete, so the run never waits for the fabric. The word changes only after
+the fabric's acknowledge has fallen. The final word of a run stays up, with
+status_req high, until the next start, and core_busy falls only once the
+fabric has acknowledged that final word. The fabric side takes the word in
+every cycle in which it sees status_req high, except that after a start it
+waits for a word raised for the new run.
 
 STATUS.busy on the fabric side is start_req OR the synchronized start_ack OR
 the synchronized core_busy. It reads 1 from the start write until the run's
 final status has been taken, with no gap.
-
-A fabric reset clears start_req and the configuration registers at one edge.
-The core must not take a snapshot from registers that change at that edge, so
-it starts the run only if the synchronized start_req is still high two core
-cycles after the snapshot. Otherwise it drops the snapshot and starts nothing.
 
 
 Clocks, modes and scan
@@ -854,9 +938,11 @@ Resets
 Each domain has its own reset pin, ``core_rst_n`` and ``fab_rst_n``, active
 low. It asserts asynchronously and is released through ``are_reset_sync``.
 Every other flop has a synchronous reset, or none for pure datapath registers
-whose contents never reach an output before they are written. The lane retimes
-its reset once more internally, so the lanes leave reset one cycle after the
-top's core logic.
+whose contents never reach an output before they are written. The top drives
+the lanes' rst_n from one register after the core reset synchronizer, and
+each lane retimes it once more, so the lanes enter and leave reset 2 cycles
+after the top's core logic. The lanes' outputs in those 2 cycles reach only
+registers that are still in reset, or idle ones that no run has started.
 
 A domain is in reset from the assertion of its pin until the second rising
 edge of its clock at which the pin is sampled high. At that edge its registers
@@ -871,10 +957,16 @@ Minimum length
 
 Each reset must be held for at least 32 cycles of its own clock, with both
 clocks running. This covers, with margin, the synchronizer of the reset itself
-(2 cycles), the lane's retimed reset (1 cycle), the crossing of its effect into
-the other domain and back (about 3 cycles of each clock), and the flight time
-of beats and credits on the links, so that nothing sent before a ring reset
-arrives after it. A shorter reset is not supported.
+(2 cycles), the 2 register stages of the lanes' reset, the crossing of
+core_in_reset into the fabric domain (2 fabric cycles, which must clear
+start_req before the core leaves reset), the settling of the unreset
+synchronizers from any start state, and the one edge with ahb_hready high
+that the address-phase record needs. A shorter reset is not supported.
+
+The block's minimum does not cover the link. A ring reset must in addition
+outlast the one-way flight of any beat or credit on a link plus the skew
+between the two ends' resets, which is a requirement on the system (see the
+Integration notes, Ring reset and link timing).
 
 Core reset alone
 ----------------
@@ -890,8 +982,9 @@ The fabric side sees core_in_reset through its synchronizer. While it is seen,
 start_req is cleared and a start write gets an ERROR response. STATUS.busy falls
 once start_req, the synchronized start_ack and the synchronized core_busy are
 all low, which takes a few fabric cycles after the assertion. STATUS.groups done
-and STATUS.nonfinite are not defined after a core reset alone until the next
-start clears them (Design review, C2).
+and STATUS.nonfinite keep the last values taken from the core, because the
+fabric stops taking the word when status_req falls and the core's word has no
+reset (Design review, C2).
 
 The peers of an engine hold credits and beats that belong to the dropped run,
 so a core reset alone needs the ring reset. Software resets every engine's
@@ -902,12 +995,18 @@ Fabric reset alone
 ------------------
 
 A fabric reset returns the AHB slave and the registers to their reset values.
-A run in flight continues with its snapshot and completes. After the reset
-STATUS.busy reads 1 until the core reports idle, so a start or configuration
-write while the run is in flight still gets ERROR (Design review, C2).
-STATUS.groups done and STATUS.nonfinite read 0 after the reset and show the
-run's status again from the next status word that the core sends. A status
-handshake that the reset cut short is repeated after it.
+A run in flight continues with its snapshot and completes. The core to fabric
+synchronizers keep sampling through the reset, so STATUS.busy never reads 0
+during the run after it, and a start or configuration write while the run is
+in flight still gets ERROR (Design review, C2). STATUS.groups done and
+STATUS.nonfinite are taken again from the word that the core holds up
+(status_req high) at the first edge after the release edge, or else from its
+next word, so after a finished run STATUS shows that run's values. They read 0
+after the reset only while the core holds no word up, as before the first run
+or after a core reset. A STATUS read whose address phase completes at that
+first edge sees busy 1 if the core holds a word up, because the fields are
+loaded at the same edge. A status handshake that the reset interrupted
+completes after it.
 
 An address phase that completes while the slave is in reset, whether it began
 before the reset or during it, is recorded in a flop that has no reset. Its D
@@ -916,9 +1015,9 @@ Once the reset ends, the recorded transfer is answered with the two-cycle ERROR
 response and writes nothing (Design review, C3).
 
 A fabric reset during the start handshake either lets the run start with the
-configuration written before the start, or starts nothing. STATUS.busy shows
-which once the handshake has crossed (see Run control and clock-domain
-crossings).
+configuration written before the start, or starts nothing, because the start
+registers have no reset. STATUS.busy shows which once the handshake has
+crossed (see Run control and clock-domain crossings).
 
 Both resets together
 --------------------
@@ -928,12 +1027,14 @@ value. They may be released in either order. Once both domains are out of
 reset and the crossings have settled (a few cycles of each clock), the engine
 is idle, STATUS.busy is 0, and the transmit credit counter is ``RX_DEPTH``.
 
-The flops without reset (the AHB address-phase record, datapath registers and
-the macros) may start in any state. The address-phase record is defined from
-the first cycle in which the bus shows hready high, which the fabric must give
-at least once while fab_rst_n is asserted (see the Integration notes). The
-others never reach an output before they are written. The reset therefore
-gives the same result from any start state.
+The flops without reset (the AHB address-phase record, the start registers,
+the core's status word, the four core to fabric synchronizers, datapath
+registers and the macros) may start in any state. The address-phase record is
+defined from the first edge at which the bus shows hready high, which the
+fabric must give at least once while fab_rst_n is asserted (see the
+Integration notes). The synchronizers settle within 2 fabric cycles of the
+core's reset values. The others never reach an output before they are
+written. The reset therefore gives the same result from any start state.
 
 
 Floorplan
@@ -991,8 +1092,11 @@ derived in Sizes and margins. Its units are placed by the data flow.
 At each end the four register files stand against the north edge of the strip
 as two mirrored pairs, with their pins facing a shared channel inside each
 pair (MY for the west macro of a pair, R0 for the east). The free band below
-them carries M2 and M4 across the macro columns. A transport register is placed
-on a lane slice wherever it runs farther than about 300 um from its source.
+them carries M2 and M4 across the macro columns. The lane slices carry no
+transport register of their own. The peer beat register at the east end and
+the local beat register at the west end each drive the input registers of all
+four lanes across the strip, and the issue unit's second command stage drives
+the command pins, so each of these nets has one cycle of buffered wire.
 
 Pins
 ----
@@ -1176,19 +1280,22 @@ wire cannot be absorbed by extra stages.
      - capture
      - at the east pins
    * - 2
-     - bypass select between the capture register and the buffer output
+     - register-file read port for a buffered beat, or a copy of the capture
+       register for a bypassed beat
      - east end of the strip
    * - 3
-     - transport
-     - between the east end and the transmit region
+     - peer beat register, which also drives every lane's cmd_peer
+     - east end of the strip
    * - 4
      - transmit output
      - transmit region
 
-The capture and output registers are set by the port rule. The select needs a
-stage because it waits on the issue decision, and the wire from the east end to
-the transmit region, as long as the one from there back to the east pins, needs
-the transport stage. The count is ``CUT_THROUGH_CYCLES``.
+The capture and output registers are set by the port rule. The register file
+gives its data 218 ps after its clock, so a buffered beat needs stage 2, and
+the bypass copy keeps a bypassed beat level with it. The peer beat register
+selects between the two by the issue decision of the cycle before, and its
+output has a whole cycle for the wire to the transmit region and to the
+farthest lane. The count is ``CUT_THROUGH_CYCLES``.
 
 Port budgets
 ------------
@@ -1235,23 +1342,28 @@ Credit depth
 ------------
 
 The credits must cover the loop from a beat's reservation at the sender's issue
-to the return of its credit there, or the link runs below full rate. Inside the
-two engines the loop is about ``LANE_LATENCY`` + 10 cycles (the lane path, the
-sender's transmit stages, the receiver's capture, buffer and credit registers,
-and the sender's credit input register). ``RX_DEPTH`` = 128 is the row count of
-the register files, one beat across the four. The link layer may therefore take
-about 100 cycles for the flight of a beat and of its credit together before the
-rate drops. The receive buffer also absorbs up to ``RX_DEPTH`` beats of skew
-between the peer stream and the local stream.
+to the first cycle in which the sender can reserve the same credit again, or
+the link runs below full rate. Inside the two engines the loop is
+``LANE_LATENCY`` + 7 = 16 cycles on the lane path: 3 + ``LANE_LATENCY`` from the
+sender's issue to its ltx pins, 2 from the receiver's lrx pins to its
+lrx_credit pin for a beat taken at once, and 2 from the sender's ltx_credit
+pin until the credit can be reserved. ``RX_DEPTH`` = 128 is the row count of
+the register files, one beat across the four, so the link keeps full rate while
+the flight of a beat and of its credit take 112 cycles together. The receive
+buffer also absorbs up to ``RX_DEPTH`` beats of skew between the peer stream
+and the local stream.
 
 Clipped output depth
 --------------------
 
-The loop of a gout slot is the issue register, the top's stages to the lane
-pins, ``LANE_LATENCY``, the stages from the lane outputs to the FIFO, the FIFO
-and the output register, and the release back to the issue unit. The depth is
-set in ``rtl/are_pkg.sv`` to at least the loop's length in cycles, which the
-RTL fixes.
+A slot reserved by an issue in cycle I is seen as taken by the issue from
+cycle I+1. Its command is at the lane pins in cycle I+2 and its beat at the lane
+outputs in cycle I+2+``LANE_LATENCY``. The beat enters the output register at
+the end of that cycle, which releases the slot, and the issue can reserve the
+slot again in cycle I+3+``LANE_LATENCY``. The loop is therefore ``LANE_LATENCY``
++ 3 cycles, and a FIFO of that many entries lets the issue reserve a slot in
+every cycle with gout_ready high. The output register holds one beat beyond
+the FIFO, so a stall of gout_ready costs no slot until the FIFO fills.
 
 Accumulators
 ------------
@@ -1259,7 +1371,15 @@ Accumulators
 At one store beat a cycle, each of the ``SOS_ACCUMULATORS`` = 4 accumulators
 takes a term every fourth cycle. The FP32 add with its feedback to the
 accumulator may therefore take up to 4 cycles, which lets LVT cells meet the
-loop at the slow corner.
+loop at the slow corner. The adder takes ``FP32_ADD_LATENCY`` = 4 cycles, so
+the sum of a slot leaves the adder in the cycle in which the next term of that
+slot arrives, and a bypass from the adder output serves that cycle. The RTL
+stops elaboration if ``FP32_ADD_LATENCY`` exceeds ``SOS_ACCUMULATORS``.
+
+After the chunk's last store beat the final sum reuses the same adder for 15
+cycles (acc[0] + acc[1], acc[2] + acc[3], then their sum). No store beat may
+reach the lanes in that window, and the schedule keeps store chunks at least
+512 cycles apart.
 
 Rescale time and scalar round trip
 ----------------------------------
@@ -1269,10 +1389,17 @@ a shard of 8,192 elements takes 1,024 cycles, against 512 for a reduce-scatter
 chunk at the link rate of 16 elements a cycle. The requirement is 4 elements a
 cycle for each multiplier.
 
-The scalar round trip is hidden when it is shorter than the time from the end
-of a group's store chunk to the start of its all-gather. That is at least the
-N chunk times of the next group's reduce-scatter, 1,024 cycles at N = 2, less
-the engine's own scalar latency (sum, square root, add and divide).
+The scalar round trip is hidden when the whole loop, the engine's own part
+included, is shorter than the time from the end of a group's store chunk to
+the start of its all-gather. That time is at least N chunk times, 1,024 cycles
+at N = 2, because the next group's reduce-scatter lies between them, or for the
+last group the all-gather of the group before. In a run of one group only the
+rest of RS0 lies between them, and the round trip is not hidden. The engine's
+own part is 45 cycles from the issue of the last store beat to sc_out_valid (2
+to the lane pins, 31 in the lanes, 12 in the scalar unit), and 114 cycles from
+the sc_in transfer to the first issue of the all-gather (the scale register is
+written at the 112th edge, and the issue's registered wait opens at the next),
+159 cycles in all.
 
 Cells and RESCALE_MULS
 ----------------------
@@ -1303,13 +1430,23 @@ takes them from there. No instance overrides a parameter.
    * - ``RESCALE_MULS``
      - 2, planned
      - multipliers in each lane (1, 2 or 4)
-   * - ``LANE_LATENCY``
-     - set in the package
-     - cycles from cmd_valid at the lane pins to out_valid at the lane pins,
-       for every operation with a result
    * - ``FP32_ADD_LATENCY``
-     - set in the package
-     - cycles of the pipelined FP32 adder, at most 4
+     - 4
+     - cycles of the pipelined FP32 adder (order and exponent difference,
+       align and add, normalize, round and special cases), at most
+       ``SOS_ACCUMULATORS``
+   * - ``RESCALE_MUL_LATENCY``
+     - 3
+     - cycles of a rescale multiplier
+   * - ``RESCALE_BEAT_CYCLES``
+     - 4 / ``RESCALE_MULS``, so 2
+     - cycles of one rescale beat, the least spacing of ``OP_RESCALE``
+       commands
+   * - ``LANE_LATENCY``
+     - 4 + ``RESCALE_MUL_LATENCY`` + ``RESCALE_BEAT_CYCLES``, so 9 (8 at 4
+       multipliers, 11 at 1)
+     - cycles from cmd_valid at the lane pins to out_valid at the lane pins,
+       for every operation with a result. Every lane path is padded to it.
    * - ``SOS_ACCUMULATORS``
      - 4
      - interleaved accumulators
@@ -1388,6 +1525,96 @@ In every reset run the testbench checks that no transfer completes at or after
 the first edge after the assertion, and it resets its neighbour models with the
 core.
 
+Directed cases
+--------------
+
+Each counterexample of the protocol models (see Protocol models) is a directed
+case at full size, carried by the run named. L1 to L6 come from the link model
+and I1 to I5 from the issue model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 34 14
+
+   * - Case
+     - Stimulus
+     - Check
+     - Run
+   * - L1 ``chunk_order_full_buffer`` (R9)
+     - N = 3 at p = 0, 1 and 2. The upstream model sends chunk p-1 at full
+       rate from the start, so the receive buffer holds 128 beats while the
+       engine still sends its own chunk. The downstream model returns its
+       first credits 200 cycles late.
+     - ltx carries the chunks in increasing q, the own chunk finishes before
+       the buffered chunk is taken, at most 128 lrx beats are ever without
+       their credit, and the run completes.
+     - ``+test=random_stalls``
+   * - L2 ``bypass_credit`` (R18)
+     - N = 3, p = 1, RS0 chunk 0 sent one beat at a time, each only when the
+       buffer is empty and gin and a transmit credit are ready, so that every
+       beat bypasses. More than 128 beats.
+     - exactly one lrx_credit pulse for each beat, the upstream model's count
+       never below 0 and back at 128 at the end, all 512 beats on ltx
+     - ``+test=workload``
+   * - L3 ``lone_core_reset`` (R4)
+     - core reset alone in mid-traffic with ltx credits outstanding, the
+       neighbour models reset with it. ltx_credit pulses during the reset and
+       at a full counter.
+     - after the reset exactly 128 beats on ltx before the first ltx_credit,
+       and no 129th beat from a pulse during the reset or at a full counter
+     - ``+test=reset_core``
+   * - L4 ``lrx_during_reset`` (R4)
+     - reset at the minimum length, lrx_valid high in every cycle of it,
+       including the last cycle before the release edge
+     - none of these beats is buffered or credited, no lrx_credit pulse for
+       them after the release, and the first beat taken is the first beat of
+       the new run
+     - ``+test=reset_core``, ``+test=reset_both``
+   * - L5 ``beats_before_start`` (R4)
+     - any N and p. The upstream model is started 300 cycles before the
+       engine and sends up to 128 beats before the engine's start.
+     - every early beat is kept, its credit returns only when the engine takes
+       it, and the streams match the model
+     - ``+test=ring2``, ``+test=random_stalls``
+   * - L6 ``bypass_after_buffered_beat``
+     - N = 3, p = 1, RS0 chunk 0. gin_valid low while one beat arrives on lrx,
+       then high in the cycle in which the next beat arrives. Repeated at
+       offsets of 0 to 3 cycles between the gin restart and the lrx arrival.
+     - ltx order and data (beat k before beat k+1), including the offset in
+       the cycle right after the buffer write
+     - ``+test=ring3_turn``
+   * - I1 ``turn_wait`` (R3)
+     - N = 3, p = 0, G = 1 and 3, short scalar round trip. The downstream
+       model withholds credits near the end of RS chunk 2 and returns one for
+       its last beat, after the first all-gather beats have reached the empty
+       buffer. Repeated with gin_valid low for 20 cycles near the end of
+       chunk 2, and at N = 4 with p = 0 and p = 1.
+     - RS chunk 2 beat 511 on ltx before AG chunk 0 beat 0, at most one beat
+       a cycle, and at least 2 idle cycles between them
+     - ``+test=ring3_turn``
+   * - I2 ``two_scales`` (R2)
+     - N = 4, p = 2 with a short round trip, and N = 3, p = 2, G = 2 with the
+       sums of groups 0 and 1 returned back to back before AG0, with different
+       values, also in the order group 1 then group 0
+     - AG0's shard rescaled with group 0's scale and AG1's with group 1's
+     - ``+test=ring4_short_scalar``
+   * - I3 ``last_all_gather_half`` (R5)
+     - G = 1, 2 and 3 at every position of N = 3
+     - the clipped output of every group, the last one especially, matches the
+       model
+     - ``+test=groups1``, ``+test=groups2``
+   * - I4 ``store_at_phase_turn``
+     - N = 3, p = 1, G = 2 and G = 1, with gin and lrx kept full so that the
+       next phase's first command issues in the cycle after the last store
+       beat
+     - the last words of the shard (word 511 of every lane) in AG0's output
+     - ``+test=groups2``
+   * - I5 ``rescale_at_phase_turn``
+     - N = 3, p = 1, G = 2, with group 1's sum held back until after AG0's
+       last rescale beat and different from group 0's
+     - beats 510 and 511 of AG0's rescaled chunk use group 0's scale
+     - ``+test=groups2``
+
 .. list-table:: Figures of the workload run
    :header-rows: 1
    :widths: 34 66
@@ -1408,66 +1635,292 @@ core.
 Protocol models
 ---------------
 
-``make model`` runs two Murphi models outside CI, each within five minutes, at
-the smallest sizes at which requests collide. Each model file states its sizes,
-which are chunks of a few beats and buffers of two beats.
+The link protocol and the issue pipeline were model-checked in Murphi before
+their RTL was written. ``make model`` runs both models outside CI with rumur.
+It compiles each verifier with ``cc -O2 -mcx16``, runs the checked
+configurations on four threads and the variants on one, and stops any run at
+300 s. It passes when every checked configuration reports no error and every
+variant in the table of rejected rules fails with its own error.
 
-``murphi/link.m`` models the link messages of a ring of engines and is checked
-at N = 2, 3 and 4. It covers credits, bypassed and buffered beats, chunk order
-and the ring reset. A beat or credit that a state does not expect is an error.
-It checks that no credit is lost or doubled, that every beat arrives in order
-at the chunk that expects it, that no beat is left after a run, that the
-earliest chunk can always move, and that every engine completes the run. It
-leaves out data values (a beat carries only its run, phase, chunk and index),
-the lane latency, the scalar arithmetic and stalls of the local and clipped
-streams, which it lets happen at any time.
+Link model
+~~~~~~~~~~
 
-``murphi/issue.m`` models the issue pipeline of one engine cycle by cycle and
-is checked at N = 2 and 3. It holds the schedule tables, the lane stages, the
-cut-through stages, the phase bit and the two scale registers, and only the
-stalls and bypasses of this specification. It checks the order on ltx and gout,
-that a rescale reads only its own group's store with its own group's scale, and
-that a half is never written while it holds a group not yet rescaled. It leaves
-out data values, the arithmetic, the AHB side, the crossings and the real
-pipeline lengths, and it takes the neighbours, the local stream and the scalar
-network as inputs free to act in any cycle.
+``murphi/link.m`` holds a ring of engines that act independently, one event at
+a time. Engine e transmits to engine e+1 and returns credits to engine e-1.
+Each engine has a receive buffer, a transmit credit counter that starts at the
+buffer depth, and the chunk order of the group schedule for three groups
+(RS0, RS1, AG0, RS2, AG1, AG2). A beat carries its run, phase, chunk and index.
+A beat that arrives bypasses the buffer when the buffer is empty and the
+engine can take the beat at once. Otherwise it enters the buffer. It may also
+enter the buffer when it could have bypassed it, which stands for a stall of
+the local stream or of the clipped output. Every beat that leaves the receive
+path returns a credit. The all-gather of group g waits until every engine has
+stored its shard of g, which stands for the scalar round trip.
 
-Each model is also run with one rule of this specification removed, and each
-such variant must fail with its own error. Each counterexample is a case for
-the testbench.
+A ring reset can happen once, in any state, and resets every engine together.
+An engine leaves reset only when nothing sent before the reset is still on its
+way to it, and beats and credits that arrive in reset are dropped. Software
+starts an engine only when every engine is out of reset, and an engine that
+has finished a run may start the next one while others still finish theirs.
+The state after a reset is the state at power-up, so every state is also
+reached with no reset left, and the deadlock and liveness checks see every
+state without the reset as a way out.
+
+A beat that a state does not expect is an error. So are a beat sent with no
+credit, a beat written into a full buffer and a credit that would take the
+counter past the depth.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 40 44
+   :widths: 30 70
+
+   * - Property
+     - Checked as
+   * - no credit lost or doubled
+     - invariant. For every link whose two ends are out of reset, the
+       sender's credits, the beats on the link, the beats in the receive
+       buffer and the credits on their way back add up to the depth.
+   * - no buffer overflow
+     - assertion at every write into a receive buffer
+   * - beats in order
+     - assertion that every beat taken is the next beat (run, phase, chunk
+       and index) of the chunk that its engine is in
+   * - no beat left after a run
+     - invariant
+   * - the earliest chunk can always move
+     - invariant. Among the engines in the earliest chunk of the ring, one
+       can issue at once, or a beat or credit that it waits for is on its way.
+   * - every engine completes the run
+     - liveness (from every state, a state in which every engine is done can
+       be reached) and the deadlock check
+
+Issue pipeline model
+~~~~~~~~~~~~~~~~~~~~
+
+``murphi/issue.m`` holds one engine at ring position p, with one rule firing
+per core clock cycle. Its start state chooses p, the group count (1, 2 or 3),
+the cut-through latency (1 or 2 cycles) and the rescale interval (1, 2 or 4
+cycles, for 4, 2 or 1 multipliers). The model holds these parts:
+
+* the issue stage with the tables of the group schedule, the phase bit and
+  the all-gather's wait for its scale
+* the lane pipeline with the two memory halves, and the cut-through stages
+* the transmit register, which takes one beat a cycle
+* the receive capture register, the bypass and the receive buffer
+* the staging buffer and the clipped output reservation
+* the transmit credit counter and the two scale registers
+
+In every cycle the inputs choose freely whether a beat arrives on lrx (when
+the upstream engine holds a credit) and on gin, whether a credit returns on
+ltx_credit, whether gout takes a beat, and whether a global sum returns. A sum
+may return for any outstanding group and in any order. The stalls are those of
+Issue and flow control and no others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Size
+     - Model
+     - Design
+   * - ring size
+     - 2 and 3 (link model also 4)
+     - 2 to 64
+   * - group count
+     - 1 to 3 (link model 3)
+     - 1 to 65,535
+   * - beats in a chunk, words in a shard
+     - 3
+     - 512
+   * - receive buffer and initial credits
+     - 2
+     - 128
+   * - staging buffer
+     - 2
+     - 128
+   * - clipped output slots
+     - 2
+     - 12 and the output register
+   * - issue to the transmit register through the lanes
+     - 4 cycles
+     - ``LANE_LATENCY`` + 2 = 11 cycles
+   * - issue to the transmit register by cut-through
+     - 1 or 2 cycles
+     - 2 cycles
+   * - lane stage of the rescale read, the multiply and the store write
+     - 1, 2 and 3
+     - half chosen at stage 1 for a read and at stage 4 for a write, scale
+       taken at stage 1
+   * - cycles between rescale commands
+     - 1, 2 or 4
+     - ``RESCALE_BEAT_CYCLES``
+
+The model checks the following by assertion, in the cycle in which the fault
+would occur.
+
+* Every beat written to the transmit register is the next one in the engine's
+  transmit order, and at most one beat is written in a cycle (Design review,
+  R3).
+* Every beat into the clipped output is the next one in chunk order.
+* Every beat taken from the receive path or the staging buffer is the one that
+  the schedule expects.
+* A store never writes a word that holds a group not yet rescaled. A rescale
+  reads the word that its own group stored, and reads it once.
+* A rescale multiplies by its own group's scale (Design review, R2 and R5).
+* No half is read and written in the same cycle.
+* No half holds two groups in flight, so the scalar unit's two registers
+  suffice.
+
+Invariants check that transmit credits are conserved, that the clipped output
+stays within its reservation, and that at the end of a run every stream is
+complete. Within a run every count only grows and every pipeline only drains,
+so the only cycles in the state graph are steps that change nothing. The
+deadlock check therefore reports any state from which the run cannot finish,
+and no liveness property is needed.
+
+Both models also carry cover properties, each of which must be reached or the
+run fails. They show that the checks meet the cases that they are about: a
+full receive buffer, a transmit that waits on a full downstream buffer, a run
+after a ring reset, two runs at once on the ring, a cut-through beat held by
+lane beats, a bypassed beat, both scales valid at once, and a change of phase
+or of the read half while a store or rescale is in the lanes.
+
+Rules that the models settled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Chunks are handled in increasing q at every engine. Own chunk first
+  deadlocks with a buffer shorter than a chunk (Design review, R9).
+* A credit returns for every beat that leaves the receive path, bypassed or
+  buffered (Design review, R18).
+* A beat bypasses the receive buffer only when the buffer holds no beat. A
+  beat counts as buffered from the cycle of its write, before it can be read.
+* The receive path takes beats whenever the core is out of reset, before the
+  engine's own start and after its run has ended. The next run's beats from an
+  engine that was started early wait behind the previous run's last beats.
+* Nothing sent before a ring reset may arrive after it, so each end of a link
+  must stay in reset until every beat and credit that the other end sent
+  before its own reset has arrived. A reset of one engine alone is not
+  supported (Design review, R4).
+* A cut-through beat is issued only when no lane command with ``to_tx`` is
+  between issue and the transmit register. The rule holds for any difference
+  between the two path lengths, because it counts every command in flight.
+* The lane takes phase and scale with its commands, so the top may change both
+  pins in any cycle.
+* The all-gather of group g opens once the scale of g is valid and stays open
+  to its end. The issue of its last rescale beat clears the valid bit. Global
+  sums may return in any order, and each one goes to the register of its
+  group's half.
+* The two halves need no interlock. At every ring position, at least N chunk
+  times lie between the rescale of a word in AG g and the store to the same
+  word in RS g+2.
+* The scalar round trip never holds up the ring. When any engine reaches the
+  all-gather of g, every engine has already stored its shard of g. The state
+  count of the link model is the same with and without that wait.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link model leaves out data values, since a beat carries only its labels.
+It also leaves out the lane latency: a beat is on the link when it issues, and
+the link's delay stands for the lanes and the wire. The local stream and the
+clipped output are free, and the scalar values are not modelled. Credits are
+single messages in any number rather than one pulse a cycle. A reset of one
+engine alone appears only as a rejected variant. The fabric reset, the AHB
+registers and the configuration are left out.
+
+The issue model has one engine, and its neighbours are abstract. The upstream
+engine sends the beats of its schedule whenever it holds a credit, and a
+credit returns to it in the cycle that its beat leaves the receive path. The
+downstream engine returns credits in any cycle. The model leaves out data
+values, the arithmetic, the scale unit's busy time (only a round trip per
+group is modelled), the sc_out and sc_in handshakes, the nonfinite flag, the
+receive buffer's read latency (a buffered beat can be taken in the next
+cycle), and the lanes' single scale register (each command carries its own
+scale). Resets, which the link model covers, the AHB side and the clock
+crossings are also left out. Both models run only at the sizes in the table
+above.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Configuration
+     - States
+     - Time on 4 threads
+   * - link, ring of 2
+     - 5,658
+     - under 1 s
+   * - link, ring of 3
+     - 70,282
+     - 1 s
+   * - link, ring of 4
+     - 742,662
+     - 22 s
+   * - issue, ring of 2
+     - 529,832
+     - 9 s
+   * - issue, ring of 3
+     - 1,203,002
+     - 22 s
+
+A whole ``make model``, compiling included, takes about 3 minutes. Each variant
+below is the checked model with one rule replaced by the rejected one. It fails
+with the error shown, the link variants within a second and the issue variants
+within 35 s, and its counterexample is the directed case named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 30 16
 
    * - Model
-     - Rule removed
-     - Error expected
+     - Rule replaced
+     - Error
+     - Case
    * - link
-     - chunks in increasing q at every engine (own chunk first instead)
+     - chunks in increasing q, by own chunk first
      - deadlock
+     - L1
    * - link
-     - a credit for every beat that leaves the receive path (only buffered
-       beats instead)
-     - credit lost or doubled
+     - a credit for every beat that leaves the receive path, by a credit for
+       buffered beats only
+     - no credit lost or doubled
+     - L2
    * - link
-     - the ring reset (one engine reset alone instead)
-     - credit lost or doubled
+     - the ring reset, by a reset of one engine alone
+     - no credit lost or doubled
+     - L3
    * - link
-     - the minimum reset length (shorter than the flight time instead)
-     - credit lost or doubled
+     - a reset longer than the flight, by a shorter one
+     - no credit lost or doubled
+     - L4
+   * - link
+     - beats taken whenever out of reset, by beats dropped before the start
+     - no credit lost or doubled
+     - L5
+   * - link
+     - bypass only with the buffer empty, by bypass with beats buffered
+     - beat out of order
+     - L6
    * - issue
-     - the wait at the turn to cut-through
+     - the wait at the turn to cut-through, removed
      - beat overtaken on link transmit
+     - I1
    * - issue
-     - the second scale register
+     - two scale registers, by one
      - rescale with another group's scale
+     - I2
    * - issue
-     - the flip before the last all-gather
+     - the flip before the last all-gather, removed
      - rescale reads a word never stored
+     - I3
    * - issue
-     - phase taken with each command (the pin's current value instead)
+     - phase taken with each command, by the lane's current phase
      - half written while it holds a group not yet rescaled
+     - I4
    * - issue
-     - scale taken with each command (the pin's current value instead)
+     - scale taken with each command, by the lane's current scale
      - rescale with another group's scale
+     - I5
