@@ -1,0 +1,172 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+SIGNOFF ?= signoff
+
+# one 8-thread run at a time, so that runs repeat exactly
+NUM_CORES := 8
+
+BUILD := build/flow
+WORK_HOME := $(CURDIR)/$(BUILD)
+STAMPS := $(BUILD)/stamps
+LANE_RESULTS := $(WORK_HOME)/results/asap7/are_lane/base
+TOP_RESULTS := $(WORK_HOME)/results/asap7/are_top/base
+
+# the platform rewrites DONT_USE_CELLS, so it goes on the command line;
+# synthesis maps to LVT alone and leaves SLVT to timing repair
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+DONT_USE_SYNTH := $(DONT_USE) SDF* *_ASAP7_75t_SL
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(2)'
+
+design_files = $(shell $(PYTHON_EXE) flow/scripts/design_files.py $(1))
+LANE_RTL = $(call design_files,designs/are_lane.json)
+TOP_RTL = $(call design_files,design.json)
+TOOLS = $(shell yosys -V; openroad -version)
+
+# stamps: a .hash file is rewritten only when the content of its inputs
+# changes, so a stage reruns on new content and never on new dates alone; a
+# stage's hash names the one before it, which is then always computed first
+define rehash
+@mkdir -p $(@D)
+@set -e; { for file in $(1); do sha256sum $$file; done; echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: all lane top
+all: top
+lane: lane-place
+top: top-place
+
+# lane
+LANE_FLOW := flow/are_lane/config.mk flow/scripts/design_files.py
+LANE_SDC := constraints/are_lane.sdc constraints/are_lane_shift.sdc constraints/are_lane_ports.sdc
+
+$(STAMPS)/are_lane/synth.hash: FORCE designs/are_lane.json
+	$(call rehash,designs/are_lane.json $(LANE_RTL) $(LANE_FLOW) $(LANE_SDC),$(DONT_USE_SYNTH) $(TOOLS))
+
+$(STAMPS)/are_lane/synth.done: $(STAMPS)/are_lane/synth.hash
+	$(call orfs,are_lane,$(DONT_USE_SYNTH)) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(STAMPS)/are_lane/floorplan.hash: FORCE $(STAMPS)/are_lane/synth.hash
+	$(call rehash,$(STAMPS)/are_lane/synth.hash flow/are_lane/macros.tcl flow/are_lane/pdn.tcl flow/scripts/scan_swap.tcl,$(DONT_USE))
+
+$(STAMPS)/are_lane/floorplan.done: $(STAMPS)/are_lane/floorplan.hash $(STAMPS)/are_lane/synth.done
+	$(call orfs,are_lane,$(DONT_USE)) do-floorplan
+	touch $@
+
+$(STAMPS)/are_lane/place.hash: FORCE $(STAMPS)/are_lane/floorplan.hash
+	$(call rehash,$(STAMPS)/are_lane/floorplan.hash flow/are_lane/pins.tcl flow/scripts/scan_stitch.tcl,$(DONT_USE))
+
+$(STAMPS)/are_lane/place.done: $(STAMPS)/are_lane/place.hash $(STAMPS)/are_lane/floorplan.done
+	$(call orfs,are_lane,$(DONT_USE)) do-place
+	touch $@
+
+# the lane's abstract and timing views, one corner a session; from the
+# placed lane until the lane is routed
+LANE_VIEW_SOURCE := 3_place
+lane_view = $(call orfs,are_lane,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_views.tcl \
+	RUN_LOG_NAME_STEM=lane_views_$(1) VIEW_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=$(1)
+
+$(STAMPS)/are_lane/abstract.hash: FORCE $(STAMPS)/are_lane/place.hash
+	$(call rehash,$(STAMPS)/are_lane/place.hash flow/scripts/lane_views.tcl,$(LANE_VIEW_SOURCE))
+
+$(STAMPS)/are_lane/abstract.done: $(STAMPS)/are_lane/abstract.hash $(STAMPS)/are_lane/place.done
+	$(call lane_view,slow)
+	$(call lane_view,fast)
+	$(call lane_view,typ)
+	touch $@
+
+.PHONY: lane-synth lane-floorplan lane-place lane-abstract
+lane-synth: $(STAMPS)/are_lane/synth.done
+lane-floorplan: $(STAMPS)/are_lane/floorplan.done
+lane-place: $(STAMPS)/are_lane/place.done
+lane-abstract: $(STAMPS)/are_lane/abstract.done
+
+# top: the netlist alone needs no lane views
+TOP_FLOW := flow/are_top/config.mk flow/are_top/synth_canonicalize.tcl flow/scripts/design_files.py
+TOP_SDC := constraints/are_top.sdc constraints/are_top_shift.sdc constraints/are_top_ports.sdc
+
+$(STAMPS)/are_top/netlist.hash: FORCE design.json
+	$(call rehash,design.json $(TOP_RTL) $(TOP_FLOW) $(TOP_SDC),$(DONT_USE_SYNTH) $(TOOLS))
+
+$(STAMPS)/are_top/netlist.done: $(STAMPS)/are_top/netlist.hash
+	$(call orfs,are_top,$(DONT_USE_SYNTH)) do-yosys-canonicalize do-yosys LANE_VIEWS=none
+	touch $@
+
+$(STAMPS)/are_top/synth.hash: FORCE $(STAMPS)/are_top/netlist.hash $(STAMPS)/are_lane/abstract.hash
+	$(call rehash,$(STAMPS)/are_top/netlist.hash $(STAMPS)/are_lane/abstract.hash,)
+
+$(STAMPS)/are_top/synth.done: $(STAMPS)/are_top/synth.hash $(STAMPS)/are_top/netlist.done $(STAMPS)/are_lane/abstract.done
+	$(call orfs,are_top,$(DONT_USE_SYNTH)) do-1_synth
+	touch $@
+
+$(STAMPS)/are_top/floorplan.hash: FORCE $(STAMPS)/are_top/synth.hash
+	$(call rehash,$(STAMPS)/are_top/synth.hash flow/are_top/macros.tcl flow/are_top/fence.tcl flow/are_top/pdn.tcl flow/scripts/scan_swap.tcl,$(DONT_USE))
+
+$(STAMPS)/are_top/floorplan.done: $(STAMPS)/are_top/floorplan.hash $(STAMPS)/are_top/synth.done
+	$(call orfs,are_top,$(DONT_USE)) do-floorplan
+	touch $@
+
+$(STAMPS)/are_top/place.hash: FORCE $(STAMPS)/are_top/floorplan.hash
+	$(call rehash,$(STAMPS)/are_top/floorplan.hash flow/are_top/pins.tcl flow/are_top/global_placed.tcl flow/scripts/scan_stitch.tcl,$(DONT_USE))
+
+$(STAMPS)/are_top/place.done: $(STAMPS)/are_top/place.hash $(STAMPS)/are_top/floorplan.done
+	$(call orfs,are_top,$(DONT_USE)) do-place
+	touch $@
+
+.PHONY: top-netlist top-synth top-floorplan top-place
+top-netlist: $(STAMPS)/are_top/netlist.done
+top-synth: $(STAMPS)/are_top/synth.done
+top-floorplan: $(STAMPS)/are_top/floorplan.done
+top-place: $(STAMPS)/are_top/place.done
+
+# placed timing, congestion and layout picture of each level
+.PHONY: lane-report top-report
+lane-report: $(STAMPS)/are_lane/place.done
+	$(call orfs,are_lane,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl \
+		RUN_LOG_NAME_STEM=report_placed PICTURE=$(CURDIR)/runs/lane_place.png
+top-report: $(STAMPS)/are_top/place.done
+	$(call orfs,are_top,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl \
+		RUN_LOG_NAME_STEM=report_placed PICTURE=$(CURDIR)/runs/top_place.png
+
+# CI: the lane through placement, held to its constraints, macros and grid
+.PHONY: ci-flow
+ci-flow: $(STAMPS)/are_lane/place.done
+	$(call orfs,are_lane,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl \
+		RUN_LOG_NAME_STEM=check_placed
+
+# CI: signoff's early checks, on the placed lane and the top's netlist
+.PHONY: early
+early: $(STAMPS)/are_lane/place.done $(STAMPS)/are_top/netlist.done
+	$(SIGNOFF) run signoff/are_lane.toml --early $(LANE_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/are_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# CI: the floorplan and scan targets, on every placed level
+.PHONY: check-floorplan check-floorplan-lane check-floorplan-top
+check-floorplan: check-floorplan-lane check-floorplan-top
+check-floorplan-lane: $(STAMPS)/are_lane/place.done
+	$(call orfs,are_lane,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+		RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(LANE_RESULTS)/3_place.odb
+check-floorplan-top: $(STAMPS)/are_top/place.done
+	$(call orfs,are_top,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+		RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(TOP_RESULTS)/3_place.odb \
+		LANE_ODB=$(LANE_RESULTS)/3_place.odb
+
+# what CI runs on every landing
+.PHONY: test
+test: bench ci-flow early check-floorplan-lane
+
+.PHONY: model
+model:
+	$(MAKE) -C murphi
+
+.PHONY: bench
+bench:
+	$(SIGNOFF) run signoff/are_lane.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/are_top.toml --only lock,design,bench

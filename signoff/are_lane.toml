@@ -1,0 +1,36 @@
+include = "signoff/are_lane.limits.toml"
+design = "designs/are_lane.json"
+
+[files]
+synth = "build/flow/results/asap7/are_lane/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/are_lane/base/6_final.odb"
+gds = "build/flow/results/asap7/are_lane/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/are_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/are_lane_shift.sdc"]
+
+# the lane's own port budgets: every port is registered inside the lane and
+# at the top, and 60% of the period is left to the top
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops after synthesis and stitches the chains by location"
+
+[power]
+mode = "func"
