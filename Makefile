@@ -168,5 +168,5 @@ model:
 
 .PHONY: bench
 bench:
-	$(SIGNOFF) run signoff/are_lane.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/are_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/are_lane.toml --only lock,design,bench --out build/signoff/are_lane.bench
+	$(SIGNOFF) run signoff/are_top.toml --only lock,design,bench --out build/signoff/are_top.bench

@@ -4,11 +4,12 @@ Torrent-ARE design review
 
 The plan was reviewed against the requirements by readers who had no part in
 it, each working concrete cases through it. Findings R1 to R18 come from that
-review, and cases C1 to C4 from a second reading of the plan. Each row gives
-the failing case, its severity, the change that it made to the design or the
-reason for none, and the test or run that covers it. Testbench runs are named
-by their plusarg, directed cases by their identifier in the Specification,
-section Directed cases, and signoff checks by their name.
+review, and cases C1 to C4 from a second reading of the plan. Findings R19 and
+R20 come from the trial placement of the top and change the floorplan. Each
+row gives the failing case, its severity, the change that it made to the
+design or the reason for none, and the test or run that covers it. Testbench
+runs are named by their plusarg, directed cases by their identifier in the
+Specification, section Directed cases, and signoff checks by their name.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +35,8 @@ section Directed cases, and signoff checks by their name.
        the utilization script, signoff placement and routing
    * - R2
      - With N = 2 the global sum of g+1 can return near cycle 1,300 while engine 0
-       rescales g in cycles 2,055 to 3,080, so one scale register clips part of
-       g with the scale of g+1. N = 4 at p = 2 fails the same way.
+       rescales g from about cycle 3,080 to 5,130, so one scale register
+       clips part of g with the scale of g+1. N = 4 at p = 2 fails the same way.
      - high
      - one scale register for each half, written by group number, and a
        wait of the whole all-gather for its own half's scale
@@ -95,7 +96,7 @@ section Directed cases, and signoff checks by their name.
        multipliers.
      - medium
      - the clipped output FIFO holds the whole reservation loop, issue to
-       release, ``LANE_LATENCY`` + 3 = 12 entries before the output register
+       release, ``LANE_LATENCY`` + 3 = 14 entries before the output register
      - ``+test=workload`` figures with gout_ready high, signoff goals
    * - R9
      - Handling chunks in increasing q leaves each link idle for one chunk time
@@ -120,7 +121,8 @@ section Directed cases, and signoff checks by their name.
        buffers on each of the 2,208 lane and 640 register-file macro inputs,
        5,700 cells or more.
      - medium
-     - the parameter is set from the expected placed count. Fixing it at 2
+     - the parameter is set from the expected placed count, about 152,000
+       cells at 1, 170,000 at 2 and 206,000 at 4, so it is 1. Fixing it at 2
        was not taken, because the requirements name it as the sizing parameter.
      - trial synthesis and placement records in ``runs/``, signoff size
    * - R12
@@ -198,7 +200,24 @@ section Directed cases, and signoff checks by their name.
        cross a macro column, against 512 link nets at the east end and as
        many gin and gout nets at the west end.
      - high
-     - strip sized at the macro columns, counting only M6 over the macros and
-       M4 beside them, about 45 um, taken before the lanes' outline is frozen
-     - trial floorplan and global route records of the top in ``runs/``, the
-       floorplan check script
+     - the strip is checked at the macro columns as well, counting only M6
+       over the macros and M4 beside them, before the lanes' outline is
+       frozen. The columns need about 45 um, less than the plain cut (R19).
+     - top trial placement record (``runs/top_trial_place.rst``, 551 and 578
+       nets across the columns), the floorplan check script
+   * - R19
+     - The placed top's busiest east-west cut, at x = 260 um, carries 1,428
+       nets, 1.7 times the plan's estimate of about 830. A 45 um strip carries
+       about 985 at 60% of its M4 and M6 tracks.
+     - high
+     - a strip of about 65 um, with the lanes made wider and lower at the same
+       54% and the die grown to 466.56 x 233.28 um
+     - top trial placement record (``runs/top_trial_place.rst``)
+   * - R20
+     - With lanes at 54%, a 2:1 die and a 65 um strip, the trial outline of
+       466.56 x 233.28 um is at 41.1% flat utilization. A 2:1 die at 52%
+       would leave the lanes about 75% full.
+     - high
+     - none yet. The conflict with the 52% rule is open, and RTL freeze
+       settles the outline.
+     - the floorplan check script's utilization target

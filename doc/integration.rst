@@ -74,7 +74,7 @@ Ring wiring
 
 Link timing
    The link keeps full rate while the flight of a beat and of its returned
-   credit take at most 112 core cycles together (Specification, section Sizes
+   credit take at most 110 core cycles together (Specification, section Sizes
    and margins, Credit depth).
 
 Ring reset and link timing

@@ -20,7 +20,7 @@ Every output comes straight from a flop. The only logic between that flop and
 the pin is the AND with the domain's synchronized reset on each ready and valid
 output (gin_ready, gout_valid, sc_out_valid, sc_in_ready, ltx_valid,
 lrx_credit, ahb_hreadyout). The link transmit registers stand in the transmit
-region of the floorplan, so their nets to the pins are buffered wire.
+fence of the floorplan, so their nets to the pins are buffered wire.
 
 Every input goes into a register at the pin, except these, which feed the
 next-state logic of their output registers directly.
@@ -647,7 +647,7 @@ gin and gout are valid and ready streams of one beat a cycle at most.
   beats, for each group its chunks q = 0 to N-1 in order.
 * With gout_ready held high the clipped output runs at the rate at which the
   beats are produced, with no gap of its own. With gout_ready low the engine
-  holds up to 12 beats in its FIFO beyond the one shown, and then stops
+  holds up to 14 beats in its FIFO beyond the one shown, and then stops
   issuing commands bound for gout.
 * gout_ready may change in any cycle, and every beat is transferred exactly
   once.
@@ -700,7 +700,7 @@ Latencies at the ports
 ======================
 
 The table gives the cycles from an event at the pins to its first effect at
-the pins, with L = ``LANE_LATENCY`` = 9, when nothing else holds the engine
+the pins, with L = ``LANE_LATENCY`` = 11, when nothing else holds the engine
 back (the buffers empty, credits and output slots free, the other input of the
 command already staged). An event in cycle t has its effect in cycle t + n.
 
@@ -710,7 +710,7 @@ command already staged). An event in cycle t has its effect in cycle t + n.
 
    * - From, to
      - Cycles
-     - At L = 9
+     - At L = 11
    * - beat on lrx, to the same beat on ltx by the cut-through
      - ``CUT_THROUGH_CYCLES``
      - 4
@@ -719,16 +719,16 @@ command already staged). An event in cycle t has its effect in cycle t + n.
      - 2
    * - beat on lrx, to its partial or rescaled result on ltx through the lanes
      - L + 4
-     - 13
+     - 15
    * - beat on lrx, to the same beat on gout (all-gather)
      - L + 4
-     - 13
+     - 15
    * - transfer on gin, to its result on ltx (start chunk)
      - L + 5
-     - 14
+     - 16
    * - ltx_credit pulse with no credit left, to the beat that waited on ltx
      - 5 by the cut-through, L + 5 through the lanes
-     - 5, 14
+     - 5, 16
    * - last store beat of a chunk on lrx, to sc_out_valid
      - 46
      - 46
@@ -736,11 +736,11 @@ command already staged). An event in cycle t has its effect in cycle t + n.
        first beat on ltx by the cut-through, or on ltx or gout through the
        lanes
      - 117 by the cut-through, 114 + L + 3 through the lanes
-     - 117, 126
+     - 117, 128
    * - sc_in transfer of a NaN, infinite or negative sum while the all-gather
        waits, to its first beat out, as above
      - 6 by the cut-through, 3 + L + 3 through the lanes
-     - 6, 15
+     - 6, 17
 
 A beat that finds the cut-through path free takes exactly
 ``CUT_THROUGH_CYCLES``, and the testbench reports the most over such beats as

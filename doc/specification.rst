@@ -730,7 +730,7 @@ free. The sizing rule follows from that loop.
    can be reserved again, with gout_ready held high.
 
 A shorter FIFO limits gout to depth / loop of full rate (Design review, R8).
-The FIFO has ``LANE_LATENCY`` + 3 = 12 entries (``rtl/are_clipped_out.sv``),
+The FIFO has ``LANE_LATENCY`` + 3 = 14 entries (``rtl/are_clipped_out.sv``),
 derived in Sizes and margins, and the output register holds one beat more.
 gout_ready feeds the next state of the output register directly, so a beat is
 neither lost nor repeated when gout_ready changes in any cycle (Design review,
@@ -902,9 +902,16 @@ passes each reset pin straight through its synchronizer, so the tester drives
 the reset nets directly.
 
 Clock gates are ICG cells behind ``are_clock_gate``, with their test enable on
-scan_en, so every gated clock runs in shift. The flow leaves scan_en free, so
-that the gated registers are timed and repaired in func. Signoff's modes then
-hold it by case analysis (Design review, R15).
+scan_en, so every gated clock runs in shift.
+
+The func constraints, which the flow also uses, hold scan_mode at 0 by case
+analysis, because in func it only selects the reset synchronizers' bypass.
+Left free in the flow, its path through the bypass into ahb_hreadyout missed
+by 164 ps at the floorplan. scan_en is left free in func, in the flow and in
+signoff, so that the gated registers and the scan enable tree are timed and
+repaired. Only signoff's shift mode holds it, at 1, by case analysis (Design
+review, R15). The budgets of the scan ports are in Sizes and margins, section
+Port budgets.
 
 The flow replaces the flops by scan flops and stitches the chains by location.
 The scan ports are declared in the RTL with the outputs tied low.
@@ -1050,23 +1057,30 @@ Outline
 The top outline is a 2:1 rectangle with its long edge east to west. It is set
 at RTL freeze from 52% utilization of all cells and macros of every level over
 the die area. The project's own utilization script measures this, because
-signoff's figure at the top counts each lane by its outline. Sizes and
-margins gives the estimate.
+signoff's figure at the top counts each lane by its outline.
+
+The trial outline is 466.56 x 233.28 um, which the top trial placement used,
+at 41.1% flat utilization. The 52% rule cannot hold together with lanes at
+54%, a 2:1 die and a 65 um strip, because a 2:1 die at 52% would leave the
+lanes about 75% full. This is open, and RTL freeze settles it (Design review,
+R20). Sizes and margins, section Die, gives the areas.
 
 Lanes
 -----
 
-The lanes stand in one row along the south edge, lane 0 at the west to lane 3
-at the east, all in orientation R0. The channels between them are plain, about
-5 um and at most 12 um. Each lane has its pins on its north edge, on M5, with
-its clock pin at the centre of that edge.
+The lanes stand in one row along the south edge, above the band of rows for
+the south pins (see Pins), lane 0 at the west to lane 3 at the east, all in
+orientation R0. The channels between them are plain, 5.4 um in the trial
+floorplan and at most 12 um. Each lane has its pins on its north edge, on M5,
+with its clock pin at the centre of that edge.
 
 Inside a lane the four SRAMs stand in a row along its south edge as two
 mirrored pairs, half 0 at the west and half 1 at the east. In each pair the
 west macro is MY and the east macro R0, so their pins face a shared channel
 inside the pair. The lane's logic lies between the SRAMs and its pins. Lanes
 start at 54% utilization for the trial floorplan and take the height that the
-north strip leaves at RTL freeze.
+north strip leaves at RTL freeze. The trial lane outline is 112.05 x 161.19 um
+at 54.8%.
 
 North strip
 -----------
@@ -1084,7 +1098,7 @@ derived in Sizes and margins. Its units are placed by the data flow.
      - link capture registers, receive buffer (4 register files), link pins
    * - middle
      - issue logic, scalar unit, AHB registers and run control, the transmit
-       region (see Provision for B0)
+       fence (see Provision for B0)
    * - west end
      - staging buffer (4 register files), clipped output FIFO and output
        register, gin and gout pins
@@ -1122,9 +1136,12 @@ Pins
      - sc_*, ahb_*
      - M7, near the middle of the edge
 
-The south pins reach their registers in the strip on M7 over the lanes. The
-top places no cell over a lane, so these nets have no buffer. Their budgets
-leave time for the wire (see Sizes and margins).
+A band of rows 2.7 um tall runs along the south edge under the lanes and holds
+the buffers and registers of the south pins. The 159 nets between the band and
+the strip cross the lanes on M7, where no repeater can stand, so timing
+repair leaves them without repeaters. Their budgets leave time for the wire
+(see Sizes and margins), and signoff judges their slew on the extracted
+wires.
 
 Routing layers
 --------------
@@ -1142,13 +1159,17 @@ alike tighten (see Sizes and margins, Port budgets). B0 is an ECO on A0's
 routed top. It adds no flop, touches no clock cell and changes at most 1,500
 top cells, and it must be equivalent to the frozen RTL.
 
-A0 is built for it now. The transmit output registers (ltx_valid and
-ltx_data), the ltx_credit input register and the credit counter are fenced in
-a placement region at 40 to 55% of the die width in the strip. The region is not
-exclusive, so other cells may share it. From there the A0 east pins are about
-185 to 246 um away and any B0 pin in the west half of the north edge is at
-most about 250 um away, both within reach of buffered wire in their budgets. In
-A0 the nets from the region to the east pins load the east half of the strip.
+A0 is built for it now. The 267 registers of the transmit unit
+(``u_transmit``) are held in the strip at 40 to 55% of the die width. They are
+the transmit output registers (ltx_valid and ltx_data), the ltx_credit input
+register and the credit counter. An exclusive region over the strip's height
+fences them during global placement only, because OpenROAD's detailed
+placement rejects regions in this release. The region is then removed, the
+registers stay where the placer put them, and the floorplan check holds them
+to 40 to 55% of the width. In the trial outline the A0 east pins are about 210
+to 280 um from there, and any B0 pin in the west half of the north edge is at
+most about 257 um away, both within reach of buffered wire in their budgets. In
+A0 the nets from the fence to the east pins load the east half of the strip.
 In B0 the new nets load the west half by the same amount, and the strip there
 keeps placement room for their buffers. The cut-through already uses its four
 stages in A0, so B0 cannot add a stage.
@@ -1199,8 +1220,9 @@ each bump, not at one point a bump (Design review, R16).
 Sizes and margins
 =================
 
-The figures in this section are estimates until trial synthesis and placement
-replace them. The records in ``runs/`` give the measured values.
+The strip, die and cell figures below are taken from the trial synthesis and
+placement records in ``runs/``. They remain estimates until the clock tree,
+hold repair and routing have run.
 
 North strip height
 ------------------
@@ -1215,54 +1237,56 @@ detours. M4 has a track every 48 nm and M6 every 64 nm.
    :widths: 30 40 30
 
    * - Cut
-     - Nets
+     - Nets in the trial placement
      - Capacity of a strip H um tall
-   * - plain logic, middle of the strip
-     - 256 slice nets to the lanes, 256 lane output nets, 256 link transmit
-       nets, about 60 control nets, about 830 in all
+   * - plain logic, x = 260 um
+     - 1,428
      - 0.6 x (H / 0.048 + H / 0.064) = 21.9 H
    * - register-file columns at each end
-     - 512 link (or gin and gout) nets and about 50 control, clock, reset and
-       scan nets, about 560 in all
+     - 551 and 578
      - 0.6 x (H / 0.064 + (H - 33.6) / 0.048) = 21.9 H - 420
 
-At the plain cut, 830 nets need H of about 38 um. The register files are 33.6
-um tall and block M1 to M4, so over a macro column only M6 crosses, and M4
-only in the band beside the macros (Design review, C4). There 560 nets need H
-of about 45 um. The strip is therefore about 45 um tall, which also gives the
-plain cut about 18% of spare capacity. The height is taken from the lanes
-before their outline is frozen.
+The nets are those that the top trial placement record
+(``runs/top_trial_place.rst``) counts on the placed top. The plan estimated
+about 830 at the plain cut, from the slice nets to the lanes, the lane
+outputs, the link transmit nets and the control nets. The placed cut carries
+1.7 times that, because the lanes' 256 result nets, the transmit registers'
+256 nets to the east pins, the staging and receive slices, the cut-through
+and the scan chains all pass there. It needs H of about 65 um (Design review,
+R19).
+
+The register files are 33.6 um tall and block M1 to M4, so over a macro column
+only M6 crosses, and M4 only in the band beside the macros (Design review, C4).
+At H = 65 um a column carries about 1,000 nets, so the columns are not the
+limit. The strip is therefore about 65 um tall (65.2 um in the trial
+floorplan). The height is taken from the lanes before their outline is
+frozen.
 
 Die
 ---
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 50
 
    * - Item
-     - Count
      - Area
-   * - lane SRAMs
-     - 16 x 16.72 x 84 um
+   * - lane SRAMs, 16 x 16.72 x 84 um
      - 22,472 um2
-   * - register files
-     - 8 x 8.36 x 33.6 um
+   * - register files, 8 x 8.36 x 33.6 um
      - 2,247 um2
-   * - cells, at about 0.15 um2 a placed cell
-     - 126,000
-     - 18,900 um2
-   * - all cells and macros
-     -
-     - 43,619 um2
+   * - placed cells of every level in the trial placements
+     - about 19,990 um2
+   * - all cells and macros, as the floorplan check measures them
+     - 44,713 um2
    * - die at 52%, 2:1
-     -
-     - 83,882 um2, about 410 x 205 um
+     - 85,990 um2, about 415 x 207 um
+   * - trial die, 466.56 x 233.28 um
+     - 108,839 um2, 41.1% used
 
-With a 45 um strip, the lanes are about 98 x 158 um each after three channels
-and the margins. A lane holds 5,618 um2 of SRAM and about 4,050 um2 of cells,
-about 62% of its outline. The strip holds about 4,950 um2 in 18,450 um2, about
-27%, which leaves the room for the B0 buffers.
+Each trial lane holds 5,618 um2 of SRAM and 3,895 um2 of cells. The strip of
+65.2 um holds about 6,270 um2 of cells and register files in about 30,300
+um2, about 21%, which leaves room for the B0 buffers.
 
 Cut-through stages
 ------------------
@@ -1288,13 +1312,13 @@ wire cannot be absorbed by extra stages.
      - east end of the strip
    * - 4
      - transmit output
-     - transmit region
+     - transmit fence
 
 The capture and output registers are set by the port rule. The register file
 gives its data 218 ps after its clock, so a buffered beat needs stage 2, and
 the bypass copy keeps a bypassed beat level with it. The peer beat register
 selects between the two by the issue decision of the cycle before, and its
-output has a whole cycle for the wire to the transmit region and to the
+output has a whole cycle for the wire to the transmit fence and to the
 farthest lane. The count is ``CUT_THROUGH_CYCLES``.
 
 Port budgets
@@ -1331,12 +1355,36 @@ by a further 5% for on-chip variation.
      - 2,000 ps
      - 800 ps
      - 1,163 ps
+   * - scan_in, scan_out of chains 0 to 37
+     - 1,250 ps
+     - 500 ps
+     - 713 ps
+   * - scan_in, scan_out of chain 38 (fab_clk)
+     - 2,000 ps
+     - 500 ps
+     - 1,463 ps
+   * - scan_en, against both clocks
+     - 1,250 ps and 2,000 ps
+     - 250 ps
+     - 963 ps and 1,713 ps
+   * - every port of ``are_lane``, at the lane
+     - 1,250 ps
+     - 750 ps
+     - 463 ps
 
-The link transmit registers stand in the transmit region (see Provision for
+The link transmit registers stand in the transmit fence (see Provision for
 B0), so the ltx paths carry the wire to their pins within these budgets, less
 the register's clock to output (Design review, R14). gout_ready, sc_out_ready,
 the AHB address-phase inputs and hwdata feed next-state logic inside their
 budgets.
+
+scan_en drives a tree to the 6,590 scan flops of the top and to the four
+lanes, nine buffers deep across the die. With 500 ps outside, the first top
+placement missed by 27.4 ps on it, so scan_en has 250 ps. The lane leaves 60%
+of the period (750 ps) outside on every port, scan_en included. The other lane
+ports are registered inside the lane and at the top, so the 750 ps carries the
+top's clock to output and its wire. For scan_en it carries the top's 250 ps
+and its tree.
 
 Credit depth
 ------------
@@ -1344,12 +1392,12 @@ Credit depth
 The credits must cover the loop from a beat's reservation at the sender's issue
 to the first cycle in which the sender can reserve the same credit again, or
 the link runs below full rate. Inside the two engines the loop is
-``LANE_LATENCY`` + 7 = 16 cycles on the lane path: 3 + ``LANE_LATENCY`` from the
+``LANE_LATENCY`` + 7 = 18 cycles on the lane path: 3 + ``LANE_LATENCY`` from the
 sender's issue to its ltx pins, 2 from the receiver's lrx pins to its
 lrx_credit pin for a beat taken at once, and 2 from the sender's ltx_credit
 pin until the credit can be reserved. ``RX_DEPTH`` = 128 is the row count of
 the register files, one beat across the four, so the link keeps full rate while
-the flight of a beat and of its credit take 112 cycles together. The receive
+the flight of a beat and of its credit take 110 cycles together. The receive
 buffer also absorbs up to ``RX_DEPTH`` beats of skew between the peer stream
 and the local stream.
 
@@ -1384,10 +1432,10 @@ reach the lanes in that window, and the schedule keeps store chunks at least
 Rescale time and scalar round trip
 ----------------------------------
 
-At the planned ``RESCALE_MULS`` = 2 the engine rescales 8 elements a cycle, so
-a shard of 8,192 elements takes 1,024 cycles, against 512 for a reduce-scatter
-chunk at the link rate of 16 elements a cycle. The requirement is 4 elements a
-cycle for each multiplier.
+At ``RESCALE_MULS`` = 1 the engine rescales 4 elements a cycle, so the
+all-gather chunk of its own shard (8,192 elements) takes 2,048 cycles, against
+512 for a reduce-scatter chunk at the link rate of 16 elements a cycle. The
+requirement is 4 elements a cycle for each multiplier.
 
 The scalar round trip is hidden when the whole loop, the engine's own part
 included, is shorter than the time from the end of a group's store chunk to
@@ -1404,15 +1452,58 @@ written at the 112th edge, and the issue's registered wait opens at the next),
 Cells and RESCALE_MULS
 ----------------------
 
-The cell budget is 4 x 27,000 + 18,000 = 126,000 placed cells. The placed
-count is the synthesized count with the buffers that repair and hold fixing
-add, about five on each macro input. That is about 2,760 a lane (4 x 138
-inputs) and 3,200 at the top (8 x 80 inputs, with the write masks tied).
-``RESCALE_MULS`` is the sizing parameter. It is set after trial synthesis and
-placement to the supported value (1, 2 or 4) whose expected placed total comes
-nearest to 126,000 (Design review, R11). The planned value is 2, and the
-trial synthesis record in ``runs/`` sets it.
+The cell budget is 4 x 27,000 + 18,000 = 126,000 placed cells.
+``RESCALE_MULS`` is the sizing parameter. It is set to the supported value (1,
+2 or 4) whose expected placed total, with the buffers that clock tree, hold
+and timing repair add, comes nearest to 126,000 (Design review, R11).
 
+The trial synthesis record (``runs/trial_synthesis.rst``) counts 30,607 cells
+in a lane with two multipliers, of which one multiplier is about 4,450, and
+20,768 cells of the top's own against the 18,000 planned. It projects the
+placed totals from about five hold buffers on each macro input, 0.28 hold
+buffers a scan flop, one clock buffer for 20 sinks and 3% for timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RESCALE_MULS``
+     - Placed total, projected
+   * - 1
+     - about 152,000
+   * - 2
+     - about 170,000
+   * - 4
+     - about 206,000
+
+``RESCALE_MULS`` is therefore 1, the value nearest to the budget, which is
+still about 20% over it. The projection is an estimate until the clock tree
+and hold repair have run.
+
+Trial placement
+---------------
+
+Both levels were taken through global placement at 1.25 ns on the trial
+outlines (``runs/runs.rst``). Timing is at SS with the flow's constraints, 5%
+OCV and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Level
+     - Setup WNS
+     - Worst paths
+   * - ``are_lane``
+     - +98.7 ps
+     - the scan_en tree to the scan flops. The worst register path, into the
+       accumulation loop, has +145.9 ps.
+   * - ``are_top``
+     - +41.2 ps
+     - sc_out_ready into the scalar unit
+
+The global route of each level ends with no overflow. Both runs were made
+with ``RESCALE_MULS`` = 2, before the value was set to 1, and are to be
+repeated at 1.
 
 Package constants
 =================
@@ -1428,8 +1519,9 @@ takes them from there. No instance overrides a parameter.
      - Value
      - Meaning
    * - ``RESCALE_MULS``
-     - 2, planned
-     - multipliers in each lane (1, 2 or 4)
+     - 1
+     - multipliers in each lane (1, 2 or 4), set from the trial synthesis (see
+       Sizes and margins, Cells and RESCALE_MULS)
    * - ``FP32_ADD_LATENCY``
      - 4
      - cycles of the pipelined FP32 adder (order and exponent difference,
@@ -1439,12 +1531,12 @@ takes them from there. No instance overrides a parameter.
      - 3
      - cycles of a rescale multiplier
    * - ``RESCALE_BEAT_CYCLES``
-     - 4 / ``RESCALE_MULS``, so 2
+     - 4 / ``RESCALE_MULS``, so 4
      - cycles of one rescale beat, the least spacing of ``OP_RESCALE``
        commands
    * - ``LANE_LATENCY``
-     - 4 + ``RESCALE_MUL_LATENCY`` + ``RESCALE_BEAT_CYCLES``, so 9 (8 at 4
-       multipliers, 11 at 1)
+     - 4 + ``RESCALE_MUL_LATENCY`` + ``RESCALE_BEAT_CYCLES``, so 11 (9 at 2
+       multipliers, 8 at 4)
      - cycles from cmd_valid at the lane pins to out_valid at the lane pins,
        for every operation with a result. Every lane path is padded to it.
    * - ``SOS_ACCUMULATORS``
@@ -1617,20 +1709,25 @@ and I1 to I5 from the issue model.
 
 .. list-table:: Figures of the workload run
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 46 24
 
    * - Figure
      - Meaning
+     - Expected
    * - ``rs_elements_per_cycle``
      - 16 x 511 / (cycles from the first to the last beat) of the slowest
        reduce-scatter chunk on ltx
+     - 16
    * - ``rescale_elements_per_cycle``
      - the same for the engine's own rescaled shard
+     - 4 x ``RESCALE_MULS``, so 4, which is 4 for each multiplier
    * - ``rescale_muls``
      - ``RESCALE_MULS``
+     - 1
    * - ``cut_through_cycles``
      - the most cycles from a beat on lrx to the same beat on ltx, over beats
        that found the path free
+     - 4
 
 Protocol models
 ---------------
@@ -1740,10 +1837,10 @@ Issue and flow control and no others.
      - 128
    * - clipped output slots
      - 2
-     - 12 and the output register
+     - 14 and the output register
    * - issue to the transmit register through the lanes
      - 4 cycles
-     - ``LANE_LATENCY`` + 2 = 11 cycles
+     - ``LANE_LATENCY`` + 2 = 13 cycles
    * - issue to the transmit register by cut-through
      - 1 or 2 cycles
      - 2 cycles

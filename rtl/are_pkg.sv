@@ -1,7 +1,7 @@
 package are_pkg;
 
   // sizing
-  localparam int RESCALE_MULS = 2;
+  localparam int RESCALE_MULS = 1;
 
   // beat and slice
   localparam int BEAT_BITS = 256;

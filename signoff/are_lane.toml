@@ -9,6 +9,11 @@ gds = "build/flow/results/asap7/are_lane/base/6_final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# the top's register files, for the top-level bench that tests the lane where it stands
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/are_lane.sdc"]
