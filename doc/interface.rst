@@ -824,9 +824,9 @@ to 0xFC are not mapped.
      - groups of the run that are done, G at its end. Cleared by a start.
 
 When busy reads 0 after a run, groups done and nonfinite hold the run's final
-values. They keep them through a later core reset alone, and show them again
-from the first edge after a fabric reset alone (Specification, section
-Resets). The status word crosses from the core
+values. They keep them through a later core reset alone. After a fabric reset
+alone they read 0 until the core raises its next status word (Specification,
+section Resets). The status word crosses from the core
 clock, so a read during a run shows the count of the last word taken, which may
 lag the core by a few cycles. Each group is counted by the core 2 cycles after
 the transfer of its last clipped beat on gout.
@@ -963,11 +963,10 @@ buffer, counter or handshake, or states that the order is free.
    * - STATUS read whose address phase completes at the first edge after the
        fabric release edge
      - busy 1 if the core holds a status word up (a run in flight or a
-       finished one), groups done 0 and nonfinite 0. Later reads show the
-       held word.
+       finished one), groups done 0 and nonfinite 0
    * - fabric reset during a status handshake
-     - the handshake completes after the reset, and the fields are taken again
-       from the word that the core holds up
+     - the handshake completes after the reset. The held word is acknowledged
+       and not taken, and the fields read 0 until the core's next word
    * - both resets released, in either order
      - the engine is idle and busy reads 0 once both crossings have settled
 

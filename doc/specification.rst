@@ -1006,14 +1006,15 @@ A run in flight continues with its snapshot and completes. The core to fabric
 synchronizers keep sampling through the reset, so STATUS.busy never reads 0
 during the run after it, and a start or configuration write while the run is
 in flight still gets ERROR (Design review, C2). STATUS.groups done and
-STATUS.nonfinite are taken again from the word that the core holds up
-(status_req high) at the first edge after the release edge, or else from its
-next word, so after a finished run STATUS shows that run's values. They read 0
-after the reset only while the core holds no word up, as before the first run
-or after a core reset. A STATUS read whose address phase completes at that
-first edge sees busy 1 if the core holds a word up, because the fields are
-loaded at the same edge. A status handshake that the reset interrupted
-completes after it.
+STATUS.nonfinite read 0 after the reset until the core raises its next status
+word. The word that the core holds up (status_req high) across the reset is
+acknowledged but not taken, because it can belong to the run before a start
+that the reset cut short. During a run the next word comes when the next group
+is done, and its last word at the run's end. After a finished run the fields
+therefore stay 0 until the next start. A STATUS read whose address phase
+completes at the first edge after the release edge sees busy 1 if the core
+holds a word up. A status handshake that the reset interrupted completes after
+it.
 
 An address phase that completes while the slave is in reset, whether it began
 before the reset or during it, is recorded in a flop that has no reset. Its D

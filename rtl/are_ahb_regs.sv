@@ -273,11 +273,12 @@ module are_ahb_regs
     end
   end
 
-  // start request, cleared by the acknowledge or by a core reset
+  // start request, cleared by the acknowledge or by a core reset. a word that the core holds across a fabric
+  // reset is acknowledged but not taken, since it can belong to the run before a start that the reset cut short.
   always_ff @(posedge fab_clk) begin
     if (!rst_n) begin
       start_req_q <= 1'b0;
-      await_new_word_q <= 1'b0;
+      await_new_word_q <= 1'b1;
     end else if (core_in_reset_sync) begin
       start_req_q <= 1'b0;
       await_new_word_q <= 1'b0;
@@ -286,7 +287,7 @@ module are_ahb_regs
       await_new_word_q <= 1'b1;
     end else begin
       start_req_q <= start_req_q && !start_ack_sync;
-      await_new_word_q <= await_new_word_q && !(start_ack_sync && !status_req_sync);
+      await_new_word_q <= await_new_word_q && status_req_sync;
     end
   end
 
