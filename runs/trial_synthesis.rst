@@ -58,7 +58,7 @@ for 20 sinks, and 3% for timing repair.
 RESCALE_MULS   lane, placed     top, placed      all levels
 ============== ================ ================ ================
 1              about 30,700     about 29,300     about 152,000
-2 (now)        about 35,200     about 29,300     about 170,000
+2              about 35,200     about 29,300     about 170,000
 4              about 44,100     about 29,300     about 206,000
 ============== ================ ================ ================
 
@@ -66,3 +66,25 @@ RESCALE_MULS = 1 comes nearest the planned 126,000, and is still about 20% over
 it, mostly at the top (its own cells are 15% over the planned 18,000 before
 repair). These figures are estimates until the clock tree and hold repair have
 run.
+
+Choice
+------
+
+RESCALE_MULS was set to 1 in rtl/are_pkg.sv. The engine then rescales 4
+elements a cycle, 4 for each multiplier, and LANE_LATENCY is 11. Both levels
+were synthesized and placed again at that setting (``make lane-report
+lane-abstract top-report``):
+
+============================== ========= ========== =========================
+Level                          Cells,    Cells,     Setup WNS at SS, placed
+                               synthesis placed
+============================== ========= ========== =========================
+are_lane                       26,283    26,364     +95.5 ps
+are_top, own cells             21,866    24,950     -17.1 ps
+all levels (4 lanes and top)   127,000   130,406
+============================== ========= ========== =========================
+
+The top's own cells grew by 1,100 over the first count because the clipped
+output FIFO follows LANE_LATENCY (14 entries in place of 12). The projection
+above, with the clock tree and hold buffers still to come, puts the placed
+total near 152,000.
