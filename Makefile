@@ -67,6 +67,46 @@ $(STAMPS)/are_lane/place.done: $(STAMPS)/are_lane/place.hash $(STAMPS)/are_lane/
 	$(call orfs,are_lane,$(DONT_USE)) do-place
 	touch $@
 
+# clock tree, routing and the final layout; the slow and fast corners, the
+# hold margin and the repair moves go on the command line, because the
+# floorplan's repair would read them from the configuration too. Repair keeps
+# every buffer: at global route it took one out of the scan_en tree for a
+# clock gate's enable, and left 54 scan flops with 436 ps of slew
+LANE_BACK := CORNERS="slow fast" HOLD_SLACK_MARGIN=15 SKIP_BUFFER_REMOVAL=1
+
+$(STAMPS)/are_lane/cts.hash: FORCE $(STAMPS)/are_lane/place.hash
+	$(call rehash,$(STAMPS)/are_lane/place.hash flow/are_lane/cts_prepare.tcl flow/are_lane/cts.tcl,$(DONT_USE) $(LANE_BACK))
+
+$(STAMPS)/are_lane/cts.done: $(STAMPS)/are_lane/cts.hash $(STAMPS)/are_lane/place.done
+	$(call orfs,are_lane,$(DONT_USE)) do-cts $(LANE_BACK)
+	touch $@
+
+$(STAMPS)/are_lane/grt.hash: FORCE $(STAMPS)/are_lane/cts.hash
+	$(call rehash,$(STAMPS)/are_lane/cts.hash,$(DONT_USE) $(LANE_BACK))
+
+$(STAMPS)/are_lane/grt.done: $(STAMPS)/are_lane/grt.hash $(STAMPS)/are_lane/cts.done
+	$(call orfs,are_lane,$(DONT_USE)) do-grt $(LANE_BACK)
+	touch $@
+
+$(STAMPS)/are_lane/route.hash: FORCE $(STAMPS)/are_lane/grt.hash
+	$(call rehash,$(STAMPS)/are_lane/grt.hash,$(DONT_USE) $(LANE_BACK))
+
+$(STAMPS)/are_lane/route.done: $(STAMPS)/are_lane/route.hash $(STAMPS)/are_lane/grt.done
+	$(call orfs,are_lane,$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(LANE_BACK)
+	touch $@
+
+$(STAMPS)/are_lane/final.hash: FORCE $(STAMPS)/are_lane/route.hash
+	$(call rehash,$(STAMPS)/are_lane/route.hash,$(DONT_USE) $(LANE_BACK))
+
+$(STAMPS)/are_lane/final.done: $(STAMPS)/are_lane/final.hash $(STAMPS)/are_lane/route.done
+	$(call orfs,are_lane,$(DONT_USE)) do-finish do-gds $(LANE_BACK)
+	touch $@
+
+.PHONY: lane-cts lane-route lane-final
+lane-cts: $(STAMPS)/are_lane/cts.done
+lane-route: $(STAMPS)/are_lane/route.done
+lane-final: $(STAMPS)/are_lane/final.done
+
 # the lane's abstract and timing views, one corner a session; from the
 # placed lane until the lane is routed
 LANE_VIEW_SOURCE := 3_place
@@ -168,5 +208,5 @@ model:
 
 .PHONY: bench
 bench:
-	$(SIGNOFF) run signoff/are_lane.toml --only lock,design,bench --out build/signoff/are_lane.bench
-	$(SIGNOFF) run signoff/are_top.toml --only lock,design,bench --out build/signoff/are_top.bench
+	$(SIGNOFF) run signoff/are_lane.toml --only lock,design,bench,mutants --out build/signoff/are_lane.bench
+	$(SIGNOFF) run signoff/are_top.toml --only lock,design,bench,mutants --out build/signoff/are_top.bench

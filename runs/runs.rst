@@ -2,10 +2,12 @@ Runs
 ====
 
 Every run is at SS (0.63 V, 100 C) with the flow's SDC, 5% OCV, 10% on the
-typical-only macro views, 37 ps of setup uncertainty and ideal clocks. Slack is
-in ps, area is placed standard-cell area in um2, overflow is that of a global
-route of the placed database, and no run has reached detailed routing, so
-there is no DRC count yet.
+typical-only macro views and 37 ps of setup uncertainty. Slack is in ps, area
+is placed standard-cell area in um2, and overflow is that of a global route of
+the placed database. Placement rows have ideal clocks. From the clock tree on,
+clocks are propagated, hold is the worst of the SS and FF corners, global
+route rows use its parasitics, routed rows the extracted SPEF, and DRC is the
+detailed router's violation count.
 
 ========= ============ ================ ======== ======= ======= ========== ===== ======= ==============================
 Level     Outline (um) Stage reached    WNS      TNS     Hold    Overflow   DRC   Area    Record
@@ -18,11 +20,16 @@ are_lane  112.1x161.2  placement        +98.7    0       +7.6    0          .   
 are_top   466.6x233.3  placement        +41.2    0       +10.0   0          .     4,024   top_trial_place.rst
 are_lane  112.1x161.2  placement        +95.5    0       +7.4    0          .     3,413   trial_synthesis.rst
 are_top   466.6x233.3  placement        -17.1    -395.3  +7.8    0          .     4,311   trial_synthesis.rst
+are_lane  112.1x161.2  global route     -0.3     -0.3    +15.0   0          .     3,807   lane_cts_route.rst
+are_lane  112.1x161.2  global route     +3.4     0       +14.8   0          .     3,796   lane_cts_route.rst
+are_lane  112.1x161.2  global route     +1.2     0       +14.8   0          .     3,796   lane_cts_route.rst
+are_lane  112.1x161.2  routed, GDS      +37.0    0       +2.8    0          0     3,796   lane_cts_route.rst
 ========= ============ ================ ======== ======= ======= ========== ===== ======= ==============================
 
-The last two rows are at RESCALE_MULS = 1, the others at 2. The top's
-worst path there is the scan_en tree into the scalar unit's adder (nine
-buffers deep), 17 ps short; its worst register path has +40.6 ps.
+The last two placement rows and every later row are at RESCALE_MULS = 1, the
+others at 2. The top's worst placed path at one multiplier is the scan_en tree
+into the scalar unit's adder (nine buffers deep), 17 ps short; its worst
+register path has +40.6 ps.
 
 The overflow of the first top run is from a 5-pass global route; the second
 top run's figure is from the flow's 30 passes, after which the first run was

@@ -51,3 +51,11 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
 export PLACE_DENSITY = 0.60
+
+# clock tree: BUFx12 buffers, and timing repair after the constraints are
+# read again on the built tree (cts.tcl)
+export PRE_CTS_TCL = $(FLOW_DIR)/are_lane/cts_prepare.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/are_lane/cts.tcl
+export LANE_CTS_SDC = $(PROJECT)/constraints/are_lane.sdc
