@@ -1,9 +1,4 @@
-"""Bit-exact reference model of the Torrent-ARE engine.
-
-Every floating-point operation is done on exact integers and rounded once,
-as the specification's common arithmetic rules state.
-"""
-
+import sys
 from math import isqrt
 
 CHUNK_BEATS = 512
@@ -373,9 +368,27 @@ def run(ring_size, position, groups, max_norm, eps, local, receive, global_sums)
     }
 
 
-def receive_count(ring_size, groups):
-    return groups * 2 * (ring_size - 1) * CHUNK_BEATS
+# the examples of the specification's common rules
+EXAMPLES = [
+    ("round_bf16(0x3F808000)", lambda: round_bf16(0x3F808000), 0x3F80),
+    ("round_bf16(0x3F818000)", lambda: round_bf16(0x3F818000), 0x3F82),
+    ("round_bf16(0x7F7F8000)", lambda: round_bf16(0x7F7F8000), 0x7F80),
+    ("round_bf16(0x7F7FFFFF)", lambda: round_bf16(0x7F7FFFFF), 0x7F80),
+    ("round_bf16(0x807FFFFF)", lambda: round_bf16(0x807FFFFF), 0x8000),
+    ("round_bf16(0xFFC00001)", lambda: round_bf16(0xFFC00001), 0x7FC0),
+    ("fp32_add(0x3F800000, 0xBF800000)", lambda: fp32_add(0x3F800000, 0xBF800000), 0x00000000),
+    ("fp32_add(0x80000001, 0x80000000)", lambda: fp32_add(0x80000001, 0x80000000), 0x80000000),
+    ("fp32_add(0x00FFFFFF, 0x80800001)", lambda: fp32_add(0x00FFFFFF, 0x80800001), 0x00000000),
+    ("fp32_add(0x7F7FFFFF, 0x73000000)", lambda: fp32_add(0x7F7FFFFF, 0x73000000), 0x7F800000),
+    ("rescale 0x00800000 by 0x3F7FC000", lambda: rescale_bf16(0x00800000, 0x3F7FC000), 0x0080),
+    ("rescale 0x00800000 by 0x3F7F0000", lambda: rescale_bf16(0x00800000, 0x3F7F0000), 0x0000),
+    ("rescale 0x3F808001 by 0x3F7FFFFF", lambda: rescale_bf16(0x3F808001, 0x3F7FFFFF), 0x3F81),
+    ("scale with max_norm = eps = 0 and S = 0", lambda: group_scale(0, 0, 0)[0], FP32_ONE),
+]
 
-
-def local_count(ring_size, groups):
-    return groups * ring_size * CHUNK_BEATS
+if __name__ == "__main__":
+    wrong = [(text, result(), expected) for text, result, expected in EXAMPLES if result() != expected]
+    for text, got, expected in wrong:
+        print("%s gives %x, the specification %x" % (text, got, expected))
+    print("%d of %d examples agree" % (len(EXAMPLES) - len(wrong), len(EXAMPLES)))
+    sys.exit(1 if wrong else 0)

@@ -1,11 +1,8 @@
-"""Write the testbench vector files into tests/cases/.
+"""Writes the bench's cases into tests/cases/ (python3 model/gen_vectors.py).
 
-Each case file holds 256-bit words for $readmemh: a header word, one word
-per group for the scalar port, then the local gradient stream, the beats
-the upstream neighbour sends, the expected link transmit stream and the
-expected clipped output stream.
-
-    python3 model/gen_vectors.py [output folder]
+A case is 256-bit words for $readmemh: a header, one word a group for the
+scalar port, the local stream, the beats the upstream engine sends, and the
+expected ltx and gout streams.
 """
 
 import os
@@ -242,15 +239,23 @@ CASES = [
     ("ring4_p2", 4, 2, 3, dict(seed=42)),
     ("groups1_n3p1", 3, 1, 1, dict(seed=51)),
     ("groups1_n2p0", 2, 0, 1, dict(seed=52, sums=("scaled",), sparse_store=True)),
+    ("groups1_n8p5", 8, 5, 1, dict(seed=53)),
     ("groups2_n4p0", 4, 0, 2, dict(seed=61)),
     ("nonfinite_sums", 2, 1, 6, dict(
         seed=71,
         sums=(NAN, POS_INF, "negative", 0x00000000, NEG_INF, 0x80000010),
-        store_inject={(3, 17): (5, 0x7F80), (5, 300): (12, 0xFFC1)})),
+        store_inject={(3, 17): (5, 0x7F80), (5, 300): (12, 0xFFC1), (1, 40): (14, 0xFF80), (4, 77): (2, 0x7F80),
+                      (2, 500): (9, 0xFF80)})),
     ("nonfinite_zero", 2, 0, 3, dict(seed=72, max_norm=0, eps=0,
                                      sums=(0x00000000, "scaled", 0x80000000))),
     ("nonfinite_negative_norm", 2, 1, 2, dict(seed=73, max_norm=0xBF000000, eps=0x00000005,
                                               sums=("scaled", 0x7FA00000))),
+    # a quotient just below 2^128, one that overflows, and a zero divisor, with a negative max_norm that
+    # makes the scale huge
+    ("nonfinite_huge_norm", 2, 0, 3, dict(seed=74, max_norm=0xFF000000, eps=0,
+                                          sums=(0x3F100000, 0x0D800000, 0x00000000))),
+    ("nonfinite_tiny_norm", 2, 1, 1, dict(seed=75, max_norm=0x00800000, eps=0, sums=("scaled",))),
+    ("nonfinite_infinite_norm", 2, 0, 1, dict(seed=76, max_norm=0x7F800000, sums=("scaled",))),
     ("ahb_config", 3, 2, 1, dict(seed=81, eps=0x3A83126F)),
     ("reset_sweep", 2, 1, 1, dict(seed=91)),
     ("reset_traffic", 2, 1, 2, dict(seed=92)),
