@@ -15,32 +15,36 @@ hardened blocks along the south edge, the register files in the north strip).
 
 ## Status
 
-The design is not signed off. It is at the trial netlist: full-size RTL, the
-testbench, the protocol models, the constraints, and both levels taken through
-global placement at 1.25 ns. Clock trees, routing, GDS and a whole signoff run
-have not been done, so no figure below is a sign-off figure. Every open item is
-listed in `signoff/pending` and `tb/pending`.
+The design is not signed off. The lane partition, `are_lane`, is routed to GDS
+and its whole signoff run gives SIGNOFF PASS. The top is at the trial netlist:
+its RTL, the testbench and the protocol models are complete, and it is placed
+at 1.25 ns on the lanes' placed timing views. Its clock tree, routing, GDS and
+signoff run, RTL freeze with the outline, the hand-off views and the B0 ECO are
+still to come. Every open item is listed in `signoff/pending`.
 
-| Target | Required | Measured | Where measured |
-|---|---|---|---|
-| core clock | 1.25 ns | 1.25 ns in every run | constraints/are_top.sdc |
-| setup at SS, placed, lane | >= 0 | +95.5 ps | runs/trial_synthesis.rst, section Choice |
-| setup at SS, placed, top | >= 0 | -17.1 ps (scan_en tree), +40.6 ps from registers | runs/trial_synthesis.rst, section Choice |
-| hold at SS and FF | >= 0 | not measured (no clock tree) | |
-| cells, all levels | about 126,000 | 130,406 placed; about 152,000 projected with the clock tree and hold buffers | runs/trial_synthesis.rst |
-| RESCALE_MULS | 1 to 4 | 1, nearest 126,000 by the count | runs/trial_synthesis.rst |
-| reduce-scatter rate | 16 elements a cycle | 16.0 | bench +test=workload |
-| rescale rate per multiplier | >= 3.99 | 4.0 (4.0 elements a cycle at 1 multiplier) | bench +test=workload |
-| cut-through | <= 4 cycles | 4 | bench +test=workload |
-| insertion delay, skew | <= 595 ps, <= 100 ps | not measured (no clock tree) | |
-| SLVT share | <= 28% | 0% after placement (LVT only) | runs/runs.rst |
-| static IR drop | <= 3% per rail | not measured | |
-| flat utilization at RTL freeze | 52% | 41.1% on the trial outline | runs/top_trial_place.rst |
+| Target | Required | are_lane, routed | are_top, placed | Where measured |
+|---|---|---|---|---|
+| core clock | 1.25 ns | 1.25 ns | 1.25 ns | constraints/ |
+| setup at SS with OCV | >= 0 | +35.4 ps | -17.1 ps on the scan_en tree, +40.6 ps from registers (ideal clocks) | signoff; runs/trial_synthesis.rst |
+| hold at SS and FF | >= 0 | +27.9 ps, +6.9 ps | not measured | signoff |
+| clock insertion, skew | <= 595 ps, <= 100 ps through the hierarchy | 208 ps mean, 34 ps (lane alone) | not measured | signoff clocks |
+| clock-pin slew at typical | <= 60 ps | 21.5 ps | not measured | signoff clocks |
+| SLVT share | <= 28% | 0.5% | 0% | runs/lane_cts_route.rst |
+| static IR drop | 1.0% lane, 2.0% top | 0.22% | not measured | signoff ir |
+| DRC, LVS | clean | 0, clean | not routed | signoff drc, lvs |
+| cells | about 126,000 in all | 29,800 placed | 24,950 placed | runs/trial_synthesis.rst |
+| RESCALE_MULS | 1 to 4 | 1, nearest 126,000 by the count | | runs/trial_synthesis.rst |
+| reduce-scatter rate | 16 elements a cycle | 16.0 | | bench +test=workload |
+| rescale rate per multiplier | >= 3.99 | 4.0 | | bench +test=workload |
+| cut-through | <= 4 cycles | 4 | | bench +test=workload |
+| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 93% and 90% | 99.8% and 99.3%; 97% and 85% | signoff coverage, mutants |
+| flat utilization at RTL freeze | 52% | | 41.1% on the trial outline | runs/top_trial_place.rst |
 
-The placement figures come from the runs at commit 6ef2d63, the bench figures
-from commit c0812da (signoff's bench check at both levels). Placed timing is with ideal clocks and
-estimated wire parasitics, and rests on the kit's typical-only SRAM and
-register-file views, so it is an estimate.
+The lane figures come from signoff's whole run of `are_lane` at commit 49e5215,
+the top's placed figures from the runs at commit 6ef2d63, and the bench
+figures from commit c38be17. The top's placed timing is with ideal clocks and
+estimated wire parasitics. Every timing and power figure rests on the kit's
+typical-only SRAM and register-file views, so it is an estimate.
 
 The sizing rule set RESCALE_MULS to 1, the supported value whose projected
 cell count is nearest 126,000. The engine then rescales 4 elements a cycle, so
@@ -49,12 +53,15 @@ the planned value of 2 gives; the locked goal is the rate per multiplier.
 
 What is closed: the specification and interface documents, the two Murphi
 models (`make model`), the RTL of both levels at full size, the reference model
-and the self-checking testbench, the SDC of both modes, the floorplan, pin,
-macro, power-grid and scan scripts, and both levels placed at 1.25 ns.
+and the self-checking testbench with mutants at both levels, the SDC of both
+modes, the floorplan, pin, macro, power-grid and scan scripts, both levels
+placed at 1.25 ns, and the lane routed and signed off.
 
-What is open: the bench runs listed in `tb/pending`, mutants and coverage in
-CI, clock trees, routing and GDS, the whole signoff run at each level, RTL
-freeze with the 52% outline, the hand-off views, and the B0 ECO.
+What is open: the top's clock tree, routing, GDS and signoff run (and the
+top's views of the routed lane), the project's own checks of flat timing,
+insertion and skew through the hierarchy, SLVT share, clock slew, scan shift
+and the four-state reset simulation, RTL freeze with the 52% outline, the
+hand-off views, and the B0 ECO.
 
 ## Use
 
@@ -63,6 +70,7 @@ freeze with the 52% outline, the hand-off views, and the B0 ECO.
 | `make test` | what CI runs (`.ci/run`): signoff's lock, design and bench checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check |
 | `make model` | the Murphi protocol models (needs the Debian package rumur); not in CI |
 | `make lane-place top-place` | both levels through global placement |
+| `make lane-final` | the lane through clock tree, routing and GDS |
 | `make lane-report top-report` | placed timing, congestion and the layout pictures |
 
 The project needs these tools from the machine image: `signoff` (the project's
