@@ -107,16 +107,16 @@ lane-cts: $(STAMPS)/are_lane/cts.done
 lane-route: $(STAMPS)/are_lane/route.done
 lane-final: $(STAMPS)/are_lane/final.done
 
-# the lane's abstract and timing views, one corner a session; from the
-# placed lane until the lane is routed
-LANE_VIEW_SOURCE := 3_place
+# the lane's abstract and timing views, one corner a session, from the
+# routed lane and its extracted parasitics
+LANE_VIEW_SOURCE := 6_final
 lane_view = $(call orfs,are_lane,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_views.tcl \
 	RUN_LOG_NAME_STEM=lane_views_$(1) VIEW_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=$(1)
 
-$(STAMPS)/are_lane/abstract.hash: FORCE $(STAMPS)/are_lane/place.hash
-	$(call rehash,$(STAMPS)/are_lane/place.hash flow/scripts/lane_views.tcl,$(LANE_VIEW_SOURCE))
+$(STAMPS)/are_lane/abstract.hash: FORCE $(STAMPS)/are_lane/final.hash
+	$(call rehash,$(STAMPS)/are_lane/final.hash flow/scripts/lane_views.tcl,$(LANE_VIEW_SOURCE))
 
-$(STAMPS)/are_lane/abstract.done: $(STAMPS)/are_lane/abstract.hash $(STAMPS)/are_lane/place.done
+$(STAMPS)/are_lane/abstract.done: $(STAMPS)/are_lane/abstract.hash $(STAMPS)/are_lane/final.done
 	$(call lane_view,slow)
 	$(call lane_view,fast)
 	$(call lane_view,typ)
@@ -166,6 +166,43 @@ top-synth: $(STAMPS)/are_top/synth.done
 top-floorplan: $(STAMPS)/are_top/floorplan.done
 top-place: $(STAMPS)/are_top/place.done
 
+# clock tree, routing and the final layout of the top, as for the lane
+TOP_BACK := CORNERS="slow fast" HOLD_SLACK_MARGIN=15 SKIP_BUFFER_REMOVAL=1
+
+$(STAMPS)/are_top/cts.hash: FORCE $(STAMPS)/are_top/place.hash
+	$(call rehash,$(STAMPS)/are_top/place.hash flow/are_top/cts_prepare.tcl flow/are_top/cts.tcl,$(DONT_USE) $(TOP_BACK))
+
+$(STAMPS)/are_top/cts.done: $(STAMPS)/are_top/cts.hash $(STAMPS)/are_top/place.done
+	$(call orfs,are_top,$(DONT_USE)) do-cts $(TOP_BACK)
+	touch $@
+
+$(STAMPS)/are_top/grt.hash: FORCE $(STAMPS)/are_top/cts.hash
+	$(call rehash,$(STAMPS)/are_top/cts.hash,$(DONT_USE) $(TOP_BACK))
+
+$(STAMPS)/are_top/grt.done: $(STAMPS)/are_top/grt.hash $(STAMPS)/are_top/cts.done
+	$(call orfs,are_top,$(DONT_USE)) do-grt $(TOP_BACK)
+	touch $@
+
+$(STAMPS)/are_top/route.hash: FORCE $(STAMPS)/are_top/grt.hash
+	$(call rehash,$(STAMPS)/are_top/grt.hash,$(DONT_USE) $(TOP_BACK))
+
+$(STAMPS)/are_top/route.done: $(STAMPS)/are_top/route.hash $(STAMPS)/are_top/grt.done
+	$(call orfs,are_top,$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(TOP_BACK)
+	touch $@
+
+$(STAMPS)/are_top/final.hash: FORCE $(STAMPS)/are_top/route.hash
+	$(call rehash,$(STAMPS)/are_top/route.hash flow/are_top/final_report.tcl,$(DONT_USE) $(TOP_BACK))
+
+$(STAMPS)/are_top/final.done: $(STAMPS)/are_top/final.hash $(STAMPS)/are_top/route.done
+	$(call orfs,are_top,$(DONT_USE)) do-finish do-gds $(TOP_BACK)
+	touch $@
+
+.PHONY: top-cts top-grt top-route top-final
+top-cts: $(STAMPS)/are_top/cts.done
+top-grt: $(STAMPS)/are_top/grt.done
+top-route: $(STAMPS)/are_top/route.done
+top-final: $(STAMPS)/are_top/final.done
+
 # placed timing, congestion and layout picture of each level
 .PHONY: lane-report top-report
 lane-report: $(STAMPS)/are_lane/place.done
@@ -208,5 +245,5 @@ model:
 
 .PHONY: bench
 bench:
-	$(SIGNOFF) run signoff/are_lane.toml --only lock,design,bench,mutants --out build/signoff/are_lane.bench
-	$(SIGNOFF) run signoff/are_top.toml --only lock,design,bench,mutants --out build/signoff/are_top.bench
+	$(SIGNOFF) run signoff/are_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/are_lane.bench
+	$(SIGNOFF) run signoff/are_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/are_top.bench

@@ -29,8 +29,14 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATF
 ifneq ($(LANE_VIEWS),none)
 export ADDITIONAL_LEFS += $(LANE_VIEWS)/are_lane.lef
 export ADDITIONAL_LIBS += $(LANE_VIEWS)/are_lane_slow.lib
+export ADDITIONAL_GDS = $(LANE_VIEWS)/6_final.gds
 endif
 export GDS_ALLOW_EMPTY = fake.*
+
+# corners for repair from the clock tree on, each with its own lane view
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_VIEWS)/are_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_VIEWS)/are_lane_fast.lib
 
 # floorplan: 2:1 around the row of trial lanes and a strip of 65 um, sized
 # from the busiest east-west cut, until the outline is frozen
@@ -65,3 +71,12 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M7
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
 export PLACE_DENSITY = 0.55
+
+# clock tree: BUFx12 buffers, the lanes balanced by the insertion delay of
+# their timing views, and timing repair after the constraints are read again
+# on the built tree (cts.tcl)
+export PRE_CTS_TCL = $(FLOW_DIR)/are_top/cts_prepare.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/are_top/cts.tcl
+export TOP_CTS_SDC = $(PROJECT)/constraints/are_top.sdc

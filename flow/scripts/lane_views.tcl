@@ -6,7 +6,12 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 set ::env(LANE_TIMING_VIEWS) 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # the model carries the tree's latency once the tree is built, and no source latency
 if {[string index $::env(VIEW_SOURCE) 0] >= 4} {
