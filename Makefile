@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 # one 8-thread run at a time, so that runs repeat exactly
 NUM_CORES := 8
 
-BUILD := build/flow
+BUILD ?= build/flow
 WORK_HOME := $(CURDIR)/$(BUILD)
 STAMPS := $(BUILD)/stamps
 LANE_RESULTS := $(WORK_HOME)/results/asap7/are_lane/base
@@ -26,11 +26,12 @@ TOP_RTL = $(call design_files,design.json)
 TOOLS = $(shell yosys -V; openroad -version)
 
 # stamps: a .hash file is rewritten only when the content of its inputs
-# changes, so a stage reruns on new content and never on new dates alone; a
-# stage's hash names the one before it, which is then always computed first
+# changes, so a stage reruns on new content, never on new dates or a moved
+# build folder alone; a stage's hash names the one before it, which is then
+# always computed first
 define rehash
 @mkdir -p $(@D)
-@set -e; { for file in $(1); do sha256sum $$file; done; echo '$(2)'; } | sha256sum > $@.new
+@set -e; { for file in $(1); do sha256sum < $$file; done; echo '$(2)'; } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
@@ -203,6 +204,12 @@ top-grt: $(STAMPS)/are_top/grt.done
 top-route: $(STAMPS)/are_top/route.done
 top-final: $(STAMPS)/are_top/final.done
 
+# the bump feed points of the top's supplies, from its floorplan
+.PHONY: power-sources
+power-sources: $(STAMPS)/are_top/floorplan.done
+	POWER_ODB=$(TOP_RESULTS)/2_floorplan.odb POWER_TOML=signoff/are_top_power.toml \
+		openroad -no_init -exit scripts/power_sources.tcl
+
 # placed timing, congestion and layout picture of each level
 .PHONY: lane-report top-report
 lane-report: $(STAMPS)/are_lane/place.done
@@ -247,3 +254,14 @@ model:
 bench:
 	$(SIGNOFF) run signoff/are_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/are_lane.bench
 	$(SIGNOFF) run signoff/are_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/are_top.bench
+
+# the whole sign-off, outside CI: every level rebuilt to GDS, signoff's run
+# of each, then the project's own checks; every part runs, and the target
+# fails at the end if any part failed
+OWN_FAILED := build/signoff/own_failed
+.PHONY: signoff
+signoff: lane-final lane-abstract top-final power-sources
+	@mkdir -p build/signoff && rm -f $(OWN_FAILED)
+	$(SIGNOFF) run signoff/are_lane.toml || echo "signoff are_lane" >> $(OWN_FAILED)
+	$(SIGNOFF) run signoff/are_top.toml || echo "signoff are_top" >> $(OWN_FAILED)
+	@if [ -s $(OWN_FAILED) ]; then echo "failed:"; cat $(OWN_FAILED); exit 1; fi

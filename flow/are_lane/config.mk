@@ -28,10 +28,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan: the outline is 54% full at the trial synthesis (run record
-# Lane trial placement)
-export DIE_AREA = 0 0 112.05 161.19
-export CORE_AREA = 1.08 1.08 110.97 160.11
+# floorplan: four lanes and three channels span the frozen top core, and
+# the lane's height leaves the top a north strip of 65 um (specification,
+# Floorplan)
+export DIE_AREA = 0 0 99.36 135.00
+export CORE_AREA = 1.08 1.08 98.28 133.92
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/are_lane/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2

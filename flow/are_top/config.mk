@@ -38,11 +38,10 @@ MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_VIEWS)/are_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_VIEWS)/are_lane_fast.lib
 
-# floorplan: 2:1 around the row of trial lanes and a strip of 65 um, sized
-# from the busiest east-west cut, until the outline is frozen
-# (run record Top trial placement)
-export DIE_AREA = 0 0 466.56 233.28
-export CORE_AREA = 1.08 1.08 465.48 232.20
+# floorplan: the frozen outline, 2:1 at 52% of the area of all cells and
+# macros of every level (specification, Sizes and margins)
+export DIE_AREA = 0 0 414.72 207.36
+export CORE_AREA = 1.08 1.08 413.64 206.28
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/are_top/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/are_top/fence.tcl
 export MACRO_PLACE_HALO = 2 2
