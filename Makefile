@@ -240,7 +240,7 @@ check-floorplan-lane: $(STAMPS)/are_lane/place.done
 check-floorplan-top: $(STAMPS)/are_top/place.done
 	$(call orfs,are_top,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 		RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(TOP_RESULTS)/3_place.odb \
-		LANE_ODB=$(LANE_RESULTS)/3_place.odb
+		LANE_ODB=$(LANE_RESULTS)/6_final.odb
 
 # what CI runs on every landing
 .PHONY: test

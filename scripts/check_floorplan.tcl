@@ -142,9 +142,10 @@ lassign [areas $block] cell_area macro_area
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
 if {$level eq "are_lane"} {
-  # lane: 50 to 65% of the core, from 54% at the trial floorplan
+  # lane: the frozen top outline leaves it about 70% of its core, from 54%
+  # at the trial floorplan
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  check utilization [expr {$utilization >= 50.0 && $utilization <= 65.0}] "[format %.1f $utilization]% of the core ([format %.0f $cell_area] um2 cells, [format %.0f $macro_area] um2 macros)"
+  check utilization [expr {$utilization >= 65.0 && $utilization <= 75.0}] "[format %.1f $utilization]% of the core ([format %.0f $cell_area] um2 cells, [format %.0f $macro_area] um2 macros)"
 
   # srams along the south edge, in two mirrored pairs facing a channel
   set rams [instances_of $block fakeram_256x128]
@@ -170,7 +171,9 @@ if {$level eq "are_lane"} {
   set clock_offset [microns [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2)}]]
   check clock_pin [expr {$clock_offset <= 2.0}] "core_clk [format %.2f $clock_offset] um from the centre of the north edge"
 } else {
-  # top: all cells and macros of every level over the die, 52% at RTL freeze
+  # top: all cells and macros of every level over the die, 52% at RTL
+  # freeze; the placed top lacks its clock tree and hold buffers, so two
+  # points either side
   set lane_db [odb::dbDatabase_create]
   odb::read_db $lane_db $::env(LANE_ODB)
   lassign [areas [[$lane_db getChip] getBlock]] lane_cells lane_macros
@@ -179,7 +182,7 @@ if {$level eq "are_lane"} {
   set flat [expr {$cell_area + $macro_area - $lane_outline + [llength $lanes] * ($lane_cells + $lane_macros)}]
   set die_area [expr {$die_width * $die_height}]
   set utilization [expr {100.0 * $flat / $die_area}]
-  check utilization [expr {$utilization >= 49.0 && $utilization <= 55.0}] "[format %.1f $utilization]% of the die ([format %.0f $flat] um2 of cells and macros at every level)"
+  check utilization [expr {$utilization >= 50.0 && $utilization <= 54.0}] "[format %.1f $utilization]% of the die ([format %.0f $flat] um2 of cells and macros at every level)"
   check outline [expr {abs($die_width / $die_height - 2.0) < 0.01}] "[format %.2f [expr {$die_width / $die_height}]]:1"
 
   # lanes: R0 along the south edge, lane 0 west, equal channels of 12 um at most

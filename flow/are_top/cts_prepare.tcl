@@ -123,3 +123,19 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 950 "$copies clock gate copies for local groups of $group_size registers"
 detailed_placement
+
+# the tree builder puts the lanes on one branch with the clock gates and
+# balances the gates to the lanes' internal latency, which put the gated
+# registers 304 ps after the others (run record Top clock tree). The lanes'
+# clock pins are taken off the net here and get a branch of their own after
+# the tree is built (cts.tcl)
+set clock_net [[$block findBTerm core_clk] getNet]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "are_lane"} {
+    set iterm [$inst findITerm core_clk]
+    if {[$iterm getNet] ne $clock_net} {
+      utl::error FLW 951 "[$inst getName]/core_clk is not on the core_clk port's net"
+    }
+    $iterm disconnect
+  }
+}
