@@ -167,8 +167,11 @@ top-synth: $(STAMPS)/are_top/synth.done
 top-floorplan: $(STAMPS)/are_top/floorplan.done
 top-place: $(STAMPS)/are_top/place.done
 
-# clock tree, routing and the final layout of the top, as for the lane
-TOP_BACK := CORNERS="slow fast" HOLD_SLACK_MARGIN=15 SKIP_BUFFER_REMOVAL=1
+# clock tree, routing and the final layout of the top, as for the lane but
+# with 5 ps of hold margin: at 15 ps, 5,574 endpoints (scan inputs between
+# registers of different clock branches, and the input ports) took more than
+# repair's limit of buffers
+TOP_BACK := CORNERS="slow fast" HOLD_SLACK_MARGIN=5 SKIP_BUFFER_REMOVAL=1
 
 $(STAMPS)/are_top/cts.hash: FORCE $(STAMPS)/are_top/place.hash
 	$(call rehash,$(STAMPS)/are_top/place.hash flow/are_top/cts_prepare.tcl flow/are_top/cts.tcl,$(DONT_USE) $(TOP_BACK))
@@ -259,9 +262,12 @@ bench:
 # of each, then the project's own checks; every part runs, and the target
 # fails at the end if any part failed
 OWN_FAILED := build/signoff/own_failed
+GATE_NETLISTS := --lane $(LANE_RESULTS)/6_final.v --top $(TOP_RESULTS)/6_final.v
 .PHONY: signoff
 signoff: lane-final lane-abstract top-final power-sources
 	@mkdir -p build/signoff && rm -f $(OWN_FAILED)
 	$(SIGNOFF) run signoff/are_lane.toml || echo "signoff are_lane" >> $(OWN_FAILED)
 	$(SIGNOFF) run signoff/are_top.toml || echo "signoff are_top" >> $(OWN_FAILED)
+	$(PYTHON_EXE) scripts/gatesim/scan_shift.py $(GATE_NETLISTS) || echo "scan_shift" >> $(OWN_FAILED)
+	$(PYTHON_EXE) scripts/gatesim/reset_x.py $(GATE_NETLISTS) || echo "reset_x" >> $(OWN_FAILED)
 	@if [ -s $(OWN_FAILED) ]; then echo "failed:"; cat $(OWN_FAILED); exit 1; fi

@@ -5,7 +5,8 @@ Torrent-ARE design review
 The plan was reviewed against the requirements by readers who had no part in
 it, each working concrete cases through it. Findings R1 to R18 come from that
 review, and cases C1 to C4 from a second reading of the plan. Findings R19 and
-R20 come from the trial placement of the top and change the floorplan. Each
+R20 come from the trial placement of the top and change the floorplan, and R21
+and R22 from the top's first clock trees. Each
 row gives the failing case, its severity, the change that it made to the
 design or the reason for none, and the test or run that covers it. Testbench
 runs are named by their plusarg, directed cases by their identifier in the
@@ -31,7 +32,7 @@ Specification, section Directed cases, and signoff checks by their name.
        through the lanes, which removes 256 crossing nets. Counting each lane
        at its outline for the 52% was not taken, because the requirement counts
        cells and macros and the top would be left at about 7%.
-     - trial floorplan and global route records of both levels in ``runs/``,
+     - trial floorplan and global route records of both levels,
        the utilization script, signoff placement and routing
    * - R2
      - With N = 2 the global sum of g+1 can return near cycle 1,300 while engine 0
@@ -124,7 +125,7 @@ Specification, section Directed cases, and signoff checks by their name.
      - the parameter is set from the expected placed count, about 152,000
        cells at 1, 170,000 at 2 and 206,000 at 4, so it is 1. Fixing it at 2
        was not taken, because the requirements name it as the sizing parameter.
-     - trial synthesis and placement records in ``runs/``, signoff size
+     - trial synthesis and placement records, signoff size
    * - R12
      - max_norm = eps = 0 with an all-zero group gives 0/0.
      - lesser
@@ -203,8 +204,8 @@ Specification, section Directed cases, and signoff checks by their name.
      - the strip is checked at the macro columns as well, counting only M6
        over the macros and M4 beside them, before the lanes' outline is
        frozen. The columns need about 45 um, less than the plain cut (R19).
-     - top trial placement record (``runs/top_trial_place.rst``, 551 and 578
-       nets across the columns), the floorplan check script
+     - run record Top trial placement (551 and 578 nets
+       across the columns), the floorplan check script
    * - R19
      - The placed top's busiest east-west cut, at x = 260 um, carries 1,428
        nets, 1.7 times the plan's estimate of about 830. A 45 um strip carries
@@ -212,12 +213,35 @@ Specification, section Directed cases, and signoff checks by their name.
      - high
      - a strip of about 65 um, with the lanes made wider and lower at the same
        54% and the die grown to 466.56 x 233.28 um
-     - top trial placement record (``runs/top_trial_place.rst``)
+     - run record Top trial placement
    * - R20
      - With lanes at 54%, a 2:1 die and a 65 um strip, the trial outline of
        466.56 x 233.28 um is at 41.1% flat utilization. A 2:1 die at 52%
        would leave the lanes about 75% full.
      - high
-     - none yet. The conflict with the 52% rule is open, and RTL freeze
-       settles the outline.
-     - the floorplan check script's utilization target
+     - at RTL freeze the die is 2:1 at 52% (414.72 x 207.36 um) and keeps the
+       65 um strip, so the lanes shrink to 99.36 x 135.00 um at 72.9%. The
+       standard cells then fill about half of the lane's area outside the
+       SRAMs, which routed with no overflow and signed off
+     - run record Lane at the frozen outline, the floorplan check script's
+       utilization targets, the flat utilization script
+   * - R21
+     - The first clock tree of the top put the clipped-output registers up to
+       296 ps after the nearest registers. Each of the FIFO's 15 clock gates
+       drives about 280 registers spread over the strip, and the tree builder
+       gives each gated net a tree of its own three levels deep.
+     - high
+     - every clock gate with more than 40 registers is copied once for each
+       local group of about 40, placed at the group's centre, before the tree
+       is built. The RTL keeps one gate a register bank.
+     - run record Top clock tree
+   * - R22
+     - With the lanes on the clock net, the tree builder put their clock
+       pins on one branch with the clock gates and balanced the gates to the
+       lanes' internal latency of about 210 ps at SS, so the gated registers
+       were 304 ps later than the others.
+     - high
+     - the lanes' clock pins leave the net before the tree is built and get a
+       branch of their own from the port afterwards, balanced by buffers to
+       the mean arrival at the top's registers
+     - run record Top clock tree, the flat insertion and skew script

@@ -1055,33 +1055,33 @@ edge.
 Outline
 -------
 
-The top outline is a 2:1 rectangle with its long edge east to west. It is set
-at RTL freeze from 52% utilization of all cells and macros of every level over
-the die area. The project's own utilization script measures this, because
-signoff's figure at the top counts each lane by its outline.
+The top outline is a 2:1 rectangle with its long edge east to west, 414.72 x
+207.36 um. It was set at RTL freeze from 52% utilization of all cells and
+macros of every level over the die area, as Sizes and margins, section Die,
+derives. The project's own utilization script measures this on the final
+layout, because signoff's figure at the top counts each lane by its outline.
 
-The trial outline is 466.56 x 233.28 um, which the top trial placement used,
-at 41.1% flat utilization. The 52% rule cannot hold together with lanes at
-54%, a 2:1 die and a 65 um strip, because a 2:1 die at 52% would leave the
-lanes about 75% full. This is open, and RTL freeze settles it (Design review,
-R20). Sizes and margins, section Die, gives the areas.
+The trial outline was 466.56 x 233.28 um, at 41.1% flat utilization, with
+lanes at 54% (Design review, R20). At the frozen outline the lanes take the
+width that four lanes and three channels leave in the top core and the height
+that the 65 um north strip leaves, so they are about 70% full.
 
 Lanes
 -----
 
 The lanes stand in one row along the south edge, above the band of rows for
 the south pins (see Pins), lane 0 at the west to lane 3 at the east, all in
-orientation R0. The channels between them are plain, 5.4 um in the trial
-floorplan and at most 12 um. Each lane has its pins on its north edge, on M5,
+orientation R0. The channels between them are plain, 5.04 um at the frozen
+outline and at most 12 um. Each lane has its pins on its north edge, on M5,
 with its clock pin at the centre of that edge.
 
 Inside a lane the four SRAMs stand in a row along its south edge as two
 mirrored pairs, half 0 at the west and half 1 at the east. In each pair the
 west macro is MY and the east macro R0, so their pins face a shared channel
-inside the pair. The lane's logic lies between the SRAMs and its pins. Lanes
-start at 54% utilization for the trial floorplan and take the height that the
-north strip leaves at RTL freeze. The trial lane outline is 112.05 x 161.19 um
-at 54.8%.
+inside the pair. The lane's logic lies between the SRAMs and its pins. Lanes started at 54%
+utilization in the trial floorplan (112.05 x 161.19 um). At the frozen outline
+a lane is 99.36 x 135.00 um and 72.9% full, of which the standard cells fill
+about half of the area that the SRAMs leave.
 
 North strip
 -----------
@@ -1167,9 +1167,10 @@ register and the credit counter. An exclusive region over the strip's height
 fences them during global placement only, because OpenROAD's detailed
 placement rejects regions in this release. The region is then removed, the
 registers stay where the placer put them, and the floorplan check holds them
-to 40 to 55% of the width. In the trial outline the A0 east pins are about 210
-to 280 um from there, and any B0 pin in the west half of the north edge is at
-most about 257 um away, both within reach of buffered wire in their budgets. In
+to 40 to 55% of the width. At the frozen outline the A0 east pins are about
+190 to 250 um from there, and any B0 pin in the west half of the north edge is
+at most about 230 um away, both within reach of buffered wire in their
+budgets. In
 A0 the nets from the fence to the east pins load the east half of the strip.
 In B0 the new nets load the west half by the same amount, and the strip there
 keeps placement room for their buffers. The cut-through already uses its four
@@ -1179,14 +1180,28 @@ stages in A0, so B0 cannot add a stage.
 Clock tree
 ==========
 
-The top's tree runs along the north strip to the lanes' clock pins and the
-top's own registers. It is balanced against the lanes' internal latency, which
-it takes from their timing views. At the registers of every level together the
-insertion delay is at most 595 ps and the skew at most 100 ps. Registers on
-port paths also stay within 62.5 ps of their level's mean clock arrival, which
-signoff's clocks check requires (Design review, R17). The SRAM clock pins of
-the lanes hang on the register tree, after the tree is built, not on a tree of
-their own.
+The top's tree runs along the north strip to the top's own registers, clock
+gates and register files. The lanes' clock pins are taken off the clock net
+before the tree is built, because the tree builder would put them on one
+branch with the clock gates and delay the gates by the lanes' internal
+latency. After the tree is built they get a branch of their own from the
+clock port: a BUFx12 over the middle of the lanes' row drives one BUFx12 for
+each pair of lanes. Buffers are then added ahead of the lanes' branch or ahead
+of the tree, until a lane's registers, at the arrival on its clock pin plus
+the internal latency of its slow timing view, are within 15 ps of the mean
+arrival at the top's registers.
+
+A clock gate whose registers are spread over the strip is copied once for
+each group of about 40 of them, and each copy is placed at its group's centre
+before the tree is built, so that every gated net is short (Design review,
+R21). The register files hang on their wrappers' clock gates, which are sized
+to ICGx5 as the lane's SRAM gates are.
+
+At the registers of every level together the insertion delay is at most 595
+ps and the skew at most 100 ps. Registers on port paths also stay within 62.5
+ps of their level's mean clock arrival, which signoff's clocks check requires
+(Design review, R17). The SRAM clock pins of the lanes hang on the register
+tree, not on a tree of their own.
 
 
 Power grid and IR drop
@@ -1221,9 +1236,9 @@ each bump, not at one point a bump (Design review, R16).
 Sizes and margins
 =================
 
-The strip, die and cell figures below are taken from the trial synthesis and
-placement records in ``runs/``. They remain estimates until the clock tree,
-hold repair and routing have run.
+The strip and cell figures below are taken from the trial synthesis and
+placement records. The die was set from them at RTL freeze, and the final
+figures are in the run records of the frozen outline.
 
 North strip height
 ------------------
@@ -1247,8 +1262,8 @@ detours. M4 has a track every 48 nm and M6 every 64 nm.
      - 551 and 578
      - 0.6 x (H / 0.064 + (H - 33.6) / 0.048) = 21.9 H - 420
 
-The nets are those that the top trial placement record
-(``runs/top_trial_place.rst``) counts on the placed top. The plan estimated
+The nets are those that the run record Top trial placement counts on the
+placed top. The plan estimated
 about 830 at the plain cut, from the slice nets to the lanes, the lane
 outputs, the link transmit nets and the control nets. The placed cut carries
 1.7 times that, because the lanes' 256 result nets, the transmit registers'
@@ -1259,16 +1274,16 @@ R19).
 The register files are 33.6 um tall and block M1 to M4, so over a macro column
 only M6 crosses, and M4 only in the band beside the macros (Design review, C4).
 At H = 65 um a column carries about 1,000 nets, so the columns are not the
-limit. The strip is therefore about 65 um tall (65.2 um in the trial
-floorplan). The height is taken from the lanes before their outline is
-frozen.
+limit. The strip is therefore about 65 um tall: 65.2 um in the trial
+floorplan, and 65.5 um from the lanes' north edge to the core's at the frozen
+outline.
 
 Die
 ---
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 60 40
 
    * - Item
      - Area
@@ -1276,18 +1291,23 @@ Die
      - 22,472 um2
    * - register files, 8 x 8.36 x 33.6 um
      - 2,247 um2
-   * - placed cells of every level in the trial placements
-     - about 19,990 um2
-   * - all cells and macros, as the floorplan check measures them
-     - 44,713 um2
+   * - lane cells, routed at the trial outline, 4 x 3,796 um2
+     - 15,185 um2
+   * - top cells, placed, 4,311 um2, with the lane's 11% of growth from
+       placement to routing
+     - 4,785 um2
+   * - all cells and macros at RTL freeze
+     - 44,689 um2
    * - die at 52%, 2:1
-     - 85,990 um2, about 415 x 207 um
-   * - trial die, 466.56 x 233.28 um
-     - 108,839 um2, 41.1% used
+     - 85,941 um2, 414.6 x 207.3 um
+   * - frozen outline, on the placement grid
+     - 414.72 x 207.36 um, 85,996 um2
 
-Each trial lane holds 5,618 um2 of SRAM and 3,895 um2 of cells. The strip of
-65.2 um holds about 6,270 um2 of cells and register files in about 30,300
-um2, about 21%, which leaves room for the B0 buffers.
+The frozen core is 7,640 sites by 760 rows, with 1.08 um from the die edge on
+every side. Four lanes of 99.36 um and three channels of 5.04 um fill its
+width, and a lane of 135.00 um leaves a north strip of 63.5 um above the
+lanes' row halo. The strip holds the top's cells and register files at about
+a quarter of its area, which leaves room for the B0 buffers.
 
 Cut-through stages
 ------------------
@@ -1458,7 +1478,7 @@ The cell budget is 4 x 27,000 + 18,000 = 126,000 placed cells.
 2 or 4) whose expected placed total, with the buffers that clock tree, hold
 and timing repair add, comes nearest to 126,000 (Design review, R11).
 
-The trial synthesis record (``runs/trial_synthesis.rst``) counts 30,607 cells
+The run record Trial synthesis counts 30,607 cells
 in a lane with two multipliers, of which one multiplier is about 4,450, and
 20,768 cells of the top's own against the 18,000 planned. It projects the
 placed totals from about five hold buffers on each macro input, 0.28 hold
@@ -1484,7 +1504,7 @@ Trial placement
 ---------------
 
 Both levels were taken through global placement at 1.25 ns on the trial
-outlines (``runs/runs.rst``). Timing is at SS with the flow's constraints, 5%
+outlines (table of runs). Timing is at SS with the flow's constraints, 5%
 OCV and ideal clocks.
 
 .. list-table::
@@ -1564,6 +1584,17 @@ takes them from there. No instance overrides a parameter.
      - lane operation codes
 
 
+RTL freeze
+==========
+
+The RTL is frozen from the commit that adds this section, with
+``RESCALE_MULS`` = 1 and the outline of Floorplan, section Outline. The first
+full pass of both levels to GDS called for no RTL change: the top's clock-tree
+findings (Design review, R21 and R22) were met in the flow. A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test,
+which its commit names.
+
+
 Verification
 ============
 
@@ -1617,6 +1648,32 @@ network and the AHB master, and compares every port against the model.
 In every reset run the testbench checks that no transfer completes at or after
 the first edge after the assertion, and it resets its neighbour models with the
 core.
+
+Signoff's mutation check leaves four survivors at the top, and no test from
+this specification can catch them, so none was added.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Why no port shows it
+   * - ``inf_3`` stuck at 0 in lane 3's sum-of-squares adder
+     - the accumulator adds only non-negative operands, for which the
+       overflow path gives the same +inf as the infinity path. The flag
+       matters only when +inf meets a large negative operand.
+   * - reset value of the staging unit's next group number, bit 10 inverted
+     - the value is never read: reset sets the finished flag, and only a run
+       start clears it, which loads the group number to 0
+   * - the scalar unit loads its local group number when the lanes' sum is
+       not valid
+     - the number changes only between store chunks, at least 512 beats
+       apart, so the sum sent carries the same group. Only sc_out_data
+       differs while sc_out_valid is low, which the interface leaves
+       undefined.
+   * - the issue unit's start register loses its reset
+     - it differs only during a core reset and the cycle after, while the
+       issue is stopped and no command is valid
 
 Directed cases
 --------------

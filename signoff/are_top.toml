@@ -1,6 +1,9 @@
 # the bump feed points are generated from the floorplan (make power-sources)
 include = ["signoff/are_top.limits.toml", "signoff/are_top_power.toml"]
 design = "design.json"
+# the top holds four lanes of about 30,000 cells each, which the layout
+# checks read flat
+patience = 4
 
 [files]
 synth = "build/flow/results/asap7/are_top/base/1_2_yosys.v"

@@ -135,8 +135,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -clocks core_clk -include_internal_latency
 
-# setup and hold at both corners
-repair_timing_helper
+# setup and hold at both corners; each scan input between registers of
+# different branches needs a hold buffer, more than the default share of
+# 20% of the cells allows
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 
