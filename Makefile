@@ -222,6 +222,13 @@ top-report: $(STAMPS)/are_top/place.done
 	$(call orfs,are_top,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl \
 		RUN_LOG_NAME_STEM=report_placed PICTURE=$(CURDIR)/runs/top_place.png
 
+# layout picture of the routed top, at 0.5 um a pixel
+.PHONY: top-picture
+top-picture: $(STAMPS)/are_top/final.done
+	$(call orfs,are_top,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl \
+		RUN_LOG_NAME_STEM=picture PICTURE_ODB=$(TOP_RESULTS)/6_final.odb \
+		PICTURE=$(CURDIR)/runs/top_route.png PICTURE_RESOLUTION=0.5
+
 # CI: the lane through placement, held to its constraints, macros and grid
 .PHONY: ci-flow
 ci-flow: $(STAMPS)/are_lane/place.done

@@ -10,7 +10,10 @@ set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
 # shift: every scan flop takes SI, and the clock gates pass the clock
 set_case_analysis 1 [get_ports scan_en]
-# shift: the reset synchronizers pass the reset pins straight through
+# shift: the reset synchronizers pass the reset pins straight through, and
+# the tester holds both resets released, since the bypassed reset would load
+# registers in mid-shift
 set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports {core_rst_n fab_rst_n}]
 
 source constraints/are_top_ports.sdc

@@ -16,7 +16,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/are_lane.sdc"]
+sdc = ["constraints/are_lane.sdc", "constraints/func_scan_held.sdc"]
 
 [[mode]]
 name = "shift"

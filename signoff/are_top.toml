@@ -5,10 +5,14 @@ design = "design.json"
 # checks read flat
 patience = 4
 
+# the flow's results; -D results=FOLDER judges a kept copy of another run
+[vars]
+results = "build/flow/results/asap7/are_top/base"
+
 [files]
-synth = "build/flow/results/asap7/are_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/are_top/base/6_final.odb"
-gds = "build/flow/results/asap7/are_top/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -45,7 +49,7 @@ load_ff = 10
 
 [[mode]]
 name = "func"
-sdc = ["constraints/are_top.sdc"]
+sdc = ["constraints/are_top.sdc", "constraints/func_scan_held.sdc"]
 
 [[mode]]
 name = "shift"

@@ -76,6 +76,9 @@ export PLACE_DENSITY = 0.55
 # on the built tree (cts.tcl)
 export PRE_CTS_TCL = $(FLOW_DIR)/are_top/cts_prepare.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# leaf clusters of 40 um at most: a leaf buffer of the first tree served
+# registers 139 um apart, with 69 ps of clock slew at TT
+export CTS_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/are_top/cts.tcl
 export TOP_CTS_SDC = $(PROJECT)/constraints/are_top.sdc

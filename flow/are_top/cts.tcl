@@ -27,10 +27,13 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# the output net takes the buffer's name with _clk: a net named like an
+# instance left the SPEF's name map with two entries for one name, and
+# signoff's timing found those nets without parasitics
 proc add_buffer {block master name input_net x y} {
   set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   $inst setLocation $x $y

@@ -11,8 +11,10 @@ if {$region ne "NULL"} {
 }
 
 # nets between the band under the lanes and the strip above them cross the
-# lanes on M7, where no repeater can stand: timing repair leaves them alone,
-# and sign-off judges their slew on the extracted wires
+# lanes on M7, where no repeater can stand. Left to their own drivers they
+# reached 880 ps of slew at SS (run record Top first signoff), so each gets a
+# BUFx16f beside its driver, and timing repair leaves the net and the buffer
+# alone
 set lane_bottom ""
 set lane_top ""
 foreach inst [$block getInsts] {
@@ -23,7 +25,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set held 0
+set crossing {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
@@ -46,8 +48,34 @@ foreach net [$block getNets] {
     }
   }
   if {$below && $above} {
-    $net setDoNotTouch 1
-    incr held
+    lappend crossing $net
   }
 }
-utl::info FLW 945 "$held nets cross the lanes unbuffered"
+
+set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set count 0
+foreach net $crossing {
+  set name "lane_crossing_$count"
+  set buffer [odb::dbInst_create $block $driver_master $name]
+  set short_net [odb::dbNet_create $block ${name}_in]
+
+  # the driver moves to the short net, and the buffer drives the long one
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    $driver disconnect
+    $driver connect $short_net
+    set box [[$driver getInst] getBBox]
+  } else {
+    set port [lindex [$net getBTerms] 0]
+    $port connect $short_net
+    set box [$port getBBox]
+  }
+  [$buffer findITerm A] connect $short_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  incr count
+}
+utl::info FLW 945 "$count nets cross the lanes, each driven by a BUFx16f beside its driver"
