@@ -194,6 +194,19 @@ $(STAMPS)/are_top/route.done: $(STAMPS)/are_top/route.hash $(STAMPS)/are_top/grt
 	$(call orfs,are_top,$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(TOP_BACK)
 	touch $@
 
+# the last hold misses, repaired on the routed database against the
+# extracted wires (eco_hold.tcl); not yet in the chain to the final report,
+# since its first trial rerouted the whole top
+TOP_ECO := ECO_HOLD_MARGIN=5
+
+$(STAMPS)/are_top/eco.hash: FORCE $(STAMPS)/are_top/route.hash
+	$(call rehash,$(STAMPS)/are_top/route.hash flow/are_top/eco_hold.tcl,$(DONT_USE) $(TOP_BACK) $(TOP_ECO))
+
+$(STAMPS)/are_top/eco.done: $(STAMPS)/are_top/eco.hash $(STAMPS)/are_top/route.done
+	$(call orfs,are_top,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_hold.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_hold $(TOP_BACK) $(TOP_ECO)
+	touch $@
+
 $(STAMPS)/are_top/final.hash: FORCE $(STAMPS)/are_top/route.hash
 	$(call rehash,$(STAMPS)/are_top/route.hash flow/are_top/final_report.tcl,$(DONT_USE) $(TOP_BACK))
 
@@ -201,10 +214,11 @@ $(STAMPS)/are_top/final.done: $(STAMPS)/are_top/final.hash $(STAMPS)/are_top/rou
 	$(call orfs,are_top,$(DONT_USE)) do-finish do-gds $(TOP_BACK)
 	touch $@
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 top-cts: $(STAMPS)/are_top/cts.done
 top-grt: $(STAMPS)/are_top/grt.done
 top-route: $(STAMPS)/are_top/route.done
+top-eco: $(STAMPS)/are_top/eco.done
 top-final: $(STAMPS)/are_top/final.done
 
 # the bump feed points of the top's supplies, from its floorplan
@@ -270,6 +284,14 @@ bench:
 # fails at the end if any part failed
 OWN_FAILED := build/signoff/own_failed
 GATE_NETLISTS := --lane $(LANE_RESULTS)/6_final.v --top $(TOP_RESULTS)/6_final.v
+STA := sta -no_init -no_splash -threads 3 -exit
+OPENROAD := openroad -no_init -no_splash -threads 3 -exit
+
+# each of the project's own checks, shown failing on a bad input of its own
+.PHONY: own-bad-inputs
+own-bad-inputs:
+	scripts/flat_bad_inputs.sh
+
 .PHONY: signoff
 signoff: lane-final lane-abstract top-final power-sources
 	@mkdir -p build/signoff && rm -f $(OWN_FAILED)
@@ -277,4 +299,12 @@ signoff: lane-final lane-abstract top-final power-sources
 	$(SIGNOFF) run signoff/are_top.toml || echo "signoff are_top" >> $(OWN_FAILED)
 	$(PYTHON_EXE) scripts/gatesim/scan_shift.py $(GATE_NETLISTS) || echo "scan_shift" >> $(OWN_FAILED)
 	$(PYTHON_EXE) scripts/gatesim/reset_x.py $(GATE_NETLISTS) || echo "reset_x" >> $(OWN_FAILED)
+	for mode in func shift; do for corner in slow fast; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(STA) scripts/flat_timing.tcl || echo "flat_timing $$mode $$corner" >> $(OWN_FAILED); \
+	done; done
+	for corner in slow fast; do \
+	  FLAT_CORNER=$$corner $(STA) scripts/flat_clock.tcl || echo "flat_clock $$corner" >> $(OWN_FAILED); \
+	done
+	$(OPENROAD) scripts/flat_vt.tcl || echo "flat_vt" >> $(OWN_FAILED)
+	$(OPENROAD) scripts/flat_utilization.tcl || echo "flat_utilization" >> $(OWN_FAILED)
 	@if [ -s $(OWN_FAILED) ]; then echo "failed:"; cat $(OWN_FAILED); exit 1; fi

@@ -41,7 +41,7 @@ Figure                           Trial outline        Frozen outline
 die                              112.05 x 161.19 um   99.36 x 135.00 um
 utilization                      53.9%                72.9%
 placed cells                     29,800               29,944
-setup WNS at SS                  +35.4 ps             +21.2 ps
+setup WNS at SS                  +35.4 ps             +97.4 ps
 hold WNS at SS, FF               +27.9, +6.9 ps       +22.9, +4.9 ps
 clock latency, skew              208, 34 ps           201, 35 ps
 clock-pin slew                   21.5 ps              20.4 ps
@@ -49,6 +49,12 @@ static IR drop                   0.22%                0.41%
 power                            20.8 mW              20.9 mW
 DRC, LVS                         0, clean             0, clean
 ================================ ==================== ====================
+
+The frozen-outline column is from the second whole run, after signoff's
+functional mode began to hold scan_en low (constraints/func_scan_held.sdc).
+The first run, with scan_en free, read +21.2 ps of setup, on the scan_en tree
+to the scan flops; every other figure was the same. The trial column's setup
+is also with scan_en free.
 
 Every timing and power figure rests on the kit's typical-only SRAM view, so
 it is an estimate. The hold slack at FF is thinner than at the trial outline,

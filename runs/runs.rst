@@ -24,6 +24,13 @@ are_lane  112.1x161.2  global route     -0.3     -0.3    +15.0   0          .   
 are_lane  112.1x161.2  global route     +3.4     0       +14.8   0          .     3,796   lane_cts_route.rst
 are_lane  112.1x161.2  global route     +1.2     0       +14.8   0          .     3,796   lane_cts_route.rst
 are_lane  112.1x161.2  routed, GDS      +37.0    0       +2.8    0          0     3,796   lane_cts_route.rst
+are_top   466.6x233.3  clock tree       .        .       -85.7   .          .     .       top_clock_tree.rst
+are_lane  99.4x135.0   placement        +103.0   0       +7.3    0          .     3,461   lane_frozen.rst
+are_lane  99.4x135.0   global route     +0.5     0       +14.6   0          .     3,792   lane_frozen.rst
+are_lane  99.4x135.0   routed, GDS      +20.5    0       +5.4    0          0     3,792   lane_frozen.rst
+are_top   414.7x207.4  clock tree       .        .       .       .          .     .       top_clock_tree.rst
+are_top   414.7x207.4  global route     +1.2     0       +4.1    0          .     5,157   top_clock_tree.rst
+are_top   414.7x207.4  routed, GDS      -30.4    -419.9  -36.5   0          0     5,157   top_signoff.rst
 ========= ============ ================ ======== ======= ======= ========== ===== ======= ==============================
 
 The last two placement rows and every later row are at RESCALE_MULS = 1, the

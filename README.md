@@ -8,75 +8,108 @@ all-gather, at 800 MHz in ASAP7. The block is a top level, `are_top`, over four
 copies of one hardened lane partition, `are_lane`. The specification, the
 interface and the review are in `doc/`.
 
-![Placed top level](runs/top_place_small.png)
+![Routed top level](runs/top_route.png)
 
-The picture is the top after global placement in the trial run (four lanes as
-hardened blocks along the south edge, the register files in the north strip).
+The picture is the first routed top at the frozen outline, 414.72 x 207.36 um: the
+four lanes as hardened blocks along the south edge, the top's own logic and
+its eight register files in the north strip, and the nets to the south pins
+crossing the lanes on M7.
 
 ## Status
 
-The design is not signed off. The lane partition, `are_lane`, is routed to GDS
-and its whole signoff run gives SIGNOFF PASS. The top is at the trial netlist:
-its RTL, the testbench and the protocol models are complete, and it is placed
-at 1.25 ns on the lanes' placed timing views. Its clock tree, routing, GDS and
-signoff run, RTL freeze with the outline, the hand-off views and the B0 ECO are
-still to come. Every open item is listed in `signoff/pending`.
+The design is not signed off. RTL freeze is declared (Specification, RTL
+freeze), with RESCALE_MULS = 1 and the frozen outline. Both levels are routed
+to GDS. The lane's whole signoff run gives SIGNOFF PASS. The first routed top
+failed signoff on timing, slew and the parasitics of its lanes' clock branch
+(run record Top first signoff); its second run, with those causes fixed in the
+flow, is the next result to judge.
 
-| Target | Required | are_lane, routed | are_top, placed | Where measured |
+| Target | Required | are_lane | are_top | Where measured |
 |---|---|---|---|---|
 | core clock | 1.25 ns | 1.25 ns | 1.25 ns | constraints/ |
-| setup at SS with OCV | >= 0 | +35.4 ps | -17.1 ps on the scan_en tree, +40.6 ps from registers (ideal clocks) | signoff; runs/trial_synthesis.rst |
-| hold at SS and FF | >= 0 | +27.9 ps, +6.9 ps | not measured | signoff |
-| clock insertion, skew | <= 595 ps, <= 100 ps through the hierarchy | 208 ps mean, 34 ps (lane alone) | not measured | signoff clocks |
-| clock-pin slew at typical | <= 60 ps | 21.5 ps | not measured | signoff clocks |
-| SLVT share | <= 28% | 0.5% | 0% | runs/lane_cts_route.rst |
-| static IR drop | 1.0% lane, 2.0% top | 0.22% | not measured | signoff ir |
-| DRC, LVS | clean | 0, clean | not routed | signoff drc, lvs |
-| cells | about 126,000 in all | 29,800 placed | 24,950 placed | runs/trial_synthesis.rst |
-| RESCALE_MULS | 1 to 4 | 1, nearest 126,000 by the count | | runs/trial_synthesis.rst |
+| setup at SS with OCV | >= 0 | +97.4 ps | -35.9 ps (output port sc_out_valid) | signoff slack |
+| hold at SS and FF | >= 0 | +22.9 ps, +4.9 ps | -36.5 ps, -33.3 ps (lane to top, clock branch without parasitics) | signoff slack |
+| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 201 ps mean, 35 ps | 355 ps mean, 88 ps | signoff clocks |
+| clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 402 ps at most, 88.5 ps (SS, with the clock nets' names mended in a diagnostic copy) | flat clock script |
+| clock-pin slew at typical | <= 60 ps | 20.4 ps | 69.1 ps at one pin | signoff clocks |
+| SLVT share | <= 28% | 0.51% | 0.88%; 0.59% for all levels | flat SLVT script |
+| static IR drop | 1.0% lane, 2.0% top | 0.41% | not run (netlist rejected) | signoff ir |
+| DRC, LVS | clean | 0, clean | 0, clean | signoff drc, lvs |
+| placed cells | about 126,000 in all | 29,944 | 33,479; 153,255 for all levels | signoff, flat SLVT script |
+| flat utilization at RTL freeze | 52% | | 52.4% | flat utilization script |
+| RESCALE_MULS | 1 to 4 | 1, nearest 126,000 by the count | | run record Trial synthesis |
 | reduce-scatter rate | 16 elements a cycle | 16.0 | | bench +test=workload |
 | rescale rate per multiplier | >= 3.99 | 4.0 | | bench +test=workload |
 | cut-through | <= 4 cycles | 4 | | bench +test=workload |
 | coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 93% and 90% | 99.8% and 99.3%; 97% and 85% | signoff coverage, mutants |
-| flat utilization at RTL freeze | 52% | | 41.1% on the trial outline | runs/top_trial_place.rst |
 
-The lane figures come from signoff's whole run of `are_lane` at commit 49e5215,
-the top's placed figures from the runs at commit 6ef2d63, and the bench
-figures from commit c38be17. The top's placed timing is with ideal clocks and
-estimated wire parasitics. Every timing and power figure rests on the kit's
+The lane figures come from signoff's whole run of `are_lane` at commit
+ad81f22. The top's figures come from the first routed top at commit 171152f:
+signoff's whole run of it, and the project's flat scripts on it (insertion and
+skew from a diagnostic copy whose clock nets were renamed, since that run's
+own SPEF leaves them partly unread). Every timing and power figure rests on the kit's
 typical-only SRAM and register-file views, so it is an estimate.
 
 The sizing rule set RESCALE_MULS to 1, the supported value whose projected
 cell count is nearest 126,000. The engine then rescales 4 elements a cycle, so
 a group's own shard takes 2,048 cycles of rescale in place of the 1,024 that
-the planned value of 2 gives; the locked goal is the rate per multiplier.
+the planned value of 2 gives; the locked goal is the rate per multiplier. The
+placed total is about 21% over the 126,000 of the requirements, mostly hold
+buffers and the lanes' repair.
 
 What is closed: the specification and interface documents, the two Murphi
-models (`make model`), the RTL of both levels at full size, the reference model
-and the self-checking testbench with mutants at both levels, the SDC of both
-modes, the floorplan, pin, macro, power-grid and scan scripts, both levels
-placed at 1.25 ns, and the lane routed and signed off.
+models (`make model`), the RTL of both levels at full size and frozen, the
+reference model and the self-checking testbench with coverage and mutants at
+both levels (in CI), the SDC of both modes, the floorplan, pin, macro,
+power-grid, scan and clock-tree scripts, both levels routed to GDS at the
+frozen outline, the lane signed off, and the project's own checks in
+`make signoff`.
 
-What is open: the top's clock tree, routing, GDS and signoff run (and the
-top's views of the routed lane), the project's own checks of flat timing,
-insertion and skew through the hierarchy, SLVT share, clock slew, scan shift
-and the four-state reset simulation, RTL freeze with the 52% outline, the
-hand-off views, and the B0 ECO.
+What is open: the top's second routed run and its signoff, a hold repair by ECO on the
+routed top if signoff still finds hold misses (flow/are_top/eco_hold.tcl is
+written but its first trial rerouted the whole top and was stopped), the
+hand-off views, and the B0 ECO. The placed total is over the 126,000 of the
+requirements. Four top mutants survive; the specification's Verification
+section gives the reason for each. Every open item of the sign-off is listed with its
+figure in `signoff/pending`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): signoff's lock, design and bench checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check |
+| `make test` | what CI runs (`.ci/run`): signoff's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check |
+| `make signoff` | every level rebuilt to GDS, signoff's whole run of each, and the project's own checks (hours; not in CI) |
 | `make model` | the Murphi protocol models (needs the Debian package rumur); not in CI |
-| `make lane-place top-place` | both levels through global placement |
-| `make lane-final` | the lane through clock tree, routing and GDS |
-| `make lane-report top-report` | placed timing, congestion and the layout pictures |
+| `make lane-final top-final` | both levels through clock tree, routing and GDS |
+| `make lane-report top-report top-picture` | placed timing, congestion and the layout pictures |
+| `make power-sources` | the top's bump feed points for signoff, from its floorplan |
+
+The project's own checks, which `make signoff` runs after signoff, cover what
+the requirements ask beyond the command:
+
+| Script | What it checks |
+|---|---|
+| `scripts/gatesim/scan_shift.py` | a pattern shifted through all 39 scan chains of the final netlists in Icarus, against each chain's length and inversion traced from the netlist |
+| `scripts/gatesim/reset_x.py` | a four-state simulation in Icarus from unknown registers: every control output is known after the minimum reset |
+| `scripts/flat_timing.tcl` | flat setup and hold in OpenSTA through both levels' final netlists and SPEF (each lane's with `read_spef -path`), at SS and FF, in both modes |
+| `scripts/flat_clock.tcl` | insertion delay and skew of core_clk at every register and macro clock pin of every level |
+| `scripts/flat_vt.tcl` | SLVT share of each level and of all levels |
+| `scripts/flat_utilization.tcl` | area of all cells and macros of every level over the top die, against 52% |
+
+`make own-bad-inputs` shows the flat checks failing on bad inputs of their own
+(a 900 ps clock, a missing SPEF, 700 ps of source latency, half the lane's
+cells in SLVT, a die twice as wide), and `scripts/gatesim/break_netlist.py`
+writes the broken netlists (swapped or open scan connections, a scan enable
+tied low, a reset synchronizer tied off) on which the two simulations fail.
+
+The SDC sets no limit on clock-path slew (set_max_transition -clock_path), so
+the project has no clock-slew script; signoff's clocks check judges the slew
+at the registers' clock pins.
 
 The project needs these tools from the machine image: `signoff` (the project's
-sign-off command), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator,
-Icarus Verilog, KLayout and Python 3. Generated test vectors in `tests/cases/`
-are written by `model/gen_vectors.py`.
+sign-off command), OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA,
+Verilator, Icarus Verilog, KLayout and Python 3. Generated test vectors in
+`tests/cases/` are written by `model/gen_vectors.py`.
 
 ## Layout of the repository
 
