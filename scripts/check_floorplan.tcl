@@ -27,12 +27,16 @@ proc limit {level key} {
   return $value
 }
 
-# area of the standard cells and of the macros of one block
+# area of the standard cells and of the macros of one block; filler and
+# decap cells of a routed block are left out
 proc areas {block} {
   set cells 0.0
   set macros 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+      continue
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
