@@ -31,6 +31,8 @@ are_lane  99.4x135.0   routed, GDS      +20.5    0       +5.4    0          0   
 are_top   414.7x207.4  clock tree       .        .       .       .          .     .       top_clock_tree.rst
 are_top   414.7x207.4  global route     +1.2     0       +4.1    0          .     5,157   top_clock_tree.rst
 are_top   414.7x207.4  routed, GDS      -30.4    -419.9  -36.5   0          0     5,157   top_signoff.rst
+are_top   414.7x207.4  global route     +0.2     0       +4.4    0          .     5,237   top_signoff.rst
+are_top   414.7x207.4  routed, GDS      -47.5    -2107   -6.1    0          0     5,128   top_signoff.rst
 ========= ============ ================ ======== ======= ======= ========== ===== ======= ==============================
 
 The last two placement rows and every later row are at RESCALE_MULS = 1, the
@@ -41,3 +43,8 @@ register path has +40.6 ps.
 The overflow of the first top run is from a 5-pass global route; the second
 top run's figure is from the flow's 30 passes, after which the first run was
 not routed again.
+
+The top rows from the frozen outline on use the lanes' routed timing views.
+The first routed top row is the flow's final report, whose lanes' clock nets
+were read without parasitics; the second is signoff's whole run (setup and
+hold at SS and FF, DRC from signoff's deck).

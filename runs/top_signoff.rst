@@ -66,3 +66,59 @@ span 139 um. The top's tree now limits leaf clusters to 40 um
 (CTS_CLUSTER_DIAMETER).
 
 The second top run, with these fixes, starts again from placement.
+
+Second run
+----------
+
+With those fixes the top was taken again from placement at commit ad81f22.
+Global route ended with no overflow, +0.15 ps of setup and +4.4 ps of hold;
+detailed routing needed eight passes again (14,326 violations after the
+first) and 75 minutes. signoff's whole run (``signoff run
+signoff/are_top.toml --record``) then gave:
+
+============== ============================================================================
+Check          Result
+============== ============================================================================
+lock, design,  pass
+bench,
+coverage,
+mutants, equiv
+placement,     pass
+routing, LVS,
+macros
+DRC            pass: no violation in the 177 of 882 windows that the deck ran on
+parasitics,    pass: the lanes' clock branch is read in full
+corners
+slack          setup -47.5 ps at SS (sc_out_ready into u_scalar, 80 endpoints); hold -2.7 ps at SS (1 endpoint) and -6.1 ps at FF (18 scan inputs between clipped-output entries)
+clocks         149 ps of clock slew at TT at 30 of 7,110 clock pins
+electrical     slew over 320 ps at 194 pins at SS, the worst 835 ps at output1211/A
+structure      16 constant and 17 unread bits of the scalar and AHB ports, not yet
+               allowed; 20 ports whose nets were split from their names
+grid, IR       the 173 BUFx16f crossing buffers on no supply net (346 pins), so IR
+               drop could not be counted
+crossings      the shift-mode entry for the reset ports matched nothing once shift
+               held them
+============== ============================================================================
+
+The functional timing inside the top and across the lanes now holds: flat
+timing (scripts/flat_timing.tcl) reads +32.6 ps of setup at SS, and signoff's
+clocks check 355 ps of mean latency and 88 ps of skew at the top's registers.
+Four causes remain, each with a change in the flow that has not yet run to
+GDS:
+
+* The crossing nets still run down the channels between the lanes on M2 to M5,
+  about 140 um of wire at up to 36 ohm/um, so a BUFx16f gives 835 ps of slew
+  at the far end and sc_out_ready arrives 290 ps after its buffer.
+  global_placed.tcl now puts routing obstructions on M1 to M6 in the channels,
+  so that the nets take M7 over the lanes.
+* An input port moved onto a new net loses its name in the netlist and the
+  SPEF (the structure check's undriven and fighting nets, and 40 SPEF warnings
+  in the flat timing). The port now keeps its net, and the loads move.
+* global_connect leaves dont-touch cells alone, so the crossing buffers had
+  no supply. They are connected before they are held.
+* A leaf of the tree served registers 165 um apart (the clipped output's read
+  select registers at x = 94 um on a leaf at x = 219 um). cts.tcl now runs
+  repair_clock_nets after timing repair.
+
+The ports' constant and unread bits are listed under [[allow]] with the
+interface's reasons, and the shift-mode crossing entry is removed.

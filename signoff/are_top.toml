@@ -62,12 +62,6 @@ modes = ["func"]
 reason = "asserted asynchronously and released through are_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fab_rst_n"]
-modes = ["shift"]
-reason = "in test, scan_mode passes the reset pins straight past the synchronizers"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs/start_req*", "u_ahb_regs/status_ack*", "u_run_control/start_ack*", "u_run_control/status_req*", "u_run_control/core_busy*", "u_core_reset_sync/u_second"]
 reason = "request, acknowledge, busy and core-in-reset levels of the start and status handshakes, each taken by an are_sync"
@@ -76,6 +70,24 @@ reason = "request, acknowledge, busy and core-in-reset levels of the start and s
 scheme = "qualified"
 from = ["u_ahb_regs/fab_ring*", "u_ahb_regs/fab_groups*", "u_ahb_regs/fab_max_norm*", "u_ahb_regs/fab_eps*", "u_run_control/status_word*"]
 reason = "the configuration is held while the start request is up and the status word while the status request is up; each is taken under its synchronized request"
+
+# the scalar word's bits 63 to 48 are zero when sent and not read when
+# received (Interface, Scalar port protocol)
+[[allow]]
+what = "constant_output"
+names = ["sc_out_data[48]", "sc_out_data[49]", "sc_out_data[50]", "sc_out_data[51]", "sc_out_data[52]", "sc_out_data[53]", "sc_out_data[54]", "sc_out_data[55]", "sc_out_data[56]", "sc_out_data[57]", "sc_out_data[58]", "sc_out_data[59]", "sc_out_data[60]", "sc_out_data[61]", "sc_out_data[62]", "sc_out_data[63]"]
+reason = "bits 63 to 48 of sc_out_data are zero by the scalar port protocol"
+
+[[allow]]
+what = "unread_input"
+names = ["sc_in_data[48]", "sc_in_data[49]", "sc_in_data[50]", "sc_in_data[51]", "sc_in_data[52]", "sc_in_data[53]", "sc_in_data[54]", "sc_in_data[55]", "sc_in_data[56]", "sc_in_data[57]", "sc_in_data[58]", "sc_in_data[59]", "sc_in_data[60]", "sc_in_data[61]", "sc_in_data[62]", "sc_in_data[63]"]
+reason = "bits 63 to 48 of sc_in_data are not read by the scalar port protocol"
+
+# NONSEQ and SEQ are told from IDLE and BUSY by ahb_htrans[1] alone
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes a transfer on NONSEQ or SEQ, which differ from IDLE and BUSY in bit 1 only"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -142,6 +142,11 @@ report_clock_latency -clocks core_clk -include_internal_latency
 # different branches needs a hold buffer, more than the default share of
 # 20% of the cells allows
 repair_timing_helper -max_buffer_percent 40
+
+# a leaf of the second tree served registers 165 um apart, with 149 ps of
+# clock slew at TT (run record Top first signoff): long clock wires get
+# buffers
+repair_clock_nets
 detailed_placement
 check_placement -verbose
 

@@ -19,24 +19,28 @@ crossing the lanes on M7.
 
 The design is not signed off. RTL freeze is declared (Specification, RTL
 freeze), with RESCALE_MULS = 1 and the frozen outline. Both levels are routed
-to GDS. The lane's whole signoff run gives SIGNOFF PASS. The first routed top
-failed signoff on timing, slew and the parasitics of its lanes' clock branch
-(run record Top first signoff); its second run, with those causes fixed in the
-flow, is the next result to judge.
+to GDS. The lane's whole signoff run gives SIGNOFF PASS. The top's second
+routed run passes signoff's lock, design, bench, coverage, mutants, gate-level
+simulation, equivalence, placement, routing, DRC, LVS, parasitics, corners
+and the levels check, and fails on slack, clock slew, electrical slew,
+structure, grid and IR drop, which the nets that cross the lanes and the
+tree's long leaves cause (run record Top first signoff). The flow's fixes for
+them are committed and have not yet been run to GDS.
 
 | Target | Required | are_lane | are_top | Where measured |
 |---|---|---|---|---|
 | core clock | 1.25 ns | 1.25 ns | 1.25 ns | constraints/ |
-| setup at SS with OCV | >= 0 | +97.4 ps | -35.9 ps (output port sc_out_valid) | signoff slack |
-| hold at SS and FF | >= 0 | +22.9 ps, +4.9 ps | -36.5 ps, -33.3 ps (lane to top, clock branch without parasitics) | signoff slack |
-| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 201 ps mean, 35 ps | 355 ps mean, 88 ps | signoff clocks |
-| clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 402 ps at most, 88.5 ps (SS, with the clock nets' names mended in a diagnostic copy) | flat clock script |
-| clock-pin slew at typical | <= 60 ps | 20.4 ps | 69.1 ps at one pin | signoff clocks |
-| SLVT share | <= 28% | 0.51% | 0.88%; 0.59% for all levels | flat SLVT script |
-| static IR drop | 1.0% lane, 2.0% top | 0.41% | not run (netlist rejected) | signoff ir |
+| setup at SS with OCV | >= 0 | +97.4 ps | -47.5 ps (sc_out_ready, across the lanes); +32.6 ps flat | signoff slack; flat timing script |
+| hold at SS and FF | >= 0 | +22.9 ps, +4.9 ps | -2.7 ps, -6.1 ps; flat -35.3 ps, -42.0 ps (sc_in_data, across the lanes) | signoff slack; flat timing script |
+| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 201 ps mean, 35 ps | 374 ps mean, 99 ps | signoff clocks |
+| clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 432 ps at most, 109.1 ps at SS, 84.6 ps at FF | flat clock script |
+| clock-pin slew at typical | <= 60 ps | 20.4 ps | 148.6 ps at 30 pins | signoff clocks |
+| SLVT share | <= 28% | 0.51% | 0.63%; 0.54% for all levels | flat SLVT script |
+| static IR drop | 1.0% lane, 2.0% top | 0.41% | not counted (crossing buffers without supply) | signoff ir |
 | DRC, LVS | clean | 0, clean | 0, clean | signoff drc, lvs |
-| placed cells | about 126,000 in all | 29,944 | 33,479; 153,255 for all levels | signoff, flat SLVT script |
-| flat utilization at RTL freeze | 52% | | 52.4% | flat utilization script |
+| placed cells | about 126,000 in all | 29,944 | 34,239; 154,015 for all levels | signoff; flat SLVT script |
+| flat utilization at RTL freeze | 52% | | 52.5% | flat utilization script |
+| scan shift, reset to known outputs | every chain, every control output | | 39 chains; 8 outputs | own gate-level scripts |
 | RESCALE_MULS | 1 to 4 | 1, nearest 126,000 by the count | | run record Trial synthesis |
 | reduce-scatter rate | 16 elements a cycle | 16.0 | | bench +test=workload |
 | rescale rate per multiplier | >= 3.99 | 4.0 | | bench +test=workload |
@@ -44,10 +48,10 @@ flow, is the next result to judge.
 | coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 93% and 90% | 99.8% and 99.3%; 97% and 85% | signoff coverage, mutants |
 
 The lane figures come from signoff's whole run of `are_lane` at commit
-ad81f22. The top's figures come from the first routed top at commit 171152f:
-signoff's whole run of it, and the project's flat scripts on it (insertion and
-skew from a diagnostic copy whose clock nets were renamed, since that run's
-own SPEF leaves them partly unread). Every timing and power figure rests on the kit's
+ad81f22. The top's figures come from its second routed run, built at commit
+ad81f22: signoff's whole run of it, and the project's own scripts on it (the
+flat timing and clock scripts read 40 SPEF warnings there, on the split input
+ports, and fail on them as well). Every timing and power figure rests on the kit's
 typical-only SRAM and register-file views, so it is an estimate.
 
 The sizing rule set RESCALE_MULS to 1, the supported value whose projected
@@ -65,13 +69,16 @@ power-grid, scan and clock-tree scripts, both levels routed to GDS at the
 frozen outline, the lane signed off, and the project's own checks in
 `make signoff`.
 
-What is open: the top's second routed run and its signoff, a hold repair by ECO on the
-routed top if signoff still finds hold misses (flow/are_top/eco_hold.tcl is
-written but its first trial rerouted the whole top and was stopped), the
-hand-off views, and the B0 ECO. The placed total is over the 126,000 of the
-requirements. Four top mutants survive; the specification's Verification
-section gives the reason for each. Every open item of the sign-off is listed with its
-figure in `signoff/pending`.
+What is open: the top's sign-off. Its next run takes the committed fixes for
+the nets that cross the lanes (M1 to M4 obstructed in the channels, the input
+ports kept on their nets, the crossing buffers on the supplies) and for the
+long clock leaves (repair_clock_nets), and a hold repair by ECO on the routed
+top follows if signoff still finds hold misses (flow/are_top/eco_hold.tcl is
+written, but its first trial rerouted the whole top and was stopped). Then
+the hand-off views and the B0 ECO. The placed total is over the 126,000 of
+the requirements. Four top mutants survive; the specification's Verification
+section gives the reason for each. Every open item of the sign-off is listed
+with its figure in `signoff/pending`.
 
 ## Use
 
