@@ -122,3 +122,12 @@ GDS:
 
 The ports' constant and unread bits are listed under [[allow]] with the
 interface's reasons, and the shift-mode crossing entry is removed.
+
+The changes were judged at global route. With M1 to M6 obstructed in the
+channels, global route overflowed (19 edges on M4, M6 and M7, GRT-0116) where
+the nets met the band under the lanes. With M1 to M4 obstructed it ended with
+no overflow, +2.0 ps of setup and +4.8 ps of hold, M7 at 2.0% and M5 at 10.3%
+of their tracks, and 73 slew violations in the flow's estimate, against 107 in
+the second run at the same stage. repair_clock_nets found no wire over its
+default bound of 151 um there, so cts.tcl now gives it 50 um; that has not yet
+run.

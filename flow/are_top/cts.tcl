@@ -144,9 +144,9 @@ report_clock_latency -clocks core_clk -include_internal_latency
 repair_timing_helper -max_buffer_percent 40
 
 # a leaf of the second tree served registers 165 um apart, with 149 ps of
-# clock slew at TT (run record Top first signoff): long clock wires get
-# buffers
-repair_clock_nets
+# clock slew at TT (run record Top first signoff): clock wires over 50 um get
+# buffers, since the default bound of 151 um found none
+repair_clock_nets -max_wire_length 50
 detailed_placement
 check_placement -verbose
 
