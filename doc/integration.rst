@@ -10,6 +10,15 @@ Its ports, registers and protocols are given in the Interface document, and
 its behaviour in the Specification.
 
 
+Outline and supplies
+====================
+
+The macro is 414.72 x 207.36 um, frozen at RTL freeze. It routes signals on
+M1 to M7 and carries VDD and VSS on M9 straps at a 20 um pitch, which the
+chip's bumps or grid join from above. Its static IR drop is budgeted at 2% of
+the supply at the top and 1% inside the lanes.
+
+
 Pins and sides
 ==============
 
@@ -53,6 +62,10 @@ Clocks and resets
 core_clk runs at 800 MHz and fab_clk at 500 MHz, and the two are asynchronous.
 In shift mode both run at 100 MHz. The block's own tree starts at the clock
 pins, and the chip tree should deliver both clocks to them with sharp edges.
+In the second routed run core_clk reached the registers of every level 323 to
+432 ps after its pin at SS, and fab_clk 124 to 133 ps after its pin. The port
+budgets count from the mean arrival at the top's own registers, so the chip
+should balance its tree to the pin, not to the registers inside.
 
 core_rst_n and fab_rst_n are active low, may assert at any time without a
 clock, and are released through synchronizers inside the block, so their

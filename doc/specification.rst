@@ -1151,6 +1151,13 @@ The lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
 power. Over the lanes the top has only M7, which runs north to south, so every
 east-west net of the top runs in the strip.
 
+The 173 nets between the south pins and the strip cross the lanes, where no
+buffer can stand. Each is driven by a BUFx16f beside its driver, and timing
+repair leaves the net and the buffer alone. Routing obstructions on M1 to M4
+in the channels between the lanes keep these nets on M5 there and on M7 over
+the lanes, whose resistance is about half of M3's (run record Top first
+signoff).
+
 Provision for B0
 ----------------
 
