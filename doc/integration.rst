@@ -64,8 +64,9 @@ In shift mode both run at 100 MHz. The block's own tree starts at the clock
 pins, and the chip tree should deliver both clocks to them with sharp edges.
 In the second routed run core_clk reached the registers of every level 323 to
 432 ps after its pin at SS, and fab_clk 124 to 133 ps after its pin. The port
-budgets count from the mean arrival at the top's own registers, so the chip
-should balance its tree to the pin, not to the registers inside.
+budgets of the Interface document count from the mean arrival at the top's own
+registers (374 ps for core_clk at SS), which the chip must allow for when it
+times the ports.
 
 core_rst_n and fab_rst_n are active low, may assert at any time without a
 clock, and are released through synchronizers inside the block, so their
