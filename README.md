@@ -10,10 +10,10 @@ interface and the review are in `doc/`.
 
 ![Routed top level](runs/top_route.png)
 
-The picture is the first routed top at the frozen outline, 414.72 x 207.36 um: the
-four lanes as hardened blocks along the south edge, the top's own logic and
-its eight register files in the north strip, and the nets to the south pins
-crossing the lanes on M7.
+The picture is the second routed top at the frozen outline, 414.72 x 207.36
+um: the four lanes as hardened blocks along the south edge, the top's own
+logic and its eight register files in the north strip, and the nets to the
+south pins crossing the lanes in two bundles.
 
 ## Status
 
@@ -58,7 +58,7 @@ The sizing rule set RESCALE_MULS to 1, the supported value whose projected
 cell count is nearest 126,000. The engine then rescales 4 elements a cycle, so
 a group's own shard takes 2,048 cycles of rescale in place of the 1,024 that
 the planned value of 2 gives; the locked goal is the rate per multiplier. The
-placed total is about 21% over the 126,000 of the requirements, mostly hold
+placed total is about 22% over the 126,000 of the requirements, mostly hold
 buffers and the lanes' repair.
 
 What is closed: the specification and interface documents, the two Murphi
