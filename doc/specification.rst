@@ -1530,8 +1530,8 @@ OCV and ideal clocks.
      - sc_out_ready into the scalar unit
 
 The global route of each level ends with no overflow. Both runs were made
-with ``RESCALE_MULS`` = 2, before the value was set to 1, and are to be
-repeated at 1.
+with ``RESCALE_MULS`` = 2, before the value was set to 1. The placements at 1,
+and the runs at the frozen outline, are in the table of runs.
 
 Package constants
 =================
