@@ -131,3 +131,34 @@ of their tracks, and 73 slew violations in the flow's estimate, against 107 in
 the second run at the same stage. repair_clock_nets found no wire over its
 default bound of 151 um there, so cts.tcl now gives it 50 um; that has not yet
 run.
+
+Third run
+---------
+
+The top was taken again from the clock tree with those changes (commit
+a305413). repair_clock_nets buffered 30 leaf wires over 50 um (62 buffers),
+global route ended with no overflow, -3.2 ps of setup and +0.2 ps of hold, and
+detailed routing took seven passes (14,071, 1,903, 1,537, 57, 1, 1 and 0
+violations). Only signoff's structure, grid, parasitics, corners, crossings,
+slack, clocks and electrical checks have run on it so far:
+
+=================== ==================== =====================
+Figure              Second run           Third run
+=================== ==================== =====================
+setup WNS, SS       -47.5 ps             +29.2 ps
+hold WNS, SS / FF   -2.7 / -6.1 ps       +4.2 / -9.5 ps
+clock-pin slew, TT  148.6 ps             55.6 ps
+clock skew          99 ps                130 ps
+port-register skew  56 ps                82 ps
+slew over 320 ps    194 pins, 835 ps     179 pins, 722 ps
+structure, grid     fail                 pass
+=================== ==================== =====================
+
+Setup, clock slew, structure and grid now pass. The hold misses are the link
+capture registers behind lrx_data, whose clocks come later than the mean
+arrival that the input budget counts from. The buffers on the long leaves
+added skew, and the read-select registers of the clipped output stand 82 ps
+after the mean. The crossing nets still miss the slew limit by up to 400 ps,
+because the channel obstructions moved most of them to M5 and M7 but not the
+length of the wire. Those three are the next work, with the whole signoff run
+of this layout and the project's own checks on it.

@@ -24,8 +24,12 @@ routed run passes signoff's lock, design, bench, coverage, mutants, gate-level
 simulation, equivalence, placement, routing, DRC, LVS, parasitics, corners
 and the levels check, and fails on slack, clock slew, electrical slew,
 structure, grid and IR drop, which the nets that cross the lanes and the
-tree's long leaves cause (run record Top first signoff). The flow's fixes for
-them are committed and have not yet been run to GDS.
+tree's long leaves cause (run record Top first signoff). A third run of the
+committed flow reached GDS at the end of the session. signoff's timing groups
+on it show setup met (+29.2 ps at SS), clock-pin slew met (55.6 ps), structure
+and grid passing, and hold (-9.5 ps at FF), clock and port-register skew (130
+and 82 ps) and the crossing nets' slew (722 ps) still open. Its whole signoff
+run and the project's checks on it have not run yet.
 
 | Target | Required | are_lane | are_top | Where measured |
 |---|---|---|---|---|
