@@ -161,4 +161,10 @@ added skew, and the read-select registers of the clipped output stand 82 ps
 after the mean. The crossing nets still miss the slew limit by up to 400 ps,
 because the channel obstructions moved most of them to M5 and M7 but not the
 length of the wire. Those three are the next work, with the whole signoff run
-of this layout and the project's own checks on it.
+of this layout and the rest of the project's own checks on it.
+
+The flat scripts ran on the third run in the functional mode. Flat timing at
+SS passes with +2.4 ps of setup and +4.2 ps of hold and no SPEF warning, and
+at FF misses hold by 9.5 ps on the same link capture registers. The flat
+clock check passes at FF and reads 137.8 ps of skew at SS, with insertion at
+most 457.8 ps.
