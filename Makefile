@@ -270,6 +270,9 @@ check-floorplan-top: $(STAMPS)/are_top/place.done
 .PHONY: test
 test: bench ci-flow early check-floorplan-lane
 
+# further stages, each in a file of its own
+-include mk/*.mk
+
 .PHONY: model
 model:
 	$(MAKE) -C murphi
