@@ -6,7 +6,11 @@ The plan was reviewed against the requirements by readers who had no part in
 it, each working concrete cases through it. Findings R1 to R18 come from that
 review, and cases C1 to C4 from a second reading of the plan. Findings R19 and
 R20 come from the trial placement of the top and change the floorplan, and R21
-and R22 from the top's first clock trees. Each
+and R22 from the top's first clock trees. Findings R23 to R31 come from a
+review of the repeater rows in the lane channels, the south pins under them and
+the balanced top clock tree. Their figures were read on the placed and
+clock-tree databases of the fourth top run with placement parasitics, so they
+are estimates until that run is routed and extracted. Each
 row gives the failing case, its severity, the change that it made to the
 design or the reason for none, and the test or run that covers it. Testbench
 runs are named by their plusarg, directed cases by their identifier in the
@@ -245,3 +249,126 @@ Specification, section Directed cases, and signoff checks by their name.
        branch of their own from the port afterwards, balanced by buffers to
        the mean arrival at the top's registers
      - run record Top clock tree, the flat insertion and skew script
+   * - R23
+     - With the scalar pins at 182 to 232 um, global placement put 51 core_clk
+       registers of the scalar unit (31 sc_in_data_q and 20 square-root
+       radicand_q) in the band under lane 2. The tree builder centred the
+       register tree between band and strip, and its root and first level
+       (clkbuf_regs_0_core_clk, clkbuf_0 and clkbuf_1_*_0 of core_clk_regs)
+       were legalized into channel 2's rows at y = 80.5 to 81.0 um, so every
+       register's clock runs down the channel and back. The mean arrival at SS
+       is 509.7 ps against 407.0 ps at the same stage of the third run, which
+       also costs every port path about 10 ps more of the 5% derate. The
+       latest register is at 572.9 ps (limit 595), the band registers are 60.0
+       to 63.2 ps after the mean (port-register limit 62.5 ps), flat skew is
+       about 124 ps (limit 100), and sc_in_data misses hold at FF by 17.3 ps
+       after nine hold buffers on each input.
+     - high
+     - the band holds only the port buffers and the crossing drivers. The
+       scalar unit and the AHB registers are held in the strip by a region
+       during global placement, as the transmit registers are, and the
+       floorplan check fails on any register or clock gate below the lanes.
+       The tree's root then stays in the strip, and the 51 registers leave the
+       band with their 268 hold buffers and 33 crossing nets.
+     - the fourth top run, signoff clocks at the top, the flat insertion and
+       skew script, the floorplan check script
+   * - R24
+     - The fourth top run stopped at global route, where repair_design ended
+       with [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'wire6713/Y'
+       (insertBufferBeforeLoads: no loads specified). wire6713 drives only
+       lane_crossing_128, a held BUFx16f, on the net from scan_in[34] to
+       sc_in_data_q[11] in the band. Both buffers and both parts of the long
+       net are held, but the driver's short net is not, and repair found no
+       load on it that it may move.
+     - high
+     - the short net into each BUFx16f is held with the rest. No scan chain
+       crosses the lanes once the fix of R23 is in, and the scan stitching
+       keeps each chain on one side of them.
+     - the fourth top run, taken again from placement
+   * - R25
+     - global_placed.tcl sorts a net's terminals by their height at the end of
+       global placement, when nine cells still stood over the lanes (three
+       sc_in_data_q registers at y = 6.3 to 10.9 um and six buffers at y = 5.8
+       to 79.8 um). Their nets joined neither side and got no repeater. 169
+       nets were split against 173 in the third run, and 12 nets of the placed
+       database join the band, the rows and the strip outside the scheme, for
+       example net3791 (band to y = 199 um, 263 ps of slew at SS) and net8837
+       (259 ps).
+     - medium
+     - the nets are sorted after legalization, or a terminal over the lanes
+       counts on the nearer side, and the script stops when a net still joins
+       the band and the strip without a repeater
+     - the fourth top run, signoff electrical at SS
+   * - R26
+     - Once the placement blockage is removed, the 12 free sites in the middle
+       of each row take any cell that was placed over the lanes. In the placed
+       database three BUFx3 of timing repair stand there, and the floorplan
+       check misses on it (plain_channels 3 cells, macro_halos 5 cells). After
+       the clock tree nine cells stand in the rows, among them the four root
+       buffers of R23 and two buffers of repair_clock_nets, which the check
+       does not see because it reads the placed database only, and which B0
+       may not move.
+     - medium
+     - a placement blockage is put back over every row once the repeaters are
+       placed FIRM, and the floorplan check also runs on the routed database
+     - the floorplan check script on the placed and routed top, the fourth
+       top run
+   * - R27
+     - The fourth top run holds 35,029 cells after the clock tree against
+       33,872 at that stage of the third run. The change adds 169 repeaters,
+       110 delay BUFx2, three more lane balancing buffers and 545 more hold
+       buffers (8,560 against 8,015), besides 240 taps. The third run grew by
+       1,087 cells from there to its final database, so the fourth projects to
+       about 36,100, over the 36,000 ceiling and about 3,100 above the 33,000
+       that leave B0 its 1,500.
+     - medium
+     - the fixes of R23 and R28 remove the 268 hold buffers on sc_in_data and
+       cut those added on the link and gradient capture inputs. The count is
+       held against 33,000 at every stage of the next run.
+     - the fourth top run's cell count at each stage
+   * - R28
+     - The balancing is done at SS only, and a register that was already later
+       than its aim stays late. The link capture registers lie -18.6 to +15.7
+       ps from the mean at SS but -3.7 to +21.8 ps at FF (+28.8 ps at most at
+       FF in the third run), and the gin capture registers average -16.4 ps at
+       SS but +3.2 ps at FF. Hold at FF on the inputs still needs buffers, and
+       those on the capture D pins rose from 1,048 to 1,158 (link) and from 791
+       to 1,099 (gin).
+     - medium
+     - the capture registers are held to the mean at FF as well as at SS, and
+       those later than their aim get a branch of their own from an earlier
+       node of the tree instead of only less delay
+     - the fourth top run, signoff slack (hold at FF) and clocks at the top
+   * - R29
+     - Clock gate copies are formed by k-means into as many groups as 40
+       registers or 40 um require, which bounds neither the size nor the span
+       of a group. After the clock tree 32 gated groups hold more than 40
+       registers (63 at u_transmit/u_data_gate/u_icg_copy1) and 4 span more
+       than 40 um (52.6 um at copy 3 of the gen_entry[2] gate).
+     - lesser
+     - a group over either bound is split again until both hold, or the
+       bound is stated as a target
+     - the fourth top run
+   * - R30
+     - The lanes' branch is balanced so that a lane's slowest internal latency
+       (207.8 ps at SS) meets the top's mean. The lane registers then lie at
+       about 449 to 496 ps against 484.6 to 542.5 ps for the top's registers
+       in the strip, and flat skew is about 93 ps at SS even without the band
+       registers of R23, against the 100 ps limit.
+     - lesser
+     - the lanes' mid internal latency (184.7 ps) is brought to the mean
+       instead, which puts the lanes at about 472 to 519 ps and the flat
+       spread near 70 ps
+     - the flat insertion and skew script
+   * - R31
+     - The Specification, section Floorplan, still says that the channels are
+       plain and that the nets across the lanes carry no repeater, while the
+       floorplan check now passes cells in the channels by their names.
+       Channels 1 and 2 hold 60 rows, 120 taps and up to 120 repeaters each,
+       and the requirement of plain channels of at most 12 um has no written
+       reading for them.
+     - lesser
+     - the specification states which channels carry repeater rows, how the
+       12 um limit applies to them (5.04 and 4.99 um) and what may stand in
+       the rows
+     - the floorplan check script (plain_channels, lane_channels)
