@@ -148,7 +148,7 @@ $(STAMPS)/are_top/synth.done: $(STAMPS)/are_top/synth.hash $(STAMPS)/are_top/net
 	touch $@
 
 $(STAMPS)/are_top/floorplan.hash: FORCE $(STAMPS)/are_top/synth.hash
-	$(call rehash,$(STAMPS)/are_top/synth.hash flow/are_top/macros.tcl flow/are_top/fence.tcl flow/are_top/pdn.tcl flow/scripts/scan_swap.tcl,$(DONT_USE))
+	$(call rehash,$(STAMPS)/are_top/synth.hash flow/are_top/config.mk flow/are_top/macros.tcl flow/are_top/fence.tcl flow/are_top/channel_rows.tcl flow/are_top/pdn.tcl flow/scripts/scan_swap.tcl,$(DONT_USE))
 
 $(STAMPS)/are_top/floorplan.done: $(STAMPS)/are_top/floorplan.hash $(STAMPS)/are_top/synth.done
 	$(call orfs,are_top,$(DONT_USE)) do-floorplan
@@ -174,7 +174,7 @@ top-place: $(STAMPS)/are_top/place.done
 TOP_BACK := CORNERS="slow fast" HOLD_SLACK_MARGIN=5 SKIP_BUFFER_REMOVAL=1
 
 $(STAMPS)/are_top/cts.hash: FORCE $(STAMPS)/are_top/place.hash
-	$(call rehash,$(STAMPS)/are_top/place.hash flow/are_top/cts_prepare.tcl flow/are_top/cts.tcl,$(DONT_USE) $(TOP_BACK))
+	$(call rehash,$(STAMPS)/are_top/place.hash flow/are_top/cts_prepare.tcl flow/are_top/cts.tcl flow/scripts/scan_restitch.tcl,$(DONT_USE) $(TOP_BACK))
 
 $(STAMPS)/are_top/cts.done: $(STAMPS)/are_top/cts.hash $(STAMPS)/are_top/place.done
 	$(call orfs,are_top,$(DONT_USE)) do-cts $(TOP_BACK)

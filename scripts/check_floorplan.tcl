@@ -115,7 +115,28 @@ foreach bterm [$block getBTerms] {
 check pin_layers [expr {[llength $high] == 0}] "[llength $high] signal pins above $top_layer [lrange $high 0 4]"
 check supply_pins [expr {[dict exists $supply_pins VDD] && [dict exists $supply_pins VSS]}] "VDD and VSS pins on $supply_layer: [dict keys $supply_pins]"
 
-# keep-outs: no cell inside a macro's halo
+# the repeater rows in the lane channels and the cells they may hold: the
+# repeaters of the nets across the lanes and the rows' taps
+set repeater_bands {}
+foreach row [$block getRows] {
+  if {[string match CHANNEL_* [$row getName]]} {
+    lappend repeater_bands [$row getBBox]
+  }
+}
+proc in_repeater_row {inst} {
+  if {![string match *_repeater [$inst getName]] && ![string match CHANNEL_TAP_* [$inst getName]]} {
+    return 0
+  }
+  set box [$inst getBBox]
+  foreach row $::repeater_bands {
+    if {[$box xMin] >= [$row xMin] && [$box xMax] <= [$row xMax] && [$box yMin] == [$row yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# keep-outs: no cell inside a macro's halo, but for the repeater rows
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
 set macros {}
@@ -135,7 +156,7 @@ foreach macro $macros {
   set x2 [expr {[$box xMax] + $halo_x}]
   set y2 [expr {[$box yMax] + $halo_y}]
   foreach inst $cells {
-    if {[overlaps [$inst getBBox] $x1 $y1 $x2 $y2]} {
+    if {[overlaps [$inst getBBox] $x1 $y1 $x2 $y2] && ![in_repeater_row $inst]} {
       incr intruders
     }
   }
@@ -201,10 +222,15 @@ if {$level eq "are_lane"} {
   }
   check lane_channels [expr {[tcl::mathfunc::max {*}$channels] <= 12.0 && [tcl::mathfunc::min {*}$channels] > 0.0}] "channels $channels um"
 
-  # the channels stay plain
+  # the channels stay plain but for their repeater rows
   set strip_bottom [[[lindex $lanes 0] getBBox] yMax]
   set busy 0
+  set repeaters 0
   foreach inst $cells {
+    if {[in_repeater_row $inst]} {
+      incr repeaters
+      continue
+    }
     for {set index 1} {$index < [llength $lanes]} {incr index} {
       set x1 [[[lindex $lanes [expr {$index - 1}]] getBBox] xMax]
       set x2 [[[lindex $lanes $index] getBBox] xMin]
@@ -213,7 +239,7 @@ if {$level eq "are_lane"} {
       }
     }
   }
-  check plain_channels [expr {$busy == 0}] "$busy cells in the lane channels"
+  check plain_channels [expr {$busy == 0}] "$busy cells in the lane channels outside their repeater rows, $repeaters repeaters and taps in them"
   check strip_height [expr {[microns [expr {[$core yMax] - $strip_bottom}]] >= 45.0}] "north strip [format %.2f [microns [expr {[$core yMax] - $strip_bottom}]]] um"
 
   # register files: mirrored pairs against the north edge, the receive

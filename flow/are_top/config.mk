@@ -48,6 +48,11 @@ export MACRO_PLACE_HALO = 2 2
 # the row halo clears the lane channels of rows
 export MACRO_ROWS_HALO_X = 3.0
 export MACRO_ROWS_HALO_Y = 2
+# repeater rows for the nets across the lanes, in the channels under the
+# scalar and AHB pins: 60 rows of two repeaters each
+export POST_TAPCELL_TCL = $(FLOW_DIR)/are_top/channel_rows.tcl
+export REPEATER_CHANNELS = 1 2
+export REPEATER_ROWS = 60
 export PDN_TCL = $(FLOW_DIR)/are_top/pdn.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/are_top/final_report.tcl
 export MIN_ROUTING_LAYER = M2

@@ -5,6 +5,222 @@ read_sdc $::env(TOP_CTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# a leaf of the second tree served registers 165 um apart, with 149 ps of
+# clock slew at TT (run record Top first signoff): clock wires over 50 um get
+# buffers, since the default bound of 151 um found none. That comes ahead of
+# the balancing below, which takes up their delay
+repair_clock_nets -max_wire_length 50
+estimate_parasitics -placement
+
+# the top's own tree, from the core_clk port down to every clock pin that no
+# buffer or gate of the tree owns
+set block [ord::get_db_block]
+proc walk_tree {net node} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|ICG)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
+      dict lappend ::tree_children $node [$inst getName]
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        walk_tree [$output getNet] [$inst getName]
+      }
+    } else {
+      dict lappend ::tree_sinks $node "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+
+proc read_tree {block} {
+  set ::tree_children [dict create]
+  set ::tree_sinks [dict create]
+  walk_tree [[$block findBTerm core_clk] getNet] ""
+  set ::tree_arrival [dict create]
+  foreach name [concat {*}[dict values $::tree_sinks]] {
+    dict set ::tree_arrival $name [get_property [get_pins $name] arrival_max_rise]
+  }
+}
+
+# names as the timer prints them, without escapes
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc register_arrivals {} {
+  set arrivals {}
+  dict for {name arrival} $::tree_arrival {
+    set inst [[ord::get_db_block] findInst [file dirname $name]]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend arrivals $arrival
+    }
+  }
+  return [lsort -real $arrivals]
+}
+
+# the least extra delay that every sink below a node can take
+proc tree_need {node} {
+  set need ""
+  if {[dict exists $::tree_sinks $node]} {
+    foreach name [dict get $::tree_sinks $node] {
+      set target [expr {[dict exists $::early_sinks [plain_name $name]] ? $::tree_target - $::early_offset : $::tree_target}]
+      set value [expr {max(0.0, $target - [dict get $::tree_arrival $name])}]
+      set need [expr {$need eq "" ? $value : min($need, $value)}]
+    }
+  }
+  if {[dict exists $::tree_children $node]} {
+    foreach child [dict get $::tree_children $node] {
+      set value [tree_need $child]
+      if {$value ne ""} {
+        set need [expr {$need eq "" ? $value : min($need, $value)}]
+      }
+    }
+  }
+  dict set ::tree_needs $node $need
+  return $need
+}
+
+proc insert_delay {block master inst count} {
+  set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  set location [$inst getLocation]
+  $iterm disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set name "clock_delay_$::delay_buffers"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    set net $output
+    incr ::delay_buffers
+  }
+  $iterm connect $net
+}
+
+# the sinks that hang on a node's net beside its child nodes take a chain of
+# their own where they need more than the node gives
+proc delay_sinks {block master node own} {
+  set need ""
+  foreach name [dict get $::tree_sinks $node] {
+    set target [expr {[dict exists $::early_sinks [plain_name $name]] ? $::tree_target - $::early_offset : $::tree_target}]
+    set value [expr {max(0.0, $target - [dict get $::tree_arrival $name])}]
+    set need [expr {$need eq "" ? $value : min($need, $value)}]
+  }
+  set extra [expr {$need - $own}]
+  if {$extra < $::delay_step * 0.6} {
+    return
+  }
+  set net [expr {$node eq "" ? [[$block findBTerm core_clk] getNet] : [[[$block findInst $node] findITerm [expr {[string match ICG* [[[$block findInst $node] getMaster] getName]] ? "GCLK" : "Y"}]] getNet]}]
+  set first [[$block findInst [file dirname [lindex [dict get $::tree_sinks $node] 0]]] getLocation]
+  set count [expr {int(round($extra / $::delay_step))}]
+  set input $net
+  for {set index 0} {$index < $count} {incr index} {
+    set name "clock_delay_$::delay_buffers"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [lindex $first 0] [lindex $first 1]
+    $buffer setPlacementStatus PLACED
+    set input $output
+    incr ::delay_buffers
+  }
+  foreach name [dict get $::tree_sinks $node] {
+    set iterm [[$block findInst [file dirname $name]] findITerm [file tail $name]]
+    $iterm disconnect
+    $iterm connect $input
+  }
+}
+
+proc place_delays {block master node} {
+  set own [expr {$node eq "" ? 0.0 : [dict get $::tree_needs $node]}]
+  if {[dict exists $::tree_sinks $node] && [dict exists $::tree_children $node]} {
+    delay_sinks $block $master $node $own
+  }
+  if {![dict exists $::tree_children $node]} {
+    return
+  }
+  foreach child [dict get $::tree_children $node] {
+    set need [dict get $::tree_needs $child]
+    if {$need eq ""} {
+      continue
+    }
+    set extra [expr {$need - $own}]
+    if {$extra >= $::delay_step * 0.6} {
+      insert_delay $block $master [$block findInst $child] [expr {int(round($extra / $::delay_step))}]
+    }
+    place_delays $block $master $child
+  }
+}
+
+# registers that take an input port straight in, through buffers alone and
+# at most four of them a port: their hold at FF counts from the mean arrival,
+# and the link capture registers, clocked 46 ps after it, missed by 9.5 ps
+# (run record Top first signoff), so they aim 30 ps earlier than the rest at
+# SS, about 20 ps at FF; their setup paths hold a buffer or two
+proc direct_captures {net found} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set found [direct_captures [[$inst findITerm Y] getNet] $found]
+    } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found "[$inst getName]/CLK"
+    } else {
+      return [lappend found logic]
+    }
+  }
+  return $found
+}
+
+set ::early_offset 30.0
+set ::early_sinks [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL" ||
+      [regexp {^(core_clk|fab_clk|core_rst_n|fab_rst_n|scan_)} [$bterm getName]]} {
+    continue
+  }
+  set found [direct_captures [$bterm getNet] {}]
+  if {"logic" ni $found && [llength $found] <= 4} {
+    foreach name $found {
+      dict set ::early_sinks [plain_name $name] 1
+    }
+  }
+}
+
+# balance: the tree builder left the top's registers at 340 to 480 ps at SS,
+# the gated branches later than the free ones (run record Top closure). Each
+# branch gets a chain of BUFx2 at its input until its sinks reach a common
+# target, the 98th percentile of their arrivals at the first pass, and the
+# registers that are later stay as they are
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set ::delay_buffers 0
+set ::delay_step 16.0
+read_tree $block
+set arrivals [register_arrivals]
+set ::tree_target [lindex $arrivals [expr {int(0.98 * [llength $arrivals])}]]
+utl::info FLW 956 "[llength $arrivals] registers at [format %.1f [lindex $arrivals 0]] to [format %.1f [lindex $arrivals end]] ps, target [format %.1f $::tree_target] ps, [dict size $::early_sinks] input capture registers [format %.0f $::early_offset] ps earlier"
+for {set pass 0} {$pass < 3} {incr pass} {
+  set ::tree_needs [dict create]
+  tree_need ""
+  place_delays $block $delay_master ""
+  estimate_parasitics -placement
+  read_tree $block
+  set arrivals [register_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  utl::info FLW 957 "pass $pass: $::delay_buffers delay buffers, registers at [format %.1f [lindex $arrivals 0]] to [format %.1f [lindex $arrivals end]] ps, mean [format %.1f $mean] ps"
+}
+
 # lane branch: a buffer over the middle of the lanes' clock pins drives one
 # for each pair of lanes, tapped from the port's net ahead of the tree
 set block [ord::get_db_block]
@@ -56,8 +272,9 @@ foreach pair {{0 1} {2 3}} side {west east} {
 estimate_parasitics -placement
 
 # balance: a lane's registers see the arrival at its clock pin plus the
-# internal latency that its slow timing view gives, and that sum is brought
-# to the mean arrival at the top's own registers; buffers go ahead of the
+# internal latency that its slow timing view gives, midway between its
+# earliest and latest register, and that sum is brought to the mean arrival
+# at the top's own registers; buffers go ahead of the
 # lanes' branch when the lanes are early, and ahead of the tree when late
 proc lane_internal_latency {} {
   foreach path $::env(ADDITIONAL_LIBS) {
@@ -65,29 +282,20 @@ proc lane_internal_latency {} {
       set handle [open $path]
       set text [read $handle]
       close $handle
-      if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-        return $value
+      if {[regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> early] &&
+          [regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> late]} {
+        return [expr {($early + $late) / 2}]
       }
-      utl::error FLW 953 "no max_clock_tree_path in $path"
+      utl::error FLW 953 "no min_clock_tree_path and max_clock_tree_path in $path"
     }
   }
   utl::error FLW 954 "no slow timing view of are_lane among ADDITIONAL_LIBS"
 }
 
 proc register_latency {} {
-  set sum 0.0
-  set count 0
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      lappend names [$inst getName]/CLK
-    }
-  }
-  foreach pin [get_pins $names] {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
+  read_tree [ord::get_db_block]
+  set arrivals [register_arrivals]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
 proc lane_latency {lanes internal} {
@@ -138,15 +346,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -clocks core_clk -include_internal_latency
 
+source [file join [file dirname [info script]] .. scripts scan_restitch.tcl]
+estimate_parasitics -placement
+
 # setup and hold at both corners; each scan input between registers of
 # different branches needs a hold buffer, more than the default share of
 # 20% of the cells allows
 repair_timing_helper -max_buffer_percent 40
 
-# a leaf of the second tree served registers 165 um apart, with 149 ps of
-# clock slew at TT (run record Top first signoff): clock wires over 50 um get
-# buffers, since the default bound of 151 um found none
-repair_clock_nets -max_wire_length 50
 detailed_placement
 check_placement -verbose
 

@@ -20,8 +20,12 @@ foreach inst [$block getInsts] {
 # (run record Top clock tree). Such a gate is copied once for each local
 # group of its registers, each copy placed at its group's centre, so that
 # every gated net is short and the main tree balances the copies as
-# ordinary sinks
+# ordinary sinks. A group holds 40 registers at most and spans 40 um at
+# most: two read-select registers of the clipped output, 125 um from their
+# gate, were reached through a chain of four buffers and clocked 95 ps after
+# the mean (run record Top closure)
 set group_size 40
+set group_span [expr {40 * [$block getDbUnitsPerMicron]}]
 set copies 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -35,8 +39,7 @@ foreach inst [$block getInsts] {
       lappend sinks $iterm
     }
   }
-  set groups [expr {int(ceil([llength $sinks] / double($group_size)))}]
-  if {$groups < 2} {
+  if {[llength $sinks] < 2} {
     continue
   }
 
@@ -48,6 +51,13 @@ foreach inst [$block getInsts] {
   }
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set groups [expr {max(int(ceil([llength $sinks] / double($group_size))), int(ceil($span / double($group_span))))}]
+  set groups [expr {min($groups, [llength $sinks])}]
+  if {$groups < 2} {
+    continue
+  }
   set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
                   ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
   set order [lsort -integer -indices [lmap point $points {lindex $point $axis}]]
@@ -121,7 +131,7 @@ foreach inst [$block getInsts] {
     incr group
   }
 }
-utl::info FLW 950 "$copies clock gate copies for local groups of $group_size registers"
+utl::info FLW 950 "$copies clock gate copies for local groups of $group_size registers and 40 um"
 detailed_placement
 
 # the tree builder puts the lanes on one branch with the clock gates and
