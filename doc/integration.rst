@@ -171,34 +171,230 @@ section Power grid and IR drop, measured from its M9 pins. The drop of the
 chip's grid and package up to those pins comes on top.
 
 
-Views handed off
-================
+Hand-off views
+==============
 
-The Makefile builds every view from a clean checkout, for A0 and for B0.
+``make handoff`` builds the views of each revision into ``build/handoff/A0``
+and ``build/handoff/B0`` from that revision's final database, netlist and
+GDS. The views are built, never committed. The target rebuilds no flow stage,
+so the revision's layout must be built first, and it builds a revision again
+only when the content of a source, a view script or a tool version changes.
+One revision takes about six minutes on two threads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 28 60
 
    * - View
-     - Content
+     - Files
+     - How it is made
    * - GDS
-     - the routed block with its lanes, merged with the standard cells
+     - ``are_top.gds``
+     - The flow's merged layout as written: the standard cells, the lane's
+       layout placed four times, and one top cell ``are_top``. The cells
+       ``fakeram_256x128`` and ``fakeregfile_128x64`` hold no shapes, because
+       the kit ships no layout of them.
    * - LEF
-     - the abstract of ``are_top``, with its pins, obstructions and supply
-       pins
+     - ``are_top.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database: a
+       BLOCK of the frozen outline with every signal pin on its own shapes,
+       VDD and VSS on their M9 straps, and M1 to M9 obstructed over the whole
+       outline.
    * - Liberty
-     - timing model of ``are_top``, one file for each corner (slow and fast),
-       each written in a session with only that corner loaded
+     - ``are_top_slow.lib``, ``are_top_typ.lib``, ``are_top_fast.lib``
+     - ``write_timing_model`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), each corner in a session of its own with only its
+       libraries and the lane's view of that corner loaded, on the final
+       database and its extracted parasitics.
    * - netlist
-     - the final Verilog netlists of ``are_top`` and ``are_lane``
+     - ``are_top.v``, ``are_lane.v``
+     - The final Verilog netlist of each level as the flow wrote it, without
+       physical-only cells and supply pins.
    * - SPEF
-     - parasitics of each level for each corner
+     - ``are_top_slow.spef``, ``_typ``, ``_fast``; ``are_lane_slow.spef``,
+       ``_typ``, ``_fast``
+     - ``extract_parasitics`` with the platform's RCX rules on the final
+       database in a session of its own. The lane's files are its own final
+       extraction with the same rules. The rules hold a single process
+       corner, so the three files of a level carry one extraction.
    * - SDC
-     - the constraints of the modes func and shift
+     - ``are_top_func.sdc``, ``are_top_shift.sdc``
+     - The files of each mode in the revision's signoff configuration, read
+       in OpenROAD on the final database with its parasitics and all three
+       corners loaded, and written out by ``write_sdc``.
 
-The figures that rest on the kit's typical-only SRAM and register file models
-are estimates, and the run records say which ones.
+The timing models are written from ``constraints/are_top.sdc``, the flow's
+constraints, with the clocks propagated and no source latency, so every arc
+counts from the block's clock pins and carries the latency of its tree.
+scan_en is left free, and the models hold the scan arcs beside the
+functional ones. The 5% derates for on-chip variation and the 10% on the
+register files are in the arcs, as they are in the lane's own views. The
+constraints give every input a BUFx4_ASAP7_75t_L driver, and
+``write_timing_model`` would add the clock driver's delay to every arc (16 ps
+on ltx_data[0] at SS), so the clock ports are left without one while the
+models are written. A chip must time the models with propagated clocks,
+because with an ideal clock OpenSTA takes the model's clock tree path off
+every arc from the clock.
+
+The port budgets in the SDC views count from the mean clock arrival at the
+top's registers. ``write_sdc`` resolves each of them to a ``-reference_pin``
+on the register nearest that mean at all three corners, so the files can be
+read without the repository or the sign-off command. Their times are in ps and
+their loads in fF, the units of the kit's libraries, and they set no units of
+their own.
+
+Variables
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Variable
+     - Default
+     - Use
+   * - ``HANDOFF_A0_RESULTS``
+     - ``build/flow/results/asap7/are_top/base``
+     - folder with A0's ``6_final.odb``, ``6_final.v`` and ``6_final.gds``
+   * - ``HANDOFF_B0_RESULTS``
+     - none
+     - the same for B0
+   * - ``HANDOFF_A0_SIGNOFF``, ``HANDOFF_B0_SIGNOFF``
+     - ``signoff/are_top.toml``, ``signoff/are_top_b0.toml``
+     - configuration whose modes give the SDC views, read with its
+       ``results`` set to the revision's folder
+   * - ``HANDOFF_A0_MODEL_SDC``, ``HANDOFF_B0_MODEL_SDC``
+     - ``constraints/are_top.sdc``, none
+     - constraints that the timing models are written from
+   * - ``HANDOFF_LANE``
+     - ``build/flow/results/asap7/are_lane/base``
+     - the lane's netlist, parasitics, abstract and timing views
+
+``make handoff-A0`` and ``make handoff-B0`` build one revision each. Until
+``HANDOFF_B0_RESULTS`` and ``HANDOFF_B0_MODEL_SDC`` are given,
+``make handoff-B0``, and with it ``make handoff``, stops with a message that
+names them.
+
+Reading the views back
+----------------------
+
+Every build ends by reading each view back, and fails if a read fails. The
+reads show that a view is complete, readable and consistent with the layout
+that it came from. They are not a sign-off of the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - View
+     - Read
+     - Fails on
+   * - LEF
+     - ``read_lef`` in OpenROAD beside the final database
+     - an outline other than the die, a port without its pin or a pin
+       without its port, a pin of another direction or use, or a signal pin
+       on other shapes than its port's
+   * - Liberty
+     - ``read_lef`` of the abstract and ``read_liberty`` of the three models
+       in OpenROAD, and a wrapper holding one ``are_top`` linked and timed
+       against a small SDC (both clocks, zero external delays, clocks
+       propagated)
+     - a port of the netlist missing from a model, an interface without a
+       setup path at some corner, or worst output slacks not ordered SS, TT,
+       FF, as they would not be if a view carried another corner's delays
+   * - SPEF, SDC
+     - each level's netlist, with the top's lanes as their abstract and
+       views, ``read_spef`` of each corner's file, then at the top
+       ``read_sdc`` of the func view at each corner and of the shift view at
+       SS
+     - a warning while reading, or a driver of a load with none or part of
+       its parasitics
+   * - GDS
+     - KLayout
+     - another top cell than ``are_top``, or a bounding box other than the
+       abstract's outline
+
+``make handoff-bad-inputs`` shows each read failing on a bad input made from
+A0's views: a pin moved by 1 um and an outline 1 um wider in the LEF, the fast
+model replaced by the slow one, a model without ltx_credit, one net left out
+of the SPEF, a reference pin that the netlist does not hold, and a shape
+outside the outline in the GDS.
+
+So far the views have been built and read back on the third routed top alone
+(run record Top first signoff, Third run), from a kept copy of its results.
+Neither A0's final views nor B0's have been built. The third run's reads
+gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - View
+     - Result
+   * - LEF
+     - 414.72 x 207.36 um, 1,332 pins, each of the 1,330 signal pins on its
+       port's shapes, VDD on 20 and VSS on 21 straps
+   * - Liberty
+     - all 1,330 ports in every model; every interface has setup paths at
+       every corner; worst output setup slack 334.3, 519.7 and 628.3 ps at
+       SS, TT and FF; 34 ports without an arc (scan_mode, which the
+       constraints hold, ahb_htrans[0], sc_in_data[63:48] and
+       sc_out_data[63:48])
+   * - SPEF
+     - 36,199 nets at the top and 30,356 in the lane, no driver of a load
+       without parasitics, no warning
+   * - SDC
+     - func at SS: setup +2.9 ps, hold +4.2 ps; at TT +104.2 and +0.7 ps; at
+       FF +164.8 and -10.1 ps. Shift at SS reads without a warning and
+       leaves 6,144 endpoints unconstrained (see below).
+   * - GDS
+     - top cell ``are_top``, box (0, 0) to (414.72, 207.36) um, 138 cells,
+       ``are_lane`` placed four times
+
+The func figures agree with signoff's on the same layout (+2.4 and +4.2 ps at
+SS, +105.0 and -0.3 ps at TT, +165.4 and -9.5 ps at FF) within 1 ps. The
+difference is the reference pin of the port budgets, which signoff chooses
+for each corner alone. The hold miss at FF is the run's own, on the link
+capture registers.
+
+Every delay in the models and every slack above rests on the kit's
+typical-only views of ``fakeram_256x128`` (inside the lane's views) and
+``fakeregfile_128x64``, derated by 10% at every corner, so they are
+estimates.
+
+Known limits of the views
+-------------------------
+
+* Read with the kit's sequential library as shipped, the shift view leaves
+  6,144 endpoints unconstrained: the scan inputs of the gated registers, the
+  outputs and lane inputs that those registers drive, and 256 D pins that
+  scan_en blocks. The clock gate's arc carries a condition on its SE pin that
+  OpenSTA reads as blocking the clock while scan_en is held at 1. With that
+  condition taken out of a copy of the library, as sign-off does, no endpoint
+  is left unconstrained and the shift view gives signoff's figures at SS
+  (+1,055.0 ps setup, +4.2 ps hold). A chip-level shift analysis needs the
+  same copy.
+* In every model the core_clk pin's ``max_clock_tree_path`` for a rising edge
+  is below its ``min_clock_tree_path`` (233.7 against 300.3 ps at SS in the
+  third run), which cannot be a latency range. The attributes are as
+  ``write_timing_model`` writes them, and the reads above do not use them.
+* The three SPEF files of a level are one extraction, because the platform
+  has no rules for other corners.
+* The GDS holds no layout of the 24 SRAMs and register files, whose cells are
+  empty in the kit.
+
+A0 and B0 at the boundary
+-------------------------
+
+The two revisions differ at the boundary in the link ports alone. The link
+transmit ports (ltx_valid, ltx_data[255:0], ltx_credit) are on the east edge
+in A0 and on the west half of the north edge in B0, so the abstracts differ in
+the places of those pins, and the models in the arcs of the ports whose paths
+the ECO changed. In the SDC views the input and output delays of lrx_* and
+ltx_* are 688 ps in A0 and 812 ps in B0, which leave 525 ps and 401 ps inside
+the block after the setup uncertainty. Every other pin and budget is the same.
+A budget is in the SDC views alone, since a timing model holds the block's
+own delays.
 
 
 B0 pin move
