@@ -16,7 +16,9 @@ proc set_driving_cell {args} {
     if {$port ni $inputs} continue
     set port
   }]
-  ::sta::set_driving_cell {*}[lrange $args 0 end-1] $ports
+  if {[llength $ports]} {
+    ::sta::set_driving_cell {*}[lrange $args 0 end-1] $ports
+  }
 }
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODEL_SDC)
