@@ -1071,9 +1071,12 @@ Lanes
 
 The lanes stand in one row along the south edge, above the band of rows for
 the south pins (see Pins), lane 0 at the west to lane 3 at the east, all in
-orientation R0. The channels between them are plain, 5.04 um at the frozen
-outline and at most 12 um. Each lane has its pins on its north edge, on M5,
-with its clock pin at the centre of that edge.
+orientation R0. The channels between them are 5.04 um wide at the frozen
+outline, within the requirement of at most 12 um for a plain channel.
+Channels 1 and 2 (east of lanes 0 and 1) carry the repeater rows of the nets
+across the lanes (see Routing layers) and nothing else, and channel 3 is
+plain. Each lane has its pins on its north edge, on M5, with its clock pin at
+the centre of that edge.
 
 Inside a lane the four SRAMs stand in a row along its south edge as two
 mirrored pairs, half 0 at the west and half 1 at the east. In each pair the
@@ -1134,15 +1137,20 @@ Pins
      - gin_*, gout_*
      - M4 and M6, within the strip's height
    * - south
-     - sc_*, ahb_*
-     - M7, near the middle of the edge
+     - sc_* within 25 um of channel 2's centre, ahb_* within 20 um of
+       channel 1's centre
+     - M7
 
 A band of rows 2.7 um tall runs along the south edge under the lanes and holds
-the buffers and registers of the south pins. The 159 nets between the band and
-the strip cross the lanes on M7, where no repeater can stand, so timing
-repair leaves them without repeaters. Their budgets leave time for the wire
-(see Sizes and margins), and signoff judges their slew on the extracted
-wires.
+the buffers of the south pins and the drivers of the nets that cross the
+lanes. It holds no register. The band is blocked during global placement, and
+any cell that the placer leaves over the lanes or in the band is moved to the
+strip before legalization, because a register in the band needs a clock
+branch down a channel. In the fourth top run the scalar unit's input
+registers, placed in the band, were clocked about 60 ps after the mean and
+missed hold by 70 ps at global route (run record Top closure). Every
+scalar and AHB path therefore runs from a pin across the lanes to a register
+in the strip, or back.
 
 Routing layers
 --------------
@@ -1151,12 +1159,20 @@ The lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
 power. Over the lanes the top has only M7, which runs north to south, so every
 east-west net of the top runs in the strip.
 
-The 173 nets between the south pins and the strip cross the lanes, where no
-buffer can stand. Each is driven by a BUFx16f beside its driver, and timing
-repair leaves the net and the buffer alone. Routing obstructions on M1 to M4
-in the channels between the lanes keep these nets on M5 there and on M7 over
-the lanes, whose resistance is about half of M3's (run record Top first
-signoff).
+The nets between the south pins and the strip cross the lanes, about 140 um
+of wire where no cell can stand over the lanes. Each is driven by a BUFx16f
+beside its driver and repeated at mid-span by a BUFx12f in the repeater rows
+of the channel nearest its pin. Timing repair leaves both buffers and the
+three parts of the net alone. The repeater rows are 60 rows in each of
+channels 1 and 2, at the lanes' mid-height, 2.81 um wide and 1.08 um clear of
+the lanes, so that the core grid's M1 and M2 rails reach them and join the M5
+straps that run through those two channels. Each row holds a tap at each end
+and two repeater slots. A placement blockage keeps every other cell out of the
+rows. Routing obstructions on M1 to M4 in the channels, open over the repeater
+rows, keep the crossing nets on M5 in the channels and on M7 over the lanes,
+whose resistance is about half of M3's (run record Top first signoff).
+With one buffer at the driver alone the third top run reached 722 ps of slew
+at SS against the 320 ps limit (run record Top first signoff).
 
 Provision for B0
 ----------------
@@ -1195,14 +1211,36 @@ latency. After the tree is built they get a branch of their own from the
 clock port: a BUFx12 over the middle of the lanes' row drives one BUFx12 for
 each pair of lanes. Buffers are then added ahead of the lanes' branch or ahead
 of the tree, until a lane's registers, at the arrival on its clock pin plus
-the internal latency of its slow timing view, are within 15 ps of the mean
-arrival at the top's registers.
+the internal latency of its slow timing view midway between its earliest and
+latest register, are within 15 ps of the mean arrival at the top's
+registers.
 
 A clock gate whose registers are spread over the strip is copied once for
-each group of about 40 of them, and each copy is placed at its group's centre
+each local group of them, with at least one group for each 40 registers and
+for each 40 um of their spread, and each copy is placed at its group's centre
 before the tree is built, so that every gated net is short (Design review,
-R21). The register files hang on their wrappers' clock gates, which are sized
-to ICGx5 as the lane's SRAM gates are.
+R21). The groups come from k-means on the registers' places, so a group can
+hold somewhat more than 40 registers or span somewhat more than 40 um. The
+register files hang on their wrappers' clock gates, which are sized to ICGx5
+as the lane's SRAM gates are.
+
+The tree builder balances gated branches against free ones coarsely, and left
+the top's registers between 312 and 418 ps at SS after placement in the
+fourth top run. After the tree is built, clock wires over 50 um get buffers,
+and then every branch gets a chain of BUFx2 at its input until its sinks
+reach a common target: the 98th percentile of the registers' arrivals at SS,
+and 30 ps earlier for the registers that take an input port through buffers
+alone (at most four registers a port). Those registers see the input's early
+data at the mean arrival that the port budgets count from, so an earlier
+clock gives their hold the margin. Sinks that are already later than their
+target keep their arrival. The lanes' branch is balanced after the top's
+tree.
+
+The scan chains are restitched after the tree: each keeps its flops and its
+ports and visits them leaf net by leaf net, the nearest leaf next, so that a
+shift path between two leaves occurs once a leaf. Stitched by place alone,
+1,303 of the top's hold misses at FF were scan inputs between branches (run
+record Top clock tree).
 
 At the registers of every level together the insertion delay is at most 595
 ps and the skew at most 100 ps. Registers on port paths also stay within 62.5

@@ -25,6 +25,12 @@ With a database that does not exist it stops before any check::
 
     [ERROR FLW-0960] no placed database to check: /work/main/build/flow/faults/none.odb
 
-Both runs exit with an error. On the placed lane every check passes; on the
+A copy of the third top run's placed database with one scalar input register
+moved into the band under the lanes (build/cfcheck/bad_band.odb) fails the
+check that the band holds no register or clock gate::
+
+    MISS  band_registers: 1 registers and clock gates under the lanes {u_scalar/sc_in_data_q\[0\]$_DFF_P_}
+
+All three runs exit with an error. On the placed lane every check passes; on the
 placed top every check passes but utilization (41.1% against 52%, see
 runs/top_trial_place.rst).

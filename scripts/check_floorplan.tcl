@@ -239,6 +239,14 @@ if {$level eq "are_lane"} {
       }
     }
   }
+  # the band under the lanes holds no register and no clock gate
+  set band_registers {}
+  foreach inst $cells {
+    if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] && [[$inst getBBox] yMax] <= [[[lindex $lanes 0] getBBox] yMin]} {
+      lappend band_registers [$inst getName]
+    }
+  }
+  check band_registers [expr {[llength $band_registers] == 0}] "[llength $band_registers] registers and clock gates under the lanes [lrange $band_registers 0 2]"
   check plain_channels [expr {$busy == 0}] "$busy cells in the lane channels outside their repeater rows, $repeaters repeaters and taps in them"
   check strip_height [expr {[microns [expr {[$core yMax] - $strip_bottom}]] >= 45.0}] "north strip [format %.2f [microns [expr {[$core yMax] - $strip_bottom}]]] um"
 

@@ -69,7 +69,13 @@ foreach blockage [$block getBlockages] {
 # where legalization would take them into the band or the rows: they go to
 # the strip's lowest row first, so that no register reaches the band and
 # every net across the lanes is found (run record Top closure)
-set strip_bottom [expr {$lane_top + round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]
+set strip_bottom ""
+foreach row [$block getRows] {
+  set y [[$row getBBox] yMin]
+  if {$y >= $lane_top && ($strip_bottom eq "" || $y < $strip_bottom)} {
+    set strip_bottom $y
+  }
+}
 set lifted 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
