@@ -168,10 +168,14 @@ top-floorplan: $(STAMPS)/are_top/floorplan.done
 top-place: $(STAMPS)/are_top/place.done
 
 # clock tree, routing and the final layout of the top, as for the lane but
-# with 5 ps of hold margin: at 15 ps, 5,574 endpoints (scan inputs between
+# with 10 ps of hold margin: at 15 ps, 5,574 endpoints (scan inputs between
 # registers of different clock branches, and the input ports) took more than
-# repair's limit of buffers
-TOP_BACK := CORNERS="slow fast" HOLD_SLACK_MARGIN=5 SKIP_BUFFER_REMOVAL=1
+# repair's limit of buffers, and at 5 ps signoff found 12 misses of up to
+# 4.3 ps at the register files' inputs at FF. Repair also keeps 10 ps of
+# setup margin and 30% of slew margin, since signoff's extraction gave 16.7
+# ps less setup and 64 pins over the slew limit where the flow's estimate
+# found none (run record Top closure)
+TOP_BACK := CORNERS="slow fast" HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10 SLEW_MARGIN=30 SKIP_BUFFER_REMOVAL=1
 
 $(STAMPS)/are_top/cts.hash: FORCE $(STAMPS)/are_top/place.hash
 	$(call rehash,$(STAMPS)/are_top/place.hash flow/are_top/cts_prepare.tcl flow/are_top/cts.tcl flow/scripts/scan_restitch.tcl,$(DONT_USE) $(TOP_BACK))

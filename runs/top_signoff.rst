@@ -142,19 +142,20 @@ detailed routing took seven passes (14,071, 1,903, 1,537, 57, 1, 1 and 0
 violations). Only signoff's structure, grid, parasitics, corners, crossings,
 slack, clocks and electrical checks have run on it so far:
 
-=================== ==================== =====================
+=================== ==================== ============================
 Figure              Second run           Third run
-=================== ==================== =====================
-setup WNS, SS       -47.5 ps             +29.2 ps
-hold WNS, SS / FF   -2.7 / -6.1 ps       +4.2 / -9.5 ps
+=================== ==================== ============================
+setup WNS, SS       -47.5 ps             +2.4 ps
+hold WNS, SS / FF   -2.7 / -6.1 ps       +4.2 / -9.5 ps (-0.3 at TT)
 clock-pin slew, TT  148.6 ps             55.6 ps
 clock skew          99 ps                130 ps
 port-register skew  56 ps                82 ps
 slew over 320 ps    194 pins, 835 ps     179 pins, 722 ps
 structure, grid     fail                 pass
-=================== ==================== =====================
+=================== ==================== ============================
 
-Setup, clock slew, structure and grid now pass. The hold misses are the link
+Setup (+2.4 ps at SS, on sc_out_valid), clock slew, structure and grid now
+pass. The hold misses are the link
 capture registers behind lrx_data, whose clocks come later than the mean
 arrival that the input budget counts from. The buffers on the long leaves
 added skew, and the read-select registers of the clipped output stand 82 ps

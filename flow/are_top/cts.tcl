@@ -122,7 +122,9 @@ proc delay_sinks {block master node own} {
   set input $net
   for {set index 0} {$index < $count} {incr index} {
     set name "clock_delay_$::delay_buffers"
-    set buffer [odb::dbInst_create $block $master $name]
+    # the last buffer drives the sinks themselves: a BUFx2 there gave 72.7 ps
+    # of clock slew at TT (run record Top closure)
+    set buffer [odb::dbInst_create $block [expr {$index == $count - 1 ? $::leaf_master : $master}] $name]
     set output [odb::dbNet_create $block ${name}_clk]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
@@ -204,6 +206,7 @@ foreach bterm [$block getBTerms] {
 # target, the 98th percentile of their arrivals at the first pass, and the
 # registers that are later stay as they are
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set ::leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set ::delay_buffers 0
 set ::delay_step 16.0
 read_tree $block

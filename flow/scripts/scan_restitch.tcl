@@ -100,13 +100,25 @@ dict for {clock indices} $::env(SCAN_DOMAINS) {
       utl::error FLW 925 "scan chain $index ends on [$load getName]"
     }
 
-    # what the last flop drives towards the port: the first repeater's input,
-    # or the port itself
+    # what the last flop drives towards the port alone: the input of the
+    # first repeater after the last net with other loads, or the port. A
+    # repeater that also drives logic stays on the last flop, whose function
+    # it carries; moving it put fab_max_norm[8] in place of fab_max_norm[26]
+    # (run record Top closure)
     set tail $out_port
     set net [$out_port getNet]
     while {1} {
       set driver [driver_of $net]
       if {$driver eq "" || ![is_repeater [$driver getInst]]} {
+        break
+      }
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads != 1} {
         break
       }
       set tail [input_of [$driver getInst] {A}]
