@@ -33,6 +33,12 @@ are_top   414.7x207.4  global route     +1.2     0       +4.1    0          .   
 are_top   414.7x207.4  routed, GDS      -30.4    -419.9  -36.5   0          0     5,157   top_signoff.rst
 are_top   414.7x207.4  global route     +0.2     0       +4.4    0          .     5,237   top_signoff.rst
 are_top   414.7x207.4  routed, GDS      -47.5    -2107   -6.1    0          0     5,128   top_signoff.rst
+are_top   414.7x207.4  global route     -3.2     .       +0.2    0          .     .       top_signoff.rst
+are_top   414.7x207.4  routed, GDS      +2.4     0       -9.5    0          .     .       top_signoff.rst
+are_top   414.7x207.4  global route     failed   .       .       .          .     .       top_closure.rst
+are_top   414.7x207.4  global route     -14.2    -24.9   +5.0    0          .     .       top_closure.rst
+are_top   414.7x207.4  global route     0        0       +5.0    0          .     .       top_closure.rst
+are_top   414.7x207.4  routed, GDS      -16.7    -121    -4.3    0          0     .       top_closure.rst
 ========= ============ ================ ======== ======= ======= ========== ===== ======= ==============================
 
 The last two placement rows and every later row are at RESCALE_MULS = 1, the
@@ -48,3 +54,10 @@ The top rows from the frozen outline on use the lanes' routed timing views.
 The first routed top row is the flow's final report, whose lanes' clock nets
 were read without parasitics; the second is signoff's whole run (setup and
 hold at SS and FF, DRC from signoff's deck).
+
+The third top run's routed row, and the fifth's, are signoff's figures (the
+third from its timing groups alone); the fifth run's also failed signoff's
+equivalence check on three registers (run record Top closure). The fourth
+run's first trial stopped in global route with RSZ-3009, and its second
+trial's setup misses at global route are scan_en paths only, which signoff's
+functional mode holds. Area was not recorded for these runs.

@@ -261,8 +261,37 @@ foreach object $held {
 dict for {channel slot} $used {
   utl::info FLW 948 "channel $channel: $slot repeaters"
 }
-# later cells (repair, the clock tree, hold buffers) stay out of the rows
-dict for {channel band} $bands {
-  odb::dbBlockage_create $block {*}$band
+# later cells (repair, the clock tree, hold buffers) stay out of the rows:
+# blockages cover the sites that no tap or repeater takes. Over a whole row
+# they fail the legalizer's check of the repeaters and taps in it (DPL-0004)
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[string match *_repeater [$inst getName]] || [string match CHANNEL_TAP_* [$inst getName]]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
 }
+set gaps 0
+foreach row [$block getRows] {
+  if {![string match CHANNEL_* [$row getName]]} {
+    continue
+  }
+  set box [$row getBBox]
+  set x [$box xMin]
+  foreach span [lsort -integer -index 0 [dict get $taken [$box yMin]]] {
+    if {[lindex $span 0] < [$box xMin] || [lindex $span 1] > [$box xMax]} {
+      continue
+    }
+    if {[lindex $span 0] > $x} {
+      odb::dbBlockage_create $block $x [$box yMin] [lindex $span 0] [$box yMax]
+      incr gaps
+    }
+    set x [expr {max($x, [lindex $span 1])}]
+  }
+  if {$x < [$box xMax]} {
+    odb::dbBlockage_create $block $x [$box yMin] [$box xMax] [$box yMax]
+    incr gaps
+  }
+}
+utl::info FLW 939 "$gaps free spans of the repeater rows blocked"
 utl::info FLW 945 "$count nets cross the lanes, each driven by a BUFx16f beside its driver and repeated at mid-span"

@@ -1,0 +1,129 @@
+Top closure
+===========
+
+The third routed top (run record Top first signoff) left three classes of
+violation: slew on the nets that cross the lanes, clock and port-register
+skew, and hold on the link capture registers. This record follows the runs
+that took each class at its cause. Every figure below is from the flow's own
+reports unless it names signoff.
+
+Nets across the lanes
+---------------------
+
+The 173 nets between the south pins and the strip were about 140 um long.
+A BUFx16f beside each driver gave, at SS::
+
+    slew/func/SS fail 179 pins over; worst output1801/A 0.722 ns (at most 0.32)
+
+The south pins then sat at x = 225 to 290 um, over lane 2, so the nets ran
+straight up on M7 where no cell can stand. The fix puts a BUFx12f repeater at
+mid-span of each net. Channels 1 and 2 hold the only M5 straps of both
+supplies inside a channel, so they get 60 repeater rows each at the lanes'
+mid-height (flow/are_top/channel_rows.tcl), and the scalar pins move under
+channel 2 and the AHB pins under channel 1 (flow/are_top/pins.tcl).
+
+Fourth run
+----------
+
+The first trial of the fourth run stopped at global route::
+
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'wire6713/Y'.
+
+With the pins under channel 2, the placer put the scalar unit's input
+registers in the band under the lanes, so scan_in[34] crossed the lanes to
+the first flop of its chain, and hold repair tried to buffer the short net
+between a driver and its held BUFx16f. Those band registers also hung on a
+clock branch down channel 2: sc_in_data_q missed hold by 70 ps at global
+route. The fixes: the band is blocked during global placement and any cell
+left over the lanes or in the band goes to the strip before legalization, so
+the band holds only pin buffers and crossing drivers; the short nets into the
+BUFx16f are held as well. A second trial (fourth run b) then reached global
+route with no overflow, no hold miss and 3 slew violations, against 73 at the
+same stage of the third run; its only setup misses were scan_en paths, which
+signoff's functional mode holds.
+
+Clock tree
+----------
+
+After the tree the top's registers spread from 312 to 418 ps at SS (flow
+estimate after placement), the gated branches later than the free ones. The
+fixes, in flow/are_top/cts_prepare.tcl and cts.tcl:
+
+* clock gates are copied per group of at most 40 registers and 40 um;
+* repair_clock_nets runs before balancing, whose delay chains take up its
+  buffers' delay;
+* every branch gets a chain of BUFx2 at its input until its sinks reach the
+  98th percentile of the registers' arrivals; registers that take an input
+  port through buffers alone aim 30 ps earlier, since their hold counts from
+  the mean arrival;
+* the lanes' branch is balanced to the lanes' mid internal latency;
+* the scan chains are restitched leaf net by leaf net
+  (flow/scripts/scan_restitch.tcl).
+
+::
+
+    [INFO FLW-0956] 6811 registers at 291.6 to 416.9 ps, target 373.5 ps, 576 input capture registers 30 ps earlier
+    [INFO FLW-0957] pass 2: 178 delay buffers, registers at 338.3 to 407.7 ps, mean 373.5 ps
+    [INFO FLW-0926] chain 32 on core_clk: 1134 flops over 180 leaves
+
+The design review's findings R23 to R31 came from the fourth run's databases
+and shaped these fixes (Design review).
+
+=============================== ============ ============ ============
+Figure, flow estimate at SS      Third run    Fourth b     Fifth
+=============================== ============ ============ ============
+register arrivals after tree    not recorded 311 to 410   338 to 408
+hold endpoints at the tree      3,414        1,620        1,734
+hold buffers at the tree        7,178        4,551        4,813
+global route overflow           0            0            0
+slew violations, global route   73           3            2
+setup misses, global route      -3.2 ps      scan_en only none
+=============================== ============ ============ ============
+
+Of the hold buffers at the tree in the fifth run, the first buffers of
+chains serve 532 scan inputs, 241 staging and 206 link receive registers.
+The link capture registers stand 12 ps before to 28 ps after the mean at FF
+(flow estimate): balancing only adds delay, so the latest of them keep their
+arrival, and their inputs take hold buffers.
+
+Fifth run
+---------
+
+The fifth run routed in
+seven passes of the detailed router (10,609, 2,102, 1,520, 40, 2, 2 and 0
+violations) and 89 minutes. signoff's whole run on it
+(``signoff run signoff/are_top.toml -j 8``) found a fault of the flow::
+
+    FAIL  equiv        5 of 6 items passed
+            fail registers: 3 of 7126 registers' next states differ from the synthesised netlist:
+            u_ahb_regs.fab_max_norm[26], u_clipped_out.gout_data[109], u_run_control.cfg_max_norm[26]
+
+The restitch had traced each chain's tail back from its scan_out port
+through every repeater, and one of those repeaters also drove logic: moved
+to the new last flop, it fed fab_max_norm[8] where fab_max_norm[26] belonged,
+and the gate-level simulation then failed on every test that reads the
+staged gradient (``gout mismatch``). The tail now stops at the last net with
+another load. The other findings of that run:
+
+=========================== ======================= ==========================================
+Check                       Third run               Fifth run
+=========================== ======================= ==========================================
+setup, func, SS             +2.4 ps                 -16.7 ps (gout_ready to 14 clock-gate enables)
+hold, func, FF              -9.5 ps, 83 endpoints   -4.3 ps, 12 endpoints (link capture to register-file inputs)
+clock skew, port skew       130 ps, 82 ps           pass
+clock-pin slew, TT          55.6 ps                 72.7 ps at 49 pins behind one BUFx2
+slew over 320 ps, SS        179 pins, 722 ps        64 pins, 448 ps, none on the nets across the lanes
+IR drop, VDD and VSS        not counted             3.98% and 4.35% at the north-east register files
+flat skew, SS and FF        137.8 ps, pass          86.8 ps, 68.8 ps
+flat insertion, SS          457.8 ps                406.5 ps
+=========================== ======================= ==========================================
+
+The flow's own estimates at global route had found no setup, hold or clock
+miss and two slew violations, so the sixth run repairs with 10 ps of setup
+and hold margin and 30% of slew margin, and the delay chains that drive
+sinks end on a BUFx12. The IR drop is set by the bump plan (Integration
+notes, Power): the last VDD bump column stands 40 um from the east edge and
+the highest VSS bump row 47 um below the north edge, where the register files
+and the link logic draw most current, across M9 straps 1.6 um wide. The grid
+over that corner needs wider or more straps; that change is not made yet.
