@@ -1,0 +1,239 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_steps.tcl]
+
+# routed A0 top, timed on its extracted wires at the B0 budgets
+eco_read_design $::env(ECO_ODB)
+eco_read_parasitics 6_eco_before
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+eco_report_timing before
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set before [eco_snapshot $block]
+set fillers [eco_remove_fillers $block]
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# the cells between a link port and its register that serve that port
+# alone, from the pin inwards, and the place of the register
+proc chain_cells {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set cells {}
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    while {1} {
+      set inst [[$net getFirstOutput] getInst]
+      if {[[$inst getMaster] isSequential]} {
+        break
+      }
+      lappend cells $inst
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+      # through a gate, the input from a register, else the one net that
+      # serves this gate alone (not the reset gating)
+      if {[llength $inputs] > 1} {
+        set registered [lmap input $inputs {
+          if {![[[[$input getFirstOutput] getInst] getMaster] isSequential]} continue
+          set input
+        }]
+        set private [lmap input $inputs {
+          if {[llength [$input getITerms]] != 2} continue
+          set input
+        }]
+        if {[llength $registered] == 1} {
+          set inputs $registered
+        } elseif {[llength $private] == 1} {
+          set inputs $private
+        }
+      }
+      set net [lindex $inputs 0]
+      if {[llength $inputs] != 1 || [llength [$net getITerms]] != 2} {
+        set inst [[$net getFirstOutput] getInst]
+        break
+      }
+    }
+  } else {
+    while {1} {
+      set loads [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm getInst
+      }]
+      if {[llength $loads] != 1} {
+        set inst [lindex $loads 0]
+        break
+      }
+      set inst [lindex $loads 0]
+      if {[[$inst getMaster] isSequential]} {
+        break
+      }
+      lappend cells $inst
+      set outputs [lmap iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        $iterm getNet
+      }]
+      if {[llength $outputs] != 1} {
+        break
+      }
+      set net [lindex $outputs 0]
+    }
+  }
+  return [list $cells [$inst getLocation]]
+}
+
+proc link_ports {block patterns} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  return $names
+}
+
+# link transmit pins on M7 at four tracks, in the order of their registers,
+# ending 8 um west of the centre, where the clock pins stand
+set moved_ports [link_ports $block {ltx_valid ltx_data* ltx_credit}]
+set chains {}
+foreach name $moved_ports {
+  dict set chains $name [chain_cells $block $name]
+}
+set order [lsort -integer -index 1 [lmap name $moved_ports {
+  list $name [lindex [dict get $chains $name] 1 0]
+}]]
+set die [$block getDieArea]
+set layer [[ord::get_db_tech] findLayer M7]
+set pitch [expr {4 * [$layer getPitch]}]
+set track_origin 16
+set end [expr {[$die xMax] / 2 - 8 * $dbu}]
+set start [expr {$end - ([llength $order] - 1) * $pitch}]
+set start [expr {$start - ($start - $track_origin) % [$layer getPitch]}]
+set top_row 0
+foreach row [$block getRows] {
+  set top_row [expr {max($top_row, [lindex [$row getOrigin] 1])}]
+}
+set index 0
+foreach entry $order {
+  set name [lindex $entry 0]
+  set x [expr {$start + $index * $pitch}]
+  place_pin -pin_name $name -layer M7 -location [list [expr {$x / double($dbu)}] \
+    [expr {[$die yMax] / double($dbu)}]] -pin_size {0.032 0.069} -force_to_die_boundary
+  incr index
+
+  # the port's own cells go evenly along the line from its register to
+  # the pin, the one at the pin into the top row
+  lassign [dict get $chains $name] cells anchor
+  lassign $anchor anchor_x anchor_y
+  set count [llength $cells]
+  set position 0
+  foreach inst $cells {
+    set width [[$inst getMaster] getWidth]
+    if {$position == 0} {
+      set cell_x [expr {$x - $width / 2}]
+      set cell_y $top_row
+    } else {
+      set fraction [expr {double($count - $position) / $count}]
+      set cell_x [expr {round($anchor_x + ($x - $anchor_x) * $fraction)}]
+      set cell_y [expr {round($anchor_y + ($top_row - $anchor_y) * $fraction)}]
+    }
+    $inst setLocation $cell_x $cell_y
+    incr position
+  }
+}
+utl::info FLW 985 "[llength $order] link transmit pins placed on M7 from\
+  [expr {$start / double($dbu)}] to [expr {($start + ($index - 1) * $pitch) / double($dbu)}] um"
+eco_legalize $block $before
+
+# the nets of the moved cells lose their wires and are estimated from
+# placement
+set touched [eco_touched_nets $block $before]
+eco_destroy_wires $block $touched
+set spef $::env(RESULTS_DIR)/6_eco_moved.spef
+eco_filter_spef $::env(RESULTS_DIR)/6_eco_before.spef $spef $touched
+estimate_parasitics -placement
+eco_read_spef $spef
+eco_report_timing moved
+
+# repair of the link paths alone: the cells of each port's own chain and
+# the nets between them are free, while every other cell and net is held,
+# the registers and their output nets too, and so is the clock tree
+set free_cells {}
+set free_nets {}
+foreach name [link_ports $block {lrx_* ltx_*}] {
+  lassign [chain_cells $block $name] cells
+  set chain_net [[[$block findBTerm $name] getNet] getName]
+  dict set free_nets $chain_net 1
+  foreach inst $cells {
+    dict set free_cells [$inst getName] 1
+  }
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set ends [lmap other [$net getITerms] {[$other getInst] getName}]
+      if {[llength $ends] == 2 && [dict exists $free_cells [lindex $ends 0]]
+          && [dict exists $free_cells [lindex $ends 1]]} {
+        dict set free_nets [$net getName] 1
+      }
+    }
+  }
+  if {[llength $cells]} {
+    set last [lindex $cells end]
+    foreach iterm [$last getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal] && [[$block findBTerm $name] getIoType] eq "INPUT"} {
+        dict set free_nets [$net getName] 1
+      }
+    }
+  }
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+utl::info FLW 981 "[dict size $free_cells] cells and [dict size $free_nets] nets of the link paths free for repair"
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+eco_legalize $block $before
+set changes [eco_report_changes $block $before]
+set changed [expr {[llength [dict get $changes added]] + [llength [dict get $changes resized]]
+  + [llength [dict get $changes moved]]}]
+utl::info FLW 982 "$changed top cells added, resized or moved"
+if {$changed > $::env(ECO_MAX_CHANGED)} {
+  utl::error FLW 983 "$changed cells changed, more than $::env(ECO_MAX_CHANGED)"
+}
+
+foreach name [eco_touched_nets $block $before] {
+  if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+    utl::error FLW 984 "clock net $name changed"
+  }
+}
+eco_global_route $block $before 6_eco_groute $fillers
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc

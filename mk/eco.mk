@@ -1,0 +1,59 @@
+# ECOs on the routed top. Each writes 6_1_fill.odb and its SDC into a flow
+# variant of its own, and the final report and the GDS of that variant then
+# follow as in the main flow: a0 is the A0 top after its last hold repair,
+# and b0 the B0 stepping made on a0
+A0_RESULTS := $(WORK_HOME)/results/asap7/are_top/a0
+B0_RESULTS := $(WORK_HOME)/results/asap7/are_top/b0
+ECO_STEPS := flow/are_top/eco_steps.tcl
+
+# hold misses left on the routed top, repaired against its extracted wires
+TOP_ECO := ECO_HOLD_MARGIN=5
+
+$(STAMPS)/are_top/eco.hash: FORCE $(STAMPS)/are_top/route.hash
+	$(call rehash,$(STAMPS)/are_top/route.hash flow/are_top/eco_hold.tcl $(ECO_STEPS) flow/are_top/eco_route.tcl flow/are_top/final_report.tcl,$(DONT_USE) $(TOP_BACK) $(TOP_ECO))
+
+$(STAMPS)/are_top/eco.done: $(STAMPS)/are_top/eco.hash $(STAMPS)/are_top/route.done
+	mkdir -p $(A0_RESULTS)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(A0_RESULTS)/
+	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_hold.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_hold ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=constraints/are_top.sdc \
+		$(TOP_BACK) $(TOP_ECO)
+	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_route.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_route $(TOP_BACK)
+	$(call orfs,are_top,$(DONT_USE)) do-6_report do-gds FLOW_VARIANT=a0 $(TOP_BACK)
+	touch $@
+
+# B0 constraints: a copy of A0's with the link budgets of the patch, whose
+# mode files source the copy's port constraints
+B0_CONSTRAINTS := $(BUILD)/results/asap7/are_top/b0/constraints
+B0_SDC := $(addprefix $(B0_CONSTRAINTS)/,are_top.sdc are_top_shift.sdc are_top_ports.sdc func_scan_held.sdc)
+
+$(B0_SDC) &: $(TOP_SDC) constraints/func_scan_held.sdc eco/b0_link_budgets.patch
+	rm -rf $(B0_CONSTRAINTS)
+	mkdir -p $(B0_CONSTRAINTS)
+	cp $(TOP_SDC) constraints/func_scan_held.sdc $(B0_CONSTRAINTS)/
+	patch -p2 -d $(B0_CONSTRAINTS) --no-backup-if-mismatch < eco/b0_link_budgets.patch
+	sed -i 's|^source constraints/|source $(B0_CONSTRAINTS)/|' $(B0_SDC)
+
+.PHONY: b0-constraints
+b0-constraints: $(B0_SDC)
+
+# B0 on the A0 top: the link transmit pins to the west half of the north
+# edge, the link paths repaired within 1,500 changed cells
+B0_ECO := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_MAX_CHANGED=1500
+
+$(STAMPS)/are_top/b0.hash: FORCE $(STAMPS)/are_top/eco.hash
+	$(call rehash,$(STAMPS)/are_top/eco.hash flow/are_top/eco_b0.tcl $(ECO_STEPS) flow/are_top/eco_route.tcl eco/b0_link_budgets.patch,$(DONT_USE) $(TOP_BACK) $(B0_ECO))
+
+$(STAMPS)/are_top/b0.done: $(STAMPS)/are_top/b0.hash $(STAMPS)/are_top/eco.done $(B0_SDC)
+	cp $(A0_RESULTS)/1_2_yosys.v $(B0_RESULTS)/
+	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_b0.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_b0 ECO_ODB=$(A0_RESULTS)/6_final.odb ECO_SDC=$(B0_CONSTRAINTS)/are_top.sdc \
+		$(TOP_BACK) $(B0_ECO)
+	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_route.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_route $(TOP_BACK)
+	$(call orfs,are_top,$(DONT_USE)) do-6_report do-gds FLOW_VARIANT=b0 $(TOP_BACK)
+	touch $@
+
+.PHONY: top-b0
+top-b0: $(STAMPS)/are_top/b0.done
