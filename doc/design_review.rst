@@ -264,12 +264,12 @@ Specification, section Directed cases, and signoff checks by their name.
        about 124 ps (limit 100), and sc_in_data misses hold at FF by 17.3 ps
        after nine hold buffers on each input.
      - high
-     - the band holds only the port buffers and the crossing drivers. The
-       scalar unit and the AHB registers are held in the strip by a region
-       during global placement, as the transmit registers are, and the
-       floorplan check fails on any register or clock gate below the lanes.
-       The tree's root then stays in the strip, and the 51 registers leave the
-       band with their 268 hold buffers and 33 crossing nets.
+     - the band holds only the port buffers and the crossing drivers. A
+       placement blockage covers it during global placement (channel_rows.tcl),
+       every cell left under the strip is moved to the strip's lowest row
+       before legalization (global_placed.tcl), and the floorplan check fails
+       on any register or clock gate below the lanes. A region was not used,
+       since legalization rejects regions in this release.
      - the fourth top run, signoff clocks at the top, the flat insertion and
        skew script, the floorplan check script
    * - R24
@@ -295,9 +295,9 @@ Specification, section Directed cases, and signoff checks by their name.
        example net3791 (band to y = 199 um, 263 ps of slew at SS) and net8837
        (259 ps).
      - medium
-     - the nets are sorted after legalization, or a terminal over the lanes
-       counts on the nearer side, and the script stops when a net still joins
-       the band and the strip without a repeater
+     - the cells left over the lanes are moved to the strip before the nets
+       are sorted (the fix of R23), so every terminal is either in the band or
+       in the strip; 197 nets are split in the fifth top run
      - the fourth top run, signoff electrical at SS
    * - R26
      - Once the placement blockage is removed, the 12 free sites in the middle
@@ -309,8 +309,10 @@ Specification, section Directed cases, and signoff checks by their name.
        does not see because it reads the placed database only, and which B0
        may not move.
      - medium
-     - a placement blockage is put back over every row once the repeaters are
-       placed FIRM, and the floorplan check also runs on the routed database
+     - placement blockages are put back over the sites of each row that no
+       tap or repeater takes, once the repeaters are placed FIRM (a blockage
+       over the whole row failed the legalizer's check, DPL-0004). The
+       floorplan check still reads the placed database only
      - the floorplan check script on the placed and routed top, the fourth
        top run
    * - R27
@@ -322,9 +324,9 @@ Specification, section Directed cases, and signoff checks by their name.
        about 36,100, over the 36,000 ceiling and about 3,100 above the 33,000
        that leave B0 its 1,500.
      - medium
-     - the fixes of R23 and R28 remove the 268 hold buffers on sc_in_data and
-       cut those added on the link and gradient capture inputs. The count is
-       held against 33,000 at every stage of the next run.
+     - the fix of R23 removes the band registers' hold buffers, and the scan
+       chains are restitched by clock leaf after the tree; the fifth top run
+       held 31,604 cells at global route
      - the fourth top run's cell count at each stage
    * - R28
      - The balancing is done at SS only, and a register that was already later
@@ -335,9 +337,9 @@ Specification, section Directed cases, and signoff checks by their name.
        those on the capture D pins rose from 1,048 to 1,158 (link) and from 791
        to 1,099 (gin).
      - medium
-     - the capture registers are held to the mean at FF as well as at SS, and
-       those later than their aim get a branch of their own from an earlier
-       node of the tree instead of only less delay
+     - the capture registers aim 30 ps before the target at SS, about 20 ps
+       at FF. A branch of their own from an earlier node, for those later
+       than their aim, is not built; their inputs keep hold buffers
      - the fourth top run, signoff slack (hold at FF) and clocks at the top
    * - R29
      - Clock gate copies are formed by k-means into as many groups as 40
@@ -346,8 +348,9 @@ Specification, section Directed cases, and signoff checks by their name.
        registers (63 at u_transmit/u_data_gate/u_icg_copy1) and 4 span more
        than 40 um (52.6 um at copy 3 of the gen_entry[2] gate).
      - lesser
-     - a group over either bound is split again until both hold, or the
-       bound is stated as a target
+     - the bound is stated in the specification (Clock tree) as one group
+       for each 40 registers and each 40 um of spread, with k-means groups
+       that can exceed either somewhat
      - the fourth top run
    * - R30
      - The lanes' branch is balanced so that a lane's slowest internal latency
@@ -356,9 +359,8 @@ Specification, section Directed cases, and signoff checks by their name.
        in the strip, and flat skew is about 93 ps at SS even without the band
        registers of R23, against the 100 ps limit.
      - lesser
-     - the lanes' mid internal latency (184.7 ps) is brought to the mean
-       instead, which puts the lanes at about 472 to 519 ps and the flat
-       spread near 70 ps
+     - the lanes' mid internal latency is brought to the mean instead; the
+       fifth top run reads 86.8 ps of flat skew at SS and 68.8 ps at FF
      - the flat insertion and skew script
    * - R31
      - The Specification, section Floorplan, still says that the channels are
@@ -368,7 +370,7 @@ Specification, section Directed cases, and signoff checks by their name.
        and the requirement of plain channels of at most 12 um has no written
        reading for them.
      - lesser
-     - the specification states which channels carry repeater rows, how the
-       12 um limit applies to them (5.04 and 4.99 um) and what may stand in
-       the rows
+     - the specification (Floorplan, Lanes and Routing layers) states which
+       channels carry repeater rows, that they are within the 12 um limit,
+       and what may stand in the rows
      - the floorplan check script (plain_channels, lane_channels)
