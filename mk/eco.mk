@@ -14,12 +14,16 @@ $(STAMPS)/are_top/eco.hash: FORCE $(STAMPS)/are_top/route.hash
 
 $(STAMPS)/are_top/eco.done: $(STAMPS)/are_top/eco.hash $(STAMPS)/are_top/route.done
 	mkdir -p $(A0_RESULTS)
+	rm -f $(A0_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/1_2_yosys.v $(A0_RESULTS)/
 	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_hold.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_hold ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=constraints/are_top.sdc \
 		$(TOP_BACK) $(TOP_ECO)
-	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_route.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco_route $(TOP_BACK)
+	for round in 1 2 3 4; do \
+	  test -f $(A0_RESULTS)/6_1_fill.odb && break; \
+	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$round $(TOP_BACK) || exit 1; \
+	done
 	$(call orfs,are_top,$(DONT_USE)) do-6_report do-gds FLOW_VARIANT=a0 $(TOP_BACK)
 	touch $@
 
@@ -46,12 +50,16 @@ $(STAMPS)/are_top/b0.hash: FORCE $(STAMPS)/are_top/eco.hash
 	$(call rehash,$(STAMPS)/are_top/eco.hash flow/are_top/eco_b0.tcl $(ECO_STEPS) flow/are_top/eco_route.tcl eco/b0_link_budgets.patch,$(DONT_USE) $(TOP_BACK) $(B0_ECO))
 
 $(STAMPS)/are_top/b0.done: $(STAMPS)/are_top/b0.hash $(STAMPS)/are_top/eco.done $(B0_SDC)
+	rm -f $(B0_RESULTS)/6_1_fill.odb
 	cp $(A0_RESULTS)/1_2_yosys.v $(B0_RESULTS)/
 	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_b0.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_b0 ECO_ODB=$(A0_RESULTS)/6_final.odb ECO_SDC=$(B0_CONSTRAINTS)/are_top.sdc \
 		$(TOP_BACK) $(B0_ECO)
-	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_route.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco_route $(TOP_BACK)
+	for round in 1 2 3 4; do \
+	  test -f $(B0_RESULTS)/6_1_fill.odb && break; \
+	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$round $(TOP_BACK) || exit 1; \
+	done
 	$(call orfs,are_top,$(DONT_USE)) do-6_report do-gds FLOW_VARIANT=b0 $(TOP_BACK)
 	touch $@
 

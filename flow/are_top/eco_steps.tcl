@@ -265,10 +265,12 @@ proc eco_wire_shapes {wire} {
       set width [$layer getWidth]
       set last [list $x $y [expr {$width / 2}]]
     } elseif {$op == $odb::dbWireDecoder_RECT} {
-      lassign [$decoder getRect] left bottom right top
+      # the patch's offsets can't be read through Tcl, so a square of twice
+      # the layer's width on each side of the point stands for it
       lassign $last x y
-      lappend shapes [list box $layer [expr {$x + $left}] [expr {$y + $bottom}] \
-        [expr {$x + $right}] [expr {$y + $top}]]
+      set reach [expr {2 * [$layer getWidth]}]
+      lappend shapes [list box $layer [expr {$x - $reach}] [expr {$y - $reach}] \
+        [expr {$x + $reach}] [expr {$y + $reach}]]
     }
   }
   return $shapes
@@ -295,45 +297,44 @@ proc eco_global_route {block before name fillers} {
   # already fill the edges; detailed routing then takes its own detours
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/${name}_congestion.rpt
+  set access {}
+  append_env_var access dbProcessNode -db_process_node 1
+  append_env_var access VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access
 
   orfs_write_db $::env(RESULTS_DIR)/$name.odb
   set handle [open $::env(RESULTS_DIR)/$name.tcl w]
   puts $handle [list set touched $touched]
   puts $handle [list set changes [eco_changes $block $before]]
   puts $handle [list set fillers $fillers]
+  puts $handle [list set round 1]
+  puts $handle [list set rerouted $touched]
   close $handle
 }
 
-# a held wire over the pin of a new cell can't move in a round, so a round
-# is cut short after a few passes, and every net in the violations left,
-# held or not, loses its wire and is routed in the next
-proc eco_reroute {block touched drc_report} {
-  set again $touched
-  set rerouted $touched
-  for {set round 1} {1} {incr round} {
-    set report [file rootname $drc_report]_$round.rpt
-    set failing [eco_detailed_route $block $again $report]
-    if {![llength $failing]} {
-      break
+# one round of detailed routing, in a session of its own: a second round in
+# the same session stopped with DRT-0053 (a net missing from a worker). A
+# held wire over the pin of a new cell can't move in a round, so a round is
+# cut short after a few passes, and every net in the violations left, held
+# or not, loses its wire and is routed in the next. Returns the nets for the
+# next round, none when the route is clean
+proc eco_route_round {block again round drc_report} {
+  set report [file rootname $drc_report]_$round.rpt
+  set failing [eco_detailed_route $block $again $report]
+  if {![llength $failing]} {
+    file copy -force $report $drc_report
+    if {![design_is_routed]} {
+      utl::error FLW 977 "nets left unrouted after the ECO"
     }
-    if {$round == 4} {
-      utl::error FLW 976 "detailed routing ended with violations on [llength $failing] nets ($report)"
-    }
-    set again $failing
-    eco_destroy_wires $block $again
-    foreach name $again {
-      if {$name ni $rerouted} {
-        lappend rerouted $name
-      }
-    }
+    check_antennas -report_file [file rootname $drc_report]_antennas.log
+    return {}
   }
-  file copy -force $report $drc_report
-  utl::info FLW 980 "[llength $rerouted] nets routed again in $round rounds"
-  if {![design_is_routed]} {
-    utl::error FLW 977 "nets left unrouted after the ECO"
+  if {$round == 4} {
+    utl::error FLW 976 "detailed routing ended with violations on [llength $failing] nets ($report)"
   }
-  check_antennas -report_file [file rootname $drc_report]_antennas.log
-  return $rerouted
+  eco_destroy_wires $block $failing
+  return $failing
 }
 
 # one detailed route of the named nets. The router rips up and routes
@@ -366,7 +367,11 @@ proc eco_detailed_route {block names report} {
   }
   utl::info FLW 979 "[llength $names] nets to route, [expr {[llength $held] / 4}] held as special wires"
 
-  set arguments [list -output_drc $report -verbose 1 -droute_end_iter 3]
+  # the pins' access points come from the database, where the global route
+  # session wrote them: the router's own pin access crashed writing them
+  # back for the pins of special nets, and run in this session it kept
+  # every net for routing
+  set arguments [list -output_drc $report -verbose 1 -droute_end_iter 3 -no_pin_access]
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments OR_SEED -or_seed 1
   append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
