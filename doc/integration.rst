@@ -403,12 +403,52 @@ B0 pin move
 In the B0 stepping the link transmit ports (ltx_valid, ltx_data[255:0],
 ltx_credit) move from the east edge to the west half of the north edge, and the
 link budgets of lrx and ltx rise to the B0 values of the Interface document.
-Link receive stays on the east edge.
+Link receive stays on the east edge, and every other pin stays where A0 has
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Ports
+     - Edge, layer
+     - Placement in B0
+   * - ltx_valid, ltx_data[255:0], ltx_credit
+     - north, M7
+     - 258 pins at a pitch of 0.256 um (four M7 tracks), from x = 133.52 um to
+       199.31 um, that is up to 8 um west of the centre of the edge, where the
+       clock pins stand. They are ordered by the x of the registers behind
+       them, so the order follows the layout and not the bit index.
+   * - lrx_valid, lrx_data[255:0], lrx_credit
+     - east, M4 and M6
+     - as in A0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Input and output delay
+     - Left inside
+     - Counted from
+   * - lrx_*, ltx_* in A0
+     - 688 ps
+     - 525 ps
+     - the mean clock arrival at the top's registers
+   * - lrx_*, ltx_* in B0
+     - 812 ps
+     - 401 ps
+     - the same
+
+The pin coordinates above come from the B0 ECO script, which places the pins
+by query on the routed A0 top, so they hold for any A0 layout that keeps the
+transmit registers in their fence. The order of the ltx_data pins is the one
+that run gave and must be read from the B0 LEF abstract.
 
 B0 is an ECO on A0's routed top. Its RTL, lanes and clock tree are those of A0,
 with its clock cells, their placement and connections identical, and at most
 1,500 top cells added, resized or moved. B0 is equivalent to the frozen RTL and
 has its own sign-off with its own pins and budgets. Both revisions ship until
 the move is approved, so the chip can take either set of views. Their LEF
-abstracts differ only in the places of the ltx pins, and their Liberty models
-in the arcs of the ltx ports.
+abstracts differ in the places of the ltx pins, and their Liberty models in
+the arcs of the link ports.

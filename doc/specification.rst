@@ -1179,9 +1179,10 @@ Provision for B0
 
 In the B0 stepping the link transmit pins (ltx_valid, ltx_data, ltx_credit)
 move to the west half of the north edge, and the link budgets of lrx and ltx
-alike tighten (see Sizes and margins, Port budgets). B0 is an ECO on A0's
-routed top. It adds no flop, touches no clock cell and changes at most 1,500
-top cells, and it must be equivalent to the frozen RTL.
+alike tighten to 812 ps outside, 401 ps inside (see Sizes and margins, Port
+budgets). B0 is an ECO on A0's routed top. It adds no flop, touches no clock
+cell and changes at most 1,500 top cells, and it must be equivalent to the
+frozen RTL.
 
 A0 is built for it now. The 267 registers of the transmit unit
 (``u_transmit``) are held in the strip at 40 to 55% of the die width. They are
@@ -1191,13 +1192,37 @@ fences them during global placement only, because OpenROAD's detailed
 placement rejects regions in this release. The region is then removed, the
 registers stay where the placer put them, and the floorplan check holds them
 to 40 to 55% of the width. At the frozen outline the A0 east pins are about
-190 to 250 um from there, and any B0 pin in the west half of the north edge is
-at most about 230 um away, both within reach of buffered wire in their
-budgets. In
-A0 the nets from the fence to the east pins load the east half of the strip.
-In B0 the new nets load the west half by the same amount, and the strip there
-keeps placement room for their buffers. The cut-through already uses its four
-stages in A0, so B0 cannot add a stage.
+190 to 250 um from there. In A0 the nets from the fence to the east pins load
+the east half of the strip. In B0 the new nets load the west half by the same
+amount, and the strip there keeps placement room for their buffers. The
+cut-through already uses its four stages in A0, so B0 cannot add a stage.
+
+The B0 pins stand on M7 at a pitch of four tracks (0.256 um), in the order of
+the registers behind them, and end 8 um west of the centre of the north edge,
+clear of the clock pins. The 258 pins then span x = 133.5 to 199.3 um, so no
+register of the fence (x = 164.6 to 228.5 um, y = 143.4 to 182.8 um in the
+third routed top) is more than about 160 um of Manhattan distance from its
+pin, against up to 250 um to the A0 east pins.
+
+The ECO (``flow/are_top/eco_b0.tcl``, ``make top-b0``) works in this order.
+
+1. It places the pins, and moves the cells that serve one link port alone
+   (the port buffer, the inverter or gate after the register, and the repair
+   buffers between them) onto the straight line from the register to the new
+   pin, the port buffer into the top row beside its pin. Every other cell is
+   locked while the moved cells are legalized.
+2. It repairs the link paths with 10 ps of setup margin and 5 ps of hold
+   margin, against its own extraction of the unchanged nets and a placement
+   estimate of the moved ones. Only the cells of the ports' own chains and
+   the nets between them are free. The registers, their output nets, every
+   other cell and net and the clock tree are held, so the repair can only
+   size and buffer the link paths, and no flop or clock cell changes.
+3. It stops if more than 1,500 top cells were added, resized or moved, and
+   routes again only the nets whose pins changed.
+
+The 401 ps inside carry the registers' clock-to-output and the wire to the
+pin. The transmit registers are clocked up to about 80 ps after the mean
+arrival that the budget counts from, which the path has to absorb as well.
 
 
 Clock tree

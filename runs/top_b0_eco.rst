@@ -1,0 +1,97 @@
+Top B0 ECO
+==========
+
+B0 moves the link transmit pins (ltx_valid, ltx_data, ltx_credit) to the west
+half of the north edge and raises every link budget to 812 ps, as an ECO on
+the routed A0 top (Specification, Provision for B0). This trial ran the ECO
+(``flow/are_top/eco_b0.tcl`` and ``flow/are_top/eco_route.tcl``, with the
+constraints that ``eco/b0_link_budgets.patch`` gives) on a copy of the third
+routed top, without the A0 hold ECO under it, on three threads.
+
+Cause and method
+----------------
+
+At the B0 budgets the A0 layout misses setup on the link transmit outputs,
+whose registers stand 190 to 250 um from the east pins:
+
+::
+
+    ltx_data[106] (output)                794.35  896.89 -102.54 (VIOLATED)
+    ltx_data[0] (output)                  794.35  870.18  -75.84 (VIOLATED)
+    ltx_data[135] (output)                794.35  834.10  -39.75 (VIOLATED)
+    [INFO FLW-0971] before: 13 setup and 95 hold violations
+
+The ECO places the 258 pins on M7 from x = 133.5 to 199.3 um and moves each
+port's own cells (port buffer, inverter or gate, repair buffers) onto the line
+from its register to its pin. That alone leaves the transmit paths with 86 ps
+of setup slack at SS in the ECO's estimate, so the setup repair found nothing
+to do. The hold repair then works on the free link cells only:
+
+::
+
+    [INFO FLW-0985] 258 link transmit pins placed on M7 from 133.52 to 199.312 um
+    [INFO FLW-0981] 2107 cells and 2365 nets of the link paths free for repair
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 417 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 196 hold buffers.
+    [INFO FLW-0972] cells added: 196
+    [INFO FLW-0972] cells moved: 796
+    [INFO FLW-0982] 992 top cells added, resized or moved
+    [INFO FLW-0974] 1445 nets to route again
+
+The 196 buffers went on the link receive inputs, whose capture registers miss
+hold at FF by up to 10.1 ps in the third run (the A0 hold ECO repairs them
+first in the chain that make builds, so B0 does not see them there). The hold
+misses left are on scan inputs behind held nets, whose wires the repair may not
+touch; their figures after routing are in Results.
+
+Detailed routing on a routed database rips up and routes again every wire that
+it finds, with or without guides: the first trials of the hold ECO rerouted
+the whole top (780,000 violations in the first, and the first tenth of the
+first pass taking as long as a whole route in the second). The ECO therefore
+routes in a session of its own in which every net that it did not touch is
+marked special, with its wire detached and copied into a special wire of the
+same shapes, so that the router sees it only as an obstacle. The router's
+own pin access then crashed writing access points back for the pins of
+special nets (``dbITerm::setAccessPoint`` in ``updateDbAccessPoints``), and
+run beforehand in the same session it kept every net for routing, so the pin
+access runs at the end of the global route session and the detailed route
+takes its access points from the database. A held wire over the pin of a new
+or moved cell cannot move, so a round stops after four passes, and the nets in
+its remaining violations, held or not, lose their wires and are routed in the
+next round. Each round runs in a session of its own, because a second
+detailed route in one session stopped with ``DRT-0053 updateGCWorker cannot
+find frNet in DRWorker``. The first round of this trial:
+
+::
+
+    [INFO FLW-0979] 1445 nets to route, 34950 held as special wires
+    [INFO DRT-0157] Number of guides:     12527
+    [INFO DRT-0199]   Number of violations = 208.
+    [INFO DRT-0199]   Number of violations = 17.
+    [INFO FLW-0975] 17 detailed routing violations
+
+Results
+-------
+
+================================== ======================= =======================
+Figure                             A0 layout, B0 budgets   after the B0 ECO
+================================== ======================= =======================
+link setup, SS (ECO's own timing)  -102.5 ps (ltx_data)    +86.1 ps, before routing
+link setup, FF (ECO's own timing)  +128.6 ps               +238.4 ps, before routing
+link hold, FF (ECO's own timing)   -10.1 ps (lrx capture)  +5.1 ps, before routing
+pins moved                                                 258
+cells added, resized, moved                                196, 0, 796 (992 in all)
+nets routed in the first round                             1,445
+================================== ======================= =======================
+
+The figures after the ECO are the ECO's own, on extracted wires for every net
+that it did not touch and a placement estimate for the others. The first round
+of routing ended with 17 violations, and its second round, the final report,
+the GDS and signoff's checks on the result (timing groups, frozen, goals,
+routing, DRC and LVS) had not finished when this record was written, so B0's
+routed slack and the frozen checks' lines are not given here. The clock
+comparison therefore still rests on the ECO's own guards: every clock cell is
+held during repair and locked during placement, and the script stops if the
+pins of any clock net change.
