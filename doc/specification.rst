@@ -1217,8 +1217,10 @@ The ECO (``flow/are_top/eco_b0.tcl``, ``make top-b0``) works in this order.
    the nets between them are free. The registers, their output nets, every
    other cell and net and the clock tree are held, so the repair can only
    size and buffer the link paths, and no flop or clock cell changes.
-3. It stops if more than 1,500 top cells were added, resized or moved, and
-   routes again only the nets whose pins changed.
+3. It stops if more than 1,500 top cells were added, resized or moved. It
+   routes again the nets whose pins changed, and then, in further rounds,
+   only the nets left in detailed-routing violations, such as an old wire
+   over the pin of a moved cell. Every other wire stays as A0 has it.
 
 The 401 ps inside carry the registers' clock-to-output and the wire to the
 pin. The transmit registers are clocked up to about 80 ps after the mean

@@ -87,11 +87,37 @@ nets routed in the first round                             1,445
 ================================== ======================= =======================
 
 The figures after the ECO are the ECO's own, on extracted wires for every net
-that it did not touch and a placement estimate for the others. The first round
-of routing ended with 17 violations, and its second round, the final report,
-the GDS and signoff's checks on the result (timing groups, frozen, goals,
-routing, DRC and LVS) had not finished when this record was written, so B0's
-routed slack and the frozen checks' lines are not given here. The clock
-comparison therefore still rests on the ECO's own guards: every clock cell is
-held during repair and locked during placement, and the script stops if the
-pins of any clock net change.
+that it did not touch and a placement estimate for the others. Routing took
+rounds of four passes each, every round in a session of its own:
+
+====== ============== ===================== =================
+Round  Nets routed    Violations left       Time, 2 threads
+====== ============== ===================== =================
+1      1,445          17 on 25 nets         10 min
+2      25             on 4 nets             5 min
+3      4              1 on 2 nets           2 min
+4      2              1 on 2 nets           2 min
+====== ============== ===================== =================
+
+::
+
+    [INFO FLW-0987] round 1 left 25 nets for the next
+    [INFO FLW-0987] round 2 left 4 nets for the next
+    [INFO FLW-0987] round 3 left 2 nets for the next
+    violation type: Short
+            srcs: net:u_transmit/_0064_ net:u_transmit/_0252_
+            bbox = (210.8110, 170.8200) - (210.9110, 170.8380) on Layer M2
+    [ERROR FLW-0976] detailed routing ended with violations on 2 nets
+
+From round 3 on, the violation is one M2 short at x = 210.8 um, y = 170.8 um,
+between u_transmit/_0064_ and whichever neighbour holds the next track, so
+routing that net and the one neighbour again only moves it. The next step is
+to route again every held net with wires within a micron of a violation, not
+only the nets that the violation names. The limit of rounds was then raised
+from four to six, and a further run of rounds 4 to 6 was started; its result
+and the final report, the GDS and signoff's checks on B0 (timing groups,
+frozen, goals, routing, DRC and LVS) had not finished when this record was
+written. B0's routed slack and the frozen checks' lines are therefore not
+given here, and the clock comparison rests for now on the ECO's own guards:
+every clock cell is held during repair and locked during placement, and the
+script stops if the pins of any clock net change.

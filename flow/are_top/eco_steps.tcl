@@ -330,7 +330,7 @@ proc eco_route_round {block again round drc_report} {
     check_antennas -report_file [file rootname $drc_report]_antennas.log
     return {}
   }
-  if {$round == 4} {
+  if {$round == 6} {
     utl::error FLW 976 "detailed routing ended with violations on [llength $failing] nets ($report)"
   }
   eco_destroy_wires $block $failing
