@@ -97,6 +97,7 @@ Round  Nets routed    Violations left       Time, 2 threads
 2      25             on 4 nets             5 min
 3      4              1 on 2 nets           2 min
 4      2              1 on 2 nets           2 min
+5      2              none                  4 min
 ====== ============== ===================== =================
 
 ::
@@ -108,16 +109,20 @@ Round  Nets routed    Violations left       Time, 2 threads
             srcs: net:u_transmit/_0064_ net:u_transmit/_0252_
             bbox = (210.8110, 170.8200) - (210.9110, 170.8380) on Layer M2
     [ERROR FLW-0976] detailed routing ended with violations on 2 nets
+    [INFO FLW-0975] 0 detailed routing violations
+    [INFO FLW-0980] 1457 nets routed again in 5 rounds
+    [INFO FLW-0978] 84894 of 85826 fillers restored
 
-From round 3 on, the violation is one M2 short at x = 210.8 um, y = 170.8 um,
-between u_transmit/_0064_ and whichever neighbour holds the next track, so
-routing that net and the one neighbour again only moves it. The next step is
-to route again every held net with wires within a micron of a violation, not
-only the nets that the violation names. The limit of rounds was then raised
-from four to six, and a further run of rounds 4 to 6 was started; its result
-and the final report, the GDS and signoff's checks on B0 (timing groups,
-frozen, goals, routing, DRC and LVS) had not finished when this record was
-written. B0's routed slack and the frozen checks' lines are therefore not
-given here, and the clock comparison rests for now on the ECO's own guards:
-every clock cell is held during repair and locked during placement, and the
-script stops if the pins of any clock net change.
+In rounds 3 and 4 the violation was one M2 short at x = 210.8 um, y = 170.8
+um, between u_transmit/_0064_ and whichever neighbour held the next track.
+The first run stopped at its limit of four rounds; with the limit raised to
+six, the fifth round routed the two nets clean. The ECO now also routes again
+every held net with wires within a micron of a violation, not only the nets
+that it names; that change had not yet run when this record was written. Of
+the 36,199 nets, 1,457 were routed again and every other wire is A0's. The
+final report, the GDS and signoff's checks on B0 (timing groups, frozen,
+goals, routing, DRC and LVS) had not finished when this record was written.
+B0's routed slack and the frozen checks' lines are therefore not given here,
+and the clock comparison rests for now on the ECO's own guards: every clock
+cell is held during repair and locked during placement, and the script stops
+if the pins of any clock net change.
