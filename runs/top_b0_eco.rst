@@ -120,9 +120,32 @@ six, the fifth round routed the two nets clean. The ECO now also routes again
 every held net with wires within a micron of a violation, not only the nets
 that it names; that change had not yet run when this record was written. Of
 the 36,199 nets, 1,457 were routed again and every other wire is A0's. The
-final report, the GDS and signoff's checks on B0 (timing groups, frozen,
-goals, routing, DRC and LVS) had not finished when this record was written.
-B0's routed slack and the frozen checks' lines are therefore not given here,
-and the clock comparison rests for now on the ECO's own guards: every clock
-cell is held during repair and locked during placement, and the script stops
-if the pins of any clock net change.
+final report and the GDS then followed. signoff's checks on that result
+(``signoff run signoff/are_top_b0.toml -D results=... -D a0=... --only
+parasitics,corners,slack,clocks,electrical,frozen,goals``, the frozen table
+started from the third routed top that the trial began from) gave:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 57 s
+    PASS  parasitics   3 of 3 items passed, 176 s
+    PASS  corners      11 of 11 items passed, 177 s
+    FAIL  slack        36 of 39 items passed, 177 s
+            fail output_setup/func/SS: -0.026447 ns (at least 0), u_core_reset_sync/u_second/QN to sc_out_valid; 1 of 639 endpoints miss, by 0.02645 ns in all
+            fail hold/func/FF: -0.004538 ns (at least 0), u_transmit/ltx_data[196]$_DFF_P_/QN to u_transmit/ltx_data[185]$_DFF_P_/SI; 21 of 15743 endpoints miss, by 0.02668 ns in all
+    FAIL  electrical   7 of 13 items passed, 176 s
+            fail slew/func/SS: 164 pins over; worst output1801/A 0.7194 ns (at most 0.32), output1209/A 0.6838 ns (at most 0.32)
+
+The frozen check (logic, ports, clock tree and outline against the start
+database) passes, and no link path is among the misses. Two misses are the
+ECO's own. The ltx_valid gate that moved to the new pins also takes the core
+reset, so the reset net was routed again, and its new wire costs sc_out_valid
+26.4 ps of setup at SS (it had +2.9 ps before). The scan inputs of 21
+transmit registers miss hold by up to 4.5 ps at FF, because the register
+outputs that feed them are held from repair and their new wires to the moved
+inverters are shorter. Both need the next version of the ECO: the reset input
+of the moved gate kept on its old net through a buffer at the gate's old
+place, and the registers' output nets free for hold buffers. The slew misses
+are those of the nets across the lanes in the third run (179 pins, 722 ps),
+which the ECO does not touch. The clocks and goals checks had not finished,
+and routing, antenna, DRC, LVS, equivalence and the bench were not run on B0.
