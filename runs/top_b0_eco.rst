@@ -136,8 +136,21 @@ started from the third routed top that the trial began from) gave:
     FAIL  electrical   7 of 13 items passed, 176 s
             fail slew/func/SS: 164 pins over; worst output1801/A 0.7194 ns (at most 0.32), output1209/A 0.6838 ns (at most 0.32)
 
+::
+
+    frozen: logic 0 changes, ports 0 changes, clock_tree 0 changes, outline 0 changes
+    cells_added 196, cells_removed 0, cells_resized 0, cells_moved 796, cells_changed 992
+    nets_rerouted 23970
+    FAIL  clocks       14 of 16 items passed, 687 s
+            fail port_skew/func/SS/core_clk: 0.086922 ns (at most 0.0625), u_clipped_out/read_select_q[4]$_SDFFE_PN0P_/CLK at 0.4544, mean 0.3675; 50 of 1264 port registers over
+
 The frozen check (logic, ports, clock tree and outline against the start
-database) passes, and no link path is among the misses. Two misses are the
+database) passes, the changed cells are 992 of the 1,500 allowed, and no
+link path is among the misses. signoff counts 23,970 nets rerouted where the
+ECO routed 1,457 again; the difference has not been traced yet (the detached
+and attached wires, or the restored guides, are the first suspects). The goals
+check failed only on the bench figures, which this run did not measure. The
+port skew miss is the third run's (82 ps there). Two misses are the
 ECO's own. The ltx_valid gate that moved to the new pins also takes the core
 reset, so the reset net was routed again, and its new wire costs sc_out_valid
 26.4 ps of setup at SS (it had +2.9 ps before). The scan inputs of 21
@@ -147,5 +160,5 @@ inverters are shorter. Both need the next version of the ECO: the reset input
 of the moved gate kept on its old net through a buffer at the gate's old
 place, and the registers' output nets free for hold buffers. The slew misses
 are those of the nets across the lanes in the third run (179 pins, 722 ps),
-which the ECO does not touch. The clocks and goals checks had not finished,
-and routing, antenna, DRC, LVS, equivalence and the bench were not run on B0.
+which the ECO does not touch. Routing, antenna, DRC, LVS, equivalence and the
+bench were not run on B0.
