@@ -198,19 +198,6 @@ $(STAMPS)/are_top/route.done: $(STAMPS)/are_top/route.hash $(STAMPS)/are_top/grt
 	$(call orfs,are_top,$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(TOP_BACK)
 	touch $@
 
-# the last hold misses, repaired on the routed database against the
-# extracted wires (eco_hold.tcl); not yet in the chain to the final report,
-# since its first trial rerouted the whole top
-TOP_ECO := ECO_HOLD_MARGIN=5
-
-$(STAMPS)/are_top/eco.hash: FORCE $(STAMPS)/are_top/route.hash
-	$(call rehash,$(STAMPS)/are_top/route.hash flow/are_top/eco_hold.tcl,$(DONT_USE) $(TOP_BACK) $(TOP_ECO))
-
-$(STAMPS)/are_top/eco.done: $(STAMPS)/are_top/eco.hash $(STAMPS)/are_top/route.done
-	$(call orfs,are_top,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_hold.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_hold $(TOP_BACK) $(TOP_ECO)
-	touch $@
-
 $(STAMPS)/are_top/final.hash: FORCE $(STAMPS)/are_top/route.hash
 	$(call rehash,$(STAMPS)/are_top/route.hash flow/are_top/final_report.tcl,$(DONT_USE) $(TOP_BACK))
 

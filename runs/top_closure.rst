@@ -127,3 +127,45 @@ notes, Power): the last VDD bump column stands 40 um from the east edge and
 the highest VSS bump row 47 um below the north edge, where the register files
 and the link logic draw most current, across M9 straps 1.6 um wide. The grid
 over that corner needs wider or more straps; that change is not made yet.
+
+Sixth run
+---------
+
+The sixth run took the fifth run's placement again from the clock tree with
+the restitch fixed, the delayed sinks driven by a BUFx12, and 10 ps of setup
+and hold margin and 30% of slew margin in repair (flow at commit 46f595c).
+Repair at the tree added 5,780 hold buffers, global route ended with no
+overflow and no setup or hold miss in the flow's estimate, and detailed
+routing took eight passes (15,054, 2,190, 1,670, 40, 8, 8, 8 and 0
+violations) and 72 minutes. signoff's whole run
+(``signoff run signoff/are_top.toml -j 8 --record``):
+
+=========================== ============================ ==========================================
+Check                       Fifth run                    Sixth run
+=========================== ============================ ==========================================
+equiv, rtl, gatesim         fail (restitch)              pass
+setup, SS, TT, FF           -16.7 ps at SS               met; +12.1 ps flat at SS
+hold, func and shift        -4.3 ps at FF, 12 endpoints  -1.25 ps at FF, -1.1 at SS, one scan input
+clocks (skew, port skew,    clock-pin slew 72.7 ps       pass
+clock-pin slew)
+slew over 320 ps, SS        64 pins, 448 ps              2 pins, 326 ps
+IR drop, VDD and VSS        3.98%, 4.35%                 3.99%, 4.36%
+DRC, LVS                    pass                         pass (DRC 0 violations)
+clock skew, port skew, SS   .                            79.5 ps, 41.8 ps
+placed cells at the top     .                            32,592
+=========================== ============================ ==========================================
+
+The project's own scripts on the same databases: flat setup +12.1 ps at SS,
+flat hold -1.1 ps at SS and -1.25 ps at FF on the same scan input
+(u_scalar/u_adder/subtract_2 to total_2[27]), in both modes; flat insertion at
+most 406.2 ps and skew 89.1 ps at SS, 71.0 ps at FF; SLVT 0.57% of 152,368
+cells; flat utilization 52.46%; scan shift through all 39 chains and the
+four-state reset simulation pass.
+
+The verdict was SIGNOFF FAIL only because the pending row for the clocks
+check had nothing left under it; with the row removed, the run's open items
+are hold (one scan input), slew (two pins) and IR drop, each in
+signoff/pending. The hold ECO on the routed database (make top-eco) takes
+the first; its routing rounds now reroute only the nets that the router names
+in a violation, since widening a round to every net within a micron of one
+turned 9 violations into 648 rerouted nets on the third run's copy.

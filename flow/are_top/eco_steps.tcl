@@ -408,46 +408,6 @@ proc eco_detailed_route {block names report} {
     }
   }
 
-  # the nets with wires within a micron of a violation go too, since moving
-  # only the two that it names can move it onto the next track
-  set dbu [$block getDbUnitsPerMicron]
-  set areas {}
-  foreach {match left bottom right top} [regexp -all -inline \
-      {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
-    lappend areas [list [expr {round(($left - 1) * $dbu)}] [expr {round(($bottom - 1) * $dbu)}] \
-      [expr {round(($right + 1) * $dbu)}] [expr {round(($top + 1) * $dbu)}]]
-  }
-  if {[llength $failing]} {
-    foreach net [$block getNets] {
-      set wire [$net getWire]
-      if {[$net isSpecial] || $wire eq "NULL" || [$net getName] in $failing} {
-        continue
-      }
-      set near 0
-      foreach shape [eco_wire_shapes $wire] {
-        if {[lindex $shape 0] eq "box"} {
-          lassign $shape kind layer x_low y_low x_high y_high
-        } else {
-          lassign $shape kind via x_low y_low
-          set x_high $x_low
-          set y_high $y_low
-        }
-        foreach area $areas {
-          lassign $area left bottom right top
-          if {$x_low <= $right && $x_high >= $left && $y_low <= $top && $y_high >= $bottom} {
-            set near 1
-            break
-          }
-        }
-        if {$near} {
-          break
-        }
-      }
-      if {$near} {
-        lappend failing [$net getName]
-      }
-    }
-  }
   if {$violations > 0 && ![llength $failing]} {
     utl::error FLW 976 "detailed routing ended with $violations violations on no signal net ($report)"
   }
