@@ -277,7 +277,9 @@ bench:
 # of each, then the project's own checks; every part runs, and the target
 # fails at the end if any part failed
 OWN_FAILED := build/signoff/own_failed
-GATE_NETLISTS := --lane $(LANE_RESULTS)/6_final.v --top $(TOP_RESULTS)/6_final.v
+A0_FINAL := $(WORK_HOME)/results/asap7/are_top/a0
+GATE_NETLISTS := --lane $(LANE_RESULTS)/6_final.v --top $(A0_FINAL)/6_final.v
+FLAT_A0 := FLAT_TOP_RESULTS=$(A0_FINAL) FLAT_TOP_ODB=$(A0_FINAL)/6_final.odb
 STA := sta -no_init -no_splash -threads 3 -exit
 OPENROAD := openroad -no_init -no_splash -threads 3 -exit
 
@@ -287,18 +289,19 @@ own-bad-inputs:
 	scripts/flat_bad_inputs.sh
 
 .PHONY: signoff
-signoff: lane-final lane-abstract top-final power-sources
+signoff: lane-final lane-abstract top-final top-eco b0-constraints top-b0 power-sources
 	@mkdir -p build/signoff && rm -f $(OWN_FAILED)
 	$(SIGNOFF) run signoff/are_lane.toml || echo "signoff are_lane" >> $(OWN_FAILED)
 	$(SIGNOFF) run signoff/are_top.toml || echo "signoff are_top" >> $(OWN_FAILED)
+	$(SIGNOFF) run signoff/are_top_b0.toml || echo "signoff are_top_b0" >> $(OWN_FAILED)
 	$(PYTHON_EXE) scripts/gatesim/scan_shift.py $(GATE_NETLISTS) || echo "scan_shift" >> $(OWN_FAILED)
 	$(PYTHON_EXE) scripts/gatesim/reset_x.py $(GATE_NETLISTS) || echo "reset_x" >> $(OWN_FAILED)
 	for mode in func shift; do for corner in slow fast; do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(STA) scripts/flat_timing.tcl || echo "flat_timing $$mode $$corner" >> $(OWN_FAILED); \
+	  $(FLAT_A0) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(STA) scripts/flat_timing.tcl || echo "flat_timing $$mode $$corner" >> $(OWN_FAILED); \
 	done; done
 	for corner in slow fast; do \
-	  FLAT_CORNER=$$corner $(STA) scripts/flat_clock.tcl || echo "flat_clock $$corner" >> $(OWN_FAILED); \
+	  $(FLAT_A0) FLAT_CORNER=$$corner $(STA) scripts/flat_clock.tcl || echo "flat_clock $$corner" >> $(OWN_FAILED); \
 	done
-	$(OPENROAD) scripts/flat_vt.tcl || echo "flat_vt" >> $(OWN_FAILED)
-	$(OPENROAD) scripts/flat_utilization.tcl || echo "flat_utilization" >> $(OWN_FAILED)
+	$(FLAT_A0) $(OPENROAD) scripts/flat_vt.tcl || echo "flat_vt" >> $(OWN_FAILED)
+	$(FLAT_A0) $(OPENROAD) scripts/flat_utilization.tcl || echo "flat_utilization" >> $(OWN_FAILED)
 	@if [ -s $(OWN_FAILED) ]; then echo "failed:"; cat $(OWN_FAILED); exit 1; fi

@@ -6,12 +6,12 @@ HANDOFF_LANE ?= $(LANE_RESULTS)
 
 # each revision's results folder (6_final.odb, .v and .gds), the signoff
 # configuration whose modes give its SDC views, and its timing models' SDC
-HANDOFF_A0_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_A0_RESULTS ?= $(A0_RESULTS)
 HANDOFF_A0_SIGNOFF ?= signoff/are_top.toml
 HANDOFF_A0_MODEL_SDC ?= constraints/are_top.sdc
-HANDOFF_B0_RESULTS ?=
+HANDOFF_B0_RESULTS ?= $(B0_RESULTS)
 HANDOFF_B0_SIGNOFF ?= signoff/are_top_b0.toml
-HANDOFF_B0_MODEL_SDC ?=
+HANDOFF_B0_MODEL_SDC ?= $(B0_CONSTRAINTS)/are_top.sdc
 
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_VIEW_SCRIPTS := flow/scripts/top_views_layout.tcl flow/scripts/top_views.tcl \

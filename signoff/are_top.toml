@@ -5,9 +5,10 @@ design = "design.json"
 # checks read flat
 patience = 4
 
-# the flow's results; -D results=FOLDER judges a kept copy of another run
+# the final A0 top, the flow's results after the hold ECO (flow variant
+# a0); -D results=FOLDER judges a kept copy of another run
 [vars]
-results = "build/flow/results/asap7/are_top/base"
+results = "build/flow/results/asap7/are_top/a0"
 
 [files]
 synth = "$results/1_2_yosys.v"

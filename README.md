@@ -10,79 +10,89 @@ interface and the review are in `doc/`.
 
 ![Routed top level](runs/top_route.png)
 
-The picture is the second routed top at the frozen outline, 414.72 x 207.36
+The picture is the sixth routed top at the frozen outline, 414.72 x 207.36
 um: the four lanes as hardened blocks along the south edge, the top's own
 logic and its eight register files in the north strip, and the nets to the
-south pins crossing the lanes in two bundles.
+south pins crossing the lanes through channels 1 and 2, where their
+repeaters stand at mid-height.
 
 ## Status
 
 The design is not signed off. RTL freeze is declared (Specification, RTL
-freeze), with RESCALE_MULS = 1 and the frozen outline. Both levels are routed
-to GDS. The lane's whole signoff run gives SIGNOFF PASS. The top's second
-routed run passes signoff's lock, design, bench, coverage, mutants, gate-level
-simulation, equivalence, placement, routing, DRC, LVS, parasitics, corners
-and the levels check, and fails on slack, clock slew, electrical slew,
-structure, grid and IR drop, which the nets that cross the lanes and the
-tree's long leaves cause (run record Top first signoff). A third run of the
-committed flow reached GDS at the end of the session. signoff's timing groups
-on it show setup met (+29.2 ps at SS), clock-pin slew met (55.6 ps), structure
-and grid passing, and hold (-9.5 ps at FF), clock and port-register skew (130
-and 82 ps) and the crossing nets' slew (722 ps) still open. Its whole signoff
-run and the project's checks on it have not run yet.
+freeze), with RESCALE_MULS = 1 and the frozen outline. The lane's whole
+signoff run gives SIGNOFF PASS. The top's sixth routed run passes 25 of
+signoff's checks, among them equivalence to the RTL, gate-level simulation,
+clocks, DRC and LVS, and leaves three items open, each in `signoff/pending`:
+hold at one scan input (-1.25 ps at FF), slew at two pins (326 ps against 320
+ps) and static IR drop (4.36% against 2.0%). The B0 ECO has not been built on
+that run, so B0 has no sign-off yet.
 
-| Target | Required | are_lane | are_top | Where measured |
-|---|---|---|---|---|
-| core clock | 1.25 ns | 1.25 ns | 1.25 ns | constraints/ |
-| setup at SS with OCV | >= 0 | +97.4 ps | -47.5 ps (sc_out_ready, across the lanes); +32.6 ps flat | signoff slack; flat timing script |
-| hold at SS and FF | >= 0 | +22.9 ps, +4.9 ps | -2.7 ps, -6.1 ps; flat -35.3 ps, -42.0 ps (sc_in_data, across the lanes) | signoff slack; flat timing script |
-| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 201 ps mean, 35 ps | 374 ps mean, 99 ps | signoff clocks |
-| clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 432 ps at most, 109.1 ps at SS, 84.6 ps at FF | flat clock script |
-| clock-pin slew at typical | <= 60 ps | 20.4 ps | 148.6 ps at 30 pins | signoff clocks |
-| SLVT share | <= 28% | 0.51% | 0.63%; 0.54% for all levels | flat SLVT script |
-| static IR drop | 1.0% lane, 2.0% top | 0.41% | not counted (crossing buffers without supply) | signoff ir |
-| DRC, LVS | clean | 0, clean | 0, clean | signoff drc, lvs |
-| placed cells | about 126,000 in all | 29,944 | 34,239; 154,015 for all levels | signoff; flat SLVT script |
-| flat utilization at RTL freeze | 52% | | 52.5% | flat utilization script |
-| scan shift, reset to known outputs | every chain, every control output | | 39 chains; 8 outputs | own gate-level scripts |
-| RESCALE_MULS | 1 to 4 | 1, nearest 126,000 by the count | | run record Trial synthesis |
-| reduce-scatter rate | 16 elements a cycle | 16.0 | | bench +test=workload |
-| rescale rate per multiplier | >= 3.99 | 4.0 | | bench +test=workload |
-| cut-through | <= 4 cycles | 4 | | bench +test=workload |
-| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 93% and 90% | 99.8% and 99.3%; 97% and 85% | signoff coverage, mutants |
+| Target | Required | are_lane | are_top (A0) | B0 | Where measured |
+|---|---|---|---|---|---|
+| core clock | 1.25 ns | 1.25 ns | 1.25 ns | 1.25 ns | constraints/ |
+| setup at SS with OCV | >= 0 | +97.4 ps | +12.0 ps; +12.1 ps flat | not run | signoff slack; flat timing script |
+| hold at SS and FF | >= 0 | +22.9 ps, +4.9 ps | -1.1 ps, -1.25 ps at one scan input; flat the same | not run | signoff slack; flat timing script |
+| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 201 ps mean, 35 ps | 359 ps mean, 79.5 ps | not run | signoff clocks |
+| port-register skew | <= 62.5 ps | pass | 41.8 ps | not run | signoff clocks |
+| clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 406.2 ps at most; 89.1 ps at SS, 71.0 ps at FF | not run | flat clock script |
+| clock-pin slew at typical | <= 60 ps | 20.4 ps | 49.6 ps | not run | signoff clocks |
+| signal slew | <= 320 ps | pass | 326 ps at 2 pins | not run | signoff electrical |
+| SLVT share | <= 28% | 0.51% | 0.81%; 0.57% for all levels | not run | flat SLVT script |
+| static IR drop | 1.0% lane, 2.0% top | 0.41% | 3.99% VDD, 4.36% VSS | not run | signoff ir |
+| DRC, LVS | clean | 0, clean | 0, clean | not run | signoff drc, lvs |
+| placed cells | about 126,000 in all | 29,944 | 32,592; 152,368 for all levels | not run | signoff placement; flat SLVT script |
+| utilization | lanes start at 54%; 52% flat at RTL freeze | 54% at the trial floorplan, 72.9% at the frozen outline | 52.46% flat | | run record Lane at the frozen outline; flat utilization script |
+| scan shift, reset to known outputs | every chain, every control output | | 39 chains; 8 outputs | not run | own gate-level scripts |
+| RESCALE_MULS | 1 to 4 | 1, nearest 126,000 by the count | | | run record Trial synthesis |
+| reduce-scatter rate | 16 elements a cycle | 16.0 | 16.0 | | bench +test=workload |
+| rescale rate per multiplier | >= 3.99 | 4.0 | 4.0 | | bench +test=workload |
+| cut-through | <= 4 cycles | 4 | 4 | | bench +test=workload |
+| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 93% and 90% | 99.8% and 99.3%; 96.7% and 85% | | signoff coverage, mutants |
 
 The lane figures come from signoff's whole run of `are_lane` at commit
-ad81f22. The top's figures come from its second routed run, built at commit
-ad81f22: signoff's whole run of it, and the project's own scripts on it (the
-flat timing and clock scripts read 40 SPEF warnings there, on the split input
-ports, and fail on them as well). Every timing and power figure rests on the kit's
-typical-only SRAM and register-file views, so it is an estimate.
+ad81f22; the lane has not changed since. The top's figures come from its
+sixth routed run, built with the flow of commit 46f595c: signoff's whole run
+of it (`signoff run signoff/are_top.toml -j 8 --record`, recorded in
+`runs/signoff.csv` at commit 048e1fd) and the project's own scripts on the same
+databases. Every timing and power figure rests on the kit's typical-only SRAM
+and register-file views, so it is an estimate. The lanes start at 54% in the
+trial floorplan, as the requirements ask, and stand at 72.9% at the frozen
+outline (Design review, R20).
 
 The sizing rule set RESCALE_MULS to 1, the supported value whose projected
 cell count is nearest 126,000. The engine then rescales 4 elements a cycle, so
 a group's own shard takes 2,048 cycles of rescale in place of the 1,024 that
 the planned value of 2 gives; the locked goal is the rate per multiplier. The
-placed total is about 22% over the 126,000 of the requirements, mostly hold
+placed total is about 21% over the 126,000 of the requirements, mostly hold
 buffers and the lanes' repair.
 
 What is closed: the specification and interface documents, the two Murphi
 models (`make model`), the RTL of both levels at full size and frozen, the
 reference model and the self-checking testbench with coverage and mutants at
 both levels (in CI), the SDC of both modes, the floorplan, pin, macro,
-power-grid, scan and clock-tree scripts, both levels routed to GDS at the
-frozen outline, the lane signed off, and the project's own checks in
-`make signoff`.
+power-grid, scan and clock-tree scripts, the lane signed off, and on the top:
+the nets across the lanes repeated in channel rows, the clock tree balanced
+to 79.5 ps of skew and 41.8 ps of port-register skew with the scan chains
+restitched by clock leaf, setup at every corner, equivalence, gate-level
+simulation, DRC and LVS (run record Top closure).
 
-What is open: the top's sign-off. Its next run takes the committed fixes for
-the nets that cross the lanes (M1 to M4 obstructed in the channels, the input
-ports kept on their nets, the crossing buffers on the supplies) and for the
-long clock leaves (repair_clock_nets), and a hold repair by ECO on the routed
-top follows if signoff still finds hold misses (flow/are_top/eco_hold.tcl is
-written, but its first trial rerouted the whole top and was stopped). Then
-the hand-off views and the B0 ECO. The placed total is over the 126,000 of
-the requirements. Four top mutants survive; the specification's Verification
-section gives the reason for each. Every open item of the sign-off is listed
-with its figure in `signoff/pending`.
+What is open, with figures and causes in `signoff/pending`:
+
+* the top's hold at one scan input (-1.25 ps at FF) and slew at two pins (326
+  ps), which the hold ECO on the routed top (`make top-eco`) is to take; its
+  routing rounds were proven only in part, on a copy of the third run;
+* the top's IR drop, 4.36%, set by the distance from the bump plan's last
+  rows and columns to the north-east register files across thin M8 and M9
+  straps; the grid over that corner is the next change;
+* the B0 ECO on the final A0: its scripts, constraints and sign-off
+  configuration are written, and a trial on the third run kept the logic,
+  ports, clock tree and outline frozen with 992 changed cells, but missed
+  setup on sc_out_valid and hold on 21 transmit scan inputs (run record Top
+  B0 ECO);
+* the hand-off views of the final A0 and of B0: `make handoff` builds and
+  reads back every view, so far on the third run;
+* `make signoff` from a clean checkout, which has not run since these changes,
+  and release 1.0.
 
 ## Use
 
@@ -92,6 +102,9 @@ with its figure in `signoff/pending`.
 | `make signoff` | every level rebuilt to GDS, signoff's whole run of each, and the project's own checks (hours; not in CI) |
 | `make model` | the Murphi protocol models (needs the Debian package rumur); not in CI |
 | `make lane-final top-final` | both levels through clock tree, routing and GDS |
+| `make top-eco` | the hold ECO on the routed top, written as the flow variant `a0` |
+| `make b0-constraints top-b0` | B0's constraints (A0's with `eco/b0_link_budgets.patch`) and the B0 ECO on A0, as the flow variant `b0` |
+| `make handoff` | GDS, LEF abstract, Liberty models at SS, TT and FF, netlists, SPEF by corner and SDC by mode of A0 and B0, each read back (doc/integration.rst, Hand-off views) |
 | `make lane-report top-report top-picture` | placed timing, congestion and the layout pictures |
 | `make power-sources` | the top's bump feed points for signoff, from its floorplan |
 
