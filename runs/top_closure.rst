@@ -169,3 +169,30 @@ signoff/pending. The hold ECO on the routed database (make top-eco) takes
 the first; its routing rounds now reroute only the nets that the router names
 in a violation, since widening a round to every net within a micron of one
 turned 9 violations into 648 rerouted nets on the third run's copy.
+
+Hold ECO on the sixth run
+-------------------------
+
+``make top-eco`` on the sixth run's routed database found 6 hold endpoints in
+its own extraction, added 6 hold buffers and rerouted 13 nets in two rounds
+with no violation left::
+
+    [INFO FLW-0971] before: 0 setup and 1 hold violations
+    [INFO FLW-0980] 13 nets routed again in 2 rounds
+
+The flat timing script on the result (flow variant a0) passed in both modes
+and corners, with hold +10.7 ps at SS and +0.29 ps at FF. signoff's routing
+check on it failed across the whole layout, not only on the rerouted nets::
+
+    fail rules/Min_Area/M2: 15581 in .../routing/violations.txt: ahb_haddr[1] at 122.949 1.125 um, ...
+    fail rules/Corner_Spacing/M3: 2467 in .../routing/violations.txt: ...
+
+and its LVS found 3 M2 shapes of the database missing from the GDS. The
+routing rounds hold every other net as special wires copied from its wire and
+then restore the wire; the copy and the restore lose the patch rectangles
+that the detailed router adds for minimum area, so every net comes back
+without them. The sixth run's own layout, which the ECO did not touch,
+therefore stays the A0 layout, and make signoff reads it. The B0 ECO, which
+starts from the hold ECO's database, stopped in its sixth routing round with
+violations on 2 nets (FLW-0976). Both wait for routing rounds that keep the
+held nets' patches.

@@ -5,10 +5,10 @@ design = "design.json"
 # checks read flat
 patience = 4
 
-# the final A0 top, the flow's results after the hold ECO (flow variant
-# a0); -D results=FOLDER judges a kept copy of another run
+# the flow's results; -D results=FOLDER judges a kept copy of another run,
+# such as the hold ECO's flow variant a0
 [vars]
-results = "build/flow/results/asap7/are_top/a0"
+results = "build/flow/results/asap7/are_top/base"
 
 [files]
 synth = "$results/1_2_yosys.v"

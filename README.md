@@ -79,16 +79,19 @@ simulation, DRC and LVS (run record Top closure).
 What is open, with figures and causes in `signoff/pending`:
 
 * the top's hold at one scan input (-1.25 ps at FF) and slew at two pins (326
-  ps), which the hold ECO on the routed top (`make top-eco`) is to take; its
-  routing rounds were proven only in part, on a copy of the third run;
+  ps). The hold ECO on the routed top (`make top-eco`) met hold on the sixth
+  run with 6 buffers, but its routing rounds lose the minimum-area patches of
+  the nets that they hold, so its layout fails signoff's routing check and is
+  not used (run record Top closure);
 * the top's IR drop, 4.36%, set by the distance from the bump plan's last
   rows and columns to the north-east register files across thin M8 and M9
   straps; the grid over that corner is the next change;
 * the B0 ECO on the final A0: its scripts, constraints and sign-off
-  configuration are written, and a trial on the third run kept the logic,
-  ports, clock tree and outline frozen with 992 changed cells, but missed
-  setup on sc_out_valid and hold on 21 transmit scan inputs (run record Top
-  B0 ECO);
+  configuration are written (`make signoff-b0`), and a trial on the third
+  run kept the logic, ports, clock tree and outline frozen with 992 changed
+  cells, but missed setup on sc_out_valid and hold on 21 transmit scan
+  inputs (run record Top B0 ECO). On the sixth run it starts from the hold
+  ECO's layout and stopped with routing violations on 2 nets;
 * the hand-off views of the final A0 and of B0: `make handoff` builds and
   reads back every view, so far on the third run;
 * `make signoff` from a clean checkout, which has not run since these changes,
@@ -104,6 +107,7 @@ What is open, with figures and causes in `signoff/pending`:
 | `make lane-final top-final` | both levels through clock tree, routing and GDS |
 | `make top-eco` | the hold ECO on the routed top, written as the flow variant `a0` |
 | `make b0-constraints top-b0` | B0's constraints (A0's with `eco/b0_link_budgets.patch`) and the B0 ECO on A0, as the flow variant `b0` |
+| `make signoff-b0` | the two ECOs and signoff's run of B0 (`signoff/are_top_b0.toml`) |
 | `make handoff` | GDS, LEF abstract, Liberty models at SS, TT and FF, netlists, SPEF by corner and SDC by mode of A0 and B0, each read back (doc/integration.rst, Hand-off views) |
 | `make lane-report top-report top-picture` | placed timing, congestion and the layout pictures |
 | `make power-sources` | the top's bump feed points for signoff, from its floorplan |
