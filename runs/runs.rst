@@ -39,6 +39,9 @@ are_top   414.7x207.4  global route     failed   .       .       .          .   
 are_top   414.7x207.4  global route     -14.2    -24.9   +5.0    0          .     .       top_closure.rst
 are_top   414.7x207.4  global route     0        0       +5.0    0          .     .       top_closure.rst
 are_top   414.7x207.4  routed, GDS      -16.7    -121    -4.3    0          0     .       top_closure.rst
+are_top   414.7x207.4  global route     0        0       +10.0   0          .     .       top_closure.rst
+are_top   414.7x207.4  routed, GDS      +12.0    0       -1.25   0          0     5,111   top_closure.rst
+are_top   414.7x207.4  hold ECO         +12.0    0       +0.3    .          fail  .       top_closure.rst
 ========= ============ ================ ======== ======= ======= ========== ===== ======= ==============================
 
 The last two placement rows and every later row are at RESCALE_MULS = 1, the
@@ -55,8 +58,10 @@ The first routed top row is the flow's final report, whose lanes' clock nets
 were read without parasitics; the second is signoff's whole run (setup and
 hold at SS and FF, DRC from signoff's deck).
 
-The third top run's routed row, and the fifth's, are signoff's figures (the
-third from its timing groups alone); the fifth run's also failed signoff's
+The third, fifth and sixth top runs' routed rows are signoff's figures (the
+third from its timing groups alone); the hold ECO row is the flat timing
+script's, and its DRC column stands for signoff's routing check, which failed
+(run record Top closure); the fifth run's also failed signoff's
 equivalence check on three registers (run record Top closure). The fourth
 run's first trial stopped in global route with RSZ-3009, and its second
 trial's setup misses at global route are scan_en paths only, which signoff's
