@@ -188,10 +188,11 @@ check on it failed across the whole layout, not only on the rerouted nets::
     fail rules/Corner_Spacing/M3: 2467 in .../routing/violations.txt: ...
 
 and its LVS found 3 M2 shapes of the database missing from the GDS. The
-routing rounds hold every other net as special wires copied from its wire and
-then restore the wire; the copy and the restore lose the patch rectangles
-that the detailed router adds for minimum area, so every net comes back
-without them. The sixth run's own layout, which the ECO did not touch,
+routing rounds hold every other net as special wires copied from its wire,
+detach the wire, and attach it again after the round. The nets do not come
+back as they were: ahb_haddr[1], which the ECO did not route, has one path and
+no patch rectangle in the ECO's database, against 13 paths and 2 patches in
+the sixth run's, so the minimum-area patches of the held nets are lost. The sixth run's own layout, which the ECO did not touch,
 therefore stays the A0 layout, and make signoff reads it. The B0 ECO, which
 starts from the hold ECO's database, stopped in its sixth routing round with
 violations on 2 nets (FLW-0976). Both wait for routing rounds that keep the
