@@ -40,3 +40,19 @@ module fakeregfile_128x64 (
   assign rdata_out = free_data;
 
 endmodule
+
+// the lane's SRAM is cut in the same way
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] free_data;
+
+  assign rd_out = free_data;
+
+endmodule
