@@ -1721,31 +1721,87 @@ In every reset run the testbench checks that no transfer completes at or after
 the first edge after the assertion, and it resets its neighbour models with the
 core.
 
-Signoff's mutation check leaves four survivors at the top, and no test from
-this specification can catch them, so none was added.
+Signoff's mutation check leaves four survivors at the top (its lock, design,
+bench and mutants checks at commit 9489483: 29 of 30 mutants caught over all
+modules, 17 of 20 in control logic). None changes a behaviour that the
+Interface document specifies at a port, so no test can catch one without
+checking what the interface leaves free. Each survivor is instead proved
+equivalent to the design by an SBY miter over the unit that contains it,
+under the assumptions that the table below gives.
+
+``make mutant-proofs`` runs the proofs from ``formal/mutants/``, one at a time,
+with at most two threads, in a few minutes. Each mutant is written from a
+patch of its RTL file. A miter holds the design's unit and the mutant's, with
+the same inputs, and asserts their outputs equal in every cycle, except where
+the table says otherwise. Unless the table gives another start, both copies
+start in one arbitrary common state, every register of the design equal to
+its twin (the ``same_start`` pass of ``twins.py``), and every input is free in
+every cycle, the resets included. scan_en is held at 0, as in func. Register
+files and SRAMs are cut: both copies read the same data, and their pins are
+asserted equal whenever they are enabled. Where the table says that the
+mutant reads a register of the design, every reader of the mutant's register
+reads the design's, and the mutant's own value is asserted equal to it in
+every cycle, which gives the same runs while that assertion holds. The engine
+is abc with scorr ahead of pdr, and aigsmt z3 replays the traces. Each
+``.sby`` also runs a variant that must fail, so that the miter is seen to
+catch a difference. sby fails the target on any other verdict and after 30
+minutes.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
-   :widths: 34 66
+   :widths: 24 56 20
 
    * - Mutant
-     - Why no port shows it
-   * - ``inf_3`` stuck at 0 in lane 3's sum-of-squares adder
-     - the accumulator adds only non-negative operands, for which the
-       overflow path gives the same +inf as the infinity path. The flag
-       matters only when +inf meets a large negative operand.
+     - Proof
+     - Failing variant
+   * - ``u_lane3.u_sum_squares.u_accumulate.inf_3`` stuck at 0 (``are_fp32_add``,
+       lane 3's sum-of-squares accumulator)
+     - ``make mutant-proof-sum_squares_inf``. The lane's sum-of-squares unit
+       (``are_lane_sum_squares``), which is the same in all four lanes, with
+       its accumulator adder mutated. Both copies start from zeros, so the
+       proof covers every state that the unit reaches from there, and the
+       mutant reads the design's accumulator sum. Every value that the unit
+       then holds is +0, a square or a sum of these, so no addition meets an
+       infinity and an operand of the other sign, which the lost flag needs.
+       Not proved: a start with a negative value in an accumulator, as power-up
+       can leave, for which the mutant differs if that value is read. The lane
+       command rules keep it from being read, because words 0 to 3 of every
+       store chunk overwrite the accumulators first (Interface, Lane command
+       rules).
+     - ``inf_3`` stuck at 1 fails at step 1
    * - reset value of the staging unit's next group number, bit 10 inverted
-     - the value is never read: reset sets the finished flag, and only a run
-       start clears it, which loads the group number to 0
+       (``u_staging.next_group_q``)
+     - ``make mutant-proof-staging_group_reset``. The staging unit
+       (``are_staging``), with no assumption. The reset also sets the finished
+       flag, which only a run start clears, and the start loads the group
+       number to 0.
+     - finished flag reset to 0 fails at step 2 (gin_ready)
    * - the scalar unit loads its local group number when the lanes' sum is
-       not valid
-     - the number changes only between store chunks, at least 512 beats
-       apart, so the sum sent carries the same group. Only sc_out_data
-       differs while sc_out_valid is low, which the interface leaves
-       undefined.
-   * - the issue unit's start register loses its reset
-     - it differs only during a core reset and the cycle after, while the
-       issue is stopped and no command is valid
+       not valid (``u_scalar.local_group_q``)
+     - ``make mutant-proof-scalar_group_load``. The scalar unit
+       (``are_scalar``). Assumed: a core reset in the first cycle, as at
+       power-up, and a group number on sos_group that holds for 16 cycles after
+       each sos_valid pulse. The issue unit records it at the last store beat
+       of a chunk, 33 cycles before the pulse, and next at the last store beat
+       of the next store chunk, at least 512 cycles later (see Scalar unit).
+       sc_out_data is compared only while sc_out_valid is high, because the
+       interface leaves it undefined otherwise (Interface, Conventions). The
+       mutant reads the design's outstanding group registers.
+     - a group number that changes in any cycle fails at step 13, on
+       sc_out_data with sc_out_valid high
+   * - the issue unit's start register loses its reset (``u_issue.start_q``)
+     - ``make mutant-proof-issue_start_reset``. The issue unit
+       (``are_issue``), whose cmd_op and cmd_to_tx are compared only in cycles
+       with cmd_valid, because the mutant changes them in the cycles around a
+       core reset, while cmd_valid is low. That the lanes ignore both fields
+       in such cycles is not proved. ``make mutant-proof-lane_idle_fields``
+       compares two lanes (``are_lane``) whose cmd_op and cmd_to_tx differ
+       only without cmd_valid. It ends undecided after 30 minutes, because
+       pdr proves neither out_data and sos_sum nor the add unit's result
+       register that the second copy reads from the first, so ``make
+       mutant-proofs`` leaves it out.
+     - cmd_op and cmd_to_tx compared in every cycle fail at step 3. Lanes
+       whose fields differ in cycles with cmd_valid fail at step 2.
 
 Directed cases
 --------------
