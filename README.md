@@ -74,7 +74,10 @@ power-grid, scan and clock-tree scripts, the lane signed off, and on the top:
 the nets across the lanes repeated in channel rows, the clock tree balanced
 to 79.5 ps of skew and 41.8 ps of port-register skew with the scan chains
 restitched by clock leaf, setup at every corner, equivalence, gate-level
-simulation, DRC and LVS (run record Top closure).
+simulation, DRC and LVS (run record Top closure), and an equivalence proof of
+each surviving top mutant against the design, with the limits that the
+specification's Verification section states (the lane side of the issue
+unit's proof ended undecided and is left out).
 
 What is open, with figures and causes in `signoff/pending`:
 
@@ -103,6 +106,7 @@ What is open, with figures and causes in `signoff/pending`:
 |---|---|
 | `make test` | what CI runs (`.ci/run`): signoff's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check |
 | `make signoff` | every level rebuilt to GDS, signoff's whole run of each, and the project's own checks (hours; not in CI) |
+| `make mutant-proofs` | equivalence proofs of the top's surviving mutants against the design (Specification, Verification); not in CI |
 | `make model` | the Murphi protocol models (needs the Debian package rumur); not in CI |
 | `make lane-final top-final` | both levels through clock tree, routing and GDS |
 | `make top-eco` | the hold ECO on the routed top, written as the flow variant `a0` |
