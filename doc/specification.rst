@@ -1796,10 +1796,11 @@ minutes.
        core reset, while cmd_valid is low. That the lanes ignore both fields
        in such cycles is not proved. ``make mutant-proof-lane_idle_fields``
        compares two lanes (``are_lane``) whose cmd_op and cmd_to_tx differ
-       only without cmd_valid. It ends undecided after 30 minutes, because
-       pdr proves neither out_data and sos_sum nor the add unit's result
-       register that the second copy reads from the first, so ``make
-       mutant-proofs`` leaves it out.
+       only without cmd_valid. The second lane reads the first one's add
+       result register and decoded command enables, whose own values are
+       asserted equal. Within 25 minutes pdr proves every assertion but
+       out_data, which it leaves undecided, so the target ends in a time-out
+       after 30 minutes and ``make mutant-proofs`` leaves it out.
      - cmd_op and cmd_to_tx compared in every cycle fail at step 3. Lanes
        whose fields differ in cycles with cmd_valid fail at step 2.
 

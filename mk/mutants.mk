@@ -7,8 +7,8 @@ MUTANT_WORK ?= build/mutants
 .PHONY: mutant-proofs $(MUTANT_PROOFS:%=mutant-proof-%)
 mutant-proofs: $(MUTANT_PROOFS:%=mutant-proof-%)
 
-# the lanes' part of the issue unit's proof, which times out undecided
-# (Specification, Verification), so mutant-proofs leaves it out
+# the lanes' part of the issue unit's proof, which times out undecided on
+# out_data (Specification, Verification), so mutant-proofs leaves it out
 MUTANT_OPEN_PROOFS := lane_idle_fields
 
 .PHONY: $(MUTANT_OPEN_PROOFS:%=mutant-proof-%)

@@ -83,18 +83,18 @@ class SameStart(ys.Pass):
 
 class CutTwin(ys.Pass):
     def __init__(self):
-        super().__init__("cut_twin", "let the gate copy read the gold copy's value of a register")
+        super().__init__("cut_twin", "let the gate copy read the gold copy's value of a signal")
 
     def help(self):
         ys.log("\n    cut_twin GOLD GATE NAME...\n\n"
-               "Every reader of GATE.NAME reads GOLD.NAME instead, and an assertion holds the gate's own\n"
-               "value of GATE.NAME equal to GOLD.NAME in every cycle. While that assertion holds, the\n"
-               "two copies run as they did before the cut, so a proof of the cut miter is a proof of the\n"
-               "miter. Run after same_start.\n\n")
+               "Every reader of the net GATE.NAME, under any of its names, reads GOLD.NAME instead, and an\n"
+               "assertion holds the gate's own value of it equal to GOLD.NAME in every cycle. While that\n"
+               "assertion holds, the two copies run as they did before the cut, so a proof of the cut\n"
+               "miter is a proof of the miter. Run after same_start.\n\n")
 
     def execute(self, args, design):
         if len(args) < 4:
-            ys.log_cmd_error("cut_twin needs the gold and the gate instance names and a register\n")
+            ys.log_cmd_error("cut_twin needs the gold and the gate instance names and a signal\n")
         gold, gate = args[1], args[2]
         for module in design.selected_whole_modules_warn():
             for name in args[3:]:
@@ -104,21 +104,39 @@ class CutTwin(ys.Pass):
         gold_wire = module.wire(ys.IdString(f"\\{gold}.{name}"))
         gate_wire = module.wire(ys.IdString(f"\\{gate}.{name}"))
         if gold_wire is None or gate_wire is None:
-            ys.log_error(f"cut_twin: no register {name} in both {gold} and {gate}\n")
+            ys.log_error(f"cut_twin: no signal {name} in both {gold} and {gate}\n")
         width = gate_wire.width
         own = module.addWire(ys.IdString(f"$cut_twin${gate}.{name}"), width)
+
+        # the net of each bit, through the module's assignments
+        parent = {}
+
+        def key(bit):
+            return (bit.wire.name.str(), bit.offset) if bit.wire is not None else None
+
+        def find(item):
+            while parent.get(item, item) != item:
+                item = parent[item]
+            return item
+
+        for left, right in module.connections():
+            for one, other in zip(left.to_sigbit_vector(), right.to_sigbit_vector()):
+                if key(one) is not None and key(other) is not None:
+                    parent[find(key(one))] = find(key(other))
+        nets = {find((gate_wire.name.str(), offset)): offset for offset in range(width)}
+
         driven = 0
         for cell in list(module.cells_.values()):
             for port, signal in list(cell.connections().items()):
                 if not cell.output(port):
                     continue
                 bits = signal.to_sigbit_vector()
-                if not any(bit.wire is not None and bit.wire.name == gate_wire.name for bit in bits):
+                if not any(key(bit) is not None and find(key(bit)) in nets for bit in bits):
                     continue
                 replaced = ys.SigSpec()
                 for bit in bits:
-                    if bit.wire is not None and bit.wire.name == gate_wire.name:
-                        replaced.append(ys.SigSpec(own, bit.offset, 1))
+                    if key(bit) is not None and find(key(bit)) in nets:
+                        replaced.append(ys.SigSpec(own, nets[find(key(bit))], 1))
                         driven += 1
                     else:
                         replaced.append(ys.SigSpec(bit, 1))
