@@ -1,16 +1,26 @@
 # writes the bump feed points of the top's supplies for signoff's IR drop
-# analysis: bumps 16 um wide on a 40 um pitch for each net, on every second
-# M9 strap of the net, the two nets' rows 20 um apart so that neighbouring
-# bumps keep 4 um between them; each bump feeds its strap at three points
-# 8 um apart
+# analysis. Bumps are 16 um wide on a 40 um pitch in x, centred on the die,
+# in rows 20 um apart that alternate between VDD and VSS, so that
+# neighbouring bumps keep 4 um between them. Each bump stands midway between
+# the two M9 straps of its net nearest its place in the array (at most half
+# a strap pitch off it) and feeds every strap of its net under it, at points
+# 2 um apart along the strap
 if {![info exists ::env(POWER_ODB)] || ![file exists $::env(POWER_ODB)]} {
   error "no floorplan database: [expr {[info exists ::env(POWER_ODB)] ? $::env(POWER_ODB) : {POWER_ODB unset}}]"
 }
 read_db $::env(POWER_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
 
-proc strap_centres {block net_name} {
+set bump 16.0
+set column_pitch 40.0
+set row_pitch 20.0
+set point_pitch 2.0
+
+proc strap_spans {block net_name} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "no supply net $net_name"
@@ -22,34 +32,70 @@ proc strap_centres {block net_name} {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
         continue
       }
-      dict set straps [expr {([$box xMin] + [$box xMax]) / 2}] [list [$box yMin] [$box yMax]]
+      lappend straps [lmap value [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] {
+        expr {$value / double($dbu)}
+      }]
     }
   }
-  if {[dict size $straps] == 0} {
+  if {![llength $straps]} {
     error "$net_name has no M9 straps"
   }
-  set centres {}
-  foreach x [lsort -integer [dict keys $straps]] {
-    lappend centres [list [expr {$x / double($dbu)}] {*}[lmap y [dict get $straps $x] {expr {$y / double($dbu)}}]]
-  }
-  return $centres
+  return $straps
 }
 
+proc snap_between {straps x} {
+  set centres [lsort -real -unique [lmap strap $straps {
+    expr {([lindex $strap 0] + [lindex $strap 1]) / 2}
+  }]]
+  set best {}
+  foreach left [lrange $centres 0 end-1] right [lrange $centres 1 end] {
+    set middle [expr {($left + $right) / 2}]
+    if {![llength $best] || abs($middle - $x) < abs($best - $x)} {
+      set best $middle
+    }
+  }
+  return $best
+}
+
+# bump centres
+set columns [expr {int(floor(($die_width - $bump) / $column_pitch)) + 1}]
+set first_x [expr {($die_width - ($columns - 1) * $column_pitch) / 2}]
+set rows [expr {int(floor(($die_height - $bump) / $row_pitch)) + 1}]
+set first_y [expr {($die_height - ($rows - 1) * $row_pitch) / 2}]
+
+# feed points
 set lines {}
-foreach {net first_row} {VDD 20.0 VSS 40.0} {
+foreach {net parity} {VDD 0 VSS 1} {
+  set straps [strap_spans $block $net]
   set points {}
-  set index 0
-  foreach strap [strap_centres $block $net] {
-    lassign $strap x bottom top
-    if {$index % 2 == 0} {
-      for {set y $first_row} {$y + 8.0 <= $top} {set y [expr {$y + 40.0}]} {
-        foreach offset {-8.0 0.0 8.0} {
-          lappend points [format {["M9", %.2f, %.1f]} $x [expr {$y + $offset}]]
+  set bumps 0
+  for {set row $parity} {$row < $rows} {incr row 2} {
+    set y [expr {$first_y + $row * $row_pitch}]
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$first_x + $column * $column_pitch}]
+      set x [snap_between $straps $x]
+      set fed 0
+      foreach strap $straps {
+        lassign $strap left right bottom top
+        if {$left < $x - $bump / 2 || $right > $x + $bump / 2} {
+          continue
+        }
+        set centre [expr {($left + $right) / 2}]
+        for {set y_point [expr {$y - $bump / 2 + $point_pitch / 2}]} {$y_point < $y + $bump / 2} \
+            {set y_point [expr {$y_point + $point_pitch}]} {
+          if {$y_point > $bottom && $y_point < $top} {
+            lappend points [format {["M9", %.3f, %.3f]} $centre $y_point]
+            set fed 1
+          }
         }
       }
+      if {!$fed} {
+        error "$net bump at ([format %.2f $x], [format %.2f $y]) covers no M9 strap of its net"
+      }
+      incr bumps
     }
-    incr index
   }
+  puts "$net: $bumps bumps, [llength $points] feed points"
   lappend lines "sources.$net = \["
   for {set start 0} {$start < [llength $points]} {incr start 6} {
     lappend lines "  [join [lrange $points $start [expr {$start + 5}]] {, }],"
