@@ -14,8 +14,8 @@ Outline and supplies
 ====================
 
 The macro is 414.72 x 207.36 um, frozen at RTL freeze. It routes signals on
-M1 to M7 and carries VDD and VSS on M9 straps at a 20 um pitch, which the
-chip's bumps or grid join from above. Its static IR drop is budgeted at 2% of
+M1 to M7 and carries VDD and VSS on 2.0 um M9 straps, 8 um apart for each
+net, which the chip's bumps or grid join from above. Its static IR drop is budgeted at 2% of
 the supply at the top and 1% inside the lanes.
 
 
@@ -167,7 +167,10 @@ M8 and M9 meshes feed M7 straps that join the lanes' M6 supply pins and the top
 strip's own M5 and M6 straps. M8 and M9 carry no signal.
 
 The block keeps its static IR drop within the limits of the Specification,
-section Power grid and IR drop, measured from its M9 pins. The drop of the
+section Power grid and IR drop, measured from its M9 pins under the bump
+plan given there (16 um bumps, 40 um apart in x, in rows 20 um apart that
+alternate between VDD and VSS). A chip whose bumps lie further apart should
+repeat the analysis with its own plan. The drop of the
 chip's grid and package up to those pins comes on top.
 
 

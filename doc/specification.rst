@@ -1292,8 +1292,9 @@ Power grid and IR drop
      - M6
      - 1.0% of the supply
    * - ``are_top``
-     - the same in the strip, M7 straps that join the lanes' M6 pins, M8 and
-       M9 meshes
+     - the same in the strip, with M5 and M6 straps at three times that
+       density over the register files, M7 straps that join the lanes' M6
+       pins, and M8 and M9 meshes of 2.0 um straps at 8 um a net
      - M9
      - 2.0% of the supply
 
@@ -1303,6 +1304,14 @@ power with 3 mW added for every SRAM and register file. Each macro's clock is
 gated by its enable inside its wrapper, so an idle macro draws little clock
 power (Design review, R10). The top's grid is fed along the M9 straps under
 each bump, not at one point a bump (Design review, R16).
+
+The bump plan that signoff's IR drop analysis takes is an array of 16 um
+bumps, 40 um apart in x and centred on the die, in rows 20 um apart that
+alternate between VDD and VSS. Each bump lies between two M9 straps of its
+net and feeds both at points 2 um apart along them. M9 has 0.4 ohm a square,
+so the meshes are as wide as the grid generator allows (2.0 um). Each
+register file draws its 3 mW from a footprint 8.4 um wide, so the strip's
+M5 and M6 straps are three times denser over them.
 
 
 Sizes and margins

@@ -197,3 +197,46 @@ therefore stays the A0 layout, and make signoff reads it. The B0 ECO, which
 starts from the hold ECO's database, stopped in its sixth routing round with
 violations on 2 nets (FLW-0976). Both wait for routing rounds that keep the
 held nets' patches.
+
+IR drop
+-------
+
+signoff's ir check on the sixth run read 3.99% on VDD and 4.36% on VSS,
+worst at the register files in the two north corners::
+
+    u_link_rx/u_rx_rf3/u_regfile,VDD,M1,398.6600,189.5520,0.672053
+    u_link_rx/u_rx_rf1/u_regfile,VSS,M1,372.7600,189.1680,0.030532
+
+The analysis was repeated outside signoff on that run's database, with
+signoff's own solver script and resistances, the VDD net only, and the
+grid changed in place: a strap widened by a factor stands for a denser grid
+of the same metal, as no new via was added. The bump plan with an eleventh
+column at the east edge and eight feed points along each bump is marked
+"points" below.
+
+================================================== ===========
+Change to the sixth run's grid (estimate, VDD)     Drop
+================================================== ===========
+none (signoff's figure)                            3.99%
+M7 straps 3 times wider                            3.53%
+points                                             3.67%
+M8 and M9 3 times wider                            2.36%
+points, M8 and M9 3 times wider                    2.06%
+as above, and M5 and M6 2 times wider everywhere   1.63%
+as above, M5 to M7 3 times wider everywhere        1.51%
+points, M8 and M9 3 times, M5 and M6 3 times over  1.47%
+the two register-file groups only
+================================================== ===========
+
+With the meshes fixed, the drop left was local: 10 to 14 mV within 40 um of
+the register files, whose 3 mW each (the figure that signoff adds for every
+macro) enters through M5 straps 0.12 um wide, one or two of each net across
+an 8.4 um footprint. The seventh run takes three changes from this
+(flow/are_top/pdn.tcl, scripts/power_sources.tcl): M8 and M9 straps 2.0 um wide
+at 8 um a net in place of 1.6 um at 20 um, the widest that pdngen allows
+(PDN-0107 above 2.0 um); M5 and M6 straps over each register file at three
+times the strip's density, in its own macro grid joined to M7; and a bump
+array centred on the die (10 columns from x = 27 um, rows from y = 13.7 um),
+each bump midway between two M9 straps of its net and feeding both at points
+2 um apart. The estimates above rest on widened straps, not on the new grid,
+and signoff's check on the seventh run is the figure that counts.
