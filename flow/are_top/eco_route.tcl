@@ -1,20 +1,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_steps.tcl]
 
-# the ECO's database after its global route or the last round, with the
-# nets to route, the changed cells and the fillers that it took out
-read_db $::env(RESULTS_DIR)/6_eco_groute.odb
+# the ECO's DEF after its global route or the last round, with the nets to
+# route, the changed cells and the fillers that the ECO took out
 source $::env(RESULTS_DIR)/6_eco_groute.tcl
+eco_read_layout $::env(RESULTS_DIR)/6_eco_groute.def
 set block [ord::get_db_block]
 
-set again [eco_route_round $block $touched $round $::env(REPORTS_DIR)/6_eco_drc.rpt]
-foreach name $again {
-  if {$name ni $rerouted} {
-    lappend rerouted $name
+if {[llength $touched]} {
+  set again [eco_route_round $block $touched $round $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  foreach name $again {
+    if {$name ni $rerouted} {
+      lappend rerouted $name
+    }
   }
-}
-if {[llength $again]} {
-  orfs_write_db $::env(RESULTS_DIR)/6_eco_groute.odb
   set handle [open $::env(RESULTS_DIR)/6_eco_groute.tcl w]
   puts $handle [list set touched $again]
   puts $handle [list set changes $changes]
@@ -22,9 +21,23 @@ if {[llength $again]} {
   puts $handle [list set round [expr {$round + 1}]]
   puts $handle [list set rerouted $rerouted]
   close $handle
-  utl::info FLW 987 "round $round left [llength $again] nets for the next"
+  if {[llength $again]} {
+    utl::info FLW 987 "round $round left [llength $again] nets for the next"
+  } else {
+    utl::info FLW 980 "[llength $rerouted] nets routed again in $round rounds"
+  }
 } else {
-  utl::info FLW 980 "[llength $rerouted] nets routed again in $round rounds"
+  # the routed layout read back as the database of the final report, with
+  # the supply connections of the floorplan, which a DEF doesn't carry
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
   eco_restore_fillers $block $fillers $changes
+  if {![design_is_routed]} {
+    utl::error FLW 977 "nets left unrouted after the ECO"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+  write_def $::env(RESULTS_DIR)/6_eco_final.def
+  eco_check_held $::env(RESULTS_DIR)/6_eco_final.def $::env(RESULTS_DIR)/6_eco_before.def $rerouted
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }

@@ -5,6 +5,11 @@ proc eco_read_design {odb} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
   define_process_corner -ext_model_index 0 X
+
+  # the routed wires as read; extraction re-encodes them without the
+  # router's patches, so the nets that the ECO leaves alone are written back
+  # from here and checked against it at the end
+  write_def $::env(RESULTS_DIR)/6_eco_before.def
 }
 
 # extracted wires at every corner; repair then estimates the nets that it
@@ -210,84 +215,108 @@ proc eco_destroy_wires {block names} {
   }
 }
 
-# the shapes of a routed wire: segments at the width of their layer or
-# rule, extended by half of it unless the point gives its own extension,
-# patches, and vias
-proc eco_wire_shapes {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set shapes {}
-  set layer NULL
-  set width 0
-  set last {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
-        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
-      set layer [$decoder getLayer]
-      set width [$layer getWidth]
-      set last {}
-    } elseif {$op == $odb::dbWireDecoder_RULE} {
-      set width [[$decoder getRule] getWidth]
-    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      if {$op == $odb::dbWireDecoder_POINT} {
-        lassign [$decoder getPoint] x y
-        set extension [expr {$width / 2}]
-      } else {
-        lassign [$decoder getPoint_ext] x y extension
-      }
-      if {[llength $last]} {
-        lassign $last last_x last_y last_extension
-        set half [expr {$width / 2}]
-        if {$x == $last_x} {
-          set low [expr {$y < $last_y ? $y - $extension : $last_y - $last_extension}]
-          set high [expr {$y < $last_y ? $last_y + $last_extension : $y + $extension}]
-          lappend shapes [list box $layer [expr {$x - $half}] $low [expr {$x + $half}] $high]
-        } else {
-          set low [expr {$x < $last_x ? $x - $extension : $last_x - $last_extension}]
-          set high [expr {$x < $last_x ? $last_x + $last_extension : $x + $extension}]
-          lappend shapes [list box $layer $low [expr {$y - $half}] $high [expr {$y + $half}]]
-        }
-      }
-      set last [list $x $y $extension]
-    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
-      if {$op == $odb::dbWireDecoder_TECH_VIA} {
-        set via [$decoder getTechVia]
-      } else {
-        set via [$decoder getVia]
-      }
-      lassign $last x y
-      lappend shapes [list via $via $x $y]
-      if {[$layer getName] eq [[$via getBottomLayer] getName]} {
-        set layer [$via getTopLayer]
-      } else {
-        set layer [$via getBottomLayer]
-      }
-      set width [$layer getWidth]
-      set last [list $x $y [expr {$width / 2}]]
-    } elseif {$op == $odb::dbWireDecoder_RECT} {
-      # the patch's offsets can't be read through Tcl, so a square of twice
-      # the layer's width on each side of the point stands for it
-      lassign $last x y
-      set reach [expr {2 * [$layer getWidth]}]
-      lappend shapes [list box $layer [expr {$x - $reach}] [expr {$y - $reach}] \
-        [expr {$x + $reach}] [expr {$y + $reach}]]
-    }
+# a DEF as the text before its NETS section, each net's entry by name, and
+# the text from END NETS on. Names are keyed without their escapes, as the
+# router's reports and the database give them differently
+proc eco_def_read {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set start [string first "\nNETS " $text]
+  set end [string first "\nEND NETS" $text]
+  if {$start < 0 || $end < $start} {
+    utl::error FLW 1010 "no NETS section in $path"
   }
-  return $shapes
+  set body [string range $text [string first "\n" $text [expr {$start + 1}]] [expr {$end - 1}]]
+  set entries [dict create]
+  foreach entry [lrange [split [string map [list "\n    - " \x01] $body] \x01] 1 end] {
+    regexp {^(\S+)} $entry -> name
+    dict set entries [string map {\\ {}} $name] "    - $entry"
+  }
+  return [list [string range $text 0 $start] $entries [string range $text $end end]]
 }
 
-proc eco_special_wire {net shapes} {
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    odb::dbSBox_create $swire {*}[lrange $shape 1 end] NONE
+proc eco_def_write {path def} {
+  lassign $def head entries tail
+  set handle [open $path w]
+  puts -nonewline $handle "${head}NETS [dict size $entries] ;"
+  foreach entry [dict values $entries] {
+    puts -nonewline $handle "\n$entry"
   }
-  return $swire
+  puts -nonewline $handle $tail
+  close $handle
+}
+
+proc eco_def_unrouted {entry} {
+  set routed [string first "\n      + ROUTED" $entry]
+  if {$routed < 0} {
+    return $entry
+  }
+  return "[string range $entry 0 [expr {$routed - 1}]] ;"
+}
+
+proc eco_key {name} {
+  return [string map {\\ {}} $name]
+}
+
+# every net's guides, a line a net, for the routing rounds
+proc eco_write_guides {block path} {
+  set handle [open $path w]
+  foreach net [$block getNets] {
+    set guides [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      set via_layer [$guide getViaLayer]
+      list [[$guide getLayer] getName] [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+    }]
+    if {[llength $guides]} {
+      puts $handle [list [eco_key [$net getName]] $guides]
+    }
+  }
+  close $handle
+}
+
+proc eco_read_guides {block path names} {
+  set wanted [dict create {*}[concat {*}[lmap name $names {list [eco_key $name] 1}]]]
+  set nets [dict create]
+  foreach net [$block getNets] {
+    set key [eco_key [$net getName]]
+    if {[dict exists $wanted $key]} {
+      dict set nets $key $net
+    }
+  }
+  set tech [ord::get_db_tech]
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    lassign $line key guides
+    if {![dict exists $nets $key]} {
+      continue
+    }
+    set net [dict get $nets $key]
+    foreach guide $guides {
+      lassign $guide layer via_layer left bottom right top congested jumper term
+      set box [odb::Rect]
+      $box init $left $bottom $right $top
+      set via_layer [expr {$via_layer eq "" ? "NULL" : [$tech findLayer $via_layer]}]
+      set made [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer $box $congested]
+      $made setIsJumper $jumper
+      $made setIsConnectedToTerm $term
+    }
+    dict unset nets $key
+  }
+  close $handle
+  if {[dict size $nets]} {
+    utl::error FLW 1011 "no guides for [dict size $nets] nets to route: [lrange [dict keys $nets] 0 9]"
+  }
 }
 
 # the nets whose pins changed lose their wires and are routed again
-# globally; the database, those nets, the changed cells and the removed
-# fillers are then written for the detailed route, which runs in a session
-# of its own without timing (eco_route.tcl)
+# globally. The ECO's DEF is then written with every other net's entry as
+# the routed database had it, since extraction in this session re-encoded
+# the wires and dropped the router's patches. The guides, those nets, the
+# changed cells and the removed fillers go beside it for the routing rounds
+# (eco_route.tcl)
 proc eco_global_route {block before name fillers} {
   set touched [eco_touched_nets $block $before]
   eco_destroy_wires $block $touched
@@ -297,13 +326,21 @@ proc eco_global_route {block before name fillers} {
   # already fill the edges; detailed routing then takes its own detours
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/${name}_congestion.rpt
-  set access {}
-  append_env_var access dbProcessNode -db_process_node 1
-  append_env_var access VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var access VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  pin_access {*}$access
+  eco_write_guides $block $::env(RESULTS_DIR)/$name.guides
 
-  orfs_write_db $::env(RESULTS_DIR)/$name.odb
+  set path $::env(RESULTS_DIR)/$name.def
+  write_def $path
+  set eco [eco_def_read $path]
+  set entries [lindex $eco 1]
+  set original [lindex [eco_def_read $::env(RESULTS_DIR)/6_eco_before.def] 1]
+  set again [dict create {*}[concat {*}[lmap net $touched {list [eco_key $net] 1}]]]
+  foreach key [dict keys $entries] {
+    if {![dict exists $again $key] && [dict exists $original $key]} {
+      dict set entries $key [dict get $original $key]
+    }
+  }
+  eco_def_write $path [lreplace $eco 1 1 $entries]
+
   set handle [open $::env(RESULTS_DIR)/$name.tcl w]
   puts $handle [list set touched $touched]
   puts $handle [list set changes [eco_changes $block $before]]
@@ -313,86 +350,129 @@ proc eco_global_route {block before name fillers} {
   close $handle
 }
 
-# one round of detailed routing, in a session of its own: a second round in
-# the same session stopped with DRT-0053 (a net missing from a worker). A
-# held wire over the pin of a new cell can't move in a round, so a round is
-# cut short after a few passes, and every net in the violations left, held
-# or not, loses its wire and is routed in the next. Returns the nets for the
-# next round, none when the route is clean
+proc eco_read_layout {def} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $def
+}
+
+# one round of detailed routing, in a scratch session read from the ECO's
+# DEF: a second round in one session stopped with DRT-0053 (a net missing
+# from a worker). A held wire over the pin of a new cell can't move in a
+# round, so a round is cut short after a few passes. The routed nets' entries
+# of the scratch DEF replace theirs in the ECO's DEF, and every net in the
+# violations left, held or not, loses its wire there and is routed in the
+# next round. Returns those nets, none when the route is clean
 proc eco_route_round {block again round drc_report} {
+  set path $::env(RESULTS_DIR)/6_eco_groute.def
+  set eco [eco_def_read $path]
   set report [file rootname $drc_report]_$round.rpt
-  set failing [eco_detailed_route $block $again $report]
+  set scratch $::env(RESULTS_DIR)/6_eco_scratch_$round.def
+  set failing [eco_detailed_route $block $again $report [lindex $eco 1]]
+  write_def $scratch
+
+  set entries [lindex $eco 1]
+  set routed [lindex [eco_def_read $scratch] 1]
+  foreach name $again {
+    set key [eco_key $name]
+    if {![dict exists $routed $key]} {
+      utl::error FLW 1012 "net $name missing from $scratch"
+    }
+    dict set entries $key [dict get $routed $key]
+  }
+  foreach name $failing {
+    set key [eco_key $name]
+    dict set entries $key [eco_def_unrouted [dict get $entries $key]]
+  }
+  eco_def_write $path [lreplace $eco 1 1 $entries]
   if {![llength $failing]} {
     file copy -force $report $drc_report
-    if {![design_is_routed]} {
-      utl::error FLW 977 "nets left unrouted after the ECO"
-    }
-    check_antennas -report_file [file rootname $drc_report]_antennas.log
     return {}
   }
   if {$round == 6} {
     utl::error FLW 976 "detailed routing ended with violations on [llength $failing] nets ($report)"
   }
-  eco_destroy_wires $block $failing
   return $failing
 }
 
+# the exact shapes of a routed net from its wire and its DEF entry: the
+# wire's paths give segments and vias, and the entry the router's patches,
+# which the wire's Tcl interface doesn't give
+proc eco_special_wire {net entry} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
+          [expr {[$shape yMin] - [$box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  set tech [ord::get_db_tech]
+  set patches [regexp -all -inline \
+    {(?:NEW|ROUTED) (\S+)(?: TAPER| TAPERRULE \S+)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $entry]
+  foreach {match layer x y left bottom right top} $patches {
+    odb::dbSBox_create $swire [$tech findLayer $layer] [expr {$x + $left}] [expr {$y + $bottom}] \
+      [expr {$x + $right}] [expr {$y + $top}] NONE
+  }
+  if {[llength $patches] / 8 != [regexp -all { RECT } $entry]} {
+    utl::error FLW 1013 "unread patch in the entry of [$net getName]"
+  }
+}
+
 # one detailed route of the named nets. The router rips up and routes
-# again every wire that it finds, guides or not, so the other nets are
-# hidden from it: each one is marked special, which the router leaves
-# alone, its guides are put aside, and its wire is detached and stands in
-# as a special wire of the same shapes. Returns the signal nets in the
+# again every wire that it finds, guides or not, so every other net is
+# marked special, which the router leaves alone, and its wire is replaced by
+# special wires of the same shapes. Returns the signal nets in the
 # violations left
-proc eco_detailed_route {block names report} {
-  set again [dict create {*}[concat {*}[lmap name $names {list $name 1}]]]
-  set held {}
+proc eco_detailed_route {block names report entries} {
+  set again [dict create {*}[concat {*}[lmap name $names {list [eco_key $name] 1}]]]
+  set nets [dict create]
+  set held 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $again [$net getName]]} {
+    set key [eco_key [$net getName]]
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set nets $key $net
+    if {[dict exists $again $key]} {
       continue
     }
     set wire [$net getWire]
-    set swire NULL
     if {$wire ne "NULL"} {
-      set swire [eco_special_wire $net [eco_wire_shapes $wire]]
-      $wire detach
+      eco_special_wire $net [dict get $entries $key]
+      odb::dbWire_destroy $wire
+      incr held
     }
-    set guides [lmap guide [$net getGuides] {
-      set box [$guide getBox]
-      list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
-    }]
-    $net clearGuides
     $net setSpecial
-    lappend held $net $wire $swire $guides
   }
-  utl::info FLW 979 "[llength $names] nets to route, [expr {[llength $held] / 4}] held as special wires"
+  eco_read_guides $block $::env(RESULTS_DIR)/6_eco_groute.guides $names
+  utl::info FLW 979 "[llength $names] nets to route, $held held as special wires"
 
-  # the pins' access points come from the database, where the global route
-  # session wrote them: the router's own pin access crashed writing them
-  # back for the pins of special nets, and run in this session it kept
-  # every net for routing
-  set arguments [list -output_drc $report -verbose 1 -droute_end_iter 3 -no_pin_access]
+  set arguments [list -output_drc $report -verbose 1 -droute_end_iter 3]
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
   append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   detailed_route {*}$arguments
-  foreach {net wire swire guides} $held {
-    $net destroySWires
-    $net clearSpecial
-    if {$wire ne "NULL"} {
-      $wire attach $net
-    }
-    foreach guide $guides {
-      lassign $guide layer via_layer left bottom right top congested jumper term
-      set box [odb::Rect]
-      $box init $left $bottom $right $top
-      set made [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $made setIsJumper $jumper
-      $made setIsConnectedToTerm $term
-    }
-  }
 
   set handle [open $report]
   set text [read $handle]
@@ -401,17 +481,62 @@ proc eco_detailed_route {block names report} {
   utl::info FLW 975 "$violations detailed routing violations"
   set failing {}
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set name [string map {\\ {}} $name]
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && $name ni $failing} {
-      lappend failing $name
+    set key [eco_key $name]
+    if {[dict exists $nets $key]} {
+      set name [[dict get $nets $key] getName]
+      if {$name ni $failing} {
+        lappend failing $name
+      }
     }
   }
-
   if {$violations > 0 && ![llength $failing]} {
     utl::error FLW 976 "detailed routing ended with $violations violations on no signal net ($report)"
   }
   return $failing
+}
+
+# the wiring of each supply net in the text before a DEF's NETS section;
+# its connections are left out, since the routed database lists them cell
+# by cell where every cell is connected, and the DEF read back gives *
+proc eco_def_supplies {head} {
+  set start [string first "\nSPECIALNETS " $head]
+  set end [string first "\nEND SPECIALNETS" $head]
+  if {$start < 0 || $end < $start} {
+    utl::error FLW 1014 "no SPECIALNETS section"
+  }
+  set body [string range $head [string first "\n" $head [expr {$start + 1}]] [expr {$end - 1}]]
+  set supplies [dict create]
+  foreach entry [lrange [split [string map [list "\n    - " \x01] $body] \x01] 1 end] {
+    regexp {^(\S+)} $entry -> name
+    dict set supplies $name [string range $entry [string first "\n      + ROUTED" $entry] end]
+  }
+  return $supplies
+}
+
+# every net that the ECO did not route keeps exactly its entry of the routed
+# database, wires, vias and patches, and the supply nets keep their wiring
+proc eco_check_held {def before rerouted} {
+  lassign [eco_def_read $def] head entries
+  lassign [eco_def_read $before] old_head old_entries
+  if {[eco_def_supplies $head] ne [eco_def_supplies $old_head]} {
+    utl::error FLW 1015 "the supply nets' wiring in $def differs from $before"
+  }
+  set again [dict create {*}[concat {*}[lmap name $rerouted {list [eco_key $name] 1}]]]
+  set held 0
+  set differing {}
+  dict for {key entry} $old_entries {
+    if {[dict exists $again $key]} {
+      continue
+    }
+    incr held
+    if {![dict exists $entries $key] || [dict get $entries $key] ne $entry} {
+      lappend differing $key
+    }
+  }
+  if {[llength $differing]} {
+    utl::error FLW 1016 "[llength $differing] of $held held nets differ from $before: [lrange $differing 0 9]"
+  }
+  utl::info FLW 1017 "$held held nets and the supply nets' wiring as in $before"
 }
 
 # the fillers that no new, resized or moved cell covers go back under
