@@ -6,24 +6,30 @@ A0_RESULTS := $(WORK_HOME)/results/asap7/are_top/a0
 B0_RESULTS := $(WORK_HOME)/results/asap7/are_top/b0
 ECO_STEPS := flow/are_top/eco_steps.tcl
 
-# hold misses left on the routed top, repaired against its extracted wires
-TOP_ECO := ECO_HOLD_MARGIN=5
+# slew and hold misses left on the routed top, repaired against its
+# extracted wires
+TOP_ECO := ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=5
+
+# the routed top that the ECO waits for; empty, the ECO runs on the
+# results already in BUILD (make BUILD=... ECO_ROUTED= top-eco)
+ECO_ROUTED ?= $(STAMPS)/are_top/route.done
 
 $(STAMPS)/are_top/eco.hash: FORCE $(STAMPS)/are_top/route.hash
 	$(call rehash,$(STAMPS)/are_top/route.hash flow/are_top/eco_hold.tcl $(ECO_STEPS) flow/are_top/eco_route.tcl flow/are_top/final_report.tcl,$(DONT_USE) $(TOP_BACK) $(TOP_ECO))
 
-$(STAMPS)/are_top/eco.done: $(STAMPS)/are_top/eco.hash $(STAMPS)/are_top/route.done
+$(STAMPS)/are_top/eco.done: $(STAMPS)/are_top/eco.hash $(ECO_ROUTED)
 	mkdir -p $(A0_RESULTS)
 	rm -f $(A0_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/1_2_yosys.v $(A0_RESULTS)/
 	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_hold.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_hold ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=constraints/are_top.sdc \
 		$(TOP_BACK) $(TOP_ECO)
-	for round in 1 2 3 4 5 6; do \
+	for round in 1 2 3 4 5 6 7; do \
 	  test -f $(A0_RESULTS)/6_1_fill.odb && break; \
 	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_route_$$round $(TOP_BACK) || exit 1; \
 	done
+	test -f $(A0_RESULTS)/6_1_fill.odb
 	$(call orfs,are_top,$(DONT_USE)) do-6_report do-gds FLOW_VARIANT=a0 $(TOP_BACK)
 	touch $@
 
@@ -55,11 +61,12 @@ $(STAMPS)/are_top/b0.done: $(STAMPS)/are_top/b0.hash $(STAMPS)/are_top/eco.done 
 	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_b0.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_b0 ECO_ODB=$(A0_RESULTS)/6_final.odb ECO_SDC=$(B0_CONSTRAINTS)/are_top.sdc \
 		$(TOP_BACK) $(B0_ECO)
-	for round in 1 2 3 4 5 6; do \
+	for round in 1 2 3 4 5 6 7; do \
 	  test -f $(B0_RESULTS)/6_1_fill.odb && break; \
 	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_route_$$round $(TOP_BACK) || exit 1; \
 	done
+	test -f $(B0_RESULTS)/6_1_fill.odb
 	$(call orfs,are_top,$(DONT_USE)) do-6_report do-gds FLOW_VARIANT=b0 $(TOP_BACK)
 	touch $@
 

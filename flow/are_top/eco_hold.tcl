@@ -9,7 +9,7 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 eco_report_timing before
 
-# hold buffers; the routing layers and adjustments of the flow's global
+# slew, then hold; the routing layers and adjustments of the flow's global
 # route come first, since without them the incremental route took M8 and
 # M9, where the power straps run
 set block [ord::get_db_block]
@@ -17,9 +17,11 @@ set before [eco_snapshot $block]
 set fillers [eco_remove_fillers $block]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
 eco_legalize $block $before
 eco_report_changes $block $before
+eco_report_timing after
 
 eco_global_route $block $before 6_eco_groute $fillers
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
