@@ -151,14 +151,24 @@ utl::info FLW 985 "[llength $order] link transmit pins placed on M7 from\
   [expr {$start / double($dbu)}] to [expr {($start + ($index - 1) * $pitch) / double($dbu)}] um"
 eco_legalize $block $before
 
-# the nets of the moved cells lose their wires and are estimated from
-# placement
+# the extracted wires of the untouched nets, and a placement estimate of
+# the touched ones. read_spef drops every estimate made before it, which
+# left the touched nets at their pin capacitance in the first trial, so
+# they are estimated one by one after it
+proc read_touched_parasitics {spef touched} {
+  eco_read_spef $spef
+  foreach name $touched {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  sta::delays_invalid
+}
+
+# the nets of the moved cells lose their wires
 set touched [eco_touched_nets $block $before]
 eco_destroy_wires $block $touched
 set spef $::env(RESULTS_DIR)/6_eco_moved.spef
 eco_filter_spef $::env(RESULTS_DIR)/6_eco_before.spef $spef $touched
-estimate_parasitics -placement
-eco_read_spef $spef
+read_touched_parasitics $spef $touched
 eco_report_timing moved
 
 # repair of the link paths alone: the cells of each port's own chain and
@@ -221,6 +231,22 @@ foreach net $held_nets {
   $net setDoNotTouch 0
 }
 eco_legalize $block $before
+# timing after repair
+set touched [eco_touched_nets $block $before]
+set spef $::env(RESULTS_DIR)/6_eco_repaired.spef
+eco_filter_spef $::env(RESULTS_DIR)/6_eco_before.spef $spef $touched
+read_touched_parasitics $spef $touched
+eco_report_timing repaired
+foreach corner $::env(CORNERS) {
+  puts "eco link paths: $corner"
+  report_checks -path_delay max -to [get_ports {ltx_* lrx_credit}] -scenes $corner -format end -group_path_count 3
+  report_checks -path_delay max -from [get_ports {lrx_* ltx_credit}] -scenes $corner -format end -group_path_count 3
+  report_checks -path_delay min -to [get_ports {ltx_* lrx_credit}] -scenes $corner -format end -group_path_count 3
+  report_checks -path_delay min -from [get_ports {lrx_* ltx_credit}] -scenes $corner -format end -group_path_count 3
+  report_checks -path_delay min -to [get_pins -quiet u_transmit/*/SI] -scenes $corner -format end -group_path_count 3
+}
+report_checks -path_delay max -to [get_ports {ltx_* lrx_credit}] -scenes [lindex $::env(CORNERS) 0] -fields {cap slew}
+
 set changes [eco_report_changes $block $before]
 set changed [expr {[llength [dict get $changes added]] + [llength [dict get $changes resized]]
   + [llength [dict get $changes moved]]}]
