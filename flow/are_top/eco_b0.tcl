@@ -98,13 +98,15 @@ proc link_ports {block patterns} {
   return $names
 }
 
+# the chains of every link port, traced once before any cell changes
+set chains {}
+foreach name [link_ports $block {lrx_* ltx_*}] {
+  dict set chains $name [chain_cells $block $name]
+}
+
 # link transmit pins on M7 at four tracks, in the order of their registers,
 # ending 8 um west of the centre, where the clock pins stand
 set moved_ports [link_ports $block {ltx_valid ltx_data* ltx_credit}]
-set chains {}
-foreach name $moved_ports {
-  dict set chains $name [chain_cells $block $name]
-}
 set order [lsort -integer -index 1 [lmap name $moved_ports {
   list $name [lindex [dict get $chains $name] 1 0]
 }]]
@@ -134,6 +136,7 @@ foreach entry $order {
   set count [llength $cells]
   set position 0
   foreach inst $cells {
+    dict set origins [$inst getName] [$inst getLocation]
     set width [[$inst getMaster] getWidth]
     if {$position == 0} {
       set cell_x [expr {$x - $width / 2}]
@@ -149,6 +152,45 @@ foreach entry $order {
 }
 utl::info FLW 985 "[llength $order] link transmit pins placed on M7 from\
   [expr {$start / double($dbu)}] to [expr {($start + ($index - 1) * $pitch) / double($dbu)}] um"
+
+# a moved gate keeps its side input (the reset gating of ltx_valid and of
+# the ltx_credit register) on the old net through a buffer at the gate's
+# old place. Moving that pin would route a core reset net again, and its
+# new wire cost sc_out_valid 26 ps of setup in the first trial. The buffer
+# is a BUFx6f because it drives about 160 um of wire to the moved gate
+set side_buffers {}
+foreach name $moved_ports {
+  set cells [lindex [dict get $chains $name] 0]
+  set chain_nets [list [[$block findBTerm $name] getNet]]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend chain_nets [$iterm getNet]
+      }
+    }
+  }
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || $net in $chain_nets} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]} {
+        continue
+      }
+      lassign [dict get $origins [$inst getName]] x y
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L \
+        -load_pins [list [$inst getName]/[[$iterm getMTerm] getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_b0_side -net_name eco_b0_side_net
+      set side_net [$iterm getNet]
+      set buffer [[[$side_net getFirstOutput] getInst] getName]
+      lappend side_buffers $buffer [$side_net getName]
+      utl::info FLW 993 "[$inst getName]/[[$iterm getMTerm] getName] kept on [$net getName] through $buffer"
+    }
+  }
+}
 eco_legalize $block $before
 
 # the extracted wires of the untouched nets, and a placement estimate of
@@ -176,8 +218,12 @@ eco_report_timing moved
 # the registers and their output nets too, and so is the clock tree
 set free_cells {}
 set free_nets {}
-foreach name [link_ports $block {lrx_* ltx_*}] {
-  lassign [chain_cells $block $name] cells
+foreach {buffer side_net} $side_buffers {
+  dict set free_cells $buffer 1
+  dict set free_nets $side_net 1
+}
+foreach name [dict keys $chains] {
+  lassign [dict get $chains $name] cells
   set chain_net [[[$block findBTerm $name] getNet] getName]
   dict set free_nets $chain_net 1
   foreach inst $cells {
@@ -205,6 +251,7 @@ foreach name [link_ports $block {lrx_* ltx_*}] {
       }
     }
   }
+
 }
 set held_cells {}
 foreach inst [$block getInsts] {
@@ -231,6 +278,7 @@ foreach net $held_nets {
   $net setDoNotTouch 0
 }
 eco_legalize $block $before
+
 # timing after repair
 set touched [eco_touched_nets $block $before]
 set spef $::env(RESULTS_DIR)/6_eco_repaired.spef
