@@ -252,6 +252,21 @@ foreach name [dict keys $chains] {
     }
   }
 
+  # the transmit registers' output nets also feed the next register's scan
+  # input, whose hold changes with the new wire, so they are free for hold
+  # buffers; the registers themselves stay held
+  if {[llength $cells] && $name in $moved_ports} {
+    foreach iterm [[lindex $cells end] getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]} {
+        dict set free_nets [$net getName] 1
+      }
+    }
+  }
 }
 set held_cells {}
 foreach inst [$block getInsts] {
