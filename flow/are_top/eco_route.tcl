@@ -1,13 +1,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_steps.tcl]
 
-# the ECO's DEF after its global route or the last round, with the nets to
-# route, the changed cells and the fillers that the ECO took out
+# the nets to route in this round, the changed cells and the fillers that
+# the ECO took out
 source $::env(RESULTS_DIR)/6_eco_groute.tcl
-eco_read_layout $::env(RESULTS_DIR)/6_eco_groute.def
-set block [ord::get_db_block]
 
 if {[llength $touched]} {
+  # the ECO's DEF after its global route or the last round
+  eco_read_layout $::env(RESULTS_DIR)/6_eco_groute.def
+  set block [ord::get_db_block]
   set again [eco_route_round $block $touched $round $::env(REPORTS_DIR)/6_eco_drc.rpt]
   foreach name $again {
     if {$name ni $rerouted} {
@@ -27,10 +28,12 @@ if {[llength $touched]} {
     utl::info FLW 980 "[llength $rerouted] nets routed again in $round rounds"
   }
 } else {
-  # the routed layout read back as the database of the final report, with
-  # the supply connections of the floorplan, which a DEF doesn't carry
-  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+  # the ECO's database with the wiring of its DEF: a database read from the
+  # DEF loses the module hierarchy, and then the final report's SPEF names
+  # 1,000 nets that its timing can't find
+  read_db $::env(RESULTS_DIR)/6_eco_groute.odb
+  set block [ord::get_db_block]
+  eco_rewire $block $::env(RESULTS_DIR)/6_eco_groute.def
   eco_restore_fillers $block $fillers $changes
   if {![design_is_routed]} {
     utl::error FLW 977 "nets left unrouted after the ECO"
@@ -38,6 +41,7 @@ if {[llength $touched]} {
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
   write_def $::env(RESULTS_DIR)/6_eco_final.def
-  eco_check_held $::env(RESULTS_DIR)/6_eco_final.def $::env(RESULTS_DIR)/6_eco_before.def $rerouted
+  eco_check_held $::env(RESULTS_DIR)/6_eco_final.def $::env(RESULTS_DIR)/6_eco_before.def \
+    $::env(RESULTS_DIR)/6_eco_groute.def $rerouted
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }

@@ -314,9 +314,9 @@ proc eco_read_guides {block path names} {
 # the nets whose pins changed lose their wires and are routed again
 # globally. The ECO's DEF is then written with every other net's entry as
 # the routed database had it, since extraction in this session re-encoded
-# the wires and dropped the router's patches. The guides, those nets, the
-# changed cells and the removed fillers go beside it for the routing rounds
-# (eco_route.tcl)
+# the wires and dropped the router's patches. The database, the guides,
+# those nets, the changed cells and the removed fillers go beside it for
+# the routing rounds (eco_route.tcl)
 proc eco_global_route {block before name fillers} {
   set touched [eco_touched_nets $block $before]
   eco_destroy_wires $block $touched
@@ -340,6 +340,7 @@ proc eco_global_route {block before name fillers} {
     }
   }
   eco_def_write $path [lreplace $eco 1 1 $entries]
+  orfs_write_db $::env(RESULTS_DIR)/$name.odb
 
   set handle [open $::env(RESULTS_DIR)/$name.tcl w]
   puts $handle [list set touched $touched]
@@ -374,8 +375,8 @@ proc eco_route_round {block again round drc_report} {
   set failing [eco_detailed_route $block $again $report [lindex $eco 1]]
   write_def $scratch
 
+  lassign [eco_def_read $scratch] scratch_head routed
   set entries [lindex $eco 1]
-  set routed [lindex [eco_def_read $scratch] 1]
   foreach name $again {
     set key [eco_key $name]
     if {![dict exists $routed $key]} {
@@ -387,7 +388,13 @@ proc eco_route_round {block again round drc_report} {
     set key [eco_key $name]
     dict set entries $key [eco_def_unrouted [dict get $entries $key]]
   }
-  eco_def_write $path [lreplace $eco 1 1 $entries]
+  # vias that the router made for the routed nets
+  set head [lindex $eco 0]
+  set vias [string range $scratch_head [string first "\nVIAS " $scratch_head] \
+    [expr {[string first "\nEND VIAS" $scratch_head] - 1}]]
+  set head [string replace $head [string first "\nVIAS " $head] \
+    [expr {[string first "\nEND VIAS" $head] - 1}] $vias]
+  eco_def_write $path [list $head $entries [lindex $eco 2]]
   if {![llength $failing]} {
     file copy -force $report $drc_report
     return {}
@@ -495,6 +502,127 @@ proc eco_detailed_route {block names report entries} {
   return $failing
 }
 
+# a net's wire encoded anew from the routing of its DEF entry, as the DEF
+# reader would; vias that the database lacks are made from their DEF
+# definition, which the router writes as rectangles
+proc eco_encode_wire {block net entry via_text} {
+  set routed [string first "+ ROUTED " $entry]
+  if {$routed < 0} {
+    return
+  }
+  set tokens [regexp -all -inline {\S+} [string range $entry [expr {$routed + 9}] end]]
+  set tech [ord::get_db_tech]
+  set rule [$net getNonDefaultRule]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set count [llength $tokens]
+  set index 0
+  set x 0
+  set y 0
+  while {$index < $count} {
+    set token [lindex $tokens $index]
+    if {$token eq ";"} {
+      break
+    }
+    if {$token eq "NEW"} {
+      incr index
+      continue
+    }
+    set layer [$tech findLayer $token]
+    if {$layer eq "NULL"} {
+      utl::error FLW 1018 "unread routing of [$net getName] at $token"
+    }
+    incr index
+    set layer_rule NULL
+    if {[lindex $tokens $index] eq "TAPER"} {
+      incr index
+    } elseif {$rule ne "NULL"} {
+      set layer_rule [$rule getLayerRule $layer]
+    }
+    set started 0
+    while {$index < $count && [lindex $tokens $index] ni {NEW ;}} {
+      set token [lindex $tokens $index]
+      if {$token eq "("} {
+        lassign [lrange $tokens [expr {$index + 1}] [expr {$index + 4}]] point_x point_y extension close
+        if {$point_x ne "*"} {
+          set x $point_x
+        }
+        if {$point_y ne "*"} {
+          set y $point_y
+        }
+        if {!$started} {
+          if {$layer_rule eq "NULL"} {
+            $encoder newPath $layer ROUTED
+          } else {
+            $encoder newPath $layer ROUTED $layer_rule
+          }
+          set started 1
+        }
+        if {$extension eq ")"} {
+          $encoder addPoint $x $y
+          incr index 4
+        } else {
+          $encoder addPoint $x $y $extension
+          incr index 5
+        }
+      } elseif {$token eq "RECT"} {
+        $encoder addRect {*}[lrange $tokens [expr {$index + 2}] [expr {$index + 5}]]
+        incr index 7
+      } else {
+        set via [$tech findVia $token]
+        if {$via ne "NULL"} {
+          $encoder addTechVia $via
+        } else {
+          set via [$block findVia $token]
+          if {$via eq "NULL"} {
+            set via [eco_create_via $block $token $via_text]
+          }
+          $encoder addVia $via
+        }
+        incr index
+      }
+    }
+  }
+  $encoder end
+}
+
+proc eco_create_via {block name via_text} {
+  set tech [ord::get_db_tech]
+  set pattern "\n    - [string map {\\ \\\\ [ \\[ ] \\] . \\. * \\* + \\+ $ \\$} $name] (\[^;\]*);"
+  if {![regexp $pattern $via_text -> definition] || [string match {*VIARULE*} $definition]} {
+    utl::error FLW 1019 "via $name is neither in the database nor defined by rectangles"
+  }
+  set via [odb::dbVia_create $block $name]
+  foreach {match layer left bottom right top} [regexp -all -inline \
+      {\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $definition] {
+    odb::dbBox_create $via [$tech findLayer $layer] $left $bottom $right $top
+  }
+  return $via
+}
+
+# every signal net's wire in the ECO's database encoded anew from its entry
+# in the ECO's DEF
+proc eco_rewire {block path} {
+  lassign [eco_def_read $path] head entries
+  set rewired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set key [eco_key [$net getName]]
+    if {![dict exists $entries $key]} {
+      utl::error FLW 1020 "net [$net getName] missing from $path"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    eco_encode_wire $block $net [dict get $entries $key] $head
+    incr rewired
+  }
+  utl::info FLW 1021 "$rewired nets wired from $path"
+}
+
 # the wiring of each supply net in the text before a DEF's NETS section;
 # its connections are left out, since the routed database lists them cell
 # by cell where every cell is connected, and the DEF read back gives *
@@ -514,8 +642,9 @@ proc eco_def_supplies {head} {
 }
 
 # every net that the ECO did not route keeps exactly its entry of the routed
-# database, wires, vias and patches, and the supply nets keep their wiring
-proc eco_check_held {def before rerouted} {
+# database, wires, vias and patches, the supply nets keep their wiring, and
+# every routed net has its entry of the ECO's DEF
+proc eco_check_held {def before eco rerouted} {
   lassign [eco_def_read $def] head entries
   lassign [eco_def_read $before] old_head old_entries
   if {[eco_def_supplies $head] ne [eco_def_supplies $old_head]} {
@@ -536,7 +665,17 @@ proc eco_check_held {def before rerouted} {
   if {[llength $differing]} {
     utl::error FLW 1016 "[llength $differing] of $held held nets differ from $before: [lrange $differing 0 9]"
   }
-  utl::info FLW 1017 "$held held nets and the supply nets' wiring as in $before"
+  set routed [lindex [eco_def_read $eco] 1]
+  dict for {key entry} $entries {
+    if {[dict exists $again $key] && [dict get $routed $key] ne $entry} {
+      lappend differing $key
+    }
+  }
+  if {[llength $differing]} {
+    utl::error FLW 1022 "[llength $differing] routed nets differ from $eco: [lrange $differing 0 9]"
+  }
+  utl::info FLW 1017 "$held held nets and the supply nets' wiring as in $before,\
+    [dict size $again] routed nets as in $eco"
 }
 
 # the fillers that no new, resized or moved cell covers go back under
