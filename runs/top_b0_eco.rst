@@ -162,3 +162,90 @@ place, and the registers' output nets free for hold buffers. The slew misses
 are those of the nets across the lanes in the third run (179 pins, 722 ps),
 which the ECO does not touch. Routing, antenna, DRC, LVS, equivalence and the
 bench were not run on B0.
+
+Second trial, on the sixth run
+------------------------------
+
+The ECO ran again on a copy of the sixth routed top, without the A0 hold ECO
+under it, on three threads, with the routing rounds of the ECO steps that
+read the touched nets' routing from a scratch session. At the B0 budgets that
+layout misses setup only on the transmit outputs, by 15.4 ps at SS
+(ltx_data[33]), and hold only at its own open scan input
+(u_scalar/u_adder/total_2[27], -1.25 ps at FF).
+
+Three changes answer the first trial. The gates that the ECO moves onto the
+line to the new pins include two with a core reset input: the reset gate of
+ltx_valid (on net7879, six loads) and the reset gate in front of the
+ltx_credit register (on net7876, 19 loads). Each reset input now stays on its
+net through a BUFx6f at the gate's old place, so neither reset net gets a pin
+at the gate's new place. A BUFx2 there left ltx_valid with -4.6 ps at SS
+before repair, since the buffer drives about 160 um of wire to the moved gate
+of ltx_valid, and the repair reached its 10 ps margin only by swapping a cell
+to SLVT (+11.3 ps). The transmit registers' output nets,
+which also feed the next register's scan input, are now free for hold
+buffers, while the registers stay held.
+
+The third change is in the ECO's own timing. read_spef drops every estimate
+made before it, so the touched nets had been timed at their pin capacitance,
+in the first trial too. The moved ltx_credit path at FF showed it::
+
+    0.47    5.03   11.63  211.15 v wire3643/Y (BUFx10_ASAP7_75t_L)
+    0.33    4.03    9.33  220.47 v u_transmit/place8433/Y (BUFx2_ASAP7_75t_L)
+                          -9.02   slack (VIOLATED)
+
+with 3.9 and 3.7 fF and +7.3 ps once the touched nets are estimated one by
+one after the SPEF is read, as the ECO now does. The first trial's figures
+before routing above therefore leave the moved nets' wires out.
+
+::
+
+    [INFO FLW-0971] before: 5 setup and 1 hold violations
+    [INFO FLW-0993] u_transmit/_1840_/A kept on net7876 through u_transmit/eco_b0_side14938
+    [INFO FLW-0993] u_transmit/_1839_/B kept on net7879 through u_transmit/eco_b0_side14939
+    [INFO FLW-0981] 1910 cells and 2425 nets of the link paths free for repair
+    [INFO RSZ-0098] No setup violations found
+    [INFO FLW-0971] repaired: 0 setup and 1 hold violations
+    [INFO FLW-0982] 870 top cells added, resized or moved
+    [INFO FLW-0974] 1130 nets to route again
+
+The ECO's own timing before routing in the two trials:
+
+=============================== ======================= =======================
+Figure before routing            First trial, third run  Second trial, sixth run
+=============================== ======================= =======================
+touched nets timed with          pin capacitance only    placement estimate
+link setup, SS                   +86.1 ps                +37.1 ps (ltx_valid), +56.7 ps (ltx_data)
+link setup, FF                   +238.4 ps               +166.2 ps
+link hold, FF                    +5.1 ps                 +7.3 ps (ltx_credit register)
+transmit scan inputs, hold, FF   -18.1 ps before repair  +10.2 ps
+cells added, resized, moved      196, 0, 796 (992)       2, 0, 868 (870)
+nets routed in the first round   1,445                   1,130
+=============================== ======================= =======================
+
+The link inputs have +160.3 ps of setup at SS and +7.7 ps of hold at FF, and
+the hold repair added no buffer. The only hold miss left is the sixth run's
+own scan input, which the A0 hold ECO repairs before B0 in the chain that make
+builds. The worst setup outside the link paths is +10.9 ps, at a clipped
+output clock gate's enable, as in A0.
+
+Routing did not finish. The rounds took the touched nets from 231 violations
+to one short, which then stayed for four rounds::
+
+    [INFO FLW-0979] 1130 nets to route, 32666 held as special wires
+    [INFO FLW-0975] 6 detailed routing violations
+    [INFO FLW-0987] round 1 left 12 nets for the next
+    violation type: Short
+            srcs: net:ltx_data[133] net:net8178
+            bbox = (168.0430, 205.2360) - (168.1070, 205.2540) on Layer M2
+    [ERROR FLW-0976] detailed routing ended with violations on 2 nets
+
+net8178 is an A0 scan net (place8186 to scan_out[0]'s port buffer) that runs
+92 um on M2 at y = 205.245 um, from x = 111.3 to 203.1 um, along the row in
+which the port buffer of ltx_data[133] (output1535) was legalized, right over
+its output pin. From the second round on both nets were routed again, and
+net8178 took the same track each time. The first round took 8 minutes and each
+of the others at most 3. No final database, GDS or sign-off run came out of this trial,
+so setup, hold, the frozen checks and the changed-cell goal after routing are
+unchecked. The shift mode was not timed on its own before routing. The ECO's
+SDC leaves scan_en free, which times the scan paths' hold on the functional
+clock tree, and their setup at 10 ns is not at risk.
