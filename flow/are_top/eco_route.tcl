@@ -7,7 +7,12 @@ source $::env(RESULTS_DIR)/6_eco_groute.tcl
 
 if {[llength $touched]} {
   # the ECO's DEF after its global route or the last round
-  eco_read_layout $::env(RESULTS_DIR)/6_eco_groute.def
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(RESULTS_DIR)/6_eco_groute.def
   set block [ord::get_db_block]
   set again [eco_route_round $block $touched $round $::env(REPORTS_DIR)/6_eco_drc.rpt]
   foreach name $again {

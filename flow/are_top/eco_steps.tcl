@@ -231,7 +231,7 @@ proc eco_def_read {path} {
   set entries [dict create]
   foreach entry [lrange [split [string map [list "\n    - " \x01] $body] \x01] 1 end] {
     regexp {^(\S+)} $entry -> name
-    dict set entries [string map {\\ {}} $name] "    - $entry"
+    dict set entries [eco_key $name] "    - $entry"
   }
   return [list [string range $text 0 $start] $entries [string range $text $end end]]
 }
@@ -351,15 +351,6 @@ proc eco_global_route {block before name fillers} {
   close $handle
 }
 
-proc eco_read_layout {def} {
-  read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-  }
-  read_def $def
-}
-
 # one round of detailed routing, in a scratch session read from the ECO's
 # DEF: a second round in one session stopped with DRT-0053 (a net missing
 # from a worker). A held wire over the pin of a new cell can't move in a
@@ -472,6 +463,9 @@ proc eco_detailed_route {block names report entries} {
   eco_read_guides $block $::env(RESULTS_DIR)/6_eco_groute.guides $names
   utl::info FLW 979 "[llength $names] nets to route, $held held as special wires"
 
+  # a database read from a DEF has no routing layers, and a net of the first
+  # trial took M8
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set arguments [list -output_drc $report -verbose 1 -droute_end_iter 3]
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments OR_SEED -or_seed 1
