@@ -253,8 +253,8 @@ foreach name [dict keys $chains] {
   }
 
   # the transmit registers' output nets also feed the next register's scan
-  # input, whose hold changes with the new wire, so they are free for hold
-  # buffers; the registers themselves stay held
+  # input, whose hold changes with the new wire. They are free for hold
+  # buffers, and the registers themselves stay held
   if {[llength $cells] && $name in $moved_ports} {
     foreach iterm [[lindex $cells end] getITerms] {
       set net [$iterm getNet]
