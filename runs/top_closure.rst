@@ -240,3 +240,114 @@ array centred on the die (10 columns from x = 27 um, rows from y = 13.7 um),
 each bump midway between two M9 straps of its net and feeding both at points
 2 um apart. The estimates above rest on widened straps, not on the new grid,
 and signoff's check on the seventh run is the figure that counts.
+
+Hold ECO with the held nets kept
+--------------------------------
+
+Two things lost the held nets' patches. The ECO's own extraction, which
+times the repair on the routed wires, re-encodes every wire of the database
+it runs in and drops the router's patch rectangles, and the routing rounds
+then detached and attached each held wire around the router. In the ECO's
+own database after its extraction, ahb_haddr[1] is one path with no patch.
+Both causes are gone from the result now:
+
+* The ECO writes the routed database as a DEF before it extracts anything
+  (``6_eco_before.def``). After its edits and the incremental global route it
+  writes its own DEF, in which every net that it did not touch keeps its entry
+  of the routed database, with the guides and its database beside it.
+* Each routing round runs in a scratch session read from that DEF. Every
+  other net is made special there, with special wires of its exact shapes
+  (the wire's segments and vias, and the patches from its DEF entry), the
+  nets to route get their guides, and ``detailed_route`` runs with the flow's
+  arguments and four passes. The routed nets' entries of the scratch DEF
+  then replace theirs in the ECO's DEF. Nets left in a violation lose their
+  wiring there and go to the next round, as before.
+* The last session reads the ECO's database, encodes every net's wire anew
+  from its entry in the spliced DEF, restores the fillers, and writes
+  ``6_1_fill.odb`` for the final report and the GDS. It first writes the
+  database as a DEF and stops (FLW-1016) unless every net that was not routed
+  again has exactly its entry of the routed database, the supply nets their
+  wiring, and every routed net its spliced entry.
+
+A first version read the spliced DEF into a new database. That database
+lost the module hierarchy, the final report's SPEF then named nets that its
+timing could not find (STA-1650, past its limit of 1,000 messages), and the
+flow read -31.8 ps of hold at FF. Reading back into the ECO's own database keeps the hierarchy.
+The encoding was tried first on the sixth run's routed database alone: all
+33,794 routed nets, encoded from the run's own DEF and written again, gave the
+same entries, in 12 s.
+
+The ECO now also repairs slew before hold, with 5% of margin
+(``repair_design``). The scratch session also gets the flow's routing layers
+(M2 to M7), which a database read from a DEF lacks: without them the slew
+buffer's output net took M8, and signoff's routing check failed on it
+(``top_layer``). On the sixth run's routed database, on four threads
+(``make BUILD=... ECO_ROUTED= top-eco``, 9 minutes 14 s in all)::
+
+    [INFO FLW-0971] before: 0 setup and 1 hold violations
+    [INFO RSZ-0034] Found 2 slew violations.
+    [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+    [INFO RSZ-0046] Found 6 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6 hold buffers.
+    [INFO FLW-0971] after: 0 setup and 0 hold violations
+    [INFO FLW-0974] 16 nets to route again
+    [INFO FLW-0979] 16 nets to route, 33786 held as special wires
+    [INFO FLW-0975] 1 detailed routing violations
+    [INFO FLW-0987] round 1 left 2 nets for the next
+    [INFO FLW-0979] 2 nets to route, 33800 held as special wires
+    [INFO FLW-0975] 0 detailed routing violations
+    [INFO FLW-0980] 17 nets routed again in 2 rounds
+    [INFO FLW-1021] 33831 nets wired from .../a0/6_eco_groute.def
+    [INFO FLW-0978] 85609 of 85622 fillers restored
+    [INFO FLW-1017] 33814 held nets and the supply nets' wiring as in .../a0/6_eco_before.def, 17 routed nets as in .../a0/6_eco_groute.def
+
+The two slew buffers drive the D pins of u_staging/local_beat[248] and [255].
+The violation left after the first round was an M2 short between
+u_scalar/u_divide/_0193_, which the ECO routed, and the held net
+u_scalar/u_divide/_0832_, so the second round routed both. The final
+report's DEF of the ECO and the sixth run's own share 33,814 identical net
+entries. The 9 that differ are the nets that the ECO routed again, and 8
+nets are new. The held net ahb_haddr[1] keeps its 13 paths and 2 patches.
+With the M4 patch of ahb_haddr[1] taken out of a copy of the spliced DEF,
+the last session stopped as it should::
+
+    [ERROR FLW-1016] 1 of 33814 held nets differ from .../a0bad/6_eco_before.def: {ahb_haddr[1]}
+
+Each session's time on four threads: the ECO with its extraction and
+repair 1 min 34 s, the first round 3 min 17 s, the second 28 s, the read-back
+27 s, the final report 3 min 15 s and the GDS about 25 s.
+
+signoff's routing, LVS and timing groups on the result (``signoff run
+signoff/are_top.toml --only routing,lvs,timing -D results=... -j 4``, 7
+minutes)::
+
+    PASS  lvs          7 of 7 items passed, 215 s
+    FAIL  routing      5 of 6 items passed, 384 s
+            fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: u_issue/_0087_ and u_issue/_0507_ at 234.858 171.927 um
+    figures: ... setup_slack_ns=0.01359 hold_slack_ns=0.004045 ...
+
+Slack and electrical failed only on their pending rows, under which nothing
+fails any more.
+
+=========================== ============================ ==============================
+Check                       Sixth run                    Hold ECO, held nets kept
+=========================== ============================ ==============================
+hold, func and shift        -1.25 ps at FF, -1.1 at SS   +4.0 ps at FF, +10.7 at SS
+setup, SS                   +12.0 ps                     +13.6 ps
+slew over 320 ps, SS        2 pins, 326 ps               none; worst 292.9 ps
+routing check               pass                         1 Corner_Spacing marker on M2
+LVS                         pass                         pass
+cells added                 .                            8 (2 slew, 6 hold buffers)
+nets routed again           .                            17 of 33,831
+held nets unchanged         .                            33,814
+=========================== ============================ ==============================
+
+The one routing marker lies between u_issue/_0087_, which the ECO routed,
+and the held u_issue/_0507_: the router's patch at the end of _0087_'s M2
+wire ends 8 nm in x and 18 nm in y from the corner of _0507_'s wire. The
+router in the scratch session did not report it, so no round took the two
+nets again; whether it checks corner spacing against special wires has not
+been traced. The earlier trial that read the DEF into a new database had
+the same marker. DRC, placement, grid, antenna, equivalence and gate-level
+simulation were not run on this result, and the B0 ECO has not run with
+these routing rounds.
