@@ -244,7 +244,10 @@ net8178 is an A0 scan net (place8186 to scan_out[0]'s port buffer) that runs
 which the port buffer of ltx_data[133] (output1535) was legalized, right over
 its output pin. From the second round on both nets were routed again, and
 net8178 took the same track each time. The first round took 8 minutes and each
-of the others at most 3. No final database, GDS or sign-off run came out of this trial,
+of the others at most 3. A second run with the scratch session limited to the flow's
+routing layers (M2 to M7) gave the same ECO figures and stopped on the same
+short after six rounds. No final database, GDS or sign-off run came out of
+this trial,
 so setup, hold, the frozen checks and the changed-cell goal after routing are
 unchecked. The shift mode was not timed on its own before routing. The ECO's
 SDC leaves scan_en free, which times the scan paths' hold on the functional
