@@ -242,13 +242,14 @@ to one short, which then stayed for four rounds::
 net8178 is an A0 scan net (place8186 to scan_out[0]'s port buffer) that runs
 92 um on M2 at y = 205.245 um, from x = 111.3 to 203.1 um, along the row in
 which the port buffer of ltx_data[133] (output1535) was legalized, right over
-its output pin. From the second round on both nets were routed again, and
-net8178 took the same track each time. The first round took 8 minutes and each
-of the others at most 3. A second run with the scratch session limited to the flow's
-routing layers (M2 to M7) gave the same ECO figures and stopped on the same
-short after six rounds. No final database, GDS or sign-off run came out of
-this trial,
-so setup, hold, the frozen checks and the changed-cell goal after routing are
-unchecked. The shift mode was not timed on its own before routing. The ECO's
-SDC leaves scan_en free, which times the scan paths' hold on the functional
-clock tree, and their setup at 10 ns is not at risk.
+its output pin. From the second round on both nets were routed again. net8178
+then stepped over the pin on M4, but its via down to M2 at x = 168.057 um
+still met the M2 landing of ltx_data[133] at the pin's access point (168.093
+um), in rounds 2 to 6. The first round took 8 minutes and each of the others at
+most 3. A second run with the scratch session limited to the flow's routing
+layers (M2 to M7) gave the same ECO figures and stopped on the same short
+after six rounds. No final database, GDS or sign-off run came out of this
+trial, so setup, hold, the frozen checks and the changed-cell goal after
+routing are unchecked. The shift mode was not timed on its own before
+routing. The ECO's SDC leaves scan_en free, which times the scan paths' hold
+on the functional clock tree, and their setup at 10 ns is not at risk.
