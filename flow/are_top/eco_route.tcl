@@ -5,6 +5,27 @@ source [file join [file dirname [info script]] eco_steps.tcl]
 # the ECO took out
 source $::env(RESULTS_DIR)/6_eco_groute.tcl
 
+# the state for the next session; a held net that is routed again is named
+# and counted with the routed nets
+proc eco_write_state {again next} {
+  global changes fillers rerouted held_again
+  foreach name $again {
+    if {$name ni $rerouted} {
+      utl::info FLW 1029 "held net $name routed again"
+      lappend rerouted $name
+      lappend held_again $name
+    }
+  }
+  set handle [open $::env(RESULTS_DIR)/6_eco_groute.tcl w]
+  puts $handle [list set touched $again]
+  puts $handle [list set changes $changes]
+  puts $handle [list set fillers $fillers]
+  puts $handle [list set round $next]
+  puts $handle [list set rerouted $rerouted]
+  puts $handle [list set held_again $held_again]
+  close $handle
+}
+
 if {[llength $touched]} {
   # the ECO's DEF after its global route or the last round
   read_lef $::env(TECH_LEF)
@@ -15,22 +36,12 @@ if {[llength $touched]} {
   read_def $::env(RESULTS_DIR)/6_eco_groute.def
   set block [ord::get_db_block]
   set again [eco_route_round $block $touched $round $::env(REPORTS_DIR)/6_eco_drc.rpt]
-  foreach name $again {
-    if {$name ni $rerouted} {
-      lappend rerouted $name
-    }
-  }
-  set handle [open $::env(RESULTS_DIR)/6_eco_groute.tcl w]
-  puts $handle [list set touched $again]
-  puts $handle [list set changes $changes]
-  puts $handle [list set fillers $fillers]
-  puts $handle [list set round [expr {$round + 1}]]
-  puts $handle [list set rerouted $rerouted]
-  close $handle
+  eco_write_state $again [expr {$round + 1}]
   if {[llength $again]} {
     utl::info FLW 987 "round $round left [llength $again] nets for the next"
   } else {
-    utl::info FLW 980 "[llength $rerouted] nets routed again in $round rounds"
+    utl::info FLW 980 "[llength $rerouted] nets routed again in $round rounds,\
+      [llength $held_again] of them held nets"
   }
 } else {
   # the ECO's database with the wiring of its DEF: a database read from the
@@ -43,10 +54,32 @@ if {[llength $touched]} {
   if {![design_is_routed]} {
     utl::error FLW 977 "nets left unrouted after the ECO"
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
-  write_def $::env(RESULTS_DIR)/6_eco_final.def
-  eco_check_held $::env(RESULTS_DIR)/6_eco_final.def $::env(RESULTS_DIR)/6_eco_before.def \
-    $::env(RESULTS_DIR)/6_eco_groute.def $rerouted
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  # markers of the router's checker send their nets, held or not, to one
+  # more round with their wires destroyed
+  set markers [eco_check_routing $block $rerouted $::env(REPORTS_DIR)/6_eco_check_$round.rpt]
+  set again [eco_marker_nets $block $markers]
+  if {[llength $again]} {
+    if {$round > 6} {
+      utl::error FLW 1027 "[llength $markers] markers of the router's checker left after the last round\
+        on [llength $again] nets: [lrange $again 0 9]"
+    }
+    set path $::env(RESULTS_DIR)/6_eco_groute.def
+    set eco [eco_def_read $path]
+    set entries [lindex $eco 1]
+    foreach name $again {
+      set key [eco_key $name]
+      dict set entries $key [eco_def_unrouted [dict get $entries $key]]
+    }
+    eco_def_write $path [lreplace $eco 1 1 $entries]
+    eco_write_state $again $round
+    utl::info FLW 1028 "[llength $again] nets in markers of the router's checker go to round $round"
+  } else {
+    check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+    write_def $::env(RESULTS_DIR)/6_eco_final.def
+    eco_check_held $::env(RESULTS_DIR)/6_eco_final.def $::env(RESULTS_DIR)/6_eco_before.def \
+      $::env(RESULTS_DIR)/6_eco_groute.def $rerouted
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  }
 }

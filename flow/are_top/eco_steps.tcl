@@ -348,6 +348,7 @@ proc eco_global_route {block before name fillers} {
   puts $handle [list set fillers $fillers]
   puts $handle [list set round 1]
   puts $handle [list set rerouted $touched]
+  puts $handle [list set held_again {}]
   close $handle
 }
 
@@ -711,4 +712,188 @@ proc eco_restore_fillers {block fillers changes} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+}
+
+# the box of a net's wire, or nothing for a net without one
+proc eco_wire_box {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set box {}
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set corners [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {![llength $box]} {
+        set box $corners
+        continue
+      }
+      lassign $box left bottom right top
+      lassign $corners shape_left shape_bottom shape_right shape_top
+      set box [list [expr {min($left, $shape_left)}] [expr {min($bottom, $shape_bottom)}] \
+        [expr {max($right, $shape_right)}] [expr {max($top, $shape_top)}]]
+    }
+  }
+  return $box
+}
+
+# boxes grown by margin and joined wherever they overlap
+proc eco_merge_boxes {boxes margin} {
+  set merged [lmap box $boxes {
+    lassign $box left bottom right top
+    list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]
+  }]
+  set joined 1
+  while {$joined} {
+    set joined 0
+    set result {}
+    foreach box $merged {
+      lassign $box left bottom right top
+      set index 0
+      foreach other $result {
+        lassign $other other_left other_bottom other_right other_top
+        if {$left <= $other_right && $other_left <= $right && $bottom <= $other_top && $other_bottom <= $top} {
+          lset result $index [list [expr {min($left, $other_left)}] [expr {min($bottom, $other_bottom)}] \
+            [expr {max($right, $other_right)}] [expr {max($top, $other_top)}]]
+          set joined 1
+          break
+        }
+        incr index
+      }
+      if {$index == [llength $result]} {
+        lappend result $box
+      }
+    }
+    set merged $result
+  }
+  return $merged
+}
+
+# the markers of the router's checker in each window, as a dict from the
+# marker's text to its box in database units
+proc eco_drc_markers {block windows report} {
+  set scale [$block getDbUnitsPerMicron]
+  set markers [dict create]
+  set index 0
+  foreach window $windows {
+    set path $report.[incr index]
+    drt::check_drc -box $window -output_file $path -marker_name eco_check
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set found [regexp -all -inline -line \
+      {^violation type: (.*)\n\s*srcs:(.*)\n\s*bbox = \( *(\S+), *(\S+)\) - \( *(\S+), *(\S+)\) on Layer (\S+)$} $text]
+    if {[llength $found] / 8 != [regexp -all -line {^violation type:} $text]} {
+      utl::error FLW 1023 "unread marker in $path"
+    }
+    foreach {match type sources left bottom right top layer} $found {
+      set box [lmap value [list $left $bottom $right $top] {expr {round($value * $scale)}}]
+      dict set markers [list $type [lsort [regexp -all -inline {\S+} $sources]] $layer $box] $box
+    }
+    file delete $path
+  }
+  set category [$block findMarkerCategory eco_check]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  return $markers
+}
+
+# the router's checker on the routed nets' windows, which also sees the
+# spacing between routed and held wires that the router in a round does
+# not. The checker works in tiles of seven gcells and reports false
+# markers at their edges, so a marker counts only if a second check, with
+# the gcell grid shifted by half a tile, finds it as well. Writes the
+# markers that count and returns them
+proc eco_check_routing {block names report} {
+  set boxes {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 1026 "routed net $name not found"
+    }
+    set box [eco_wire_box $net]
+    if {[llength $box]} {
+      lappend boxes $box
+    }
+  }
+  set scale [$block getDbUnitsPerMicron]
+  set windows [eco_merge_boxes $boxes $scale]
+  set first [eco_drc_markers $block $windows $report]
+
+  set grid [$block getGCellGrid]
+  set patterns_x {}
+  for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
+    lappend patterns_x [$grid getGridPatternX $index]
+  }
+  set patterns_y {}
+  for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+    lappend patterns_y [$grid getGridPatternY $index]
+  }
+  $grid resetGrid
+  foreach pattern $patterns_x {
+    lassign $pattern origin count step
+    $grid addGridPatternX [expr {$origin + 7 * $step / 2}] $count $step
+  }
+  foreach pattern $patterns_y {
+    lassign $pattern origin count step
+    $grid addGridPatternY [expr {$origin + 7 * $step / 2}] $count $step
+  }
+  set second [eco_drc_markers $block [eco_merge_boxes [dict values $first] $scale] $report]
+  $grid resetGrid
+  foreach pattern $patterns_x {
+    $grid addGridPatternX {*}$pattern
+  }
+  foreach pattern $patterns_y {
+    $grid addGridPatternY {*}$pattern
+  }
+
+  set markers [dict filter $first script {key box} {dict exists $second $key}]
+  set handle [open $report w]
+  dict for {key box} $markers {
+    lassign $key type sources layer
+    puts $handle "$type on $layer at [lmap value $box {expr {double($value) / $scale}}]: $sources"
+  }
+  close $handle
+  utl::info FLW 1024 "[dict size $markers] markers of the router's checker around\
+    [llength $names] routed nets in [llength $windows] windows\
+    ([dict size $first] found, [expr {[dict size $first] - [dict size $markers]}] only at a tile's edge)"
+  return [dict keys $markers]
+}
+
+# the signal nets in the markers; a marker on none of them stops the ECO
+proc eco_marker_nets {block markers} {
+  set signal [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set signal [eco_key [$net getName]] [$net getName]
+    }
+  }
+  set nets {}
+  foreach marker $markers {
+    lassign $marker type sources layer box
+    set found 0
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      set key [eco_key $name]
+      if {![dict exists $signal $key]} {
+        continue
+      }
+      set found 1
+      if {[dict get $signal $key] ni $nets} {
+        lappend nets [dict get $signal $key]
+      }
+    }
+    if {!$found} {
+      utl::error FLW 1025 "marker $type on $layer at $box has no signal net to route again: $sources"
+    }
+  }
+  return $nets
 }
