@@ -42,6 +42,7 @@ are_top   414.7x207.4  routed, GDS      -16.7    -121    -4.3    0          0   
 are_top   414.7x207.4  global route     0        0       +10.0   0          .     .       top_closure.rst
 are_top   414.7x207.4  routed, GDS      +12.0    0       -1.25   0          0     5,111   top_closure.rst
 are_top   414.7x207.4  hold ECO         +12.0    0       +0.3    .          fail  .       top_closure.rst
+are_top   414.7x207.4  hold ECO         +13.6    0       +4.0    .          0     5,112   top_closure.rst
 ========= ============ ================ ======== ======= ======= ========== ===== ======= ==============================
 
 The last two placement rows and every later row are at RESCALE_MULS = 1, the
@@ -61,8 +62,11 @@ hold at SS and FF, DRC from signoff's deck).
 The third, fifth and sixth top runs' routed rows are signoff's figures (the
 third from its timing groups alone); the hold ECO row is the flat timing
 script's, and its DRC column stands for signoff's routing check, which failed
-(run record Top closure); the fifth run's also failed signoff's
-equivalence check on three registers (run record Top closure). The fourth
+(run record Top closure). The second hold ECO row is signoff's, on the ECO
+with the held nets kept and the router's checker after the read-back, and
+its DRC column is signoff's routing check, which passed. The fifth run's
+routed row also failed signoff's equivalence check on three registers (run
+record Top closure). The fourth
 run's first trial stopped in global route with RSZ-3009, and its second
 trial's setup misses at global route are scan_en paths only, which signoff's
 functional mode holds. Area was not recorded for these runs.

@@ -346,8 +346,96 @@ The one routing marker lies between u_issue/_0087_, which the ECO routed,
 and the held u_issue/_0507_: the router's patch at the end of _0087_'s M2
 wire ends 8 nm in x and 18 nm in y from the corner of _0507_'s wire. The
 router in the scratch session did not report it, so no round took the two
-nets again; whether it checks corner spacing against special wires has not
+nets again. Whether it checks corner spacing against special wires has not
 been traced. The earlier trial that read the DEF into a new database had
-the same marker. DRC, placement, grid, antenna, equivalence and gate-level
-simulation were not run on this result, and the B0 ECO has not run with
-these routing rounds.
+the same marker.
+
+Checker after the read-back
+---------------------------
+
+The read-back session now runs the router's own checker
+(``drt::check_drc``) on the layout that it has just wired, in windows around
+the routed nets. Each window is a routed net's wire box grown by 1 um, and
+overlapping windows are joined. A bare check reports false markers at the
+edges of its tiles, which are seven gcells (3.99 um) wide: in the windows of
+this ECO it found 88 markers, and 87 of them lay on a tile edge. A marker
+therefore counts only if a second check, with the gcell grid shifted by half
+a tile and a window around the marker, finds it again. Every signal net in
+a marker that counts, held or not, loses its wire in the ECO's DEF and goes
+to one more routing round, and a held net routed again is named in the log
+and counted with the routed nets. The ECO stops (FLW-1027) if such markers
+are left after the sixth round, and ``make top-eco`` allows twelve sessions
+for rounds and read-backs.
+
+On the same copy of the sixth run, on four threads (``make
+BUILD=build/eco_route/flow NUM_CORES=4 ECO_ROUTED= top-eco``, 13 min 18 s
+with the final report and the GDS)::
+
+    [INFO FLW-0980] 17 nets routed again in 2 rounds, 1 of them held nets
+    [INFO FLW-1024] 1 markers of the router's checker around 17 routed nets in 3 windows (88 found, 87 only at a tile's edge)
+    [INFO FLW-1029] held net u_issue/_0507_ routed again
+    [INFO FLW-1028] 2 nets in markers of the router's checker go to round 3
+    [INFO FLW-0979] 2 nets to route, 33800 held as special wires
+    [INFO FLW-0975] 0 detailed routing violations
+    [INFO FLW-0980] 18 nets routed again in 3 rounds, 2 of them held nets
+    [INFO FLW-1024] 0 markers of the router's checker around 18 routed nets in 3 windows (87 found, 87 only at a tile's edge)
+    [INFO FLW-1017] 33813 held nets and the supply nets' wiring as in .../a0/6_eco_before.def, 18 routed nets as in .../a0/6_eco_groute.def
+
+The marker that counted was signoff's (``Corner Spacing on M2 at 234.856
+171.918 234.859 171.936: net:u_issue/_0087_ net:u_issue/_0507_``). In the
+third round _0087_ took another path and _0507_ came back with its old
+wiring, so the final DEF shares 33,814 net entries with the sixth run's
+own, as before, and differs in the 9 nets that the first two rounds routed.
+Each read-back with its check took about 1 min 45 s, of which the check
+took about 100 s, and the third round 40 s.
+
+signoff on the result (``signoff run signoff/are_top.toml --only
+routing,lvs,timing,equiv,placement,grid,antenna -D results=... --out
+build/signoff/eco_route2 -j 4``, 6 min 29 s)::
+
+    PASS  routing      6 of 6 items passed, 263 s
+    PASS  lvs          7 of 7 items passed, 218 s
+    PASS  equiv        6 of 6 items passed, 38 s
+    PASS  placement    4 of 4 items passed, 18 s
+    PASS  grid         7 of 7 items passed, 64 s
+    N/A   antenna      the kit has no antenna rules
+    FAIL  slack        39 of 40 items passed, 160 s
+            fail pending/*: nothing fails under the pending row are_top:slack: remove the row
+    FAIL  electrical   13 of 14 items passed, 160 s
+            fail pending/*: nothing fails under the pending row are_top:electrical: remove the row
+
+Parasitics, corners, clocks, constrained, exceptions and sdc passed.
+
+=========================== ============== ======================== ========================
+Check                       Sixth run      Held nets kept           With the checker
+=========================== ============== ======================== ========================
+hold, func, FF              -1.25 ps       +4.0 ps                  +4.0 ps
+hold, func, SS              -1.1 ps        +10.7 ps                 +10.7 ps
+setup, func, SS             +12.0 ps       +13.6 ps                 +13.6 ps
+slew over 320 ps, SS        2 pins, 326 ps none, worst 292.9 ps     none, worst 292.9 ps
+routing check               pass           1 Corner_Spacing on M2   pass
+LVS                         pass           pass                     pass
+equivalence                 pass           not run                  pass
+placement, grid             pass           not run                  pass
+nets routed again           .              17 of 33,831             18 of 33,831
+held nets routed again      .              1                        2
+held nets unchanged         .              33,814                   33,813
+=========================== ============== ======================== ========================
+
+The check was seen to fail on a bad input. In a copy of the ECO's spliced
+DEF, one M2 segment of u_issue/_0087_ was moved up one track (y = 171.945
+to 171.981 um), and the state was set past the sixth round. The read-back
+stopped::
+
+    [INFO FLW-1024] 1 markers of the router's checker around 18 routed nets in 3 windows (88 found, 87 only at a tile's edge)
+    [ERROR FLW-1027] 1 markers of the router's checker left after the last round on 1 nets: u_issue/_0087_
+
+with ``Short on M2 at 234.324 171.981 234.666 171.99: net:VDD net:u_issue/_0087_``
+in its report. The supply net is left out of the nets to route again.
+
+The check covers only the windows of the routed nets. A marker between
+two held nets elsewhere is not looked for, since those wires are the routed
+database's, which passed signoff's routing check. The shifted second check
+rests on the tile width seen in the markers (false markers lie on multiples
+of 3.99 um), not on the router's source. The gate-level simulation, the
+flat timing scripts and the B0 ECO have not run with the check yet.
