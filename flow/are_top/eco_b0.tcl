@@ -191,7 +191,246 @@ foreach name $moved_ports {
     }
   }
 }
-eco_legalize $block $before
+
+# the held wires that cover one of the given pin shapes, from the wire
+# shapes binned by layer and micron
+proc held_wires_over {rects shapes} {
+  set over {}
+  foreach rect $rects {
+    lassign $rect left bottom right top
+    foreach layer {M1 M2 M3} {
+      for {set x [expr {$left / 1000}]} {$x <= $right / 1000} {incr x} {
+        for {set y [expr {$bottom / 1000}]} {$y <= $top / 1000} {incr y} {
+          if {![dict exists $shapes $layer,$x,$y]} {
+            continue
+          }
+          foreach entry [dict get $shapes $layer,$x,$y] {
+            lassign $entry x0 y0 x1 y1 net
+            if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
+              lappend over "$net on $layer"
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $over]
+}
+
+# legalize, then take every new or moved cell with a signal pin under a held
+# wire on M1 to M3 to the nearest free sites where no pin is, and legalize
+# again. Pin access ignores the wires of other nets, and a held net keeps
+# its guides when a routing round releases it, so such a pin can keep its
+# access point under the wire: on the sixth run the port buffer of
+# ltx_data[133], under the M2 run of the scan net to scan_out[0], shorted
+# in six rounds
+proc legalize_clear_of_held_wires {block before} {
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  for {set pass 1} {1} {incr pass} {
+    eco_legalize $block $before
+    set changes [eco_changes $block $before]
+    set cells [lmap name [concat [dict get $changes added] [dict get $changes resized] \
+      [dict get $changes moved]] {$block findInst $name}]
+    set margin 10000
+    set left [[$block getDieArea] xMax]
+    set bottom [[$block getDieArea] yMax]
+    set right 0
+    set top 0
+    foreach inst $cells {
+      set box [$inst getBBox]
+      set left [expr {min($left, [$box xMin] - $margin)}]
+      set bottom [expr {min($bottom, [$box yMin] - $margin)}]
+      set right [expr {max($right, [$box xMax] + $margin)}]
+      set top [expr {max($top, [$box yMax] + $margin)}]
+    }
+
+    # held wire shapes around the changed cells
+    set touched [dict create]
+    foreach name [eco_touched_nets $block $before] {
+      dict set touched $name 1
+    }
+    set shapes [dict create]
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
+        continue
+      }
+      set paths [odb::dbWirePathItr]
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape xMax] < $left || [$shape xMin] > $right
+              || [$shape yMax] < $bottom || [$shape yMin] > $top} {
+            continue
+          }
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          } else {
+            set layers [list [[$shape getTechLayer] getName]]
+          }
+          set entry [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$net getName]]
+          foreach layer $layers {
+            for {set x [expr {[$shape xMin] / 1000}]} {$x <= [$shape xMax] / 1000} {incr x} {
+              for {set y [expr {[$shape yMin] / 1000}]} {$y <= [$shape yMax] / 1000} {incr y} {
+                dict lappend shapes $layer,$x,$y $entry
+              }
+            }
+          }
+        }
+      }
+    }
+
+    # changed cells with a signal pin under a held wire
+    set covered {}
+    foreach inst $cells {
+      set rects {}
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK RESET SCAN}} {
+          foreach geometry [$iterm getGeometries] {
+            set rect [lindex $geometry 1]
+            lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+          }
+        }
+      }
+      set over [held_wires_over $rects $shapes]
+      if {[llength $over]} {
+        lappend covered $inst
+        if {[llength $covered] <= 10} {
+          puts "  [$inst getName] under [join $over {, }]"
+        }
+      }
+    }
+    utl::info FLW 994 "pass $pass: [llength $covered] of [llength $cells] changed cells with a pin under a held wire"
+    if {![llength $covered]} {
+      return
+    }
+    if {$pass == 6} {
+      utl::error FLW 995 "[llength $covered] changed cells left with a pin under a held wire"
+    }
+
+    # rows around the changed cells, with the spans that cells and placement
+    # blockages take, the covered cells left out
+    set moving [dict create]
+    foreach inst $covered {
+      dict set moving [$inst getName] 1
+    }
+    set rows [dict create]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMax] > $bottom && [$box yMin] < $top && [$box xMax] > $left && [$box xMin] < $right} {
+        dict set rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+        set row_height [$box dy]
+        set row_origin [expr {[$box yMin] % $row_height}]
+      }
+    }
+    set taken [dict create]
+    set boxes {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $moving [$inst getName]]} {
+        lappend boxes [$inst getBBox]
+      }
+    }
+    foreach blockage [$block getBlockages] {
+      lappend boxes [$blockage getBBox]
+    }
+    foreach box $boxes {
+      if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} {
+        continue
+      }
+      set y [expr {[$box yMin] - ([$box yMin] - $row_origin) % $row_height}]
+      for {} {$y < [$box yMax]} {incr y $row_height} {
+        if {[dict exists $rows $y]} {
+          dict lappend taken $y [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+
+    # each covered cell to the nearest free sites where none of its signal
+    # pins is under a held wire, looked for within 8 rows and 40 sites, then
+    # within 30 rows and 200 sites
+    set moved 0
+    foreach inst $covered {
+      set master [$inst getMaster]
+      set width [$master getWidth]
+      set height [$master getHeight]
+      set pins {}
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK RESET SCAN}} {
+          continue
+        }
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+      lassign [$inst getLocation] cell_x cell_y
+      foreach {row_reach site_reach} {8 40 30 200} {
+        set candidates {}
+        dict for {y row} $rows {
+          lassign $row row_left row_right site orient
+          if {abs($y - $cell_y) > $row_reach * $height} {
+            continue
+          }
+          set base [expr {$row_left + ($cell_x - $row_left) / $site * $site}]
+          for {set step -$site_reach} {$step <= $site_reach} {incr step} {
+            set x [expr {$base + $step * $site}]
+            if {$x >= $row_left && $x + $width <= $row_right} {
+              lappend candidates [list [expr {abs($x - $cell_x) + abs($y - $cell_y)}] $x $y $orient]
+            }
+          }
+        }
+        set found 0
+        foreach candidate [lsort -integer -index 0 $candidates] {
+          lassign $candidate distance x y orient
+          set free 1
+          if {[dict exists $taken $y]} {
+            foreach span [dict get $taken $y] {
+              if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+                set free 0
+                break
+              }
+            }
+          }
+          if {!$free} {
+            continue
+          }
+          set rects [lmap pin $pins {
+            lassign $pin pin_left pin_bottom pin_right pin_top
+            if {$orient eq "MX"} {
+              list [expr {$x + $pin_left}] [expr {$y + $height - $pin_top}] \
+                [expr {$x + $pin_right}] [expr {$y + $height - $pin_bottom}]
+            } else {
+              list [expr {$x + $pin_left}] [expr {$y + $pin_bottom}] \
+                [expr {$x + $pin_right}] [expr {$y + $pin_top}]
+            }
+          }]
+          if {[llength [held_wires_over $rects $shapes]]} {
+            continue
+          }
+          $inst setOrient $orient
+          $inst setLocation $x $y
+          dict lappend taken $y [list $x [expr {$x + $width}]]
+          incr moved
+          set found 1
+          break
+        }
+        if {$found} {
+          break
+        }
+      }
+    }
+    utl::info FLW 996 "$moved cells moved clear of held wires"
+  }
+}
+
+legalize_clear_of_held_wires $block $before
 
 # the extracted wires of the untouched nets, and a placement estimate of
 # the touched ones. read_spef drops every estimate made before it, which
@@ -292,7 +531,7 @@ foreach inst $held_cells {
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-eco_legalize $block $before
+legalize_clear_of_held_wires $block $before
 
 # timing after repair
 set touched [eco_touched_nets $block $before]
