@@ -36,6 +36,8 @@ define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakereg
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 1.8 -offset 0.513
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.64 -pitch 3.6 -offset 0.5
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
 add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid register_files -layers {M7 M8}
