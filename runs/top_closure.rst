@@ -439,3 +439,21 @@ database's, which passed signoff's routing check. The shifted second check
 rests on the tile width seen in the markers (false markers lie on multiples
 of 3.99 um), not on the router's source. The gate-level simulation, the
 flat timing scripts and the B0 ECO have not run with the check yet.
+
+The first attempt of the seventh run routed (detailed routing took 88
+minutes, to 0 violations) and then stopped in its final report::
+
+    [WARNING PSM-0039] Unconnected instance u_staging/u_stage_rf1/u_regfile/VDD at location (33.600um, 189.552um).
+    [WARNING PSM-0039] Unconnected instance u_link_rx/u_rx_rf0/u_regfile/VDD at location (355.220um, 189.552um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+A register file's macro grid replaces the strip's M5 and M6 straps over the
+macro, and four of the eight had no VDD strap of the 10.8 um M7 grid across
+their 8.4 um, so their straps reached nothing. The macro grid now has its
+own M7 straps every 3.6 um, joined to the M8 mesh. The grid was built again
+on that attempt's placement (a scratch session, with the channels' M1 to M4
+obstructions taken out first, as they come after the grid in the flow):
+no unconnected instance, and signoff's solver with the new bump plan and the
+sixth run's instance power read 0.89% on VDD and 0.95% on VSS. The grid's
+connectivity was not checked before the first attempt; that check is now
+made on the floorplan before a run.
