@@ -455,5 +455,6 @@ on that attempt's placement (a scratch session, with the channels' M1 to M4
 obstructions taken out first, as they come after the grid in the flow):
 no unconnected instance, and signoff's solver with the new bump plan and the
 sixth run's instance power read 0.89% on VDD and 0.95% on VSS. The grid's
-connectivity was not checked before the first attempt; that check is now
-made on the floorplan before a run.
+connectivity had not been checked before the first attempt: check_power_grid
+on the floorplan fails on the unplaced cells, and the flow checks it first in
+its final report.
