@@ -404,7 +404,14 @@ build/signoff/eco_route2 -j 4``, 6 min 29 s)::
     FAIL  electrical   13 of 14 items passed, 160 s
             fail pending/*: nothing fails under the pending row are_top:electrical: remove the row
 
-Parasitics, corners, clocks, constrained, exceptions and sdc passed.
+Parasitics, corners, clocks, constrained, exceptions and sdc passed. signoff's
+drc alone on the same result (``--only drc --out build/signoff/eco_route2_drc
+-j 4``, 28 min)::
+
+    PASS  drc          3 of 3 items passed, 1695 s
+            note: the deck ran on 177 of the die's 882 windows; --seed draws others
+
+Whether those windows hold the routed nets was not looked up.
 
 =========================== ============== ======================== ========================
 Check                       Sixth run      Held nets kept           With the checker
@@ -416,6 +423,7 @@ slew over 320 ps, SS        2 pins, 326 ps none, worst 292.9 ps     none, worst 
 routing check               pass           1 Corner_Spacing on M2   pass
 LVS                         pass           pass                     pass
 equivalence                 pass           not run                  pass
+DRC (177 of 882 windows)    pass           not run                  pass
 placement, grid             pass           not run                  pass
 nets routed again           .              17 of 33,831             18 of 33,831
 held nets routed again      .              1                        2
