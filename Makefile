@@ -273,16 +273,11 @@ bench:
 	$(SIGNOFF) run signoff/are_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/are_lane.bench
 	$(SIGNOFF) run signoff/are_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/are_top.bench
 
-# the whole sign-off, outside CI: every level rebuilt to GDS, signoff's run
-# of each, then the project's own checks; every part runs, and the target
-# fails at the end if any part failed
+# the whole sign-off, outside CI: every level rebuilt to GDS, A0 through its
+# hold ECO and B0 on it, signoff's run of are_lane, are_top and are_top_b0,
+# then the project's own checks on both steppings; every part runs, and the
+# target fails at the end if any part failed
 OWN_FAILED := build/signoff/own_failed
-# the A0 top that the checks read: the flow's own results, since the ECO
-# variant a0 loses the routing patches of the nets it holds (run record Top
-# closure)
-A0_FINAL := $(TOP_RESULTS)
-GATE_NETLISTS := --lane $(LANE_RESULTS)/6_final.v --top $(A0_FINAL)/6_final.v
-FLAT_A0 := FLAT_TOP_RESULTS=$(A0_FINAL) FLAT_TOP_ODB=$(A0_FINAL)/6_final.odb
 STA := sta -no_init -no_splash -threads 3 -exit
 OPENROAD := openroad -no_init -no_splash -threads 3 -exit
 
@@ -291,26 +286,34 @@ OPENROAD := openroad -no_init -no_splash -threads 3 -exit
 own-bad-inputs:
 	scripts/flat_bad_inputs.sh
 
+# the own checks of one stepping: its name, results folder and SDC folder
+define own_checks
+	$(PYTHON_EXE) scripts/gatesim/scan_shift.py --lane $(LANE_RESULTS)/6_final.v --top $(2)/6_final.v \
+	  || echo "scan_shift $(1)" >> $(OWN_FAILED)
+	$(PYTHON_EXE) scripts/gatesim/reset_x.py --lane $(LANE_RESULTS)/6_final.v --top $(2)/6_final.v \
+	  || echo "reset_x $(1)" >> $(OWN_FAILED)
+	for mode in func shift; do for corner in slow fast; do \
+	  sdc=$(3)/are_top.sdc; test $$mode = shift && sdc=$(3)/are_top_shift.sdc; \
+	  FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb FLAT_SDC=$$sdc FLAT_OUT=build/flatsta/$(1) \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(STA) scripts/flat_timing.tcl \
+	    || echo "flat_timing $(1) $$mode $$corner" >> $(OWN_FAILED); \
+	done; done
+	for corner in slow fast; do \
+	  FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb FLAT_SDC=$(3)/are_top.sdc FLAT_OUT=build/flatsta/$(1) \
+	    FLAT_CORNER=$$corner $(STA) scripts/flat_clock.tcl || echo "flat_clock $(1) $$corner" >> $(OWN_FAILED); \
+	done
+	FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb FLAT_OUT=build/flatsta/$(1) \
+	  $(OPENROAD) scripts/flat_vt.tcl || echo "flat_vt $(1)" >> $(OWN_FAILED)
+	FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb FLAT_OUT=build/flatsta/$(1) \
+	  $(OPENROAD) scripts/flat_utilization.tcl || echo "flat_utilization $(1)" >> $(OWN_FAILED)
+endef
+
 .PHONY: signoff
-signoff: lane-final lane-abstract top-final power-sources
+signoff: lane-final lane-abstract top-eco b0-constraints top-b0 power-sources
 	@mkdir -p build/signoff && rm -f $(OWN_FAILED)
 	$(SIGNOFF) run signoff/are_lane.toml || echo "signoff are_lane" >> $(OWN_FAILED)
 	$(SIGNOFF) run signoff/are_top.toml || echo "signoff are_top" >> $(OWN_FAILED)
-	$(PYTHON_EXE) scripts/gatesim/scan_shift.py $(GATE_NETLISTS) || echo "scan_shift" >> $(OWN_FAILED)
-	$(PYTHON_EXE) scripts/gatesim/reset_x.py $(GATE_NETLISTS) || echo "reset_x" >> $(OWN_FAILED)
-	for mode in func shift; do for corner in slow fast; do \
-	  $(FLAT_A0) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(STA) scripts/flat_timing.tcl || echo "flat_timing $$mode $$corner" >> $(OWN_FAILED); \
-	done; done
-	for corner in slow fast; do \
-	  $(FLAT_A0) FLAT_CORNER=$$corner $(STA) scripts/flat_clock.tcl || echo "flat_clock $$corner" >> $(OWN_FAILED); \
-	done
-	$(FLAT_A0) $(OPENROAD) scripts/flat_vt.tcl || echo "flat_vt" >> $(OWN_FAILED)
-	$(FLAT_A0) $(OPENROAD) scripts/flat_utilization.tcl || echo "flat_utilization" >> $(OWN_FAILED)
+	$(SIGNOFF) run signoff/are_top_b0.toml || echo "signoff are_top_b0" >> $(OWN_FAILED)
+	$(call own_checks,a0,$(A0_RESULTS),constraints)
+	$(call own_checks,b0,$(B0_RESULTS),$(B0_CONSTRAINTS))
 	@if [ -s $(OWN_FAILED) ]; then echo "failed:"; cat $(OWN_FAILED); exit 1; fi
-
-# B0 on the hold ECO's A0 and its sign-off; not yet part of make signoff,
-# since the ECO's routing rounds lose the routing patches of the nets that
-# they hold (run record Top closure)
-.PHONY: signoff-b0
-signoff-b0: top-eco b0-constraints top-b0 power-sources
-	$(SIGNOFF) run signoff/are_top_b0.toml

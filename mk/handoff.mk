@@ -6,7 +6,7 @@ HANDOFF_LANE ?= $(LANE_RESULTS)
 
 # each revision's results folder (6_final.odb, .v and .gds), the signoff
 # configuration whose modes give its SDC views, and its timing models' SDC
-HANDOFF_A0_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_A0_RESULTS ?= $(A0_RESULTS)
 HANDOFF_A0_SIGNOFF ?= signoff/are_top.toml
 HANDOFF_A0_MODEL_SDC ?= constraints/are_top.sdc
 HANDOFF_B0_RESULTS ?= $(B0_RESULTS)

@@ -5,10 +5,10 @@ design = "design.json"
 # checks read flat
 patience = 4
 
-# the flow's results; -D results=FOLDER judges a kept copy of another run,
-# such as the hold ECO's flow variant a0
+# the A0 top after its hold ECO on the routed database (flow variant a0,
+# make top-eco); -D results=FOLDER judges a kept copy of another run
 [vars]
-results = "build/flow/results/asap7/are_top/base"
+results = "build/flow/results/asap7/are_top/a0"
 
 [files]
 synth = "$results/1_2_yosys.v"
