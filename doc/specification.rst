@@ -1209,18 +1209,36 @@ The ECO (``flow/are_top/eco_b0.tcl``, ``make top-b0``) works in this order.
 1. It places the pins, and moves the cells that serve one link port alone
    (the port buffer, the inverter or gate after the register, and the repair
    buffers between them) onto the straight line from the register to the new
-   pin, the port buffer into the top row beside its pin. Every other cell is
-   locked while the moved cells are legalized.
-2. It repairs the link paths with 10 ps of setup margin and 5 ps of hold
+   pin, the port buffer into the top row beside its pin. A moved gate whose
+   other input comes from outside its chain keeps that input on the old net
+   through a BUFx6f at the gate's old place. These are the core reset gating
+   of ltx_valid and of the ltx_credit register, so the reset nets keep their
+   pins and wires, and their loads elsewhere keep their timing.
+2. Every other cell is locked while the moved and added cells are legalized.
+   No moved or added cell may then have a signal pin under a held wire on
+   M1, M2 or M3. Such a cell is moved to the nearest free sites where none
+   of its signal pins is covered, looked for within 8 rows and 40 sites and
+   then within 30 rows and 200 sites, and legalized again. The rule is
+   needed because pin access does not see the wires of other nets, so an
+   access point can fall under a held wire that no routing round moves.
+3. It repairs the link paths with 10 ps of setup margin and 5 ps of hold
    margin, against its own extraction of the unchanged nets and a placement
-   estimate of the moved ones. Only the cells of the ports' own chains and
-   the nets between them are free. The registers, their output nets, every
-   other cell and net and the clock tree are held, so the repair can only
-   size and buffer the link paths, and no flop or clock cell changes.
-3. It stops if more than 1,500 top cells were added, resized or moved. It
+   estimate of the moved ones. Only the cells of the ports' own chains, the
+   nets between them, the BUFx6f of step 1 and the output nets of the
+   transmit registers are free. Each of those output nets also feeds the
+   next register's scan input, whose hold changes with the new wire. The
+   registers, every other cell and net and the clock tree are held, so the
+   repair can only size and buffer the link paths, and no flop or clock cell
+   changes. The cells that the repair adds or moves are kept clear of held
+   wires as in step 2.
+4. It stops if more than 1,500 top cells were added, resized or moved. It
    routes again the nets whose pins changed, and then, in further rounds,
-   only the nets left in detailed-routing violations, such as an old wire
-   over the pin of a moved cell. Every other wire stays as A0 has it.
+   only the nets left in detailed-routing violations. Every other wire stays
+   as A0 has it.
+
+On the sixth routed top the placement rule moved 373 of the 870 changed
+cells, and the 1,130 nets routed again were clean after the first round
+(run record Top B0 ECO).
 
 The 401 ps inside carry the registers' clock-to-output and the wire to the
 pin. The transmit registers are clocked up to about 80 ps after the mean

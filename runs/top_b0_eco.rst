@@ -253,3 +253,105 @@ trial, so setup, hold, the frozen checks and the changed-cell goal after
 routing are unchecked. The shift mode was not timed on its own before
 routing. The ECO's SDC leaves scan_en free, which times the scan paths' hold
 on the functional clock tree, and their setup at 10 ns is not at risk.
+
+Third trial, moved cells kept clear of held wires
+-------------------------------------------------
+
+The short of the second trial came from the placement. Pin access is found
+from the cells alone and takes no account of other nets' wires, so the
+output pin of output1535, legalized in the second row from the top, got its
+access point under the M2 run of net8178, and a held net released into a
+round keeps its old guides. A probe of that trial's database found 373 of the
+870 changed cells with a signal pin under a held wire on M1 to M3, among them
+many port buffers of the top row, which lie under the M2 run of net1198. Only
+one of them shorted, but nothing in the flow decides which pin gets its
+access point under a wire.
+
+The ECO now checks the changed cells after each legalization. It collects the
+M1 to M3 shapes of the held wires around them, and moves every changed cell
+with a signal pin under one of those shapes to the nearest free sites where
+none of its signal pins is covered, within 8 rows and 40 sites and then
+within 30 rows and 200 sites, before it legalizes again. A first version that
+moved each covered cell one row south converged slowly (373, 250, 183 and
+still 87 cells after eight passes), because the rows of the strip carry long
+M2 runs. The run, again on a copy of the sixth routed top without the A0 hold
+ECO under it and on three threads, with the routing procs as committed before
+the router's checker after the read-back::
+
+    [INFO FLW-0994] pass 1: 373 of 870 changed cells with a pin under a held wire
+    [INFO FLW-0996] 373 cells moved clear of held wires
+    [INFO FLW-0994] pass 2: 0 of 870 changed cells with a pin under a held wire
+    [INFO FLW-0982] 870 top cells added, resized or moved
+    [INFO FLW-0979] 1130 nets to route, 32666 held as special wires
+    [INFO DRT-0199]   Number of violations = 167.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0980] 1130 nets routed again in 1 rounds
+    [INFO FLW-1017] 32695 held nets and the supply nets' wiring as in .../6_eco_before.def, 1130 routed nets as in .../6_eco_groute.def
+
+output1535 stands one row lower (y = 204.93 um), and the link figures before
+routing are within 0.5 ps of the second trial's. The ECO took 3 minutes, the one
+routing round 7, and the read-back, final report and GDS 4. signoff on the
+result (``signoff run signoff/are_top_b0.toml --only
+timing,frozen,routing,lvs -D results=... -D a0=... -j 3``, the frozen table
+started from the sixth run's database, 12 minutes)::
+
+    PASS  frozen       4 of 4 items passed, 84 s
+    PASS  lvs          7 of 7 items passed, 243 s
+    FAIL  routing      5 of 7 items passed, 483 s
+            fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: u_scalar/net7809 and u_transmit/_0049_ at 228.125 164.367 um
+            fail rules/Corner_Spacing/M3: 18 in .../routing/violations.txt: lane_crossing_136_segment and u_transmit/_0122_ at 222.435 145.915 um, ...
+    FAIL  slack        33 of 39 items passed, 178 s
+            fail hold/func/SS: -0.004225 ns (at least 0), u_scalar/u_adder/subtract_2$_DFF_P_/QN to u_scalar/u_adder/total_2[27]$_DFF_P_/SI; 1 of 15744 endpoints miss
+            fail hold/func/FF: -0.003235 ns (at least 0), ... to u_scalar/u_adder/total_2[27]$_DFF_P_/SI; 1 of 15744 endpoints miss
+    FAIL  electrical   11 of 13 items passed, 178 s
+            fail slew/func/SS: 2 pins over; worst u_staging/local_beat[248]$_DFF_P_/D 0.3261 ns (at most 0.32)
+    PASS  clocks       16 of 16 items passed, 723 s
+
+Parasitics, corners, sdc, constrained and exceptions passed. The frozen
+check's items in the report::
+
+    logic        pass  0 changes
+    ports        pass  0 changes
+    clock_tree   pass  0 changes
+    outline      pass  0 changes
+    cells_added 2, cells_removed 0, cells_resized 0, cells_moved 868, nets_rerouted 1130
+
+signoff now counts the same 1,130 rerouted nets as the ECO. The link paths
+were read from the final SPEF of the flow's report with the B0 SDC of the
+functional mode, since signoff's reports list only the worst paths:
+
+===================================== ======================= =========================
+Figure                                Second trial            Third trial
+===================================== ======================= =========================
+cells added, resized, moved           2, 0, 868 (870)         2, 0, 868 (870)
+cells moved clear of held wires       .                       373
+link setup, SS, before routing        +37.1 ps (ltx_valid)    +37.1 ps (ltx_valid)
+link hold, FF, before routing         +7.3 ps                 +7.3 ps
+routing rounds                        one M2 short after 6    clean after 1
+link setup, SS, routed                .                       +76.8 ps (ltx_data[117])
+link setup, FF, routed                .                       +231.6 ps
+link hold, FF, routed (flow SDC)      .                       -1.0 ps (ltx_credit register)
+signoff hold                          .                       -4.2 ps SS, only total_2[27]
+frozen, clocks, LVS                   not run                 pass
+signoff routing check                 not run                 19 Corner_Spacing markers
+===================================== ======================= =========================
+
+The estimate before routing times ltx_valid through the core reset
+synchronizer with scan_en free, and the functional mode, with scan_en held
+at 0, gives it +131.2 ps at SS after routing. The ltx_credit register's hold
+at FF reads -1.0 ps with the flow's SDC and passes in signoff, whose port
+model differs, so its margin is thin either way. The hold miss at
+total_2[27] and the two slew pins are the sixth run's own, which the A0 hold
+ECO repairs before B0 in the chain that make builds.
+
+Every one of the 19 routing markers lies between a net that the round routed
+and a held net, most of them around the transmit registers (x = 220 to 228
+um). The router reported none of them in its round. A second run with the
+routing procs as committed after it, which run the router's checker after
+the read-back, gave the same ECO figures and a clean first round, but the
+kernel stopped its read-back session at about 28 GB, while another flow held most
+of the rest of the machine's 47 GB, so that run has no result. Equivalence,
+DRC, antenna in signoff, the goals check and the bench were not run on this
+result, and the ECO did not start from the A0 hold ECO's database.
