@@ -1233,12 +1233,15 @@ The ECO (``flow/are_top/eco_b0.tcl``, ``make top-b0``) works in this order.
    wires as in step 2.
 4. It stops if more than 1,500 top cells were added, resized or moved. It
    routes again the nets whose pins changed, and then, in further rounds,
-   only the nets left in detailed-routing violations. Every other wire stays
-   as A0 has it.
+   only the nets left in detailed-routing violations or in the markers of
+   the router's checker after the read-back. Every other wire stays as A0
+   has it.
 
 On the sixth routed top the placement rule moved 373 of the 870 changed
-cells, and the 1,130 nets routed again were clean after the first round
-(run record Top B0 ECO).
+cells, and the router left no violation on the 1,130 nets after the first
+round. signoff's routing check still found 19 corner-spacing markers
+between routed and held nets in that run, which had no checker after the
+read-back (run record Top B0 ECO).
 
 The 401 ps inside carry the registers' clock-to-output and the wire to the
 pin. The transmit registers are clocked up to about 80 ps after the mean
