@@ -774,15 +774,43 @@ proc eco_merge_boxes {boxes margin} {
   return $merged
 }
 
+# a window cut along the checker's tile lines into pieces of at most
+# tiles x tiles tiles
+proc eco_window_pieces {block window tiles} {
+  set grid [$block getGCellGrid]
+  lassign [$grid getGridPatternX 0] origin_x count step_x
+  lassign [$grid getGridPatternY 0] origin_y count step_y
+  lassign $window left bottom right top
+  set pieces {}
+  set size_x [expr {7 * $step_x * $tiles}]
+  set size_y [expr {7 * $step_y * $tiles}]
+  for {set x $left} {$x < $right} {set x $next_x} {
+    set next_x [expr {min($right, $origin_x + (($x - $origin_x) / $size_x + 1) * $size_x)}]
+    for {set y $bottom} {$y < $top} {set y $next_y} {
+      set next_y [expr {min($top, $origin_y + (($y - $origin_y) / $size_y + 1) * $size_y)}]
+      lappend pieces [list $x $y $next_x $next_y]
+    }
+  }
+  return $pieces
+}
+
 # the markers of the router's checker in each window, as a dict from the
-# marker's text to its box in database units
+# marker's text to its box in database units. The checker holds a worker
+# of about 60 MB for every tile of a call until the call ends, and the
+# B0 ECO's window of 870 tiles took the read-back past 28 GB, so each
+# window is checked in pieces of at most 36 tiles, a call each
 proc eco_drc_markers {block windows report} {
   set scale [$block getDbUnitsPerMicron]
   set markers [dict create]
-  set index 0
+  set pieces {}
   foreach window $windows {
+    lappend pieces {*}[eco_window_pieces $block $window 6]
+  }
+  utl::info FLW 1031 "[llength $windows] windows checked in [llength $pieces] pieces"
+  set index 0
+  foreach piece $pieces {
     set path $report.[incr index]
-    drt::check_drc -box $window -output_file $path -marker_name eco_check
+    drt::check_drc -box $piece -output_file $path -marker_name eco_check
     set handle [open $path]
     set text [read $handle]
     close $handle
@@ -863,6 +891,10 @@ proc eco_check_routing {block names report} {
   utl::info FLW 1024 "[dict size $markers] markers of the router's checker around\
     [llength $names] routed nets in [llength $windows] windows\
     ([dict size $first] found, [expr {[dict size $first] - [dict size $markers]}] only at a tile's edge)"
+  set handle [open /proc/self/status]
+  regexp {VmHWM:\s+(\d+)} [read $handle] -> peak
+  close $handle
+  utl::info FLW 1030 "peak memory [expr {$peak / 1024}] MB after the router's checker"
   return [dict keys $markers]
 }
 
