@@ -795,10 +795,10 @@ proc eco_window_pieces {block window tiles} {
 }
 
 # the markers of the router's checker in each window, as a dict from the
-# marker's text to its box in database units. The checker holds a worker
-# of about 60 MB for every tile of a call until the call ends, and the
-# B0 ECO's window of 870 tiles took the read-back past 28 GB, so each
-# window is checked in pieces of at most 36 tiles, a call each
+# marker's text to its box in database units. The checker holds 55 to
+# 110 MB for every tile of a call until the call ends, and the B0 ECO's
+# window of 870 tiles took the read-back past 28 GB, so each window is
+# checked in pieces of at most 36 tiles, a call each
 proc eco_drc_markers {block windows report} {
   set scale [$block getDbUnitsPerMicron]
   set markers [dict create]
