@@ -466,3 +466,76 @@ sixth run's instance power read 0.89% on VDD and 0.95% on VSS. The grid's
 connectivity had not been checked before the first attempt: check_power_grid
 on the floorplan fails on the unplaced cells, and the flow checks it first in
 its final report.
+
+Checker at the B0 ECO's size
+----------------------------
+
+The B0 ECO routes 1,130 nets, and their wire boxes, grown by 1 um, join into
+a single window of 205.6 by 66.2 um over the north strip, about 870 of the
+checker's tiles. The read-back checked that window in one ``drt::check_drc``
+call, and the kernel stopped the session at about 28 GB. Calls on the
+B0 ECO's routed layout (the third trial's ``6_1_fill.odb``) on three threads
+show where the memory goes:
+
+=============================== ========== ===============
+Box of one call                 Time       Peak memory
+=============================== ========== ===============
+a point (the design read in)    2.4 s      0.73 GB
+1 tile                          3.5 s      1.06 GB
+4 x 4 tiles                     11 to 13 s 2.5 GB
+6 x 6 tiles, four in turn       7 to 25 s  4.0 to 4.36 GB
+8 x 8 tiles                     32 s       5.8 GB
+11 x 11 tiles (40 x 40 um)      43 s       7.5 GB
+=============================== ========== ===============
+
+The design and its guides take under 1 GB. The rest grows with the tiles of
+the call, at roughly 55 to 110 MB a tile, and is held until the call ends; the
+next call reuses it, since four calls of 36 tiles in one session peaked within
+0.4 GB of the first. A call of 870 tiles would need far more than the
+machine's free memory. The thread count was not varied.
+
+Each window is now cut along the checker's tile lines into pieces of at most
+6 by 6 tiles, and each piece is a call of its own. The pieces cover the
+window exactly, with the same tiles, and the read-back logs the pieces and
+the session's peak memory. The B0 ECO was run again on a copy of the sixth
+run with make's rules (``make BUILD=build/eco_route3/flow NUM_CORES=3
+ECO_ROUTED= top-b0``, A0 taken as the sixth run's database, as in the B0
+trials). The first round routed the 1,130 nets clean, as before, and the
+read-back then found exactly the 19 markers of signoff's routing check on the
+third trial, 18 on M3 and 1 on M2::
+
+    [INFO FLW-1031] 1 windows checked in 40 pieces
+    [INFO FLW-1031] 65 windows checked in 71 pieces
+    [INFO FLW-1024] 19 markers of the router's checker around 1130 routed nets in 1 windows (242 found, 223 only at a tile's edge)
+    [INFO FLW-1030] peak memory 4863 MB after the router's checker
+    [INFO FLW-1028] 36 nets in markers of the router's checker go to round 2
+
+The 18 held nets among them are named in the log. Round 2 left one M2
+spacing violation against the held u_issue/_0014_, and round 3 routed both
+nets clean. The second read-back found 6 new Corner_Spacing markers (5 on
+M3, 1 on M2), all between nets of rounds 2 and 3 and held neighbours::
+
+    [INFO FLW-1031] 1 windows checked in 77 pieces
+    [INFO FLW-1024] 6 markers of the router's checker around 1149 routed nets in 1 windows (260 found, 254 only at a tile's edge)
+    [INFO FLW-1030] peak memory 4762 MB after the router's checker
+    [INFO FLW-1028] 10 nets in markers of the router's checker go to round 4
+
+=============================== ============================ ============================
+Session, three threads          Before (one call a window)   Pieces of 6 x 6 tiles
+=============================== ============================ ============================
+read-back peak memory           over 28 GB, stopped          4.86 GB and 4.76 GB
+read-back time                  .                            8 min 22 s, about 9 min
+markers found on round 1        .                            19 of signoff's 19
+=============================== ============================ ============================
+
+The ECO session took 3 min 15 s and the first round 8 min. Each read-back
+spends almost all its time in the check, since the window covers every net
+routed so far.
+
+The scratch router still does not see corner spacing against the held
+wires, so each round can leave new markers of that rule for the next
+read-back, and the ECO stops (FLW-1027) if any remain after round 6. On
+this run the count fell from 19 to 6 by round 4. The piece and whole-window
+checks were not compared marker by marker on one box; the match with
+signoff's 19 markers is the evidence that nothing is lost at the pieces'
+edges.
