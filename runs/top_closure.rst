@@ -520,22 +520,45 @@ M3, 1 on M2), all between nets of rounds 2 and 3 and held neighbours::
     [INFO FLW-1030] peak memory 4762 MB after the router's checker
     [INFO FLW-1028] 10 nets in markers of the router's checker go to round 4
 
+Round 4 routed the 10 nets clean, and the third read-back found 4 markers,
+again all new, which sent 7 nets to round 5::
+
+    [INFO FLW-1024] 4 markers of the router's checker around 1154 routed nets in 1 windows (258 found, 254 only at a tile's edge)
+    [INFO FLW-1030] peak memory 4731 MB after the router's checker
+    [INFO FLW-1028] 7 nets in markers of the router's checker go to round 5
+
+Round 5 left 2 nets, one of them the held net8261, round 6 routed them
+clean, and the last read-back stopped the ECO after 64 minutes in all::
+
+    [INFO FLW-0980] 1157 nets routed again in 6 rounds, 27 of them held nets
+    [INFO FLW-1024] 4 markers of the router's checker around 1157 routed nets in 1 windows (258 found, 254 only at a tile's edge)
+    [INFO FLW-1030] peak memory 4759 MB after the router's checker
+    [ERROR FLW-1027] 4 markers of the router's checker left after the last round on 7 nets: net8260 net8261 net1500 net8259 u_issue/_0014_ u_issue/_0647_ u_issue/_0902_
+
+All four are Corner_Spacing markers around x = 149 to 157 um, y = 188 to
+191 um, near the u_issue nets of rounds 2 to 6. The ECO wrote no result, so
+signoff was not run on it.
+
 =============================== ============================ ============================
 Session, three threads          Before (one call a window)   Pieces of 6 x 6 tiles
 =============================== ============================ ============================
-read-back peak memory           over 28 GB, stopped          4.86 GB and 4.76 GB
-read-back time                  .                            8 min 22 s, about 9 min
+read-back peak memory           over 28 GB, stopped          4.73 to 4.86 GB (four)
+read-back time                  .                            8 min 22 s to 9 min 40 s
 markers found on round 1        .                            19 of signoff's 19
+ECO result                      none                         none, FLW-1027 after round 6
 =============================== ============================ ============================
 
-The ECO session took 3 min 15 s and the first round 8 min. Each read-back
-spends almost all its time in the check, since the window covers every net
-routed so far.
+The ECO session took 3 min 15 s, the first round 8 min, later rounds 1 to
+8 min, and each of the four read-backs 8 to 10 min, almost all of it in the
+check, since its window covers every net routed so far.
 
-The scratch router still does not see corner spacing against the held
-wires, so each round can leave new markers of that rule for the next
-read-back, and the ECO stops (FLW-1027) if any remain after round 6. On
-this run the count fell from 19 to 6 by round 4. The piece and whole-window
+The memory is bounded, but the B0 ECO does not finish. The scratch router
+does not see corner spacing against the held wires, so each round leaves new
+markers of that rule for the next read-back (19, 6, 4 and 4 after rounds 1, 3,
+4 and 6), and the ECO stops (FLW-1027) when any remain after round 6. The
+markers gather in one congested patch of the u_issue nets. A later read-back
+could check only around the nets routed since the last check, which would
+cut its time, but that has not been tried. The piece and whole-window
 checks were not compared marker by marker on one box; the match with
 signoff's 19 markers is the evidence that nothing is lost at the pieces'
 edges.
