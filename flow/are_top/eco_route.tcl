@@ -4,10 +4,14 @@ source [file join [file dirname [info script]] eco_steps.tcl]
 # the nets to route in this round, the changed cells and the fillers that
 # the ECO took out
 source $::env(RESULTS_DIR)/6_eco_groute.tcl
+if {![info exists fresh]} {
+  set fresh $rerouted
+}
 
 # the state for the next session; a held net that is routed again is named
-# and counted with the routed nets
-proc eco_write_state {again next} {
+# and counted with the routed nets, and fresh names the nets routed since
+# the last check
+proc eco_write_state {again next fresh} {
   global changes fillers rerouted held_again
   foreach name $again {
     if {$name ni $rerouted} {
@@ -23,6 +27,7 @@ proc eco_write_state {again next} {
   puts $handle [list set round $next]
   puts $handle [list set rerouted $rerouted]
   puts $handle [list set held_again $held_again]
+  puts $handle [list set fresh $fresh]
   close $handle
 }
 
@@ -36,7 +41,7 @@ if {[llength $touched]} {
   read_def $::env(RESULTS_DIR)/6_eco_groute.def
   set block [ord::get_db_block]
   set again [eco_route_round $block $touched $round $::env(REPORTS_DIR)/6_eco_drc.rpt]
-  eco_write_state $again [expr {$round + 1}]
+  eco_write_state $again [expr {$round + 1}] [lsort -unique [concat $fresh $touched]]
   if {[llength $again]} {
     utl::info FLW 987 "round $round left [llength $again] nets for the next"
   } else {
@@ -55,9 +60,12 @@ if {[llength $touched]} {
     utl::error FLW 977 "nets left unrouted after the ECO"
   }
 
+  # only the nets routed since the last check can be in a new marker, since
+  # every other wire is as it was then
+  set markers [eco_check_routing $block $fresh $::env(REPORTS_DIR)/6_eco_check_$round.rpt]
+
   # markers of the router's checker send their nets, held or not, to one
   # more round with their wires destroyed
-  set markers [eco_check_routing $block $rerouted $::env(REPORTS_DIR)/6_eco_check_$round.rpt]
   set again [eco_marker_nets $block $markers]
   if {[llength $again]} {
     if {$round > 6} {
@@ -72,7 +80,7 @@ if {[llength $touched]} {
       dict set entries $key [eco_def_unrouted [dict get $entries $key]]
     }
     eco_def_write $path [lreplace $eco 1 1 $entries]
-    eco_write_state $again $round
+    eco_write_state $again $round {}
     utl::info FLW 1028 "[llength $again] nets in markers of the router's checker go to round $round"
   } else {
     check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log

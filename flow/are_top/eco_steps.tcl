@@ -349,6 +349,7 @@ proc eco_global_route {block before name fillers} {
   puts $handle [list set round 1]
   puts $handle [list set rerouted $touched]
   puts $handle [list set held_again {}]
+  puts $handle [list set fresh $touched]
   close $handle
 }
 
