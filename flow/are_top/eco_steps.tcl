@@ -899,6 +899,68 @@ proc eco_check_routing {block names report} {
   return [dict keys $markers]
 }
 
+# the signal nets other than clock nets with a wire shape within margin of
+# a marker's box
+proc eco_nets_near {block markers margin} {
+  set boxes [lmap marker $markers {
+    lassign [lindex $marker 3] left bottom right top
+    list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]
+  }]
+  if {![llength $boxes]} {
+    return {}
+  }
+  lassign [lindex $boxes 0] outer_left outer_bottom outer_right outer_top
+  foreach box $boxes {
+    lassign $box left bottom right top
+    set outer_left [expr {min($outer_left, $left)}]
+    set outer_bottom [expr {min($outer_bottom, $bottom)}]
+    set outer_right [expr {max($outer_right, $right)}]
+    set outer_top [expr {max($outer_top, $top)}]
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $paths begin $wire
+    set near 0
+    while {!$near && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set shape_left [$shape xMin]
+        set shape_bottom [$shape yMin]
+        set shape_right [$shape xMax]
+        set shape_top [$shape yMax]
+        if {$shape_left > $outer_right || $shape_right < $outer_left
+            || $shape_bottom > $outer_top || $shape_top < $outer_bottom} {
+          continue
+        }
+        foreach box $boxes {
+          lassign $box left bottom right top
+          if {$shape_left <= $right && $left <= $shape_right && $shape_bottom <= $top && $bottom <= $shape_top} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          break
+        }
+      }
+    }
+    if {$near} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
 # the signal nets in the markers; a marker on none of them stops the ECO
 proc eco_marker_nets {block markers} {
   set signal [dict create]
