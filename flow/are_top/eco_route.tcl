@@ -40,7 +40,11 @@ if {[llength $touched]} {
   }
   read_def $::env(RESULTS_DIR)/6_eco_groute.def
   set block [ord::get_db_block]
-  set again [eco_route_round $block $touched $round $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  lassign [eco_route_round $block $touched $round $::env(REPORTS_DIR)/6_eco_drc.rpt $held_again] again kept
+  foreach name $kept {
+    set rerouted [lsearch -all -inline -exact -not $rerouted $name]
+    set held_again [lsearch -all -inline -exact -not $held_again $name]
+  }
   eco_write_state $again [expr {$round + 1}] [lsort -unique [concat $fresh $touched]]
   if {[llength $again]} {
     utl::info FLW 987 "round $round left [llength $again] nets for the next"

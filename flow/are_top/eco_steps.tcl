@@ -360,7 +360,7 @@ proc eco_global_route {block before name fillers} {
 # of the scratch DEF replace theirs in the ECO's DEF, and every net in the
 # violations left, held or not, loses its wire there and is routed in the
 # next round. Returns those nets, none when the route is clean
-proc eco_route_round {block again round drc_report} {
+proc eco_route_round {block again round drc_report held} {
   set path $::env(RESULTS_DIR)/6_eco_groute.def
   set eco [eco_def_read $path]
   set report [file rootname $drc_report]_$round.rpt
@@ -377,6 +377,30 @@ proc eco_route_round {block again round drc_report} {
     }
     dict set entries $key [dict get $routed $key]
   }
+  # a held net that a round leaves in a violation gets its held wiring
+  # back, which was clean, and a routed net in the same violation then meets
+  # it as a held wire in the next round. A held net released around a marker
+  # kept a cut spacing violation of its own on V5 through three rounds
+  set kept {}
+  set held_keys [dict create {*}[concat {*}[lmap name $held {list [eco_key $name] 1}]]]
+  foreach name $failing {
+    if {[dict exists $held_keys [eco_key $name]]} {
+      lappend kept $name
+    }
+  }
+  if {[llength $kept]} {
+    set original [lindex [eco_def_read $::env(RESULTS_DIR)/6_eco_before.def] 1]
+    foreach name $kept {
+      dict set entries [eco_key $name] [dict get $original [eco_key $name]]
+      utl::info FLW 1033 "held net $name left in a violation keeps its held wiring"
+    }
+    set failing [lmap name $failing {
+      if {$name in $kept} {
+        continue
+      }
+      set name
+    }]
+  }
   foreach name $failing {
     set key [eco_key $name]
     dict set entries $key [eco_def_unrouted [dict get $entries $key]]
@@ -390,12 +414,12 @@ proc eco_route_round {block again round drc_report} {
   eco_def_write $path [list $head $entries [lindex $eco 2]]
   if {![llength $failing]} {
     file copy -force $report $drc_report
-    return {}
+    return [list {} $kept]
   }
   if {$round == 6} {
     utl::error FLW 976 "detailed routing ended with violations on [llength $failing] nets ($report)"
   }
-  return $failing
+  return [list $failing $kept]
 }
 
 # the exact shapes of a routed net from its wire and its DEF entry: the
