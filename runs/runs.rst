@@ -43,6 +43,9 @@ are_top   414.7x207.4  global route     0        0       +10.0   0          .   
 are_top   414.7x207.4  routed, GDS      +12.0    0       -1.25   0          0     5,111   top_closure.rst
 are_top   414.7x207.4  hold ECO         +12.0    0       +0.3    .          fail  .       top_closure.rst
 are_top   414.7x207.4  hold ECO         +13.6    0       +4.0    .          0     5,112   top_closure.rst
+are_top   414.7x207.4  global route     +10.2    0       +10.0   0          .     .       top_seventh.rst
+are_top   414.7x207.4  routed, GDS      +19.6    0       +1.4    0          0     5,114   top_seventh.rst
+are_top   414.7x207.4  hold ECO         failed   .       .       .          .     .       top_seventh.rst
 ========= ============ ================ ======== ======= ======= ========== ===== ======= ==============================
 
 The last two placement rows and every later row are at RESCALE_MULS = 1, the
@@ -70,3 +73,8 @@ record Top closure). The fourth
 run's first trial stopped in global route with RSZ-3009, and its second
 trial's setup misses at global route are scan_en paths only, which signoff's
 functional mode holds. Area was not recorded for these runs.
+
+The seventh run's rows are the flow's estimate at global route and
+signoff's whole run on the routed layout; its hold ECO stopped on
+corner-spacing markers after six routing rounds (run record Top seventh
+run).

@@ -1,0 +1,71 @@
+Top seventh run
+===============
+
+The seventh top run took the grid and bump plan of the IR drop section of
+the run record Top closure from the floorplan on (flow at commit 1a88132,
+with the register files' own M7 straps after the first attempt stopped on
+them). Placement and the clock tree took 11 minutes, global route 6 with no
+overflow, and detailed routing 82 minutes in eight passes (15,789, 2,256,
+1,688, 65, 3, 2, 2 and 0 violations). Repair at the tree added 5,594 hold
+buffers, against 5,780 in the sixth run.
+
+signoff's whole run on the flow's own results
+(``signoff run signoff/are_top.toml -D results=build/flow/results/asap7/are_top/base``,
+four threads, 55 minutes) and the project's own scripts on the same
+databases:
+
+=========================== ============================ ============================================
+Check                       Sixth run                    Seventh run
+=========================== ============================ ============================================
+setup, func, SS, TT, FF     +12.0, +165.6, +247.9 ps     +19.6, +171.4, +257.2 ps
+hold, SS, TT, FF            -1.1, -1.0, -1.25 ps         +16.0, +6.7, +1.4 ps
+IR drop, VDD and VSS        3.99%, 4.36%                 0.89%, 0.95%
+slew over 320 ps, SS        2 pins, 326 ps               4 pins, 392.5 ps
+clock skew, port skew       79.5 ps, 41.8 ps             86.7 ps, 50.4 ps
+clock-pin slew, TT          49.6 ps                      91.0 ps, 18 of 7,110 pins over 60 ps
+DRC, LVS, equiv, gatesim    pass                         pass
+placed cells at the top     32,592                       32,611
+flat setup, SS              +12.1 ps                     +19.6 ps
+flat hold, FF               -1.25 ps                     -1.45 ps (scan_in[15] to u_lane1)
+flat skew, SS and FF        89.1 ps, 71.0 ps             111.4 ps, 93.5 ps
+flat insertion, SS          406.2 ps                     422.5 ps
+SLVT share, top and all     0.81%, 0.57%                 0.85%, 0.58%
+flat utilization            52.46%                       52.46%
+scan shift, reset           pass                         pass
+=========================== ============================ ============================================
+
+The grid closed the IR drop with room to spare, and signoff found no hold
+miss at the top. Four findings are left.
+
+Slew. The four D pins of u_staging/local_beat are each driven by a BUFx3
+about 185 um to the west (net7639 from place7647 at x = 109.6 um to the
+register at x = 297.5 um), which the flow's estimate kept under its margin.
+The A0 ECO's repair_design buffers all nine nets that its own extraction
+finds near the limit.
+
+Flat hold. The flat script reads hold -1.45 ps at FF from scan_in[15] to a
+scan input inside lane 1, which signoff, timing the lane by its view, passes
+at +1.4 ps. The A0 ECO repairs hold to 5 ps of margin at the lanes' pins for
+this reason.
+
+Flat skew. Lanes 0 and 1, on the west buffer of the lanes' clock branch,
+are clocked 19 and 32 ps later than lanes 2 and 3 (mean register arrival
+389.3, 402.4, 369.5 and 370.5 ps at SS), against 16 ps of spread in the
+sixth run with the same buffers at the same places. The branch is balanced
+as a whole on the placement estimate, not lane by lane on the routed wires.
+
+Clock-pin slew. Eighteen registers of u_staging behind one leaf reach 91 ps
+at TT. The tree script is the sixth run's, on a placement that the new grid
+changed; which driver is short was not traced in this run.
+
+The A0 ECO (``make top-eco``) on this run found no setup or hold miss in its
+own extraction, added 9 slew buffers and 8 hold buffers, and routed the 58
+nets it touched clean in its first round. The router's checker after the
+read-back then found 18 corner-spacing markers against held wires; the
+markers fell to 9, 4, 2 and 2 over the next rounds, and the ECO stopped
+after its sixth round with FLW-1027 on 2 markers and 4 nets. A second
+attempt with the hold repair at zero margin (9 slew buffers, 18 nets) left
+13 markers after its first round and stopped in the next on a script
+change made meanwhile, and was not repeated, since the flat hold miss needs
+the margin. No ECO layout of this run exists, so the A0 figures above are
+the flow's own layout's.

@@ -10,7 +10,7 @@ interface and the review are in `doc/`.
 
 ![Routed top level](runs/top_route.png)
 
-The picture is the sixth routed top at the frozen outline, 414.72 x 207.36
+The picture is the seventh routed top at the frozen outline, 414.72 x 207.36
 um: the four lanes as hardened blocks along the south edge, the top's own
 logic and its eight register files in the north strip, and the nets to the
 south pins crossing the lanes through channels 1 and 2, where their
@@ -20,41 +20,43 @@ repeaters stand at mid-height.
 
 The design is not signed off. RTL freeze is declared (Specification, RTL
 freeze), with RESCALE_MULS = 1 and the frozen outline. The lane's whole
-signoff run gives SIGNOFF PASS. The top's sixth routed run passes 25 of
-signoff's checks, among them equivalence to the RTL, gate-level simulation,
-clocks, DRC and LVS, and leaves three items open, each in `signoff/pending`:
-hold at one scan input (-1.25 ps at FF), slew at two pins (326 ps against 320
-ps) and static IR drop (4.36% against 2.0%). The B0 ECO has not been built on
-that run, so B0 has no sign-off yet.
+signoff run gives SIGNOFF PASS. The top's seventh routed run, the first with
+the denser grid and the centred bump plan, passes setup, hold, IR drop,
+equivalence, gate-level simulation, DRC and LVS in signoff, and leaves open
+slew at four pins, clock-pin slew at 18 registers, and, in the project's
+flat scripts, hold at one lane scan input and skew across the lanes. The
+hold ECO that repairs the first and third does not finish on this run, and
+B0 is not built on it. Each open item is in `signoff/pending`.
 
 | Target | Required | are_lane | are_top (A0) | B0 | Where measured |
 |---|---|---|---|---|---|
 | core clock | 1.25 ns | 1.25 ns | 1.25 ns | 1.25 ns | constraints/ |
-| setup at SS with OCV | >= 0 | +97.4 ps | +12.0 ps; +12.1 ps flat | not run | signoff slack; flat timing script |
-| hold at SS and FF | >= 0 | +22.9 ps, +4.9 ps | -1.1 ps, -1.25 ps at one scan input; flat the same | not run | signoff slack; flat timing script |
-| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 201 ps mean, 35 ps | 359 ps mean, 79.5 ps | not run | signoff clocks |
-| port-register skew | <= 62.5 ps | pass | 41.8 ps | not run | signoff clocks |
-| clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 406.2 ps at most; 89.1 ps at SS, 71.0 ps at FF | not run | flat clock script |
-| clock-pin slew at typical | <= 60 ps | 20.4 ps | 49.6 ps | not run | signoff clocks |
-| signal slew | <= 320 ps | pass | 326 ps at 2 pins | not run | signoff electrical |
-| SLVT share | <= 28% | 0.51% | 0.81%; 0.57% for all levels | not run | flat SLVT script |
-| static IR drop | 1.0% lane, 2.0% top | 0.41% | 3.99% VDD, 4.36% VSS | not run | signoff ir |
-| DRC, LVS | clean | 0, clean | 0, clean | not run | signoff drc, lvs |
-| placed cells | about 126,000 in all | 29,944 | 32,592; 152,368 for all levels | not run | signoff placement; flat SLVT script |
+| setup at SS with OCV | >= 0 | +97.4 ps | +19.6 ps; +19.6 ps flat | not built | signoff slack; flat timing script |
+| hold at SS and FF | >= 0 | +22.9 ps, +4.9 ps | +16.0 ps, +1.4 ps; flat -1.45 ps at FF at one lane scan input | not built | signoff slack; flat timing script |
+| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 201 ps mean, 35 ps | 362 ps mean, 86.7 ps | not built | signoff clocks |
+| port-register skew | <= 62.5 ps | pass | 50.4 ps | not built | signoff clocks |
+| clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 422.5 ps at most; 111.4 ps at SS, 93.5 ps at FF | not built | flat clock script |
+| clock-pin slew at typical | <= 60 ps | 20.4 ps | 91.0 ps at 18 of 7,110 pins | not built | signoff clocks |
+| signal slew | <= 320 ps | pass | 392.5 ps at 4 pins | not built | signoff electrical |
+| SLVT share | <= 28% | 0.51% | 0.85%; 0.58% for all levels | not built | flat SLVT script |
+| static IR drop | 1.0% lane, 2.0% top | 0.41% | 0.89% VDD, 0.95% VSS | not built | signoff ir |
+| DRC, LVS | clean | 0, clean | 0, clean | not built | signoff drc, lvs |
+| placed cells | about 126,000 in all | 29,944 | 32,611; 152,387 for all levels | not built | signoff placement; flat SLVT script |
 | utilization | lanes start at 54%; 52% flat at RTL freeze | 54% at the trial floorplan, 72.9% at the frozen outline | 52.46% flat | | run record Lane at the frozen outline; flat utilization script |
-| scan shift, reset to known outputs | every chain, every control output | | 39 chains; 8 outputs | not run | own gate-level scripts |
+| scan shift, reset to known outputs | every chain, every control output | | 39 chains; 8 outputs | not built | own gate-level scripts |
 | RESCALE_MULS | 1 to 4 | 1, nearest 126,000 by the count | | | run record Trial synthesis |
 | reduce-scatter rate | 16 elements a cycle | 16.0 | 16.0 | | bench +test=workload |
 | rescale rate per multiplier | >= 3.99 | 4.0 | 4.0 | | bench +test=workload |
 | cut-through | <= 4 cycles | 4 | 4 | | bench +test=workload |
 | coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 93% and 90% | 99.8% and 99.3%; 96.7% and 85% | | signoff coverage, mutants |
 
-The lane figures come from signoff's whole run of `are_lane` at commit
-ad81f22; the lane has not changed since. The top's figures come from its
-sixth routed run, built with the flow of commit 46f595c: signoff's whole run
-of it (`signoff run signoff/are_top.toml -j 8 --record`, recorded in
-`runs/signoff.csv` at commit 048e1fd) and the project's own scripts on the same
-databases. Every timing and power figure rests on the kit's typical-only SRAM
+The lane figures come from signoff's whole run of `are_lane`, run again at
+commit 2a005c1 with the same result as at ad81f22; the lane has not changed
+since. The top's figures come from its seventh routed run, built with the
+flow of commit 1a88132: signoff's whole run of the flow's own layout
+(`signoff run signoff/are_top.toml -D results=build/flow/results/asap7/are_top/base`),
+and the project's own scripts on the same databases (run record Top seventh
+run). Every timing and power figure rests on the kit's typical-only SRAM
 and register-file views, so it is an estimate. The lanes start at 54% in the
 trial floorplan, as the requirements ask, and stand at 72.9% at the frozen
 outline (Design review, R20).
@@ -71,47 +73,51 @@ models (`make model`), the RTL of both levels at full size and frozen, the
 reference model and the self-checking testbench with coverage and mutants at
 both levels (in CI), the SDC of both modes, the floorplan, pin, macro,
 power-grid, scan and clock-tree scripts, the lane signed off, and on the top:
-the nets across the lanes repeated in channel rows, the clock tree balanced
-to 79.5 ps of skew and 41.8 ps of port-register skew with the scan chains
-restitched by clock leaf, setup at every corner, equivalence, gate-level
-simulation, DRC and LVS (run record Top closure), and an equivalence proof of
+the nets across the lanes repeated in channel rows, the static IR drop
+(0.95% against 2.0%, with M8 and M9 meshes at 8 um a net, denser straps over
+the register files and a bump plan centred on the die), setup and hold at
+every corner in signoff, equivalence, gate-level simulation, DRC and LVS
+(run records Top closure and Top seventh run), and an equivalence proof of
 each surviving top mutant against the design, with the limits that the
 specification's Verification section states (the lane side of the issue
 unit's proof ended undecided and is left out).
 
 What is open, with figures and causes in `signoff/pending`:
 
-* the top's hold at one scan input (-1.25 ps at FF) and slew at two pins (326
-  ps). The hold ECO on the routed top (`make top-eco`) met hold on the sixth
-  run with 6 buffers, but its routing rounds lose the minimum-area patches of
-  the nets that they hold, so its layout fails signoff's routing check and is
-  not used (run record Top closure);
-* the top's IR drop, 4.36%, set by the distance from the bump plan's last
-  rows and columns to the north-east register files across thin M8 and M9
-  straps; the grid over that corner is the next change;
-* the B0 ECO on the final A0: its scripts, constraints and sign-off
-  configuration are written (`make signoff-b0`), and a trial on the third
-  run kept the logic, ports, clock tree and outline frozen with 992 changed
-  cells, but missed setup on sc_out_valid and hold on 21 transmit scan
-  inputs (run record Top B0 ECO). On the sixth run it starts from the hold
-  ECO's layout and stopped with routing violations on 2 nets;
+* slew at four pins (392.5 ps), four BUFx3 drivers 185 um from their
+  registers, and the flat hold miss at a lane scan input (-1.45 ps at FF).
+  The hold ECO on the routed top (`make top-eco`) repairs both. It now
+  reroutes only the nets that it touched and keeps every other net's wiring;
+  on the sixth run it passed signoff's routing, LVS, timing, equivalence,
+  placement and grid checks. On the seventh run its rounds left
+  corner-spacing markers against held wires (the scratch router keeps plain
+  spacing to special wires but not the corner rule), and it stopped after
+  six rounds;
+* clock-pin slew at 18 registers (91.0 ps) and skew through the hierarchy
+  (111.4 ps at SS), as lanes 0 and 1 are clocked up to 32 ps later than
+  lanes 2 and 3; the sixth run's tree, built by the same script, met both;
+* the B0 ECO: its scripts, constraints and sign-off configuration are
+  written, and its trials on the sixth run kept the logic, ports, clock tree
+  and outline frozen with 870 changed cells and met the link budgets before
+  routing, but their routing rounds stop on the same corner-spacing markers
+  (run record Top B0 ECO);
 * the hand-off views of the final A0 and of B0: `make handoff` builds and
   reads back every view, so far on the third run;
-* `make signoff` from a clean checkout, which has not run since these changes,
-  and release 1.0.
+* `make signoff` from a clean checkout, which now builds A0 through its ECO
+  and B0 and signs off all three configurations, has not run, and release
+  1.0.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make test` | what CI runs (`.ci/run`): signoff's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check |
-| `make signoff` | every level rebuilt to GDS, signoff's whole run of each, and the project's own checks (hours; not in CI) |
+| `make signoff` | every level rebuilt to GDS, A0 through its hold ECO and B0 on it, signoff's whole run of are_lane, are_top and are_top_b0, and the project's own checks on A0 and B0 (hours; not in CI) |
 | `make mutant-proofs` | equivalence proofs of the top's surviving mutants against the design (Specification, Verification); not in CI |
 | `make model` | the Murphi protocol models (needs the Debian package rumur); not in CI |
 | `make lane-final top-final` | both levels through clock tree, routing and GDS |
-| `make top-eco` | the hold ECO on the routed top, written as the flow variant `a0` |
+| `make top-eco` | the slew and hold ECO on the routed top, written as the flow variant `a0`, which `signoff/are_top.toml` judges |
 | `make b0-constraints top-b0` | B0's constraints (A0's with `eco/b0_link_budgets.patch`) and the B0 ECO on A0, as the flow variant `b0` |
-| `make signoff-b0` | the two ECOs and signoff's run of B0 (`signoff/are_top_b0.toml`) |
 | `make handoff` | GDS, LEF abstract, Liberty models at SS, TT and FF, netlists, SPEF by corner and SDC by mode of A0 and B0, each read back (doc/integration.rst, Hand-off views) |
 | `make lane-report top-report top-picture` | placed timing, congestion and the layout pictures |
 | `make power-sources` | the top's bump feed points for signoff, from its floorplan |
