@@ -40,11 +40,7 @@ if {[llength $touched]} {
   }
   read_def $::env(RESULTS_DIR)/6_eco_groute.def
   set block [ord::get_db_block]
-  lassign [eco_route_round $block $touched $round $::env(REPORTS_DIR)/6_eco_drc.rpt $held_again] again kept
-  foreach name $kept {
-    set rerouted [lsearch -all -inline -exact -not $rerouted $name]
-    set held_again [lsearch -all -inline -exact -not $held_again $name]
-  }
+  set again [eco_route_round $block $touched $round $::env(REPORTS_DIR)/6_eco_drc.rpt]
   eco_write_state $again [expr {$round + 1}] [lsort -unique [concat $fresh $touched]]
   if {[llength $again]} {
     utl::info FLW 987 "round $round left [llength $again] nets for the next"
@@ -68,28 +64,14 @@ if {[llength $touched]} {
   # every other wire is as it was then
   set markers [eco_check_routing $block $fresh $::env(REPORTS_DIR)/6_eco_check_$round.rpt]
 
-  # markers of the router's checker send their nets, and every other signal
-  # net within half a micron, held or not, to one more round with their
-  # wires destroyed. The scratch router keeps plain spacing to held wires but
-  # not the 20 nm corner spacing of M2 and M3, so the neighbours are released
-  # for it to see that rule around a marker. Held wires grown by the 2 nm
-  # between the two rules would put every wire on the next track, 18 nm
-  # away, in violation
+  # markers of the router's checker send their nets, held or not, to one
+  # more round with their wires destroyed
   set again [eco_marker_nets $block $markers]
   if {[llength $again]} {
     if {$round > 6} {
       utl::error FLW 1027 "[llength $markers] markers of the router's checker left after the last round\
         on [llength $again] nets: [lrange $again 0 9]"
     }
-    set near [eco_nets_near $block $markers [expr {[$block getDbUnitsPerMicron] / 2}]]
-    set released 0
-    foreach name $near {
-      if {$name ni $again} {
-        lappend again $name
-        incr released
-      }
-    }
-    utl::info FLW 1032 "$released more nets within 0.5 um of the markers"
     set path $::env(RESULTS_DIR)/6_eco_groute.def
     set eco [eco_def_read $path]
     set entries [lindex $eco 1]

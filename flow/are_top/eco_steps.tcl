@@ -360,7 +360,7 @@ proc eco_global_route {block before name fillers} {
 # of the scratch DEF replace theirs in the ECO's DEF, and every net in the
 # violations left, held or not, loses its wire there and is routed in the
 # next round. Returns those nets, none when the route is clean
-proc eco_route_round {block again round drc_report held} {
+proc eco_route_round {block again round drc_report} {
   set path $::env(RESULTS_DIR)/6_eco_groute.def
   set eco [eco_def_read $path]
   set report [file rootname $drc_report]_$round.rpt
@@ -377,30 +377,6 @@ proc eco_route_round {block again round drc_report held} {
     }
     dict set entries $key [dict get $routed $key]
   }
-  # a held net that a round leaves in a violation gets its held wiring
-  # back, which was clean, and a routed net in the same violation then meets
-  # it as a held wire in the next round. A held net released around a marker
-  # kept a cut spacing violation of its own on V5 through three rounds
-  set kept {}
-  set held_keys [dict create {*}[concat {*}[lmap name $held {list [eco_key $name] 1}]]]
-  foreach name $failing {
-    if {[dict exists $held_keys [eco_key $name]]} {
-      lappend kept $name
-    }
-  }
-  if {[llength $kept]} {
-    set original [lindex [eco_def_read $::env(RESULTS_DIR)/6_eco_before.def] 1]
-    foreach name $kept {
-      dict set entries [eco_key $name] [dict get $original [eco_key $name]]
-      utl::info FLW 1033 "held net $name left in a violation keeps its held wiring"
-    }
-    set failing [lmap name $failing {
-      if {$name in $kept} {
-        continue
-      }
-      set name
-    }]
-  }
   foreach name $failing {
     set key [eco_key $name]
     dict set entries $key [eco_def_unrouted [dict get $entries $key]]
@@ -414,12 +390,12 @@ proc eco_route_round {block again round drc_report held} {
   eco_def_write $path [list $head $entries [lindex $eco 2]]
   if {![llength $failing]} {
     file copy -force $report $drc_report
-    return [list {} $kept]
+    return {}
   }
   if {$round == 6} {
     utl::error FLW 976 "detailed routing ended with violations on [llength $failing] nets ($report)"
   }
-  return [list $failing $kept]
+  return $failing
 }
 
 # the exact shapes of a routed net from its wire and its DEF entry: the
@@ -921,68 +897,6 @@ proc eco_check_routing {block names report} {
   close $handle
   utl::info FLW 1030 "peak memory [expr {$peak / 1024}] MB after the router's checker"
   return [dict keys $markers]
-}
-
-# the signal nets other than clock nets with a wire shape within margin of
-# a marker's box
-proc eco_nets_near {block markers margin} {
-  set boxes [lmap marker $markers {
-    lassign [lindex $marker 3] left bottom right top
-    list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]
-  }]
-  if {![llength $boxes]} {
-    return {}
-  }
-  lassign [lindex $boxes 0] outer_left outer_bottom outer_right outer_top
-  foreach box $boxes {
-    lassign $box left bottom right top
-    set outer_left [expr {min($outer_left, $left)}]
-    set outer_bottom [expr {min($outer_bottom, $bottom)}]
-    set outer_right [expr {max($outer_right, $right)}]
-    set outer_top [expr {max($outer_top, $top)}]
-  }
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    $paths begin $wire
-    set near 0
-    while {!$near && [$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        set shape_left [$shape xMin]
-        set shape_bottom [$shape yMin]
-        set shape_right [$shape xMax]
-        set shape_top [$shape yMax]
-        if {$shape_left > $outer_right || $shape_right < $outer_left
-            || $shape_bottom > $outer_top || $shape_top < $outer_bottom} {
-          continue
-        }
-        foreach box $boxes {
-          lassign $box left bottom right top
-          if {$shape_left <= $right && $left <= $shape_right && $shape_bottom <= $top && $bottom <= $shape_top} {
-            set near 1
-            break
-          }
-        }
-        if {$near} {
-          break
-        }
-      }
-    }
-    if {$near} {
-      lappend nets [$net getName]
-    }
-  }
-  return $nets
 }
 
 # the signal nets in the markers; a marker on none of them stops the ECO
