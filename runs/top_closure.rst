@@ -562,3 +562,95 @@ cut its time, but that has not been tried. The piece and whole-window
 checks were not compared marker by marker on one box; the match with
 signoff's 19 markers is the evidence that nothing is lost at the pieces'
 edges.
+
+Corner spacing against held wires
+---------------------------------
+
+Every marker that the read-backs found in the last B0 run is a corner spacing
+marker between line ends on neighbouring tracks of M2 or M3, 18 nm apart and
+offset by 0 to 8 nm along the track. The technology LEF gives those layers
+18 nm of spacing and 20 nm between convex corners, and the scratch router
+keeps the first against the held special wires but not the second. Two
+ways around it were weighed and not taken:
+
+* Growing every held special wire by the 2 nm between the two rules. At the
+  36 nm pitch of M2 and M3 a wire on the next track lies exactly 18 nm from
+  a held wire, so every such wire would violate plain spacing to the grown
+  shape, and the router would lose the tracks beside every held wire.
+  No shape added to a held wire can catch a line end within 8.7 nm of the
+  corner without also catching a wire that runs past it on the next track.
+* Writing the held nets as ordinary nets with FIXED wiring. On a copy of
+  the sixth run's DEF with every other net FIXED and two nets to route,
+  the router took every net into track assignment (148,954 vertical wires,
+  against 292 in a B0 round with special wires), so it routes them all
+  anew. The probe was stopped there.
+
+The third way was tried: the read-back sent every signal net within 0.5 um
+of a marker, held or not, with the marker's own nets to the next round, so
+that the router would see every rule between the nets around the marker
+(clock nets left out). Measured on the sixth run's wiring, the first check's
+19 markers have 119 nets within 0.1 um, 494 within 0.5 um and 863 within
+1 um. A held net that a round left in a violation got its held wiring back.
+Each read-back after the first checked only the windows of the nets routed
+since the last check, which the state now names.
+
+The B0 ECO on the same copy of the sixth run as before, three threads
+(``make BUILD=build/eco_route4/flow NUM_CORES=3 ECO_ROUTED= top-b0``, from a
+copy of the repository)::
+
+    [INFO FLW-0980] 1130 nets routed again in 1 rounds, 0 of them held nets
+    [INFO FLW-1024] 19 markers of the router's checker around 1130 routed nets in 1 windows (242 found, 223 only at a tile's edge)
+    [INFO FLW-1030] peak memory 4691 MB after the router's checker
+    [INFO FLW-1032] 490 more nets within 0.5 um of the markers
+    [INFO FLW-1028] 526 nets in markers of the router's checker go to round 2
+    [INFO FLW-0979] 526 nets to route, 33270 held as special wires
+    [INFO FLW-0975] 9 detailed routing violations
+    [INFO FLW-0987] round 2 left 7 nets for the next
+    [INFO FLW-0975] 1 detailed routing violations
+    [INFO FLW-0987] round 3 left 1 nets for the next
+
+The first read-back found signoff's 19 markers again, in 9 minutes. Round 2
+routed the 526 nets in 20 min 40 s, with a peak of 12.3 GB, against 7 min for
+the 1,130 nets of round 1. The one net left after round 3 was net7103, a held
+net of the ring, with a cut spacing violation of its own on V5
+(``Lef58CutSpacingTable`` at 120.96 157.73 um). Rounds 4 to 6 routed it to
+the same violation, and round 6 stopped the ECO (FLW-976). The session of
+round 6 was run again by hand with net7103's held wiring given back, and the
+second read-back then stopped the ECO::
+
+    [INFO FLW-1033] held net net7103 left in a violation keeps its held wiring
+    [INFO FLW-0980] 1545 nets routed again in 6 rounds, 415 of them held nets
+    [INFO FLW-1031] 1 windows checked in 119 pieces
+    [INFO FLW-1031] 112 windows checked in 133 pieces
+    [INFO FLW-1024] 119 markers of the router's checker around 529 routed nets in 1 windows (473 found, 354 only at a tile's edge)
+    [ERROR FLW-1027] 119 markers of the router's checker left after the last round on 167 nets: ...
+
+Of the 119 markers, 97 are corner spacing markers (74 on M3, 23 on M2)
+between nets of rounds 2 to 6 and held wires, and the other 22 are shorts
+and spacing markers of net7103's held wiring, whose place rounds 2 to 6 had
+given to other nets. Releasing the neighbours multiplied the nets routed
+against held wires, and five times as many markers came back as went in.
+Giving a released net its wiring back is unsafe once others have been
+routed through its place. Both changes were taken back. The check of the
+fresh nets' windows stays, but the ring's long held nets joined their
+windows into one box of 119 pieces, so the second read-back took 16 minutes
+and saved nothing in this run. With only the marker's own nets in a round,
+as in the run before, the fresh windows are small, but that has not been
+run again.
+
+================================ ========================== ==========================
+B0 ECO, sixth run, three threads Marker nets only (before)  With the 0.5 um ring
+================================ ========================== ==========================
+markers at the first read-back   19                         19
+nets in round 2                  36                         526
+round 2 time                     .                          20 min 40 s, 12.3 GB
+markers at the second read-back  6                          119 (97 corner spacing)
+second read-back time            8 min 22 s to 9 min 40 s   16 min (fresh nets only)
+ECO result                       FLW-1027 after round 6     FLW-1027 after round 6
+================================ ========================== ==========================
+
+The B0 ECO has no routed result yet, so signoff was not run on it, and the
+corner spacing rule against held wires is still not kept in a round. Not
+tried: a tighter ring (0.1 um, 119 nets for the 19 markers), windows built
+from the routed wires' shapes rather than their boxes, and rounds of the
+marker nets alone with the check of the fresh nets' windows.
