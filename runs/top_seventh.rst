@@ -51,8 +51,29 @@ this reason.
 Flat skew. Lanes 0 and 1, on the west buffer of the lanes' clock branch,
 are clocked 19 and 32 ps later than lanes 2 and 3 (mean register arrival
 389.3, 402.4, 369.5 and 370.5 ps at SS), against 16 ps of spread in the
-sixth run with the same buffers at the same places. The branch is balanced
-as a whole on the placement estimate, not lane by lane on the routed wires.
+sixth run with the same buffers at the same places. The arrival at each
+lane's clock pin at SS, read on this run's databases after the tree
+(placement estimate), after global route and on the final SPEF:
+
+================= ============ ============ ============
+Pin               After tree   Global route Final
+================= ============ ============ ============
+lane_clock_west/Y 202.2 ps     208.8 ps     187.0 ps
+lane_clock_east/Y 201.2 ps     175.0 ps     163.4 ps
+u_lane0/core_clk  223.6 ps     224.9 ps     201.9 ps
+u_lane1/core_clk  223.1 ps     237.4 ps     212.2 ps
+u_lane2/core_clk  222.5 ps     190.9 ps     180.0 ps
+u_lane3/core_clk  222.0 ps     191.0 ps     180.8 ps
+================= ============ ============ ============
+
+The branch is balanced on the placement estimate, where the two halves are
+equal; the routed wires then differ by 24 to 32 ps. The west buffer stands
+at the north mouth of channel 1 and the root at that of channel 2, where the
+nets across the lanes come up, and the branch's nets, which carry no
+non-default rule, share M4 to M7 there with them; the east buffer stands at
+channel 3, which no such net uses. Balancing the branch lane by lane after
+global route, or moving its buffers off the channel mouths, is the next
+change; neither was run.
 
 Clock-pin slew. Eighteen registers of u_staging behind one leaf reach 91 ps
 at TT. The tree script is the sixth run's, on a placement that the new grid
