@@ -225,7 +225,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # lane branch: a buffer over the middle of the lanes' clock pins drives one
-# for each pair of lanes, tapped from the port's net ahead of the tree
+# for each pair of lanes, and that one a buffer over each lane's pin, tapped
+# from the port's net ahead of the tree. The root and pair buffers stand 12
+# um into the strip, since at the lanes' edge they sit at the mouths of the
+# channels that the nets across the lanes use, and in the seventh run the
+# routed wires of the two halves there came out 24 to 32 ps apart
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_net [[$block findBTerm core_clk] getNet]
@@ -263,13 +267,15 @@ proc add_buffer {block master name input_net x y} {
 set pins [lmap lane $lanes {pin_centre [$lane findITerm core_clk]}]
 set above [expr {[lindex $pins 0 1] + round(3 * $dbu)}]
 set middle [expr {([lindex $pins 1 0] + [lindex $pins 2 0]) / 2}]
-set root_net [add_buffer $block $buffer lane_clock_root $port_net $middle $above]
+set raised [expr {$above + round(12 * $dbu)}]
+set root_net [add_buffer $block $buffer lane_clock_root $port_net $middle $raised]
 foreach pair {{0 1} {2 3}} side {west east} {
   lassign $pair first second
   set x [expr {([lindex $pins $first 0] + [lindex $pins $second 0]) / 2}]
-  set net [add_buffer $block $buffer lane_clock_$side $root_net $x $above]
+  set net [add_buffer $block $buffer lane_clock_$side $root_net $x $raised]
   foreach index $pair {
-    [[lindex $lanes $index] findITerm core_clk] connect $net
+    set lane_net [add_buffer $block $buffer lane_clock_$index $net [lindex $pins $index 0] $above]
+    [[lindex $lanes $index] findITerm core_clk] connect $lane_net
   }
 }
 estimate_parasitics -placement
