@@ -71,9 +71,26 @@ equal; the routed wires then differ by 24 to 32 ps. The west buffer stands
 at the north mouth of channel 1 and the root at that of channel 2, where the
 nets across the lanes come up, and the branch's nets, which carry no
 non-default rule, share M4 to M7 there with them; the east buffer stands at
-channel 3, which no such net uses. Balancing the branch lane by lane after
-global route, or moving its buffers off the channel mouths, is the next
-change; neither was run.
+channel 3, which no such net uses.
+
+The branch now has a buffer over each lane's clock pin, fed by the pair
+buffers, and the root and pair buffers stand 12 um into the strip, off the
+channel mouths (flow/are_top/cts.tcl). Judged on the seventh run's
+placement from the tree to global route (flow variant c8), the four lanes'
+clock pins came within 6.8 ps of each other, against 46.5 ps, and the
+balancing loop needed no buffer:
+
+================= ============ ============
+Pin, SS           After tree   Global route
+================= ============ ============
+u_lane0/core_clk  229.8 ps     191.5 ps
+u_lane1/core_clk  229.2 ps     188.9 ps
+u_lane2/core_clk  228.9 ps     195.7 ps
+u_lane3/core_clk  228.2 ps     195.2 ps
+================= ============ ============
+
+The eighth run takes this change from the tree on. The clock-pin slew at
+the leaf over the west register files is not changed by it.
 
 Clock-pin slew. Eighteen registers of u_staging behind one leaf reach 91 ps
 at TT. The tree script is the sixth run's, on a placement that the new grid
