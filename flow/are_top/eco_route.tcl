@@ -7,12 +7,15 @@ source $::env(RESULTS_DIR)/6_eco_groute.tcl
 if {![info exists fresh]} {
   set fresh $rerouted
 }
+if {![info exists obstructions]} {
+  set obstructions {}
+}
 
 # the state for the next session; a held net that is routed again is named
-# and counted with the routed nets, and fresh names the nets routed since
-# the last check
+# and counted with the routed nets, fresh names the nets routed since the
+# last check, and obstructions the boxes blocked in later rounds
 proc eco_write_state {again next fresh} {
-  global changes fillers rerouted held_again
+  global changes fillers rerouted held_again obstructions
   foreach name $again {
     if {$name ni $rerouted} {
       utl::info FLW 1029 "held net $name routed again"
@@ -28,6 +31,7 @@ proc eco_write_state {again next fresh} {
   puts $handle [list set rerouted $rerouted]
   puts $handle [list set held_again $held_again]
   puts $handle [list set fresh $fresh]
+  puts $handle [list set obstructions $obstructions]
   close $handle
 }
 
@@ -40,7 +44,7 @@ if {[llength $touched]} {
   }
   read_def $::env(RESULTS_DIR)/6_eco_groute.def
   set block [ord::get_db_block]
-  set again [eco_route_round $block $touched $round $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  set again [eco_route_round $block $touched $round $::env(REPORTS_DIR)/6_eco_drc.rpt $obstructions]
   eco_write_state $again [expr {$round + 1}] [lsort -unique [concat $fresh $touched]]
   if {[llength $again]} {
     utl::info FLW 987 "round $round left [llength $again] nets for the next"
@@ -64,9 +68,15 @@ if {[llength $touched]} {
   # every other wire is as it was then
   set markers [eco_check_routing $block $fresh $::env(REPORTS_DIR)/6_eco_check_$round.rpt]
 
-  # markers of the router's checker send their nets, held or not, to one
-  # more round with their wires destroyed
-  set again [eco_marker_nets $block $markers]
+  # markers of the router's checker send their nets to one more round with
+  # their wires destroyed, and a corner spacing marker against a held wire
+  # sends only the routed net, with an obstruction over the marker
+  lassign [eco_marker_obstructions $block $markers $rerouted] again added
+  if {[llength $added]} {
+    set obstructions [lsort -unique [concat $obstructions $added]]
+    utl::info FLW 1036 "[llength $added] obstructions over corner spacing markers added,\
+      [llength $obstructions] in all"
+  }
   if {[llength $again]} {
     if {$round > 6} {
       utl::error FLW 1027 "[llength $markers] markers of the router's checker left after the last round\

@@ -350,6 +350,7 @@ proc eco_global_route {block before name fillers} {
   puts $handle [list set rerouted $touched]
   puts $handle [list set held_again {}]
   puts $handle [list set fresh $touched]
+  puts $handle [list set obstructions {}]
   close $handle
 }
 
@@ -360,12 +361,12 @@ proc eco_global_route {block before name fillers} {
 # of the scratch DEF replace theirs in the ECO's DEF, and every net in the
 # violations left, held or not, loses its wire there and is routed in the
 # next round. Returns those nets, none when the route is clean
-proc eco_route_round {block again round drc_report} {
+proc eco_route_round {block again round drc_report {obstructions {}}} {
   set path $::env(RESULTS_DIR)/6_eco_groute.def
   set eco [eco_def_read $path]
   set report [file rootname $drc_report]_$round.rpt
   set scratch $::env(RESULTS_DIR)/6_eco_scratch_$round.def
-  set failing [eco_detailed_route $block $again $report [lindex $eco 1]]
+  set failing [eco_detailed_route $block $again $report [lindex $eco 1] $obstructions]
   write_def $scratch
 
   lassign [eco_def_read $scratch] scratch_head routed
@@ -441,7 +442,7 @@ proc eco_special_wire {net entry} {
 # marked special, which the router leaves alone, and its wire is replaced by
 # special wires of the same shapes. Returns the signal nets in the
 # violations left
-proc eco_detailed_route {block names report entries} {
+proc eco_detailed_route {block names report entries {obstructions {}}} {
   set again [dict create {*}[concat {*}[lmap name $names {list [eco_key $name] 1}]]]
   set nets [dict create]
   set held 0
@@ -468,6 +469,20 @@ proc eco_detailed_route {block names report entries} {
   # a database read from a DEF has no routing layers, and a net of the first
   # trial took M8
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+  # obstructions over earlier corner spacing markers, in this session only
+  set tech [ord::get_db_tech]
+  set blocked {}
+  foreach item $obstructions {
+    lassign $item layer left bottom right top
+    if {[eco_near_pins $block $names $layer [list $left $bottom $right $top]]} {
+      continue
+    }
+    lappend blocked [odb::dbObstruction_create $block [$tech findLayer $layer] $left $bottom $right $top]
+  }
+  if {[llength $obstructions]} {
+    utl::info FLW 1034 "[llength $blocked] of [llength $obstructions] obstructions over corner spacing markers"
+  }
   set arguments [list -output_drc $report -verbose 1 -droute_end_iter 3]
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments OR_SEED -or_seed 1
@@ -476,6 +491,9 @@ proc eco_detailed_route {block names report entries} {
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   detailed_route {*}$arguments
+  foreach obstruction $blocked {
+    odb::dbObstruction_destroy $obstruction
+  }
 
   set handle [open $report]
   set text [read $handle]
@@ -929,4 +947,166 @@ proc eco_marker_nets {block markers} {
     }
   }
   return $nets
+}
+
+# whether a box on a layer comes within a spacing and a pitch of M2 and M3
+# (54 nm) of a pin of the named nets on that layer or next to it, where the
+# router drops its vias
+proc eco_near_pins {block names layer box} {
+  set reach [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
+  set level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
+  lassign $box left bottom right top
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set pin_layer [$shape getTechLayer]
+          if {$pin_layer ne "NULL" && abs([$pin_layer getRoutingLevel] - $level) <= 1} {
+            lappend pins [$iterm getBBox]
+            break
+          }
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+          if {abs([[$shape getTechLayer] getRoutingLevel] - $level) <= 1} {
+            lappend pins $shape
+          }
+        }
+      }
+    }
+    foreach pin $pins {
+      if {[$pin xMin] - $reach < $right && $left < [$pin xMax] + $reach
+          && [$pin yMin] - $reach < $top && $bottom < [$pin yMax] + $reach} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# the held wire's shape on a layer whose edge faces a marker's gap across
+# the track, as its side (1 above or right of the gap, -1 below or left)
+# and its width, or 0 0 if none of the named nets has one there
+proc eco_held_edge {block names layer box vertical} {
+  lassign $box left bottom right top
+  if {$vertical} {
+    lassign [list $left $right $bottom $top] low high start end
+  } else {
+    lassign [list $bottom $top $left $right] low high start end
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set shapes {}
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} {
+          if {[[$shape getTechLayer] getName] eq $layer} {
+            lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+          continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set origin [$via getBBox]
+        foreach via_box [$via getBoxes] {
+          if {[$via_box getTechLayer] ne "NULL" && [[$via_box getTechLayer] getName] eq $layer} {
+            set offset_x [expr {[$shape xMin] - [$origin xMin]}]
+            set offset_y [expr {[$shape yMin] - [$origin yMin]}]
+            lappend shapes [list [expr {[$via_box xMin] + $offset_x}] [expr {[$via_box yMin] + $offset_y}] \
+              [expr {[$via_box xMax] + $offset_x}] [expr {[$via_box yMax] + $offset_y}]]
+          }
+        }
+      }
+    }
+    foreach shape $shapes {
+      lassign $shape shape_left shape_bottom shape_right shape_top
+      if {$vertical} {
+        lassign [list $shape_left $shape_right $shape_bottom $shape_top] shape_low shape_high shape_start shape_end
+      } else {
+        lassign [list $shape_bottom $shape_top $shape_left $shape_right] shape_low shape_high shape_start shape_end
+      }
+      if {$shape_start > $end + 10 || $shape_end < $start - 10} {
+        continue
+      }
+      if {abs($shape_low - $high) <= 1} {
+        return [list 1 [expr {$shape_high - $shape_low}]]
+      }
+      if {abs($shape_high - $low) <= 1} {
+        return [list -1 [expr {$shape_high - $shape_low}]]
+      }
+    }
+  }
+  return {0 0}
+}
+
+# the nets to route again for the markers, and the obstructions that they
+# add. A corner spacing marker with a routed net in it sends only that net,
+# and its gap, the held wire's end beside it and the gap beyond, grown by
+# 4 nm, become an obstruction on its layer in the scratch sessions of later
+# rounds. The router keeps plain spacing to it, which keeps the routed line
+# end off both corners of the held wire, and the held wire stays as it is.
+# The router has no setting that applies the 20 nm corner rule of M2 and M3
+# to special or fixed shapes (drt::step_dr only weighs the rules it checks),
+# and growing every held wire by the 2 nm between the rules would close the
+# track beside it. Other markers, and those whose obstruction would come
+# near a pin of their routed nets, send every signal net in them
+proc eco_marker_obstructions {block markers rerouted} {
+  set routed [dict create {*}[concat {*}[lmap name $rerouted {list [eco_key $name] 1}]]]
+  set tech [ord::get_db_tech]
+  set scale [$block getDbUnitsPerMicron]
+  set margin [expr {round(0.004 * $scale)}]
+  set again {}
+  set obstructions {}
+  foreach marker $markers {
+    lassign $marker type sources layer box
+    set nets [eco_marker_nets $block [list $marker]]
+    set own {}
+    set held {}
+    foreach name $nets {
+      if {[dict exists $routed [eco_key $name]]} {
+        lappend own $name
+      } else {
+        lappend held $name
+      }
+    }
+    set vertical [expr {[[$tech findLayer $layer] getDirection] eq "VERTICAL"}]
+    lassign [eco_held_edge $block $held $layer $box $vertical] side width
+    lassign $box left bottom right top
+    set gap [expr {$vertical ? $right - $left : $top - $bottom}]
+    set beyond [expr {$side == 0 ? 0 : $width + $gap}]
+    set grown [list [expr {$left - $margin - ($vertical && $side < 0 ? $beyond : 0)}] \
+      [expr {$bottom - $margin - (!$vertical && $side < 0 ? $beyond : 0)}] \
+      [expr {$right + $margin + ($vertical && $side > 0 ? $beyond : 0)}] \
+      [expr {$top + $margin + (!$vertical && $side > 0 ? $beyond : 0)}]]
+    if {$type eq "Corner Spacing" && [llength $own] && ![eco_near_pins $block $own $layer $grown]} {
+      lappend obstructions [list $layer {*}$grown]
+      set nets $own
+    } else {
+      utl::info FLW 1035 "$type on $layer at $box sends every net in it: $nets"
+    }
+    foreach name $nets {
+      if {$name ni $again} {
+        lappend again $name
+      }
+    }
+  }
+  return [list $again $obstructions]
 }
