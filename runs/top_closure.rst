@@ -654,3 +654,101 @@ corner spacing rule against held wires is still not kept in a round. Not
 tried: a tighter ring (0.1 um, 119 nets for the 19 markers), windows built
 from the routed wires' shapes rather than their boxes, and rounds of the
 marker nets alone with the check of the fresh nets' windows.
+
+Obstructions over corner spacing markers
+----------------------------------------
+
+On the seventh run the A0 ECO routed its 58 touched nets clean in the first
+round, and the read-back's checker then found 18 Corner_Spacing markers, 13
+on M3 and 5 on M2. In each one the line end of a routed wire lies 18 nm
+beside the line end of a held wire on the next track, offset 0 to 8 nm
+along it. Sending both nets of every marker to the next round left 9, 4, 2
+and 2 markers after the later rounds, and the ECO stopped with FLW-1027.
+
+The router has no setting that applies the corner rule to special or fixed
+shapes (the options that ``help detailed_route`` lists set passes, layers
+and pin access, not rules), so the rule is now brought to it as plain
+spacing. A corner spacing marker with a routed net in it sends only that
+net to the next round. An obstruction on the marker's layer covers the gap,
+the held wire's end beside it and the gap beyond that end, grown by 4 nm,
+in the scratch session of every later round. The router keeps 18 nm from
+the obstruction, so the routed line end moves clear of both corners of the
+held wire, and the held wire stays as it is. Obstructions are made after
+the scratch session has read the ECO's DEF and are destroyed before it
+writes its own, so neither the ECO's database nor its DEF contains them
+(the final DEF's blockages are the routed run's). A marker whose
+obstruction would come within 54 nm of a pin of its routed nets on the
+marker's layer or the layers next to it, and every marker of another kind,
+still sends every signal net in it, held or not.
+
+A first version blocked the gap alone. Round 2 routed clean, but the second
+read-back found 9 markers, three of them with the same held wires, whose
+routed nets had moved to the track beyond the held wire's end and met its
+other corner. The other six lay around u_clipped_out/net8363, a held net
+routed again because its marker's routed net had a pin 36 nm away, on M1
+under an M3 marker. That run was stopped in round 3. The version kept
+blocks the gap beyond the held end as well, and looks only at pins on the
+marker's layer and the layers next to it.
+
+The A0 ECO on a copy of the seventh run's routed database, six threads
+(``make BUILD=build/eco_route5/flow NUM_CORES=6 ECO_ROUTED= top-eco``)::
+
+    [INFO FLW-0974] 58 nets to route again
+    [INFO FLW-0975] 0 detailed routing violations
+    [INFO FLW-1024] 18 markers of the router's checker around 58 routed nets in 5 windows (198 found, 180 only at a tile's edge)
+    [INFO FLW-1035] Corner Spacing on M2 at 256276 163476 256279 163494 sends every net in it: u_clipped_out/_00667_ u_clipped_out/net14971
+    [INFO FLW-1036] 12 obstructions over corner spacing markers added, 12 in all
+    [INFO FLW-1028] 16 nets in markers of the router's checker go to round 2
+    [INFO FLW-1034] 12 of 12 obstructions over corner spacing markers
+    [INFO FLW-0975] 0 detailed routing violations
+    [INFO FLW-0980] 64 nets routed again in 2 rounds, 6 of them held nets
+    [INFO FLW-1024] 0 markers of the router's checker around 16 routed nets in 4 windows (167 found, 167 only at a tile's edge)
+    [INFO FLW-1017] 33788 held nets and the supply nets' wiring as in .../a0/6_eco_before.def, 64 routed nets as in .../a0/6_eco_groute.def
+
+Six markers sent their held nets as before: the five on M2, each within
+28 nm of a routed net's pin, and one on M3 near net14976's pins. None of
+the six held nets met a new marker. The ECO added 29 cells, 9 of them slew buffers.
+It took 26 min 13 s in all: the ECO session 1 min 37 s, round 1 5 min 7 s,
+the first read-back 6 min 2 s, round 2 4 min 6 s, the second read-back with
+the held-net check 5 min 10 s, the final report 3 min 56 s and the GDS 15 s.
+The read-backs peaked at 4.8 and 4.9 GB.
+
+signoff on the result (``signoff run signoff/are_top.toml --only
+routing,lvs,timing,electrical,equiv -D results=build/eco_route5/flow/results/asap7/are_top/a0
+--out build/signoff/eco_route5 -j 6``, 5 min 14 s)::
+
+    PASS  equiv        6 of 6 items passed, 62 s
+    FAIL  electrical   13 of 14 items passed, 67 s
+            fail pending/*: nothing fails under the pending row are_top:electrical: remove the row
+    PASS  slack        39 of 39 items passed, 69 s
+    PASS  lvs          7 of 7 items passed, 236 s
+    OPEN  clocks       14 of 16 items passed, 299 s
+    PASS  routing      6 of 6 items passed, 313 s
+    figures: wire_length_um=5.3284e+05 period_ns=1.25 setup_slack_ns=0.01741 hold_slack_ns=0.004363 ...
+
+Parasitics, corners, exceptions, constrained and sdc passed. Clocks stays
+open on its pending row, the clock-pin slew of 91.0 ps at TT at 18
+registers, which the ECO does not touch.
+
+=========================== ============================ ==============================
+Check                       Seventh run                  A0 ECO with obstructions
+=========================== ============================ ==============================
+setup, func, SS             +19.6 ps                     +17.4 ps
+hold, func, SS and FF       +16.0, +1.4 ps               +16.1, +4.4 ps
+slew over 320 ps, SS        4 pins, 392.5 ps             none, worst 301.8 ps
+clock-pin slew, TT          91.0 ps, 18 pins over        91.0 ps, 18 pins over
+routing check               pass                         pass
+LVS, equivalence            pass                         pass
+markers after each round    .                            18, 0
+nets routed again           .                            64 of 33,852
+held nets routed again      .                            6
+held nets unchanged         .                            33,788
+=========================== ============================ ==============================
+
+Not run on this result: signoff's drc, placement, grid and the rest of its
+groups, the gate-level simulation and the flat timing scripts, so the flat
+hold at scan_in[15] is not known here. The B0 ECO has not run with the
+obstructions. The 4 nm margin and the 54 nm reach around pins were not
+varied, and whether an obstruction nearer a pin would still leave the
+router an access point was not tried. A marker whose held wire end is not
+found next to its gap gets an obstruction over the gap alone.

@@ -1064,10 +1064,10 @@ proc eco_held_edge {block names layer box vertical} {
 # rounds. The router keeps plain spacing to it, which keeps the routed line
 # end off both corners of the held wire, and the held wire stays as it is.
 # The router has no setting that applies the 20 nm corner rule of M2 and M3
-# to special or fixed shapes (drt::step_dr only weighs the rules it checks),
-# and growing every held wire by the 2 nm between the rules would close the
-# track beside it. Other markers, and those whose obstruction would come
-# near a pin of their routed nets, send every signal net in them
+# to special or fixed shapes (its options set passes, layers and pin
+# access), and growing every held wire by the 2 nm between the rules would
+# close the track beside it. Other markers, and those whose obstruction
+# would come near a pin of their routed nets, send every signal net in them
 proc eco_marker_obstructions {block markers rerouted} {
   set routed [dict create {*}[concat {*}[lmap name $rerouted {list [eco_key $name] 1}]]]
   set tech [ord::get_db_tech]
