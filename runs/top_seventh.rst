@@ -97,13 +97,36 @@ at TT. The tree script is the sixth run's, on a placement that the new grid
 changed; which driver is short was not traced in this run.
 
 The A0 ECO (``make top-eco``) on this run found no setup or hold miss in its
-own extraction, added 9 slew buffers and 8 hold buffers, and routed the 58
-nets it touched clean in its first round. The router's checker after the
-read-back then found 18 corner-spacing markers against held wires; the
-markers fell to 9, 4, 2 and 2 over the next rounds, and the ECO stopped
-after its sixth round with FLW-1027 on 2 markers and 4 nets. A second
-attempt with the hold repair at zero margin (9 slew buffers, 18 nets) left
-13 markers after its first round and stopped in the next on a script
-change made meanwhile, and was not repeated, since the flat hold miss needs
-the margin. No ECO layout of this run exists, so the A0 figures above are
-the flow's own layout's.
+own extraction, added 9 slew buffers and 20 hold buffers (5 ps of margin),
+and routed the 58 nets it touched clean in its first round. The router's
+checker after the read-back then found 18 corner-spacing markers against
+held wires; without obstructions the markers fell to 9, 4, 2 and 2 over the
+next rounds and the ECO stopped after its sixth round (FLW-1027). With an
+obstruction over each marker's gap and the held wire's end in the scratch
+session of later rounds (commit 3b5114b; run record Top closure), the ECO
+ended with no marker after its second round, 64 nets routed again (6 of
+them held nets near pins) and 33,788 held nets unchanged, in 26 minutes on
+six threads in a copy of the build folder. This is the A0 top.
+
+signoff's whole run on it (``signoff run signoff/are_top.toml -D
+results=...``) and the own scripts:
+
+=========================== ============================ ============================================
+Check                       Seventh run                  After the A0 ECO
+=========================== ============================ ============================================
+setup, func, SS             +19.6 ps                     +17.4 ps
+hold, SS and FF             +16.0, +1.4 ps               +16.1, +4.4 ps
+slew over 320 ps, SS        4 pins, 392.5 ps             none (301.8 ps at most)
+clock-pin slew, TT          91.0 ps, 18 pins             91.0 ps, 18 pins
+IR drop, gatesim, LVS,      pass                         pass
+routing, equiv
+flat hold, FF               -1.45 ps                     -0.46 ps (same endpoint)
+flat skew, SS and FF        111.4 ps, 93.5 ps            111.1 ps, 93.4 ps
+SLVT share, utilization     0.58%, 52.46%                0.58%, 52.47%
+=========================== ============================ ============================================
+
+The B0 ECO on this A0 (run by hand with make's commands in a copy of the
+build folder, eight threads) placed the 258 transmit pins, added 3 cells and
+moved 852 (855 changed of 1,500), and routed its 1,115 nets in one round;
+the checker found 22 corner-spacing markers, and two more rounds with
+obstructions left none (1,118 nets routed, 3 of them held nets).
