@@ -1234,14 +1234,16 @@ The ECO (``flow/are_top/eco_b0.tcl``, ``make top-b0``) works in this order.
 4. It stops if more than 1,500 top cells were added, resized or moved. It
    routes again the nets whose pins changed, and then, in further rounds,
    only the nets left in detailed-routing violations or in the markers of
-   the router's checker after the read-back. Every other wire stays as A0
-   has it.
+   the router's checker after the read-back. A corner-spacing marker
+   between a routed and a held wire sends only the routed net back, with an
+   obstruction over the gap and the held wire's end for the later rounds,
+   because the router keeps plain spacing to held wires but not the corner
+   rule. Every other wire stays as A0 has it.
 
-On the sixth routed top the placement rule moved 373 of the 870 changed
-cells, and the router left no violation on the 1,130 nets after the first
-round. signoff's routing check still found 19 corner-spacing markers
-between routed and held nets in that run, which had no checker after the
-read-back (run record Top B0 ECO).
+On the seventh routed top, after its A0 ECO, the B0 ECO changed 855 cells
+(3 added, 852 moved) and routed its 1,115 nets in one round; the checker
+found 22 corner-spacing markers, and two more rounds left none (run record
+Top seventh run).
 
 The 401 ps inside carry the registers' clock-to-output and the wire to the
 pin. The transmit registers are clocked up to about 80 ps after the mean
