@@ -257,26 +257,24 @@ Variables
      - Default
      - Use
    * - ``HANDOFF_A0_RESULTS``
-     - ``build/flow/results/asap7/are_top/base``
+     - ``build/flow/results/asap7/are_top/a0``
      - folder with A0's ``6_final.odb``, ``6_final.v`` and ``6_final.gds``
    * - ``HANDOFF_B0_RESULTS``
-     - none
+     - ``build/flow/results/asap7/are_top/b0``
      - the same for B0
    * - ``HANDOFF_A0_SIGNOFF``, ``HANDOFF_B0_SIGNOFF``
      - ``signoff/are_top.toml``, ``signoff/are_top_b0.toml``
      - configuration whose modes give the SDC views, read with its
        ``results`` set to the revision's folder
    * - ``HANDOFF_A0_MODEL_SDC``, ``HANDOFF_B0_MODEL_SDC``
-     - ``constraints/are_top.sdc``, none
+     - ``constraints/are_top.sdc``, B0's copy in its results folder
      - constraints that the timing models are written from
    * - ``HANDOFF_LANE``
      - ``build/flow/results/asap7/are_lane/base``
      - the lane's netlist, parasitics, abstract and timing views
 
-``make handoff-A0`` and ``make handoff-B0`` build one revision each. Until
-``HANDOFF_B0_RESULTS`` and ``HANDOFF_B0_MODEL_SDC`` are given,
-``make handoff-B0``, and with it ``make handoff``, stops with a message that
-names them.
+``make handoff-A0`` and ``make handoff-B0`` build one revision each, from
+the results of ``make top-eco`` and ``make top-b0``.
 
 Reading the views back
 ----------------------
@@ -323,42 +321,51 @@ model replaced by the slow one, a model without ltx_credit, one net left out
 of the SPEF, a reference pin that the netlist does not hold, and a shape
 outside the outline in the GDS.
 
-So far the views have been built and read back on the third routed top alone
-(run record Top first signoff, Third run), from a kept copy of its results.
-Neither A0's final views nor B0's have been built. The third run's reads
-gave:
+The views in use were built and read back from the seventh routed top
+after its A0 ECO and from the B0 ECO on it (run record Top seventh run),
+each from a kept copy of its results named by the variables above. The
+reads gave:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 14 43 43
 
    * - View
-     - Result
+     - A0
+     - B0
    * - LEF
      - 414.72 x 207.36 um, 1,332 pins, each of the 1,330 signal pins on its
-       port's shapes, VDD on 20 and VSS on 21 straps
+       port's shapes, VDD on 51 and VSS on 52 shapes
+     - the same outline, pins and supply shapes; the link transmit pins on
+       M7 on the north edge
    * - Liberty
-     - all 1,330 ports in every model; every interface has setup paths at
-       every corner; worst output setup slack 334.3, 519.7 and 628.3 ps at
-       SS, TT and FF; 34 ports without an arc (scan_mode, which the
+     - all ports in every model; every interface has setup paths at every
+       corner; worst output setup slack 472.5, 682.3 and 789.9 ps at SS,
+       TT and FF; 34 ports without an arc (scan_mode, which the
        constraints hold, ahb_htrans[0], sc_in_data[63:48] and
        sc_out_data[63:48])
+     - the same ports and ports without an arc; worst output setup slack
+       473.6, 679.6 and 789.1 ps
    * - SPEF
-     - 36,199 nets at the top and 30,356 in the lane, no driver of a load
+     - 33,852 nets at the top and 30,356 in the lane, no driver of a load
+       without parasitics, no warning
+     - 33,855 nets at the top, the lane's as for A0, no driver of a load
        without parasitics, no warning
    * - SDC
-     - func at SS: setup +2.9 ps, hold +4.2 ps; at TT +104.2 and +0.7 ps; at
-       FF +164.8 and -10.1 ps. Shift at SS reads without a warning and
+     - func at SS: setup +16.7 ps, hold +16.1 ps; at TT +171.0 and +9.9 ps;
+       at FF +257.9 and +4.4 ps. Shift at SS reads without a warning and
        leaves 6,144 endpoints unconstrained (see below).
+     - func at SS: setup +21.7 ps, hold +15.3 ps; at TT +148.9 and +8.8
+       ps; at FF +195.2 and +4.9 ps. Shift as for A0.
    * - GDS
-     - top cell ``are_top``, box (0, 0) to (414.72, 207.36) um, 138 cells,
+     - top cell ``are_top``, box (0, 0) to (414.72, 207.36) um, 146 cells,
        ``are_lane`` placed four times
+     - the same
 
-The func figures agree with signoff's on the same layout (+2.4 and +4.2 ps at
-SS, +105.0 and -0.3 ps at TT, +165.4 and -9.5 ps at FF) within 1 ps. The
-difference is the reference pin of the port budgets, which signoff chooses
-for each corner alone. The hold miss at FF is the run's own, on the link
-capture registers.
+The func figures agree with signoff's on the same layouts within 1 ps (A0:
++17.4 and +16.1 ps at SS, +171.6 and +9.9 ps at TT, +258.6 and +4.4 ps at
+FF). The difference is the reference pin of the port budgets, which signoff
+chooses for each corner alone.
 
 Every delay in the models and every slack above rests on the kit's
 typical-only views of ``fakeram_256x128`` (inside the lane's views) and
