@@ -130,3 +130,35 @@ build folder, eight threads) placed the 258 transmit pins, added 3 cells and
 moved 852 (855 changed of 1,500), and routed its 1,115 nets in one round;
 the checker found 22 corner-spacing markers, and two more rounds with
 obstructions left none (1,118 nets routed, 3 of them held nets).
+
+signoff's whole run of B0 (``signoff run signoff/are_top_b0.toml -D
+results=... -D a0=...``, six threads, 40 minutes) passed every check but
+clocks, on the clock-pin slew that B0 inherits from A0's frozen tree, and
+record, as no whole B0 run has been recorded with ``--record``. Its frozen
+check, which compares B0's database with A0's::
+
+    PASS  frozen       4 of 4 items passed, 96 s
+      logic       0 changes
+      ports       0 changes
+      clock_tree  0 changes
+      outline     0 changes
+    cells_added 3, cells_removed 0, cells_resized 0, cells_moved 852, nets_rerouted 1118
+
+============================== ============== ==============
+Figure                         A0 after ECO   B0
+============================== ============== ==============
+setup, func, SS, TT, FF        +17.4, +171.6, +20.7, +148.6,
+                               +258.6 ps      +194.9 ps
+hold, func, SS, TT, FF         +16.1, +9.9,   +15.3, +8.8,
+                               +4.4 ps        +4.9 ps
+flat hold, FF                  -0.46 ps       +1.36 ps
+flat skew, SS                  111.1 ps       109.2 ps
+clock skew, port skew          86.6, 50.2 ps  87.3, 49.5 ps
+IR drop, DRC, LVS, routing     pass           pass
+placed top cells               32,640         32,643
+============================== ============== ==============
+
+The hand-off views of both were built and read back (``make handoff-A0``
+and ``make handoff-B0`` with the results folders named, Integration notes,
+Hand-off views). The layout pictures are runs/top_route.png (the seventh
+run before its ECO, which added 29 cells) and runs/top_b0_route.png.

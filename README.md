@@ -20,30 +20,32 @@ repeaters stand at mid-height.
 
 The design is not signed off. RTL freeze is declared (Specification, RTL
 freeze), with RESCALE_MULS = 1 and the frozen outline. The lane's whole
-signoff run gives SIGNOFF PASS. The top's seventh routed run, the first with
-the denser grid and the centred bump plan, passes setup, hold, IR drop,
-equivalence, gate-level simulation, DRC and LVS in signoff, and leaves open
-slew at four pins, clock-pin slew at 18 registers, and, in the project's
-flat scripts, hold at one lane scan input and skew across the lanes. The
-hold ECO that repairs the first and third does not finish on this run, and
-B0 is not built on it. Each open item is in `signoff/pending`.
+signoff run gives SIGNOFF PASS. The A0 top is the seventh routed run, the
+first with the denser grid and the centred bump plan, after its slew and
+hold ECO: it passes setup, hold, slew, IR drop, equivalence, gate-level
+simulation, DRC, LVS and routing in signoff, and leaves open clock-pin slew
+at 18 registers and, in the project's flat scripts, hold at one lane scan
+input (-0.46 ps) and skew across the lanes (111.1 ps). B0, built on it by
+its ECO with 855 changed cells, passes every signoff check but the same
+clock-pin slew, which its frozen tree inherits, and the record of a whole
+run; its flat hold passes. Each open item is in `signoff/pending`.
 
 | Target | Required | are_lane | are_top (A0) | B0 | Where measured |
 |---|---|---|---|---|---|
 | core clock | 1.25 ns | 1.25 ns | 1.25 ns | 1.25 ns | constraints/ |
-| setup at SS with OCV | >= 0 | +97.4 ps | +19.6 ps; +19.6 ps flat | not built | signoff slack; flat timing script |
-| hold at SS and FF | >= 0 | +22.9 ps, +4.9 ps | +16.0 ps, +1.4 ps; flat -1.45 ps at FF at one lane scan input | not built | signoff slack; flat timing script |
-| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 201 ps mean, 35 ps | 362 ps mean, 86.7 ps | not built | signoff clocks |
-| port-register skew | <= 62.5 ps | pass | 50.4 ps | not built | signoff clocks |
-| clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 422.5 ps at most; 111.4 ps at SS, 93.5 ps at FF | not built | flat clock script |
-| clock-pin slew at typical | <= 60 ps | 20.4 ps | 91.0 ps at 18 of 7,110 pins | not built | signoff clocks |
-| signal slew | <= 320 ps | pass | 392.5 ps at 4 pins | not built | signoff electrical |
-| SLVT share | <= 28% | 0.51% | 0.85%; 0.58% for all levels | not built | flat SLVT script |
-| static IR drop | 1.0% lane, 2.0% top | 0.41% | 0.89% VDD, 0.95% VSS | not built | signoff ir |
-| DRC, LVS | clean | 0, clean | 0, clean | not built | signoff drc, lvs |
-| placed cells | about 126,000 in all | 29,944 | 32,611; 152,387 for all levels | not built | signoff placement; flat SLVT script |
-| utilization | lanes start at 54%; 52% flat at RTL freeze | 54% at the trial floorplan, 72.9% at the frozen outline | 52.46% flat | | run record Lane at the frozen outline; flat utilization script |
-| scan shift, reset to known outputs | every chain, every control output | | 39 chains; 8 outputs | not built | own gate-level scripts |
+| setup at SS with OCV | >= 0 | +97.4 ps | +17.4 ps; +17.4 ps flat | +20.7 ps; +20.7 ps flat | signoff slack; flat timing script |
+| hold at SS and FF | >= 0 | +22.9 ps, +4.9 ps | +16.1 ps, +4.4 ps; flat -0.46 ps at FF at one lane scan input | +15.3 ps, +4.9 ps; +1.36 ps flat at FF | signoff slack; flat timing script |
+| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 201 ps mean, 35 ps | 362 ps mean, 86.7 ps | 364 ps mean, 87.3 ps | signoff clocks |
+| port-register skew | <= 62.5 ps | pass | 50.4 ps | 49.5 ps | signoff clocks |
+| clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 422.5 ps at most; 111.1 ps at SS, 93.4 ps at FF | 422.8 ps at most; 109.2 ps at SS, 92.4 ps at FF | flat clock script |
+| clock-pin slew at typical | <= 60 ps | 20.4 ps | 91.0 ps at 18 of 7,110 pins | 91.0 ps at 18 pins (A0's tree, frozen) | signoff clocks |
+| signal slew | <= 320 ps | pass | 301.8 ps at most | pass | signoff electrical |
+| SLVT share | <= 28% | 0.51% | 0.85%; 0.58% for all levels | 0.58% for all levels | flat SLVT script |
+| static IR drop | 1.0% lane, 2.0% top | 0.41% | 0.89% VDD, 0.95% VSS | 0.95% | signoff ir |
+| DRC, LVS | clean | 0, clean | 0, clean | 0, clean | signoff drc, lvs |
+| placed cells | about 126,000 in all | 29,944 | 32,640; 152,416 for all levels | 855 changed of 1,500 | signoff placement; flat SLVT script |
+| utilization | lanes start at 54%; 52% flat at RTL freeze | 54% at the trial floorplan, 72.9% at the frozen outline | 52.47% flat | | run record Lane at the frozen outline; flat utilization script |
+| scan shift, reset to known outputs | every chain, every control output | | 39 chains; 8 outputs | 39 chains; 8 outputs | own gate-level scripts |
 | RESCALE_MULS | 1 to 4 | 1, nearest 126,000 by the count | | | run record Trial synthesis |
 | reduce-scatter rate | 16 elements a cycle | 16.0 | 16.0 | | bench +test=workload |
 | rescale rate per multiplier | >= 3.99 | 4.0 | 4.0 | | bench +test=workload |
@@ -52,10 +54,13 @@ B0 is not built on it. Each open item is in `signoff/pending`.
 
 The lane figures come from signoff's whole run of `are_lane`, run again at
 commit 2a005c1 with the same result as at ad81f22; the lane has not changed
-since. The top's figures come from its seventh routed run, built with the
-flow of commit 1a88132: signoff's whole run of the flow's own layout
-(`signoff run signoff/are_top.toml -D results=build/flow/results/asap7/are_top/base`),
-and the project's own scripts on the same databases (run record Top seventh
+since. The A0 figures come from the seventh routed run, built with the flow
+of commit 1a88132, after its ECO (`make top-eco` with the routing of commit
+3b5114b, in a copy of the build folder): signoff's whole run of it
+(`signoff run signoff/are_top.toml -D results=FOLDER`) and the project's own
+scripts on the same databases. The B0 figures come from the B0 ECO on that
+A0 (make's commands for `top-b0`, run by hand at commit 3b5114b) and
+signoff's run of `signoff/are_top_b0.toml` on it (run record Top seventh
 run). Every timing and power figure rests on the kit's typical-only SRAM
 and register-file views, so it is an estimate. The lanes start at 54% in the
 trial floorplan, as the requirements ask, and stand at 72.9% at the frozen
@@ -72,40 +77,39 @@ What is closed: the specification and interface documents, the two Murphi
 models (`make model`), the RTL of both levels at full size and frozen, the
 reference model and the self-checking testbench with coverage and mutants at
 both levels (in CI), the SDC of both modes, the floorplan, pin, macro,
-power-grid, scan and clock-tree scripts, the lane signed off, and on the top:
-the nets across the lanes repeated in channel rows, the static IR drop
+power-grid, scan and clock-tree scripts, the lane signed off, and on the A0
+top: the nets across the lanes repeated in channel rows, the static IR drop
 (0.95% against 2.0%, with M8 and M9 meshes at 8 um a net, denser straps over
-the register files and a bump plan centred on the die), setup and hold at
-every corner in signoff, equivalence, gate-level simulation, DRC and LVS
-(run records Top closure and Top seventh run), and an equivalence proof of
-each surviving top mutant against the design, with the limits that the
-specification's Verification section states (the lane side of the issue
-unit's proof ended undecided and is left out).
+the register files and a bump plan centred on the die), setup, hold and
+slew at every corner in signoff, equivalence, gate-level simulation, DRC,
+LVS and routing (run records Top closure and Top seventh run); ECOs on the
+routed top that reroute only the nets they touch, keep every other net's
+wiring as it was (checked net by net) and clear the router checker's
+markers against held wires; and an equivalence proof of each surviving top
+mutant against the design, with the limits that the specification's
+Verification section states (the lane side of the issue unit's proof ended
+undecided and is left out).
 
 What is open, with figures and causes in `signoff/pending`:
 
-* slew at four pins (392.5 ps), four BUFx3 drivers 185 um from their
-  registers, and the flat hold miss at a lane scan input (-1.45 ps at FF).
-  The hold ECO on the routed top (`make top-eco`) repairs both. It now
-  reroutes only the nets that it touched and keeps every other net's wiring;
-  on the sixth run it passed signoff's routing, LVS, timing, equivalence,
-  placement and grid checks. On the seventh run its rounds left
-  corner-spacing markers against held wires (the scratch router keeps plain
-  spacing to special wires but not the corner rule), and it stopped after
-  six rounds;
-* clock-pin slew at 18 registers (91.0 ps) and skew through the hierarchy
-  (111.4 ps at SS), as lanes 0 and 1 are clocked up to 32 ps later than
-  lanes 2 and 3; the sixth run's tree, built by the same script, met both;
-* the B0 ECO: its scripts, constraints and sign-off configuration are
-  written, and its trials on the sixth run kept the logic, ports, clock tree
-  and outline frozen with 870 changed cells and met the link budgets before
-  routing, but their routing rounds stop on the same corner-spacing markers
-  (run record Top B0 ECO);
+* clock-pin slew at 18 registers (91.0 ps at TT) on one leaf whose sinks lie
+  on both sides of the west register files;
+* skew through the hierarchy (111.1 ps at SS), as lanes 0 and 1 are clocked
+  up to 32 ps later than lanes 2 and 3 through the routed lane clock branch;
+  the branch change in `flow/are_top/cts.tcl` brought the lanes' clock pins
+  within 6.8 ps at global route, but has not been through a routed run;
+* flat hold at one lane scan input (-0.46 ps at FF), which signoff with the
+  lane's timing view passes;
+* B0: the clock-pin slew and flat skew that it inherits from A0's frozen
+  tree, and a whole signoff run recorded with `--record`. Its own checks
+  pass: frozen logic, ports, clock tree and outline (0 changes each), 3
+  cells added and 852 moved of 1,500, link setup within the 812 ps budgets
+  (+20.7 ps worst setup at SS, +4.9 ps hold at FF), DRC, LVS, routing and
+  equivalence;
 * the hand-off views of the final A0 and of B0: `make handoff` builds and
   reads back every view, so far on the third run;
-* `make signoff` from a clean checkout, which now builds A0 through its ECO
-  and B0 and signs off all three configurations, has not run, and release
-  1.0.
+* `make signoff` from a clean checkout, which builds A0 through its ECO and
+  B0 and signs off all three configurations, has not run, and release 1.0.
 
 ## Use
 
