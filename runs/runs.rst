@@ -46,6 +46,8 @@ are_top   414.7x207.4  hold ECO         +13.6    0       +4.0    .          0   
 are_top   414.7x207.4  global route     +10.2    0       +10.0   0          .     .       top_seventh.rst
 are_top   414.7x207.4  routed, GDS      +19.6    0       +1.4    0          0     5,114   top_seventh.rst
 are_top   414.7x207.4  hold ECO         failed   .       .       .          .     .       top_seventh.rst
+are_top   414.7x207.4  hold ECO         +17.4    0       +4.4    .          0     5,118   top_seventh.rst
+are_top   414.7x207.4  B0 ECO           +20.7    0       +4.9    .          0     5,118   top_seventh.rst
 ========= ============ ================ ======== ======= ======= ========== ===== ======= ==============================
 
 The last two placement rows and every later row are at RESCALE_MULS = 1, the
@@ -75,6 +77,7 @@ trial's setup misses at global route are scan_en paths only, which signoff's
 functional mode holds. Area was not recorded for these runs.
 
 The seventh run's rows are the flow's estimate at global route and
-signoff's whole run on the routed layout; its hold ECO stopped on
-corner-spacing markers after six routing rounds (run record Top seventh
-run).
+signoff's whole run on the routed layout; its first hold ECO stopped on
+corner-spacing markers after six routing rounds, and the second, with
+obstructions at the markers, ended clean. The B0 row is signoff's whole run
+of B0 on that A0 (run record Top seventh run).

@@ -82,7 +82,8 @@ top: the nets across the lanes repeated in channel rows, the static IR drop
 (0.95% against 2.0%, with M8 and M9 meshes at 8 um a net, denser straps over
 the register files and a bump plan centred on the die), setup, hold and
 slew at every corner in signoff, equivalence, gate-level simulation, DRC,
-LVS and routing (run records Top closure and Top seventh run); ECOs on the
+LVS and routing (run records Top closure and Top seventh run); the hand-off
+views of A0 and B0, built and read back; ECOs on the
 routed top that reroute only the nets they touch, keep every other net's
 wiring as it was (checked net by net) and clear the router checker's
 markers against held wires; and an equivalence proof of each surviving top
@@ -106,8 +107,6 @@ What is open, with figures and causes in `signoff/pending`:
   cells added and 852 moved of 1,500, link setup within the 812 ps budgets
   (+20.7 ps worst setup at SS, +4.9 ps hold at FF), DRC, LVS, routing and
   equivalence;
-* the hand-off views of the final A0 and of B0: `make handoff` builds and
-  reads back every view, so far on the third run;
 * `make signoff` from a clean checkout, which builds A0 through its ECO and
   B0 and signs off all three configurations, has not run, and release 1.0.
 
