@@ -35,8 +35,8 @@ run; its flat hold passes. Each open item is in `signoff/pending`.
 | core clock | 1.25 ns | 1.25 ns | 1.25 ns | 1.25 ns | constraints/ |
 | setup at SS with OCV | >= 0 | +97.4 ps | +17.4 ps; +17.4 ps flat | +20.7 ps; +20.7 ps flat | signoff slack; flat timing script |
 | hold at SS and FF | >= 0 | +22.9 ps, +4.9 ps | +16.1 ps, +4.4 ps; flat -0.46 ps at FF at one lane scan input | +15.3 ps, +4.9 ps; +1.36 ps flat at FF | signoff slack; flat timing script |
-| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 201 ps mean, 35 ps | 362 ps mean, 86.7 ps | 364 ps mean, 87.3 ps | signoff clocks |
-| port-register skew | <= 62.5 ps | pass | 50.4 ps | 49.5 ps | signoff clocks |
+| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 201 ps mean, 35 ps | 362 ps mean, 86.6 ps | 364 ps mean, 87.3 ps | signoff clocks |
+| port-register skew | <= 62.5 ps | pass | 50.2 ps | 49.5 ps | signoff clocks |
 | clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 422.5 ps at most; 111.1 ps at SS, 93.4 ps at FF | 422.8 ps at most; 109.2 ps at SS, 92.4 ps at FF | flat clock script |
 | clock-pin slew at typical | <= 60 ps | 20.4 ps | 91.0 ps at 18 of 7,110 pins | 91.0 ps at 18 pins (A0's tree, frozen) | signoff clocks |
 | signal slew | <= 320 ps | pass | 301.8 ps at most | pass | signoff electrical |
