@@ -16,7 +16,7 @@ TOP_RESULTS := $(WORK_HOME)/results/asap7/are_top/base
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 DONT_USE_SYNTH := $(DONT_USE) SDF* *_ASAP7_75t_SL
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(2)'
 
@@ -275,9 +275,14 @@ bench:
 
 # the whole sign-off, outside CI: every level rebuilt to GDS, A0 through its
 # hold ECO and B0 on it, signoff's run of are_lane, are_top and are_top_b0,
-# then the project's own checks on both steppings; every part runs, and the
-# target fails at the end if any part failed
-OWN_FAILED := build/signoff/own_failed
+# each recorded in runs/signoff.csv, then the project's own checks on both
+# steppings. Three parts run side by side (the lane's sign-off beside the
+# top's build, A0's beside the B0 ECO), each flow stage with its own eight
+# threads and one make (-j1) of the flow, whose goals run in order; every
+# part runs, and the target fails at the end if any part failed
+FAILED := build/signoff/failed
+SIGNOFF_CORES := 6
+SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_CORES) --record
 STA := sta -no_init -no_splash -threads 3 -exit
 OPENROAD := openroad -no_init -no_splash -threads 3 -exit
 
@@ -289,31 +294,49 @@ own-bad-inputs:
 # the own checks of one stepping: its name, results folder and SDC folder
 define own_checks
 	$(PYTHON_EXE) scripts/gatesim/scan_shift.py --lane $(LANE_RESULTS)/6_final.v --top $(2)/6_final.v \
-	  || echo "scan_shift $(1)" >> $(OWN_FAILED)
+	  || echo "scan_shift $(1)" >> $(FAILED)/own_$(1)
 	$(PYTHON_EXE) scripts/gatesim/reset_x.py --lane $(LANE_RESULTS)/6_final.v --top $(2)/6_final.v \
-	  || echo "reset_x $(1)" >> $(OWN_FAILED)
+	  || echo "reset_x $(1)" >> $(FAILED)/own_$(1)
 	for mode in func shift; do for corner in slow fast; do \
 	  sdc=$(3)/are_top.sdc; test $$mode = shift && sdc=$(3)/are_top_shift.sdc; \
 	  FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb FLAT_SDC=$$sdc FLAT_OUT=build/flatsta/$(1) \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(STA) scripts/flat_timing.tcl \
-	    || echo "flat_timing $(1) $$mode $$corner" >> $(OWN_FAILED); \
+	    || echo "flat_timing $(1) $$mode $$corner" >> $(FAILED)/own_$(1); \
 	done; done
 	for corner in slow fast; do \
 	  FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb FLAT_SDC=$(3)/are_top.sdc FLAT_OUT=build/flatsta/$(1) \
-	    FLAT_CORNER=$$corner $(STA) scripts/flat_clock.tcl || echo "flat_clock $(1) $$corner" >> $(OWN_FAILED); \
+	    FLAT_CORNER=$$corner $(STA) scripts/flat_clock.tcl || echo "flat_clock $(1) $$corner" >> $(FAILED)/own_$(1); \
 	done
 	FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb FLAT_OUT=build/flatsta/$(1) \
-	  $(OPENROAD) scripts/flat_vt.tcl || echo "flat_vt $(1)" >> $(OWN_FAILED)
+	  $(OPENROAD) scripts/flat_vt.tcl || echo "flat_vt $(1)" >> $(FAILED)/own_$(1)
 	FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb FLAT_OUT=build/flatsta/$(1) \
-	  $(OPENROAD) scripts/flat_utilization.tcl || echo "flat_utilization $(1)" >> $(OWN_FAILED)
+	  $(OPENROAD) scripts/flat_utilization.tcl || echo "flat_utilization $(1)" >> $(FAILED)/own_$(1)
 endef
 
-.PHONY: signoff
-signoff: lane-final lane-abstract top-eco b0-constraints top-b0 power-sources
-	@mkdir -p build/signoff && rm -f $(OWN_FAILED)
-	$(SIGNOFF) run signoff/are_lane.toml || echo "signoff are_lane" >> $(OWN_FAILED)
-	$(SIGNOFF) run signoff/are_top.toml || echo "signoff are_top" >> $(OWN_FAILED)
-	$(SIGNOFF) run signoff/are_top_b0.toml || echo "signoff are_top_b0" >> $(OWN_FAILED)
+.PHONY: signoff signoff-parts signoff-lane signoff-a0 signoff-b0 own-a0 own-b0
+signoff:
+	@rm -rf $(FAILED) && mkdir -p $(FAILED)
+	$(MAKE) --no-print-directory -j3 signoff-parts
+	@if ls $(FAILED)/* >/dev/null 2>&1; then echo "failed:"; cat $(FAILED)/*; exit 1; fi
+
+signoff-parts: signoff-lane signoff-a0 signoff-b0 own-a0 own-b0
+
+# the top's levels check reads the lane's whole run, so the lane comes first
+signoff-lane: lane-final lane-abstract
+	@mkdir -p $(FAILED)
+	$(SIGNOFF_RUN) signoff/are_lane.toml || echo "signoff are_lane" > $(FAILED)/signoff_lane
+
+signoff-a0: signoff-lane top-eco power-sources
+	$(SIGNOFF_RUN) signoff/are_top.toml || echo "signoff are_top" > $(FAILED)/signoff_a0
+
+signoff-b0: signoff-lane b0-constraints top-b0 power-sources
+	$(SIGNOFF_RUN) signoff/are_top_b0.toml || echo "signoff are_top_b0" > $(FAILED)/signoff_b0
+
+# A0's own checks follow its sign-off, beside the B0 ECO and B0's sign-off
+own-a0: lane-final top-eco signoff-a0
+	@mkdir -p $(FAILED) && rm -f $(FAILED)/own_a0
 	$(call own_checks,a0,$(A0_RESULTS),constraints)
+
+own-b0: lane-final top-b0 b0-constraints
+	@mkdir -p $(FAILED) && rm -f $(FAILED)/own_b0
 	$(call own_checks,b0,$(B0_RESULTS),$(B0_CONSTRAINTS))
-	@if [ -s $(OWN_FAILED) ]; then echo "failed:"; cat $(OWN_FAILED); exit 1; fi

@@ -22,7 +22,7 @@ HANDOFF_READ_SCRIPTS := flow/scripts/handoff_check_abstract.tcl flow/scripts/han
 # one openroad session in the top's flow setting: revision, script, log
 # name, and another view folder than the revision's if one is given. The
 # top's configuration has no typical corner, so its libraries are named here
-handoff_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+handoff_run = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/are_top/config.mk WORK_HOME=$(CURDIR)/$(HANDOFF_DIR)/work/$(1) \
 	NUM_CORES=$(HANDOFF_THREADS) DONT_USE_CELLS='$(DONT_USE)' LANE_VIEWS=$(abspath $(HANDOFF_LANE)) \
 	TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS) $$(LANE_VIEWS)/are_lane_typ.lib' \

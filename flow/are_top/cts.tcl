@@ -12,6 +12,121 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 50
 estimate_parasitics -placement
 
+# leaves across the register files: in the seventh run a leaf buffer between
+# two west register files served 30 registers in three of the gaps between
+# them, and the 15 beyond the western file saw 91 ps of clock slew at TT
+# (run record Top closure), their wire finding its way round a file whose
+# upper layers carry the dense straps of its grid. A leaf's registers are
+# grouped by the gap between macros that they stand in, within the macros'
+# rows; the group around the leaf buffer, and the registers outside those
+# rows, stay on it, and every other group gets a buffer of the same kind at
+# its centre, fed from the leaf buffer's input, ahead of the balancing below
+proc macro_gap {boxes margin location} {
+  lassign $location x y
+  set inside 0
+  set west 0
+  foreach box $boxes {
+    if {$y >= [$box yMin] - $margin && $y <= [$box yMax]} {
+      set inside 1
+      if {$x >= [$box xMax]} {
+        incr west
+      }
+    }
+  }
+  return [expr {$inside ? $west : "open"}]
+}
+
+# the tree builder's dummy loads (clkload*) drive nothing, and stay on the
+# leaf buffer
+proc dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc split_leaves {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set added 0
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend sinks $iterm
+      } elseif {![dummy_load $inst]} {
+        set leaf 0
+      }
+    }
+    if {!$leaf || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set groups [dict create]
+    foreach iterm $sinks {
+      dict lappend groups [macro_gap $boxes $margin [[$iterm getInst] getLocation]] $iterm
+    }
+    set gaps [lsearch -all -inline -not -exact [dict keys $groups] open]
+    if {[llength $gaps] < 2} {
+      continue
+    }
+    # the driver keeps the group of its own gap, or else the largest
+    set own [macro_gap $boxes $margin [$driver getLocation]]
+    if {$own ni $gaps} {
+      set largest [list apply {{groups a b} {
+        expr {[llength [dict get $groups $b]] - [llength [dict get $groups $a]]}
+      }} $groups]
+      set own [lindex [lsort -command $largest $gaps] 0]
+    }
+    set input [[$driver findITerm A] getNet]
+    foreach gap $gaps {
+      if {$gap eq $own} {
+        continue
+      }
+      set members [dict get $groups $gap]
+      set x 0
+      set y 0
+      foreach iterm $members {
+        lassign [[$iterm getInst] getLocation] px py
+        incr x $px
+        incr y $py
+      }
+      set name "clock_split_$added"
+      set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+      set output [odb::dbNet_create $block ${name}_clk]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr added
+    }
+    incr split
+  }
+  utl::info FLW 958 "$split clock leaves across macros split, $added leaf buffers added"
+}
+split_leaves [ord::get_db_block]
+estimate_parasitics -placement
+
 # the top's own tree, from the core_clk port down to every clock pin that no
 # buffer or gate of the tree owns
 set block [ord::get_db_block]
