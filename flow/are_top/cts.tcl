@@ -47,6 +47,17 @@ proc dummy_load {inst} {
   return 1
 }
 
+proc group_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] px py
+    incr x $px
+    incr y $py
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 proc split_leaves {block} {
   set boxes {}
   foreach inst [$block getInsts] {
@@ -56,6 +67,7 @@ proc split_leaves {block} {
   }
   set margin [expr {2 * [$block getDbUnitsPerMicron]}]
   set added 0
+  set moved 0
   set split 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -82,16 +94,29 @@ proc split_leaves {block} {
       dict lappend groups [macro_gap $boxes $margin [[$iterm getInst] getLocation]] $iterm
     }
     set gaps [lsearch -all -inline -not -exact [dict keys $groups] open]
-    if {[llength $gaps] < 2} {
+    set own [macro_gap $boxes $margin [$driver getLocation]]
+    # registers outside the macros' rows reach any gap without crossing a
+    # macro, and so does a driver there
+    if {[llength $gaps] == 0 || ([llength $gaps] == 1 && $own in [list open [lindex $gaps 0]])} {
       continue
     }
-    # the driver keeps the group of its own gap, or else the largest
-    set own [macro_gap $boxes $margin [$driver getLocation]]
-    if {$own ni $gaps} {
-      set largest [list apply {{groups a b} {
-        expr {[llength [dict get $groups $b]] - [llength [dict get $groups $a]]}
-      }} $groups]
+    set largest [list apply {{groups a b} {
+      expr {[llength [dict get $groups $b]] - [llength [dict get $groups $a]]}
+    }} $groups]
+    if {$own eq "open"} {
+      # a driver outside the rows keeps the registers there, or else the
+      # largest group
+      if {![dict exists $groups open]} {
+        set own [lindex [lsort -command $largest $gaps] 0]
+      }
+    } elseif {$own ni $gaps} {
+      # a driver in a gap with none of its registers (a repeater that
+      # repair_clock_nets put on the way, in the eighth run 44 um west of its
+      # 10 registers, with three register files between them) moves to the
+      # centre of its largest group, which it keeps
       set own [lindex [lsort -command $largest $gaps] 0]
+      $driver setLocation {*}[group_centre [dict get $groups $own]]
+      incr moved
     }
     set input [[$driver findITerm A] getNet]
     foreach gap $gaps {
@@ -99,20 +124,13 @@ proc split_leaves {block} {
         continue
       }
       set members [dict get $groups $gap]
-      set x 0
-      set y 0
-      foreach iterm $members {
-        lassign [[$iterm getInst] getLocation] px py
-        incr x $px
-        incr y $py
-      }
       set name "clock_split_$added"
       set buffer [odb::dbInst_create $block [$driver getMaster] $name]
       set output [odb::dbNet_create $block ${name}_clk]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $input
       [$buffer findITerm Y] connect $output
-      $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $buffer setLocation {*}[group_centre $members]
       $buffer setPlacementStatus PLACED
       foreach iterm $members {
         $iterm disconnect
@@ -122,7 +140,7 @@ proc split_leaves {block} {
     }
     incr split
   }
-  utl::info FLW 958 "$split clock leaves across macros split, $added leaf buffers added"
+  utl::info FLW 958 "$split clock leaves across macros: $added leaf buffers added, $moved moved"
 }
 split_leaves [ord::get_db_block]
 estimate_parasitics -placement
