@@ -8,7 +8,7 @@ ECO_STEPS := flow/are_top/eco_steps.tcl
 
 # slew and hold misses left on the routed top, repaired against its
 # extracted wires
-TOP_ECO := ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=5
+TOP_ECO := ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=5
 
 # the routed top that the ECO waits for; empty, the ECO runs on the
 # results already in BUILD (make BUILD=... ECO_ROUTED= top-eco)
