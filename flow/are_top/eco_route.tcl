@@ -10,12 +10,16 @@ if {![info exists fresh]} {
 if {![info exists obstructions]} {
   set obstructions {}
 }
+if {![info exists refused]} {
+  set refused {}
+}
 
 # the state for the next session; a held net that is routed again is named
 # and counted with the routed nets, fresh names the nets routed since the
-# last check, and obstructions the boxes blocked in later rounds
+# last check, obstructions the boxes blocked in later rounds, and refused
+# those dropped after a routed net ran into them
 proc eco_write_state {again next fresh} {
-  global changes fillers rerouted held_again obstructions
+  global changes fillers rerouted held_again obstructions refused
   foreach name $again {
     if {$name ni $rerouted} {
       utl::info FLW 1029 "held net $name routed again"
@@ -32,6 +36,7 @@ proc eco_write_state {again next fresh} {
   puts $handle [list set held_again $held_again]
   puts $handle [list set fresh $fresh]
   puts $handle [list set obstructions $obstructions]
+  puts $handle [list set refused $refused]
   close $handle
 }
 
@@ -71,14 +76,14 @@ if {[llength $touched]} {
   # markers of the router's checker send their nets to one more round with
   # their wires destroyed, and a corner spacing marker against a held wire
   # sends only the routed net, with an obstruction over the marker
-  lassign [eco_marker_obstructions $block $markers $rerouted] again added
+  lassign [eco_marker_obstructions $block $markers $rerouted $refused] again added
   if {[llength $added]} {
     set obstructions [lsort -unique [concat $obstructions $added]]
     utl::info FLW 1036 "[llength $added] obstructions over corner spacing markers added,\
       [llength $obstructions] in all"
   }
   if {[llength $again]} {
-    if {$round > 6} {
+    if {$round > $::eco_last_round} {
       utl::error FLW 1027 "[llength $markers] markers of the router's checker left after the last round\
         on [llength $again] nets: [lrange $again 0 9]"
     }

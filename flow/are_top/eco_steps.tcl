@@ -1,3 +1,8 @@
+# the last routing round; the release run's A0 ECO, replayed from its second
+# round with the obstructions over supply shapes and the refused ones,
+# needed seven, the checker's markers falling from 30 to 4, 1 and 0
+set ::eco_last_round 10
+
 proc eco_read_design {odb} {
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -393,10 +398,129 @@ proc eco_route_round {block again round drc_report {obstructions {}}} {
     file copy -force $report $drc_report
     return {}
   }
-  if {$round == 6} {
+  # the session's state (eco_route.tcl) keeps them for later rounds
+  upvar #0 obstructions kept refused refused
+  set added [eco_supply_obstructions $block $report]
+  if {[llength $added]} {
+    set kept [lsort -unique [concat $kept $added]]
+    utl::info FLW 1037 "[llength $added] obstructions over supply shapes in shorts added,\
+      [llength $kept] in all"
+  }
+  # an obstruction that a routed net runs into stands where the net must
+  # end: it is dropped, and a marker there later sends every net in it
+  set dropped [eco_obstruction_shorts $report $kept]
+  if {[llength $dropped]} {
+    set kept [lmap item $kept {
+      if {$item in $dropped} {
+        continue
+      }
+      set item
+    }]
+    set refused [lsort -unique [concat $refused $dropped]]
+    utl::info FLW 1039 "[llength $dropped] obstructions in shorts dropped, [llength $kept] left"
+  }
+  if {$round == $::eco_last_round} {
     utl::error FLW 976 "detailed routing ended with violations on [llength $failing] nets ($report)"
   }
   return $failing
+}
+
+# shorts between a routed net and a supply's shape: in the release run's A0
+# ECO the router put an M3 wire of a hold buffer's net on the track beside a
+# supply via's M3 landing at the die's east edge, 3 nm into it, in each of
+# six rounds (run record Top eighth run). The supply's shape on that layer
+# that the short touches, grown by the layer's spacing, becomes an
+# obstruction in the scratch sessions of later rounds, where the router
+# keeps its wires off it; a short with no such shape takes the short's own
+# box grown by the layer's spacing and width. Returns the obstructions as
+# {layer left bottom right top} in database units
+proc eco_supply_obstructions {block report} {
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set scale [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set found {}
+  set type ""
+  set sources ""
+  foreach line $lines {
+    if {[regexp {^\s*violation type:\s*(.+?)\s*$} $line -> type]} {
+      set sources ""
+      continue
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    if {$type ne "Short" || ![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+        $line -> left bottom right top layer]} {
+      continue
+    }
+    set supply "NULL"
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+        set supply $net
+      }
+    }
+    set tech_layer [$tech findLayer $layer]
+    if {$supply eq "NULL" || $tech_layer eq "NULL"} {
+      continue
+    }
+    lassign [lmap value [list $left $bottom $right $top] {expr {round($value * $scale)}}] left bottom right top
+    set space [$tech_layer getSpacing]
+    set box [list [expr {$left - $space - [$tech_layer getWidth]}] [expr {$bottom - $space - [$tech_layer getWidth]}] \
+      [expr {$right + $space + [$tech_layer getWidth]}] [expr {$top + $space + [$tech_layer getWidth]}]]
+    foreach swire [$supply getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [$shape getTechLayer] ne $tech_layer ||
+            [$shape xMax] < $left || $right < [$shape xMin] || [$shape yMax] < $bottom || $top < [$shape yMin]} {
+          continue
+        }
+        set box [list [expr {[$shape xMin] - $space}] [expr {[$shape yMin] - $space}] \
+          [expr {[$shape xMax] + $space}] [expr {[$shape yMax] + $space}]]
+      }
+    }
+    utl::info FLW 1038 "short with [$supply getName] on $layer: obstruction at $box"
+    lappend found [list $layer {*}$box]
+  }
+  return $found
+}
+
+# the obstructions that the router's report finds in a short: in the
+# release run's A0 ECO a hold buffer's net ended its M3 wire 4 nm into the
+# obstruction over its own earlier corner spacing marker, in each of four
+# rounds (run record Top eighth run)
+proc eco_obstruction_shorts {report obstructions} {
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  set found {}
+  set type ""
+  set sources ""
+  foreach line $lines {
+    if {[regexp {^\s*violation type:\s*(.+?)\s*$} $line -> type]} {
+      set sources ""
+      continue
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    if {$type ne "Short" || ![string match *obstruction:* $sources] ||
+        ![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+        $line -> left bottom right top layer]} {
+      continue
+    }
+    lassign [lmap value [list $left $bottom $right $top] {expr {round($value * $scale)}}] left bottom right top
+    foreach item $obstructions {
+      lassign $item item_layer item_left item_bottom item_right item_top
+      if {$item_layer eq $layer && $item_left <= $right && $left <= $item_right &&
+          $item_bottom <= $top && $bottom <= $item_top && $item ni $found} {
+        lappend found $item
+      }
+    }
+  }
+  return $found
 }
 
 # the exact shapes of a routed net from its wire and its DEF entry: the
@@ -1067,8 +1191,9 @@ proc eco_held_edge {block names layer box vertical} {
 # to special or fixed shapes (its options set passes, layers and pin
 # access), and growing every held wire by the 2 nm between the rules would
 # close the track beside it. Other markers, and those whose obstruction
-# would come near a pin of their routed nets, send every signal net in them
-proc eco_marker_obstructions {block markers rerouted} {
+# would come near a pin of their routed nets or over one that a routed net
+# ran into (refused), send every signal net in them
+proc eco_marker_obstructions {block markers rerouted {refused {}}} {
   set routed [dict create {*}[concat {*}[lmap name $rerouted {list [eco_key $name] 1}]]]
   set tech [ord::get_db_tech]
   set scale [$block getDbUnitsPerMicron]
@@ -1096,7 +1221,15 @@ proc eco_marker_obstructions {block markers rerouted} {
       [expr {$bottom - $margin - (!$vertical && $side < 0 ? $beyond : 0)}] \
       [expr {$right + $margin + ($vertical && $side > 0 ? $beyond : 0)}] \
       [expr {$top + $margin + (!$vertical && $side > 0 ? $beyond : 0)}]]
-    if {$type eq "Corner Spacing" && [llength $own] && ![eco_near_pins $block $own $layer $grown]} {
+    set overlaps 0
+    foreach item $refused {
+      lassign $item item_layer item_left item_bottom item_right item_top
+      if {$item_layer eq $layer && $item_left <= [lindex $grown 2] && [lindex $grown 0] <= $item_right &&
+          $item_bottom <= [lindex $grown 3] && [lindex $grown 1] <= $item_top} {
+        set overlaps 1
+      }
+    }
+    if {$type eq "Corner Spacing" && [llength $own] && !$overlaps && ![eco_near_pins $block $own $layer $grown]} {
       lappend obstructions [list $layer {*}$grown]
       set nets $own
     } else {
