@@ -457,6 +457,7 @@ eco_report_timing moved
 # the registers and their output nets too, and so is the clock tree
 set free_cells {}
 set free_nets {}
+set scan_nets {}
 foreach {buffer side_net} $side_buffers {
   dict set free_cells $buffer 1
   dict set free_nets $side_net 1
@@ -503,10 +504,49 @@ foreach name [dict keys $chains] {
       set driver [$net getFirstOutput]
       if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]} {
         dict set free_nets [$net getName] 1
+        lappend scan_nets [$net getName]
       }
     }
   }
 }
+
+# hold at the scan inputs that the moved transmit registers feed. The
+# resizer, sent to buffer a free net ahead of a held register's scan input,
+# finds no load that it may move and stops (RSZ-3009 on
+# u_scalar/sc_in_data_q[31] SI, -0.92 ps, in the release run's B0 ECO), so
+# each such input short of the ECO's hold margin first gets hold buffers of
+# its own at its register, one at a time and at most four
+set scan_buffers 0
+foreach net_name [lsort -unique $scan_nets] {
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "SI"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin "[$inst getName]/SI"
+    lassign [$inst getLocation] x y
+    for {set count 0} {$count < 4} {incr count} {
+      set slack [get_property [get_pins $pin] slack_min]
+      if {$slack >= $::env(ECO_HOLD_MARGIN)} {
+        break
+      }
+      set input [[$iterm getNet] getName]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_b0_scan_hold -net_name eco_b0_scan_hold_net
+      set output [$iterm getNet]
+      dict set free_cells [[[$output getFirstOutput] getInst] getName] 1
+      dict set free_nets [$output getName] 1
+      foreach name [list $input [$output getName]] {
+        est::estimate_parasitic_net [get_nets $name]
+      }
+      sta::delays_invalid
+      incr scan_buffers
+      utl::info FLW 1040 "$pin: hold [format %.2f $slack] ps, hold buffer [[[$output getFirstOutput] getInst] getName]"
+    }
+  }
+}
+utl::info FLW 1041 "$scan_buffers hold buffers at the scan inputs that the moved transmit registers feed"
 set held_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch]} {
