@@ -62,11 +62,11 @@ Clocks and resets
 core_clk runs at 800 MHz and fab_clk at 500 MHz, and the two are asynchronous.
 In shift mode both run at 100 MHz. The block's own tree starts at the clock
 pins, and the chip tree should deliver both clocks to them with sharp edges.
-In the second routed run core_clk reached the registers of every level 323 to
-432 ps after its pin at SS, and fab_clk 124 to 133 ps after its pin. The port
-budgets of the Interface document count from the mean arrival at the top's own
-registers (374 ps for core_clk at SS), which the chip must allow for when it
-times the ports.
+In the release run's A0, core_clk reaches the registers of every level 306.8
+to 391.6 ps after its pin at SS, and fab_clk 121.3 to 144.4 ps after its pin
+(flat clock script). The port budgets of the Interface document count from
+the mean arrival at the top's own registers (360.9 ps for core_clk at SS in
+signoff), which the chip must allow for when it times the ports.
 
 core_rst_n and fab_rst_n are active low, may assert at any time without a
 clock, and are released through synchronizers inside the block, so their
@@ -321,10 +321,10 @@ model replaced by the slow one, a model without ltx_credit, one net left out
 of the SPEF, a reference pin that the netlist does not hold, and a shape
 outside the outline in the GDS.
 
-The views in use were built and read back from the seventh routed top
-after its A0 ECO and from the B0 ECO on it (run record Top seventh run),
-each from a kept copy of its results named by the variables above. The
-reads gave:
+The views in use were built and read back from the release run's A0 and
+B0 databases (run record Top eighth run and the release run) with
+``make handoff-A0`` and ``make handoff-B0`` in its build folder. The reads
+gave:
 
 .. list-table::
    :header-rows: 1
@@ -340,32 +340,34 @@ reads gave:
        M7 on the north edge
    * - Liberty
      - all ports in every model; every interface has setup paths at every
-       corner; worst output setup slack 472.5, 682.3 and 789.9 ps at SS,
+       corner; worst output setup slack 447.6, 654.7 and 768.9 ps at SS,
        TT and FF; 34 ports without an arc (scan_mode, which the
        constraints hold, ahb_htrans[0], sc_in_data[63:48] and
        sc_out_data[63:48])
      - the same ports and ports without an arc; worst output setup slack
-       473.6, 679.6 and 789.1 ps
+       445.3, 653.0 and 767.4 ps
    * - SPEF
-     - 33,852 nets at the top and 30,356 in the lane, no driver of a load
+     - 33,772 nets at the top and 30,356 in the lane, no driver of a load
        without parasitics, no warning
-     - 33,855 nets at the top, the lane's as for A0, no driver of a load
+     - 33,777 nets at the top, the lane's as for A0, no driver of a load
        without parasitics, no warning
    * - SDC
-     - func at SS: setup +16.7 ps, hold +16.1 ps; at TT +171.0 and +9.9 ps;
-       at FF +257.9 and +4.4 ps. Shift at SS reads without a warning and
+     - func at SS: setup +19.1 ps, hold +15.7 ps; at TT +170.7 and +9.0 ps;
+       at FF +258.6 and +4.2 ps. Shift at SS reads without a warning and
        leaves 6,144 endpoints unconstrained (see below).
-     - func at SS: setup +21.7 ps, hold +15.3 ps; at TT +148.9 and +8.8
-       ps; at FF +195.2 and +4.9 ps. Shift as for A0.
+     - func at SS: setup +25.3 ps, hold +15.4 ps; at TT +139.0 and +8.2
+       ps; at FF +184.0 and -1.0 ps, the hold miss that signoff finds in
+       B0 (-1.10 ps at lrx_data[27]). Shift as for A0.
    * - GDS
      - top cell ``are_top``, box (0, 0) to (414.72, 207.36) um, 146 cells,
        ``are_lane`` placed four times
-     - the same
+     - the same, 147 cells
 
 The func figures agree with signoff's on the same layouts within 1 ps (A0:
-+17.4 and +16.1 ps at SS, +171.6 and +9.9 ps at TT, +258.6 and +4.4 ps at
++20.0 and +16.2 ps at SS, +171.6 and +9.0 ps at TT, +259.1 and +4.4 ps at
 FF). The difference is the reference pin of the port budgets, which signoff
-chooses for each corner alone.
+chooses for each corner alone. B0 is not signed off: its views are built
+from a layout with one hold miss at FF.
 
 Every delay in the models and every slack above rests on the kit's
 typical-only views of ``fakeram_256x128`` (inside the lane's views) and

@@ -1238,12 +1238,19 @@ The ECO (``flow/are_top/eco_b0.tcl``, ``make top-b0``) works in this order.
    between a routed and a held wire sends only the routed net back, with an
    obstruction over the gap and the held wire's end for the later rounds,
    because the router keeps plain spacing to held wires but not the corner
-   rule. Every other wire stays as A0 has it.
+   rule. A short with a supply shape obstructs that shape in later rounds,
+   and an obstruction that a routed net runs into is dropped, its marker
+   then sending every net in it. Every other wire stays as A0 has it.
 
-On the seventh routed top, after its A0 ECO, the B0 ECO changed 855 cells
-(3 added, 852 moved) and routed its 1,115 nets in one round; the checker
-found 22 corner-spacing markers, and two more rounds left none (run record
-Top seventh run).
+In the release run, on A0 after its ECO, the B0 ECO changed 866 cells (5
+added, 1 resized, 860 moved): two side-input buffers, one hold buffer at
+the scan input that a moved transmit register feeds (the resizer cannot
+buffer ahead of a held register's pin, and stopped there in the run's first
+attempt), and two hold buffers of the resizer. Its own timing went from
+-31.8 ps of setup with A0's cells at B0's budgets to +16.6 ps, with +5.0 ps
+of hold. It routed its 1,126 nets in one round; the checker then found 19
+markers and two more rounds left none, 1,129 nets routed again, 3 of them
+held nets (run record Top eighth run and the release run).
 
 The 401 ps inside carry the registers' clock-to-output and the wire to the
 pin. The transmit registers are clocked up to about 80 ps after the mean

@@ -48,6 +48,9 @@ are_top   414.7x207.4  routed, GDS      +19.6    0       +1.4    0          0   
 are_top   414.7x207.4  hold ECO         failed   .       .       .          .     .       top_seventh.rst
 are_top   414.7x207.4  hold ECO         +17.4    0       +4.4    .          0     5,118   top_seventh.rst
 are_top   414.7x207.4  B0 ECO           +20.7    0       +4.9    .          0     5,118   top_seventh.rst
+are_top   414.7x207.4  global route     +5.1     .       +10.0   .          .     .       top_eighth.rst
+are_top   414.7x207.4  hold ECO         +20.0    0       +4.4    .          0     5,116   top_eighth.rst
+are_top   414.7x207.4  B0 ECO           +24.6    0       -1.1    .          0     5,116   top_eighth.rst
 ========= ============ ================ ======== ======= ======= ========== ===== ======= ==============================
 
 The last two placement rows and every later row are at RESCALE_MULS = 1, the
@@ -81,3 +84,9 @@ signoff's whole run on the routed layout; its first hold ECO stopped on
 corner-spacing markers after six routing rounds, and the second, with
 obstructions at the markers, ended clean. The B0 row is signoff's whole run
 of B0 on that A0 (run record Top seventh run).
+
+The eighth run's rows are the release run's. Its global route row is the
+estimate for the same tree on the same placement, judged in a trial before
+the release run (the release run's placement and tree came out the same);
+its hold ECO and B0 ECO rows are signoff's whole runs of A0 and B0, whose
+DRC column is signoff's DRC deck.

@@ -19,17 +19,36 @@ are_top,bench_cut_through_cycles,4
 are_top,bench_rescale_elements_per_cycle,4
 are_top,bench_rescale_muls,1
 are_top,bench_rs_elements_per_cycle,16
-are_top,cell_area_um2,5110.96
+are_top,cell_area_um2,5115.61
 are_top,core_area_um2,84657.3
 are_top,die_area_um2,85996.3
 are_top,excepted_endpoints,470
 are_top,exceptions,11
-are_top,hold_slack_ns,-0.001248
+are_top,hold_slack_ns,0.004407
 are_top,max_delays_ns,1.25
 are_top,period_ns,1.25
-are_top,power_mw,132.812
+are_top,power_mw,132.822
 are_top,rescale_elements_per_multiplier,4
-are_top,setup_slack_ns,0.012046
+are_top,setup_slack_ns,0.019962
 are_top,synth_cells,21876
 are_top,timed_endpoints,32777
-are_top,wire_length_um,528877
+are_top,wire_length_um,530457
+are_top_b0,bench_cut_through_cycles,4
+are_top_b0,bench_rescale_elements_per_cycle,4
+are_top_b0,bench_rescale_muls,1
+are_top_b0,bench_rs_elements_per_cycle,16
+are_top_b0,cell_area_um2,5116.18
+are_top_b0,cells_changed,866
+are_top_b0,core_area_um2,84657.3
+are_top_b0,die_area_um2,85996.3
+are_top_b0,excepted_endpoints,470
+are_top_b0,exceptions,11
+are_top_b0,hold_slack_ns,-0.001097
+are_top_b0,max_delays_ns,1.25
+are_top_b0,period_ns,1.25
+are_top_b0,power_mw,132.432
+are_top_b0,rescale_elements_per_multiplier,4
+are_top_b0,setup_slack_ns,0.024564
+are_top_b0,synth_cells,21876
+are_top_b0,timed_endpoints,32777
+are_top_b0,wire_length_um,504288

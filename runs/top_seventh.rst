@@ -160,5 +160,6 @@ placed top cells               32,640         32,643
 
 The hand-off views of both were built and read back (``make handoff-A0``
 and ``make handoff-B0`` with the results folders named, Integration notes,
-Hand-off views). The layout pictures are runs/top_route.png (the seventh
-run before its ECO, which added 29 cells) and runs/top_b0_route.png.
+Hand-off views). The layout pictures of that session, runs/top_route.png
+and runs/top_b0_route.png, now show the release run's A0 and B0 (run record
+Top eighth run and the release run).

@@ -10,40 +10,42 @@ interface and the review are in `doc/`.
 
 ![Routed top level](runs/top_route.png)
 
-The picture is the seventh routed top at the frozen outline, 414.72 x 207.36
-um: the four lanes as hardened blocks along the south edge, the top's own
-logic and its eight register files in the north strip, and the nets to the
-south pins crossing the lanes through channels 1 and 2, where their
-repeaters stand at mid-height.
+The picture is the routed A0 top of the release run at the frozen outline,
+414.72 x 207.36 um: the four lanes as hardened blocks along the south edge,
+the top's own logic and its eight register files in the north strip, and the
+nets to the south pins crossing the lanes through channels 1 and 2, where
+their repeaters stand at mid-height.
 
 ## Status
 
-The design is not signed off. RTL freeze is declared (Specification, RTL
-freeze), with RESCALE_MULS = 1 and the frozen outline. The lane's whole
-signoff run gives SIGNOFF PASS. The A0 top is the seventh routed run, the
-first with the denser grid and the centred bump plan, after its slew and
-hold ECO: it passes setup, hold, slew, IR drop, equivalence, gate-level
-simulation, DRC, LVS and routing in signoff, and leaves open clock-pin slew
-at 18 registers and, in the project's flat scripts, hold at one lane scan
-input (-0.46 ps) and skew across the lanes (111.1 ps). B0, built on it by
-its ECO with 855 changed cells, passes every signoff check but the same
-clock-pin slew, which its frozen tree inherits, and the record of a whole
-run; its flat hold passes. Each open item is in `signoff/pending`.
+The lane and the A0 top are signed off; B0 is not. The release run,
+`make signoff` in a build folder that started empty, run three times there
+with a fix to each ECO in between (run record Top eighth run and the
+release run), gives SIGNOFF PASS for `are_lane` and for `are_top` (A0),
+and every project script passes on A0. For `are_top_b0` it
+gives SIGNOFF FAIL on one item: hold at FF misses by 1.10 ps at one link
+capture register (lrx_data[27]), in both modes, which the flat timing
+script finds too; every other B0 check passes, the frozen logic, ports,
+clock tree and outline among them. Release 1.0 therefore has not been
+made: the lane passes the release bars (`signoff run --release`), A0's
+release-bar run had not ended when this was written, and B0's item is in
+`signoff/pending`.
 
 | Target | Required | are_lane | are_top (A0) | B0 | Where measured |
 |---|---|---|---|---|---|
 | core clock | 1.25 ns | 1.25 ns | 1.25 ns | 1.25 ns | constraints/ |
-| setup at SS with OCV | >= 0 | +97.4 ps | +17.4 ps; +17.4 ps flat | +20.7 ps; +20.7 ps flat | signoff slack; flat timing script |
-| hold at SS and FF | >= 0 | +22.9 ps, +4.9 ps | +16.1 ps, +4.4 ps; flat -0.46 ps at FF at one lane scan input | +15.3 ps, +4.9 ps; +1.36 ps flat at FF | signoff slack; flat timing script |
-| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 201 ps mean, 35 ps | 362 ps mean, 86.6 ps | 364 ps mean, 87.3 ps | signoff clocks |
-| port-register skew | <= 62.5 ps | pass | 50.2 ps | 49.5 ps | signoff clocks |
-| clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 422.5 ps at most; 111.1 ps at SS, 93.4 ps at FF | 422.8 ps at most; 109.2 ps at SS, 92.4 ps at FF | flat clock script |
-| clock-pin slew at typical | <= 60 ps | 20.4 ps | 91.0 ps at 18 of 7,110 pins | 91.0 ps at 18 pins (A0's tree, frozen) | signoff clocks |
-| signal slew | <= 320 ps | pass | 301.8 ps at most | pass | signoff electrical |
-| SLVT share | <= 28% | 0.51% | 0.85%; 0.58% for all levels | 0.58% for all levels | flat SLVT script |
-| static IR drop | 1.0% lane, 2.0% top | 0.41% | 0.89% VDD, 0.95% VSS | 0.95% | signoff ir |
+| setup at SS with OCV | >= 0 | +97.4 ps | +20.0 ps func, +914.6 ps shift; +20.0 ps flat | +24.6 ps func, +914.5 ps shift; +24.6 ps flat | signoff slack; flat timing script |
+| setup at TT, FF | >= 0 | pass | +171.6 ps, +259.1 ps | +139.5 ps, +184.6 ps | signoff slack |
+| hold at SS, TT, FF | >= 0 | +22.9 ps, pass, +4.9 ps | +16.2, +9.0, +4.4 ps; +4.41 ps flat at FF | +15.4, +7.8, **-1.10 ps** (one endpoint, lrx_data[27]); -1.10 ps flat at FF | signoff slack; flat timing script |
+| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 201 ps mean, 35 ps | 361 ps mean, 84.6 ps | 362 ps mean, 85.6 ps | signoff clocks |
+| port-register skew | <= 62.5 ps | pass | 53.8 ps | 52.8 ps | signoff clocks |
+| clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 391.6 ps at most; 84.9 ps at SS, 67.9 ps at FF | 394.7 ps at most; 85.6 ps at SS, 64.2 ps at FF | flat clock script |
+| clock-pin slew at typical | <= 60 ps | 20.4 ps | 52.9 ps | 49.2 ps | signoff clocks |
+| signal slew | <= 320 ps | pass | 296.6 ps at most | 294.5 ps at most | signoff electrical |
+| SLVT share | <= 28% | 0.51% | 0.89%; 0.59% for all levels | 0.89%; 0.59% for all levels | flat SLVT script |
+| static IR drop | 1.0% lane, 2.0% top | 0.41% | 0.89% VDD, 0.95% VSS | 0.89% VDD, 0.95% VSS | signoff ir |
 | DRC, LVS | clean | 0, clean | 0, clean | 0, clean | signoff drc, lvs |
-| placed cells | about 126,000 in all | 29,944 | 32,640; 152,416 for all levels | 855 changed of 1,500 | signoff placement; flat SLVT script |
+| placed cells | about 126,000 in all | 29,944 | 32,560 at the top; 152,336 placed in all levels, 119,292 without buffers and ties | 32,565 at the top; 866 changed of 1,500 (5 added, 1 resized, 860 moved) | signoff placement, size |
 | utilization | lanes start at 54%; 52% flat at RTL freeze | 54% at the trial floorplan, 72.9% at the frozen outline | 52.47% flat | | run record Lane at the frozen outline; flat utilization script |
 | scan shift, reset to known outputs | every chain, every control output | | 39 chains; 8 outputs | 39 chains; 8 outputs | own gate-level scripts |
 | RESCALE_MULS | 1 to 4 | 1, nearest 126,000 by the count | | | run record Trial synthesis |
@@ -52,16 +54,15 @@ run; its flat hold passes. Each open item is in `signoff/pending`.
 | cut-through | <= 4 cycles | 4 | 4 | | bench +test=workload |
 | coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 93% and 90% | 99.8% and 99.3%; 96.7% and 85% | | signoff coverage, mutants |
 
-The lane figures come from signoff's whole run of `are_lane`, run again at
-commit 2a005c1 with the same result as at ad81f22; the lane has not changed
-since. The A0 figures come from the seventh routed run, built with the flow
-of commit 1a88132, after its ECO (`make top-eco` with the routing of commit
-3b5114b, in a copy of the build folder): signoff's whole run of it
-(`signoff run signoff/are_top.toml -D results=FOLDER`) and the project's own
-scripts on the same databases. The B0 figures come from the B0 ECO on that
-A0 (make's commands for `top-b0`, run by hand at commit 3b5114b) and
-signoff's run of `signoff/are_top_b0.toml` on it (run record Top seventh
-run). Every timing and power figure rests on the kit's typical-only SRAM
+Every figure comes from the release run: `make signoff` started at commit
+b6147af in a build folder that was empty, stopped in the A0 ECO and again
+in the B0 ECO, and was run again in the same folder at commits f5cdc5e and
+0d86255 with the two ECO fixes (run record Top eighth run and the release
+run). Its stamps hash each stage's inputs, so the stages whose inputs had
+not changed (the lane, and the top through detailed routing) were kept, and
+the last invocation, at commit 0d86255, ran the B0 ECO and every signoff
+run and project script again; `runs/signoff.csv` is that invocation's
+record. Every timing and power figure rests on the kit's typical-only SRAM
 and register-file views, so it is an estimate. The lanes start at 54% in the
 trial floorplan, as the requirements ask, and stand at 72.9% at the frozen
 outline (Design review, R20).
@@ -69,53 +70,48 @@ outline (Design review, R20).
 The sizing rule set RESCALE_MULS to 1, the supported value whose projected
 cell count is nearest 126,000. The engine then rescales 4 elements a cycle, so
 a group's own shard takes 2,048 cycles of rescale in place of the 1,024 that
-the planned value of 2 gives; the locked goal is the rate per multiplier. The
-placed total is about 21% over the 126,000 of the requirements, mostly hold
-buffers and the lanes' repair.
+the planned value of 2 gives; the locked goal is the rate per multiplier.
+The placed total of all levels, 32,560 at the top and 29,944 in each lane,
+is 152,336, about 21% over the 126,000 of the requirements, mostly hold
+buffers and the lanes' repair; without buffers and ties, signoff counts
+119,292.
 
 What is closed: the specification and interface documents, the two Murphi
 models (`make model`), the RTL of both levels at full size and frozen, the
 reference model and the self-checking testbench with coverage and mutants at
 both levels (in CI), the SDC of both modes, the floorplan, pin, macro,
-power-grid, scan and clock-tree scripts, the lane signed off, and on the A0
-top: the nets across the lanes repeated in channel rows, the static IR drop
-(0.95% against 2.0%, with M8 and M9 meshes at 8 um a net, denser straps over
-the register files and a bump plan centred on the die), setup, hold and
-slew at every corner in signoff, equivalence, gate-level simulation, DRC,
-LVS and routing (run records Top closure and Top seventh run); the hand-off
-views of A0 and B0, built and read back; ECOs on the
-routed top that reroute only the nets they touch, keep every other net's
-wiring as it was (checked net by net) and clear the router checker's
-markers against held wires; and an equivalence proof of each surviving top
-mutant against the design, with the limits that the specification's
-Verification section states (the lane side of the issue unit's proof ended
-undecided and is left out).
+power-grid, scan and clock-tree scripts, the lane signed off, the A0 top
+signed off with every project script passing (the nets across the lanes
+repeated in channel rows; static IR drop of 0.95% against 2.0%; clock
+leaves split at the register files, so the clock-pin slew is 52.9 ps; a
+buffer over each lane's clock pin, so the lanes' registers are clocked
+within 5 ps of each other and the flat skew is 84.9 ps; hold at the lanes'
+inputs repaired with margin for what the lane's timing view leaves out),
+ECOs on the routed top that reroute only the nets they touch and keep every
+other net's wiring as it was (checked net by net), B0 built by make from
+A0's routed database within every frozen check and 866 changed cells, the
+hand-off views of A0 and B0 built and read back from the release run's
+databases, and an equivalence proof of each surviving top mutant against
+the design, with the limits that the specification's Verification section
+states (the lane side of the issue unit's proof ended undecided and is left
+out).
 
 What is open, with figures and causes in `signoff/pending`:
 
-* clock-pin slew at 18 registers (91.0 ps at TT) on one leaf whose sinks lie
-  on both sides of the west register files;
-* skew through the hierarchy (111.1 ps at SS), as lanes 0 and 1 are clocked
-  up to 32 ps later than lanes 2 and 3 through the routed lane clock branch;
-  the branch change in `flow/are_top/cts.tcl` brought the lanes' clock pins
-  within 6.8 ps at global route, but has not been through a routed run;
-* flat hold at one lane scan input (-0.46 ps at FF), which signoff with the
-  lane's timing view passes;
-* B0: the clock-pin slew and flat skew that it inherits from A0's frozen
-  tree, and a whole signoff run recorded with `--record`. Its own checks
-  pass: frozen logic, ports, clock tree and outline (0 changes each), 3
-  cells added and 852 moved of 1,500, link setup within the 812 ps budgets
-  (+20.7 ps worst setup at SS, +4.9 ps hold at FF), DRC, LVS, routing and
-  equivalence;
-* `make signoff` from a clean checkout, which builds A0 through its ECO and
-  B0 and signs off all three configurations, has not run, and release 1.0.
+* B0 hold at FF: -1.10 ps at lrx_data[27] to u_link_rx/capture_data_q[27] D,
+  one endpoint of 15,744, in both modes, in signoff and in the flat timing
+  script (A0: +8.4 ps). The path's cells stand where A0 has them, but the B0
+  ECO routed the wire from input1032 to the register again, 8.2 fF against
+  A0's 13.4 fF, which took 7.9 ps off the path; the ECO times the nets it
+  touches on estimates and has no hold pass on its routed database yet;
+* release 1.0, which waits for B0.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make test` | what CI runs (`.ci/run`): signoff's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check |
-| `make signoff` | every level rebuilt to GDS, A0 through its hold ECO and B0 on it, signoff's whole run of are_lane, are_top and are_top_b0, and the project's own checks on A0 and B0 (hours; not in CI) |
+| `make signoff` | every level rebuilt to GDS, A0 through its hold ECO and B0 on it, signoff's whole run of are_lane, are_top and are_top_b0, each recorded in `runs/signoff.csv`, and the project's own checks on A0 and B0, three parts side by side (about five hours from an empty build folder; not in CI) |
 | `make mutant-proofs` | equivalence proofs of the top's surviving mutants against the design (Specification, Verification); not in CI |
 | `make model` | the Murphi protocol models (needs the Debian package rumur); not in CI |
 | `make lane-final top-final` | both levels through clock tree, routing and GDS |
