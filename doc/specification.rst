@@ -1250,7 +1250,11 @@ attempt), and two hold buffers of the resizer. Its own timing went from
 -31.8 ps of setup with A0's cells at B0's budgets to +16.6 ps, with +5.0 ps
 of hold. It routed its 1,126 nets in one round; the checker then found 19
 markers and two more rounds left none, 1,129 nets routed again, 3 of them
-held nets (run record Top eighth run and the release run).
+held nets (run record Top eighth run and the release run). signoff then
+found one hold miss at FF, -1.10 ps at lrx_data[27], on a held wire whose
+extracted load fell from 13.4 to 8.2 fF in B0; the ECO times held nets
+with A0's extraction, so B0 still needs a hold pass on a fresh extraction
+of its routed database.
 
 The 401 ps inside carry the registers' clock-to-output and the wire to the
 pin. The transmit registers are clocked up to about 80 ps after the mean

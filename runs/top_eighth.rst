@@ -208,13 +208,16 @@ B0's hold miss. OpenSTA on both layouts at FF with their own SDC gives the
 path lrx_data[27] (input external delay at 201.4 and 202.1 ps) through
 hold11657 and input1032 to u_link_rx/capture_data_q[27] D, clocked at 222.9
 and 223.2 ps, +8.4 ps in A0 and -1.1 ps in B0. The cells stand where A0 has
-them, but the wire from input1032 to the register is another: 8.2 fF and a
-7.3 ps wire delay in B0, against 13.4 fF and 15.2 ps in A0, and the sharper
-edge there takes 1.5 ps off the register's hold time. The B0 ECO times the
-nets that it touches on estimates and has no hold pass on its routed
-database, so the miss was not seen before signoff. Not traced in this run:
-why the ECO routed this net again. B0 is therefore not signed off, and
-release 1.0 has not been made.
+them, and the wire of net1031 (input1032 to the register, 51 um of M4 along
+y = 157.02 um) is the same in both final DEFs; its extracted load is not:
+8.2 fF and a 7.3 ps wire delay in B0, against 13.4 fF and 15.2 ps in A0,
+and the sharper edge takes 1.5 ps off the register's hold time. The likely
+cause is coupling to wires beside it that B0 routed elsewhere, as the
+transmit paths left the east edge for the north edge; the neighbours were
+not traced net by net in this run. The B0 ECO times every net that it does
+not touch with A0's extraction, so it saw +8.4 ps here, and it has no hold
+pass on a fresh extraction of its routed database. B0 is therefore not
+signed off, and release 1.0 has not been made.
 
 The layout pictures runs/top_route.png and runs/top_b0_route.png are of the
 release run's A0 and B0 (flow/scripts/picture.tcl on their final

@@ -100,10 +100,12 @@ What is open, with figures and causes in `signoff/pending`:
 
 * B0 hold at FF: -1.10 ps at lrx_data[27] to u_link_rx/capture_data_q[27] D,
   one endpoint of 15,744, in both modes, in signoff and in the flat timing
-  script (A0: +8.4 ps). The path's cells stand where A0 has them, but the B0
-  ECO routed the wire from input1032 to the register again, 8.2 fF against
-  A0's 13.4 fF, which took 7.9 ps off the path; the ECO times the nets it
-  touches on estimates and has no hold pass on its routed database yet;
+  script (A0: +8.4 ps). The path's cells and wires are A0's, but the
+  extracted load of the wire from input1032 to the register fell from 13.4
+  fF to 8.2 fF, most likely as wires beside it were routed elsewhere by B0,
+  which took 7.9 ps off the path; the ECO times every net that it does not
+  touch with A0's extraction and has no hold pass on a fresh extraction of
+  its routed database yet;
 * release 1.0, which waits for B0.
 
 ## Use
