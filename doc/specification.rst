@@ -1252,7 +1252,8 @@ of hold. It routed its 1,126 nets in one round; the checker then found 19
 markers and two more rounds left none, 1,129 nets routed again, 3 of them
 held nets (run record Top eighth run and the release run). signoff then
 found one hold miss at FF, -1.10 ps at lrx_data[27], on a held wire whose
-extracted load fell from 13.4 to 8.2 fF in B0; the ECO times held nets
+extracted load fell from 13.4 to 8.2 fF in B0, as the transmit nets beside
+it went to the north edge; the ECO times held nets
 with A0's extraction, so B0 still needs a hold pass on a fresh extraction
 of its routed database.
 

@@ -211,10 +211,13 @@ and 223.2 ps, +8.4 ps in A0 and -1.1 ps in B0. The cells stand where A0 has
 them, and the wire of net1031 (input1032 to the register, 51 um of M4 along
 y = 157.02 um) is the same in both final DEFs; its extracted load is not:
 8.2 fF and a 7.3 ps wire delay in B0, against 13.4 fF and 15.2 ps in A0,
-and the sharper edge takes 1.5 ps off the register's hold time. The likely
-cause is coupling to wires beside it that B0 routed elsewhere, as the
-transmit paths left the east edge for the north edge; the neighbours were
-not traced net by net in this run. The B0 ECO times every net that it does
+and the sharper edge takes 1.5 ps off the register's hold time. A
+comparison of the two DEFs' M4 wires within 0.33 um of it gives the cause:
+in A0, u_transmit/net7394 ran on the next M4 track above it (y = 157.068
+um, x 354.0 to 412.3 um) and u_transmit/net7402 on the next one below (y =
+156.972 um, x 309.5 to 411.7 um), with eight more transmit nets nearby;
+B0, whose transmit pins moved to the north edge, routed all of them
+elsewhere, and the coupling went with them. The B0 ECO times every net that it does
 not touch with A0's extraction, so it saw +8.4 ps here, and it has no hold
 pass on a fresh extraction of its routed database. B0 is therefore not
 signed off, and release 1.0 has not been made.

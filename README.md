@@ -102,7 +102,8 @@ What is open, with figures and causes in `signoff/pending`:
   one endpoint of 15,744, in both modes, in signoff and in the flat timing
   script (A0: +8.4 ps). The path's cells and wires are A0's, but the
   extracted load of the wire from input1032 to the register fell from 13.4
-  fF to 8.2 fF, most likely as wires beside it were routed elsewhere by B0,
+  fF to 8.2 fF, as two transmit nets that ran on the M4 tracks on either
+  side of it for about 50 um in A0 went to the north edge with B0's pins,
   which took 7.9 ps off the path; the ECO times every net that it does not
   touch with A0's extraction and has no hold pass on a fresh extraction of
   its routed database yet;
