@@ -228,4 +228,8 @@ databases), and the hand-off views of both were built from them and read
 back (``make handoff-A0`` and ``make handoff-B0`` in the release run's
 build folder; Integration notes, Hand-off views). The lane's release bars
 (``signoff run signoff/are_lane.toml --release``) gave SIGNOFF PASS at
-commit 0d86255 (29 passed, its record compared).
+commit 0d86255 (29 passed, its record compared), and A0's
+(``signoff run signoff/are_top.toml --release``) SIGNOFF PASS (30 passed,
+its record compared). B0's was not run, its whole run having failed. CI's
+command (``.ci/run``) passed on a clean clone with an empty HOME at
+commits b6147af and 6ddd9e9, in 12 minutes each.

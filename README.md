@@ -27,9 +27,9 @@ gives SIGNOFF FAIL on one item: hold at FF misses by 1.10 ps at one link
 capture register (lrx_data[27]), in both modes, which the flat timing
 script finds too; every other B0 check passes, the frozen logic, ports,
 clock tree and outline among them. Release 1.0 therefore has not been
-made: the lane passes the release bars (`signoff run --release`), A0's
-release-bar run had not ended when this was written, and B0's item is in
-`signoff/pending`.
+made: the lane and A0 pass the release bars (`signoff run --release` at
+commit 0d86255 in the release run's folder: SIGNOFF PASS, 29 and 30
+checks, their records compared), and B0's item is in `signoff/pending`.
 
 | Target | Required | are_lane | are_top (A0) | B0 | Where measured |
 |---|---|---|---|---|---|
