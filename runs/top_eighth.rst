@@ -233,3 +233,23 @@ commit 0d86255 (29 passed, its record compared), and A0's
 its record compared). B0's was not run, its whole run having failed. CI's
 command (``.ci/run``) passed on a clean clone with an empty HOME at
 commits b6147af and 6ddd9e9, in 12 minutes each.
+
+A trial of the fix, by hand after the release run
+--------------------------------------------------
+
+The A0 ECO's hold step (flow/are_top/eco_hold.tcl, with TOP_ECO's margins)
+was run by hand on a copy of the release run's B0 database, with B0's SDC,
+in a flow variant of its own, followed by the ECO's routing sessions and
+the final report. Its fresh extraction found the miss (-1.03 ps before),
+and it added 11 hold buffers, routed 22 nets in one round, and after the
+checker's 2 markers 24 in two (2 of them held nets), with no marker left.
+signoff's slack, clocks and frozen checks on the result (``--only``, so no
+sign-off): every slack item passes, hold at FF +4.6 ps (lrx_data[29]),
+setup +24.6 / +176.3 / +264.1 ps at SS / TT / FF, clock-pin slew 49.2 ps,
+frozen logic, ports, clock tree and outline 0 changes each, 877 cells
+changed of 1,500; the only failures are the two pending rows of the miss,
+which then have nothing under them. This step is not yet part of
+``make top-b0``, and B0's whole run and release have not been made with it.
+One of the 11 hold buffers is on a receive link input at the east edge, the
+place of the miss, outside the strip's west half where the B0 ECO's other
+repair stands.
