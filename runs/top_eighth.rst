@@ -250,6 +250,7 @@ frozen logic, ports, clock tree and outline 0 changes each, 877 cells
 changed of 1,500; the only failures are the two pending rows of the miss,
 which then have nothing under them. This step is not yet part of
 ``make top-b0``, and B0's whole run and release have not been made with it.
-One of the 11 hold buffers is on a receive link input at the east edge, the
-place of the miss, outside the strip's west half where the B0 ECO's other
-repair stands.
+The miss's path, a receive link input, lies in the strip's east half (its
+cells stand at x = 361.7 to 413.2 um), so its repair is outside the west
+half where the B0 ECO's other repair stands; where the resizer put each of
+the 11 buffers was not listed in this trial.
