@@ -106,7 +106,10 @@ What is open, with figures and causes in `signoff/pending`:
   side of it for about 50 um in A0 went to the north edge with B0's pins,
   which took 7.9 ps off the path; the ECO times every net that it does not
   touch with A0's extraction and has no hold pass on a fresh extraction of
-  its routed database yet;
+  its routed database yet. A trial by hand of the A0 ECO's hold step on a
+  copy of B0's database cleared it (11 buffers, hold +4.6 ps at FF in
+  signoff's slack check, 877 cells changed; run record Top eighth run and
+  the release run), but that step is not yet in `make top-b0`;
 * release 1.0, which waits for B0.
 
 ## Use
