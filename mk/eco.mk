@@ -52,8 +52,16 @@ b0-constraints: $(B0_SDC)
 # edge, the link paths repaired within 1,500 changed cells
 B0_ECO := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_MAX_CHANGED=1500
 
+# then the A0 ECO's slew and hold step once more on B0's routed database,
+# timed on its own fresh extraction: the B0 step times every net it leaves
+# alone with A0's extraction, and in the release run of 0d86255 a receive
+# link input lost 5 fF of coupling (and 7.9 ps) when the transmit nets
+# beside it went to the north edge, a hold miss of -1.10 ps at FF that the
+# B0 step could not see
+B0_HOLD := $(TOP_ECO)
+
 $(STAMPS)/are_top/b0.hash: FORCE $(STAMPS)/are_top/eco.hash
-	$(call rehash,$(STAMPS)/are_top/eco.hash flow/are_top/eco_b0.tcl $(ECO_STEPS) flow/are_top/eco_route.tcl eco/b0_link_budgets.patch,$(DONT_USE) $(TOP_BACK) $(B0_ECO))
+	$(call rehash,$(STAMPS)/are_top/eco.hash flow/are_top/eco_b0.tcl flow/are_top/eco_hold.tcl $(ECO_STEPS) flow/are_top/eco_route.tcl eco/b0_link_budgets.patch,$(DONT_USE) $(TOP_BACK) $(B0_ECO) B0_HOLD $(B0_HOLD))
 
 $(STAMPS)/are_top/b0.done: $(STAMPS)/are_top/b0.hash $(STAMPS)/are_top/eco.done $(B0_SDC)
 	rm -f $(B0_RESULTS)/6_1_fill.odb
@@ -65,6 +73,16 @@ $(STAMPS)/are_top/b0.done: $(STAMPS)/are_top/b0.hash $(STAMPS)/are_top/eco.done 
 	  test -f $(B0_RESULTS)/6_1_fill.odb && break; \
 	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_route_$$session $(TOP_BACK) || exit 1; \
+	done
+	test -f $(B0_RESULTS)/6_1_fill.odb
+	mv -f $(B0_RESULTS)/6_1_fill.odb $(B0_RESULTS)/6_b0_routed.odb
+	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_hold.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_b0_hold ECO_ODB=$(B0_RESULTS)/6_b0_routed.odb ECO_SDC=$(B0_CONSTRAINTS)/are_top.sdc \
+		$(TOP_BACK) $(B0_HOLD)
+	for session in $$(seq 20); do \
+	  test -f $(B0_RESULTS)/6_1_fill.odb && break; \
+	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_hold_route_$$session $(TOP_BACK) || exit 1; \
 	done
 	test -f $(B0_RESULTS)/6_1_fill.odb
 	$(call orfs,are_top,$(DONT_USE)) do-6_report do-gds FLOW_VARIANT=b0 $(TOP_BACK)
