@@ -321,10 +321,9 @@ model replaced by the slow one, a model without ltx_credit, one net left out
 of the SPEF, a reference pin that the netlist does not hold, and a shape
 outside the outline in the GDS.
 
-The views in use were built and read back from the release run's A0 and
-B0 databases (run record Top eighth run and the release run) with
-``make handoff-A0`` and ``make handoff-B0`` in its build folder. The reads
-gave:
+The views of release 1.0 were built and read back from its release run's
+A0 and B0 databases (run record Release run) with ``make handoff`` in that
+run's build folder, at commit 39f4002. The reads gave:
 
 .. list-table::
    :header-rows: 1
@@ -349,15 +348,15 @@ gave:
    * - SPEF
      - 33,772 nets at the top and 30,356 in the lane, no driver of a load
        without parasitics, no warning
-     - 33,777 nets at the top, the lane's as for A0, no driver of a load
+     - 33,788 nets at the top, the lane's as for A0, no driver of a load
        without parasitics, no warning
    * - SDC
      - func at SS: setup +19.1 ps, hold +15.7 ps; at TT +170.7 and +9.0 ps;
        at FF +258.6 and +4.2 ps. Shift at SS reads without a warning and
        leaves 6,144 endpoints unconstrained (see below).
-     - func at SS: setup +25.3 ps, hold +15.4 ps; at TT +139.0 and +8.2
-       ps; at FF +184.0 and -1.0 ps, the hold miss that signoff finds in
-       B0 (-1.10 ps at lrx_data[27]). Shift as for A0.
+     - func at SS: setup +25.3 ps, hold +19.3 ps; at TT +139.0 and +9.8
+       ps; at FF +184.0 and +4.7 ps. Shift at SS: setup +914.5 ps, hold
+       +21.8 ps, the same 6,144 endpoints unconstrained as in A0.
    * - GDS
      - top cell ``are_top``, box (0, 0) to (414.72, 207.36) um, 146 cells,
        ``are_lane`` placed four times
@@ -365,9 +364,9 @@ gave:
 
 The func figures agree with signoff's on the same layouts within 1 ps (A0:
 +20.0 and +16.2 ps at SS, +171.6 and +9.0 ps at TT, +259.1 and +4.4 ps at
-FF). The difference is the reference pin of the port budgets, which signoff
-chooses for each corner alone. B0 is not signed off: its views are built
-from a layout with one hold miss at FF.
+FF; B0: +24.6 and +19.3 ps, +139.5 and +9.8 ps, +184.6 and +4.6 ps). The
+difference is the reference pin of the port budgets, which signoff chooses
+for each corner alone.
 
 Every delay in the models and every slack above rests on the kit's
 typical-only views of ``fakeram_256x128`` (inside the lane's views) and
@@ -464,3 +463,26 @@ has its own sign-off with its own pins and budgets. Both revisions ship until
 the move is approved, so the chip can take either set of views. Their LEF
 abstracts differ in the places of the ltx pins, and their Liberty models in
 the arcs of the link ports.
+
+In release 1.0 (run record Release run) B0 changed 877 top cells (16
+added, 1 resized, 860 moved), and signoff's frozen check found 0 changes
+to its logic, ports, clock tree and outline. Its link paths, timed with
+B0's SDC at the 812 ps budgets, leave these margins inside the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Paths
+     - SS
+     - FF
+   * - lrx_valid, lrx_data, ltx_credit inputs, setup and hold
+     - +169.5 ps, +28.0 ps
+     - +285.0 ps, +4.6 ps
+   * - ltx_valid, ltx_data, lrx_credit outputs, setup and hold
+     - +59.5 ps, +162.0 ps
+     - +184.6 ps, +83.1 ps
+
+The figures are OpenSTA's on B0's final database and SPEF with the lane's
+view of each corner, one corner a session; they rest on the kit's
+typical-only register-file views, so they are estimates.

@@ -1241,21 +1241,35 @@ The ECO (``flow/are_top/eco_b0.tcl``, ``make top-b0``) works in this order.
    rule. A short with a supply shape obstructs that shape in later rounds,
    and an obstruction that a routed net runs into is dropped, its marker
    then sending every net in it. Every other wire stays as A0 has it.
+5. On B0's routed database, the A0 ECO's slew and hold step runs once more
+   with B0's SDC, timed on a fresh extraction of B0's own wires, and its
+   routing sessions route the nets it touched. Steps 1 to 4 time every net
+   they do not touch with A0's extraction, which misses what B0's rerouted
+   nets change on the nets beside them: in the release run of commit
+   0d86255, made without this step, a receive link input's wire lost 5 fF of
+   coupling when the transmit nets on the M4 tracks beside it went to the
+   north edge, and signoff found hold at FF -1.10 ps there (run record Top
+   eighth run and the release run). The receive paths stay in the strip's
+   east half, where their pins are, so the buffers of this step stand there.
 
-In the release run, on A0 after its ECO, the B0 ECO changed 866 cells (5
-added, 1 resized, 860 moved): two side-input buffers, one hold buffer at
-the scan input that a moved transmit register feeds (the resizer cannot
-buffer ahead of a held register's pin, and stopped there in the run's first
-attempt), and two hold buffers of the resizer. Its own timing went from
--31.8 ps of setup with A0's cells at B0's budgets to +16.6 ps, with +5.0 ps
-of hold. It routed its 1,126 nets in one round; the checker then found 19
-markers and two more rounds left none, 1,129 nets routed again, 3 of them
-held nets (run record Top eighth run and the release run). signoff then
-found one hold miss at FF, -1.10 ps at lrx_data[27], on a held wire whose
-extracted load fell from 13.4 to 8.2 fF in B0, as the transmit nets beside
-it went to the north edge; the ECO times held nets
-with A0's extraction, so B0 still needs a hold pass on a fresh extraction
-of its routed database.
+In the release run of 1.0 (run record Release run), on A0 after its ECO,
+steps 1 to 4 changed 866 cells (5 added, 1 resized, 860 moved): two
+side-input buffers, one hold buffer at the scan input that a moved
+transmit register feeds (the resizer cannot buffer ahead of a held
+register's pin, and stopped there in an earlier attempt), and two hold
+buffers of the resizer. Their own timing went from -31.8 ps of setup with
+A0's cells at B0's budgets to +16.6 ps, with +5.0 ps of hold. They routed
+1,126 nets in one round; the checker then found 19 markers and two more
+rounds left none. Step 5 then found one hold violation on its fresh
+extraction (-1.03 ps at lrx_data[27]) and ten endpoints inside its 5 ps
+margin, added 11 hold buffers (ten at lrx_data inputs by the east edge,
+one at a scan input of u_link_rx at x = 299 um), and routed 24 nets in two
+rounds with no marker left: 877 cells changed in all (16 added, 1 resized,
+860 moved), hold at FF +4.6 ps in signoff, every frozen check with 0
+changes. The link inputs then leave +169.5 ps of setup at SS and +4.6 ps
+of hold at FF, and the link transmit outputs +59.5 ps of setup at SS and
++83.1 ps of hold at FF (Integration notes, B0 pin move; estimates, as they
+rest on the typical-only register-file views).
 
 The 401 ps inside carry the registers' clock-to-output and the wire to the
 pin. The transmit registers are clocked up to about 80 ps after the mean

@@ -51,6 +51,8 @@ are_top   414.7x207.4  B0 ECO           +20.7    0       +4.9    .          0   
 are_top   414.7x207.4  global route     +5.1     .       +10.0   .          .     .       top_eighth.rst
 are_top   414.7x207.4  hold ECO         +20.0    0       +4.4    .          0     5,116   top_eighth.rst
 are_top   414.7x207.4  B0 ECO           +24.6    0       -1.1    .          0     5,116   top_eighth.rst
+are_top   414.7x207.4  hold ECO         +20.0    0       +4.4    .          0     5,116   release.rst
+are_top   414.7x207.4  B0 ECO           +24.6    0       +4.6    .          0     5,117   release.rst
 ========= ============ ================ ======== ======= ======= ========== ===== ======= ==============================
 
 The last two placement rows and every later row are at RESCALE_MULS = 1, the
@@ -90,3 +92,8 @@ estimate for the same tree on the same placement, judged in a trial before
 the release run (the release run's placement and tree came out the same);
 its hold ECO and B0 ECO rows are signoff's whole runs of A0 and B0, whose
 DRC column is signoff's DRC deck.
+
+The last two rows are the release run of 1.0's, one ``make signoff`` at
+commit 39f4002 from an empty build folder (run record Release run): signoff's
+whole runs of A0 and B0, B0 with the A0 ECO's hold step on its own
+extraction; the DRC column is signoff's DRC deck.
