@@ -155,6 +155,19 @@ The lane: setup +97.4 ps, hold +4.9 ps at FF, IR 0.41%, skew 35 ps,
 clock-pin slew 20.4 ps, 29,944 placed cells, 72.9% utilization at the
 frozen outline (54% at the trial floorplan, Design review R20), SLVT 0.51%.
 
+Release bars, after the run, in the same folder at commit 39f4002, each in
+an output folder of its own (``signoff run signoff/NAME.toml --release``):
+
+=============== ============================================================
+Level           Verdict
+=============== ============================================================
+are_lane        SIGNOFF PASS (29 passed, record compared)
+are_top (A0)    SIGNOFF PASS (30 passed, record compared)
+are_top_b0      SIGNOFF PASS (31 passed, record compared)
+=============== ============================================================
+
+Release 1.0 is therefore commit 39f4002, tagged ``1.0``.
+
 Hand-off views: ``make handoff`` in the release run's build folder, after
 the run, built and read back every view of A0 and B0 (Integration notes,
 Hand-off views). The layout pictures runs/top_route.png and

@@ -14,29 +14,26 @@ The picture is the routed A0 top of the release run at the frozen outline,
 414.72 x 207.36 um: the four lanes as hardened blocks along the south edge,
 the top's own logic and its eight register files in the north strip, and the
 nets to the south pins crossing the lanes through channels 1 and 2, where
-their repeaters stand at mid-height.
+their repeaters stand at mid-height. B0's picture is `runs/top_b0_route.png`.
 
 ## Status
 
-The lane and the A0 top are signed off; B0 is not. The release run,
-`make signoff` in a build folder that started empty, run three times there
-with a fix to each ECO in between (run record Top eighth run and the
-release run), gives SIGNOFF PASS for `are_lane` and for `are_top` (A0),
-and every project script passes on A0. For `are_top_b0` it
-gives SIGNOFF FAIL on one item: hold at FF misses by 1.10 ps at one link
-capture register (lrx_data[27]), in both modes, which the flat timing
-script finds too; every other B0 check passes, the frozen logic, ports,
-clock tree and outline among them. Release 1.0 therefore has not been
-made: the lane and A0 pass the release bars (`signoff run --release` at
-commit 0d86255 in the release run's folder: SIGNOFF PASS, 29 and 30
-checks, their records compared), and B0's item is in `signoff/pending`.
+Release 1.0 is commit 39f4002 (tag `1.0`). Its release run, one
+`make signoff` from a fresh clone with an empty build folder in one
+invocation (run record Release run), gives SIGNOFF PASS for `are_lane`,
+`are_top` (A0) and `are_top_b0` (B0), and every project script passes on
+A0 and on B0; `signoff run --release` then gives SIGNOFF PASS at each of
+the three levels at that commit, each record compared. `signoff/pending`
+is empty, and the bench has no pending list.
 
 | Target | Required | are_lane | are_top (A0) | B0 | Where measured |
 |---|---|---|---|---|---|
 | core clock | 1.25 ns | 1.25 ns | 1.25 ns | 1.25 ns | constraints/ |
 | setup at SS with OCV | >= 0 | +97.4 ps | +20.0 ps func, +914.6 ps shift; +20.0 ps flat | +24.6 ps func, +914.5 ps shift; +24.6 ps flat | signoff slack; flat timing script |
-| setup at TT, FF | >= 0 | pass | +171.6 ps, +259.1 ps | +139.5 ps, +184.6 ps | signoff slack |
-| hold at SS, TT, FF | >= 0 | +22.9 ps, pass, +4.9 ps | +16.2, +9.0, +4.4 ps; +4.41 ps flat at FF | +15.4, +7.8, **-1.10 ps** (one endpoint, lrx_data[27]); -1.10 ps flat at FF | signoff slack; flat timing script |
+| setup at TT, FF | >= 0 | pass | +171.6 ps, +259.1 ps | +139.5 ps, +184.6 ps (ltx_valid output) | signoff slack |
+| TNS, every mode and corner | 0 | 0 | 0 | 0 | signoff slack |
+| hold at SS, TT, FF | >= 0 | +22.9 ps, pass, +4.9 ps | +16.2, +9.0, +4.4 ps; +4.41 ps flat at FF | +19.3, +9.8, +4.6 ps; +4.64 ps flat at FF | signoff slack; flat timing script |
+| B0 link paths at SS, FF | >= 0 | | | inputs setup +169.5, +285.0 ps, hold +28.0, +4.6 ps; outputs setup +59.5, +184.6 ps, hold +162.0, +83.1 ps | OpenSTA with B0's SDC (run record Release run) |
 | clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 201 ps mean, 35 ps | 361 ps mean, 84.6 ps | 362 ps mean, 85.6 ps | signoff clocks |
 | port-register skew | <= 62.5 ps | pass | 53.8 ps | 52.8 ps | signoff clocks |
 | clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 391.6 ps at most; 84.9 ps at SS, 67.9 ps at FF | 394.7 ps at most; 85.6 ps at SS, 64.2 ps at FF | flat clock script |
@@ -45,25 +42,24 @@ checks, their records compared), and B0's item is in `signoff/pending`.
 | SLVT share | <= 28% | 0.51% | 0.89%; 0.59% for all levels | 0.89%; 0.59% for all levels | flat SLVT script |
 | static IR drop | 1.0% lane, 2.0% top | 0.41% | 0.89% VDD, 0.95% VSS | 0.89% VDD, 0.95% VSS | signoff ir |
 | DRC, LVS | clean | 0, clean | 0, clean | 0, clean | signoff drc, lvs |
-| placed cells | about 126,000 in all | 29,944 | 32,560 at the top; 152,336 placed in all levels, 119,292 without buffers and ties | 32,565 at the top; 866 changed of 1,500 (5 added, 1 resized, 860 moved) | signoff placement, size |
-| utilization | lanes start at 54%; 52% flat at RTL freeze | 54% at the trial floorplan, 72.9% at the frozen outline | 52.47% flat | | run record Lane at the frozen outline; flat utilization script |
+| placed cells | about 126,000 in all | 29,944 | 32,560 at the top; 152,336 placed in all levels, 119,292 without buffers and ties | 32,576 at the top; 877 changed of 1,500 (16 added, 1 resized, 860 moved) | signoff placement, size, frozen |
+| frozen logic, ports, clock tree, outline (B0) | no change | | | 0 changes each | signoff frozen |
+| utilization | lanes start at 54%; 52% flat at RTL freeze | 54% at the trial floorplan, 72.9% at the frozen outline | 52.47% flat | 52.47% flat | run record Lane at the frozen outline; flat utilization script |
 | scan shift, reset to known outputs | every chain, every control output | | 39 chains; 8 outputs | 39 chains; 8 outputs | own gate-level scripts |
+| power at TT | | 20.9 mW | 132.8 mW | 132.4 mW | signoff power |
 | RESCALE_MULS | 1 to 4 | 1, nearest 126,000 by the count | | | run record Trial synthesis |
-| reduce-scatter rate | 16 elements a cycle | 16.0 | 16.0 | | bench +test=workload |
-| rescale rate per multiplier | >= 3.99 | 4.0 | 4.0 | | bench +test=workload |
-| cut-through | <= 4 cycles | 4 | 4 | | bench +test=workload |
-| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 93% and 90% | 99.8% and 99.3%; 96.7% and 85% | | signoff coverage, mutants |
+| reduce-scatter rate | 16 elements a cycle | 16.0 | 16.0 | 16.0 | bench +test=workload |
+| rescale rate per multiplier | >= 3.99 | 4.0 | 4.0 | 4.0 | bench +test=workload |
+| cut-through | <= 4 cycles | 4 | 4 | 4 | bench +test=workload |
+| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 93% and 90% | 99.8% and 99.3%; 96.7% and 85% | 99.8% and 99.3%; 96.7% and 85% | signoff coverage, mutants |
 
-Every figure comes from the release run: `make signoff` started at commit
-b6147af in a build folder that was empty, stopped in the A0 ECO and again
-in the B0 ECO, and was run again in the same folder at commits f5cdc5e and
-0d86255 with the two ECO fixes (run record Top eighth run and the release
-run). Its stamps hash each stage's inputs, so the stages whose inputs had
-not changed (the lane, and the top through detailed routing) were kept, and
-the last invocation, at commit 0d86255, ran the B0 ECO and every signoff
-run and project script again; `runs/signoff.csv` is that invocation's
-record. Every timing and power figure rests on the kit's typical-only SRAM
-and register-file views, so it is an estimate. The lanes start at 54% in the
+Every figure comes from the release run at commit 39f4002 (run record
+Release run; `runs/signoff.csv` is its record). The lane's and A0's
+figures are those of the earlier release run of commit 0d86255 to the last
+digit, since their inputs did not change; B0 differs by the hold step on
+its own extraction that `make top-b0` now runs after its routing. Every
+timing and power figure rests on the kit's typical-only SRAM and
+register-file views, so it is an estimate. The lanes start at 54% in the
 trial floorplan, as the requirements ask, and stand at 72.9% at the frozen
 outline (Design review, R20).
 
@@ -89,35 +85,38 @@ within 5 ps of each other and the flat skew is 84.9 ps; hold at the lanes'
 inputs repaired with margin for what the lane's timing view leaves out),
 ECOs on the routed top that reroute only the nets they touch and keep every
 other net's wiring as it was (checked net by net), B0 built by make from
-A0's routed database within every frozen check and 866 changed cells, the
-hand-off views of A0 and B0 built and read back from the release run's
-databases, and an equivalence proof of each surviving top mutant against
-the design, with the limits that the specification's Verification section
-states (the lane side of the issue unit's proof ended undecided and is left
-out).
+A0's routed database and signed off within every frozen check and 877
+changed cells (its link paths repaired in the strip's west half, and 11
+hold buffers on the receive paths by the east edge from a hold step on B0's
+own extraction), the hand-off views of A0 and B0 built and read back from
+the release run's databases (Integration notes, Hand-off views), release
+1.0, and an equivalence proof of each surviving top mutant against the
+design, with the limits that the specification's Verification section
+states.
 
-What is open, with figures and causes in `signoff/pending`:
+What is open: no sign-off item; `signoff/pending` is empty. Limits of what is signed off, each written down where it is
+measured:
 
-* B0 hold at FF: -1.10 ps at lrx_data[27] to u_link_rx/capture_data_q[27] D,
-  one endpoint of 15,744, in both modes, in signoff and in the flat timing
-  script (A0: +8.4 ps). The path's cells and wires are A0's, but the
-  extracted load of the wire from input1032 to the register fell from 13.4
-  fF to 8.2 fF, as two transmit nets that ran on the M4 tracks on either
-  side of it for about 50 um in A0 went to the north edge with B0's pins,
-  which took 7.9 ps off the path; the ECO times every net that it does not
-  touch with A0's extraction and has no hold pass on a fresh extraction of
-  its routed database yet. A trial by hand of the A0 ECO's hold step on a
-  copy of B0's database cleared it (11 buffers, hold +4.6 ps at FF in
-  signoff's slack check, 877 cells changed; run record Top eighth run and
-  the release run), but that step is not yet in `make top-b0`;
-* release 1.0, which waits for B0.
+* every timing and power figure rests on the kit's typical-only SRAM and
+  register-file views, derated by 10% at every corner, so it is an
+  estimate;
+* the proof of the issue unit's surviving mutant compares cmd_op and
+  cmd_to_tx only in cycles with cmd_valid; that the lanes ignore both
+  fields in other cycles is not proved, since the lane-side proof leaves
+  out_data undecided and ends in a time-out, and `make mutant-proofs`
+  leaves it out (Specification, Verification);
+* the placed total of all levels is about 21% over the 126,000 cells of
+  the requirements, mostly hold buffers and the lanes' repair;
+* the hand-off shift views, read with the kit's sequential library as
+  shipped, leave 6,144 endpoints unconstrained (Integration notes, Known
+  limits of the views).
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make test` | what CI runs (`.ci/run`): signoff's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check |
-| `make signoff` | every level rebuilt to GDS, A0 through its hold ECO and B0 on it, signoff's whole run of are_lane, are_top and are_top_b0, each recorded in `runs/signoff.csv`, and the project's own checks on A0 and B0, three parts side by side (about five hours from an empty build folder; not in CI) |
+| `make signoff` | every level rebuilt to GDS, A0 through its hold ECO and B0 on it, signoff's whole run of are_lane, are_top and are_top_b0, each recorded in `runs/signoff.csv`, and the project's own checks on A0 and B0, three parts side by side (3 h 48 min from an empty build folder in the release run; not in CI) |
 | `make mutant-proofs` | equivalence proofs of the top's surviving mutants against the design (Specification, Verification); not in CI |
 | `make model` | the Murphi protocol models (needs the Debian package rumur); not in CI |
 | `make lane-final top-final` | both levels through clock tree, routing and GDS |
