@@ -24,7 +24,10 @@ invocation (run record Release run), gives SIGNOFF PASS for `are_lane`,
 `are_top` (A0) and `are_top_b0` (B0), and every project script passes on
 A0 and on B0; `signoff run --release` then gives SIGNOFF PASS at each of
 the three levels at that commit, each record compared. `signoff/pending`
-is empty, and the bench has no pending list.
+is empty, and the bench has no pending list. The run's record,
+`runs/signoff.csv`, and its documents were committed after the tag
+(commit d039695 and later); from 39f4002 on, only README.md, doc/ and runs/
+have changed, so the flow's inputs are those of the release.
 
 | Target | Required | are_lane | are_top (A0) | B0 | Where measured |
 |---|---|---|---|---|---|
