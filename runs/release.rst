@@ -176,4 +176,5 @@ on their final databases); A0's is the same file as the last release
 run's.
 
 CI's command (``.ci/run``) passed on a clean clone at commit 39f4002 with an
-empty HOME, in 12 min 55 s.
+empty HOME, in 12 min 55 s, and at commit 48fe42e (the README after the
+release) in 11 min 16 s.
