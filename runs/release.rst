@@ -166,7 +166,8 @@ are_top (A0)    SIGNOFF PASS (30 passed, record compared)
 are_top_b0      SIGNOFF PASS (31 passed, record compared)
 =============== ============================================================
 
-Release 1.0 is therefore commit 39f4002, tagged ``1.0``.
+Release 1.0 is therefore commit 39f4002, named by its commit (the
+repository carries no tag).
 
 Hand-off views: ``make handoff`` in the release run's build folder, after
 the run, built and read back every view of A0 and B0 (Integration notes,

@@ -16,16 +16,24 @@ the top's own logic and its eight register files in the north strip, and the
 nets to the south pins crossing the lanes through channels 1 and 2, where
 their repeaters stand at mid-height. B0's picture is `runs/top_b0_route.png`.
 
+## Releases
+
+Each release is named by its commit; the repository carries no tags.
+
+| Release | Commit | What it is |
+|---|---|---|
+| 1.0 | 39f4002 | are_lane, are_top (A0) and are_top_b0 (B0) at 800 MHz, each at SIGNOFF PASS and `signoff run --release` PASS (run record Release run) |
+
 ## Status
 
-Release 1.0 is commit 39f4002 (tag `1.0`). Its release run, one
+Release 1.0 is commit 39f4002. Its release run, one
 `make signoff` from a fresh clone with an empty build folder in one
 invocation (run record Release run), gives SIGNOFF PASS for `are_lane`,
 `are_top` (A0) and `are_top_b0` (B0), and every project script passes on
 A0 and on B0; `signoff run --release` then gives SIGNOFF PASS at each of
 the three levels at that commit, each record compared. `signoff/pending`
 is empty, and the bench has no pending list. The run's record,
-`runs/signoff.csv`, and its documents were committed after the tag
+`runs/signoff.csv`, and its documents were committed after that commit
 (commit d039695 and later); from 39f4002 on, only README.md, doc/ and runs/
 have changed, so the flow's inputs are those of the release.
 
