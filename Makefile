@@ -5,7 +5,15 @@ SIGNOFF ?= signoff
 # one 8-thread run at a time, so that runs repeat exactly
 NUM_CORES := 8
 
-BUILD ?= build/flow
+# the speed grade: empty for release 1.0 at 800 MHz; GRADE=_900mhz names
+# the 900 MHz grade's flow configurations (flow/are_*_900mhz), constraints
+# (constraints/900mhz, written by scripts/grade_sdc.py) and signoff
+# configurations, and its own build folder. With GRADE empty every command
+# and stage input is that of release 1.0
+GRADE ?=
+CONSTRAINTS := constraints$(if $(GRADE),/$(patsubst _%,%,$(GRADE)))
+
+BUILD ?= build/flow$(GRADE)
 WORK_HOME := $(CURDIR)/$(BUILD)
 STAMPS := $(BUILD)/stamps
 LANE_RESULTS := $(WORK_HOME)/results/asap7/are_lane/base
@@ -17,7 +25,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 DONT_USE_SYNTH := $(DONT_USE) SDF* *_ASAP7_75t_SL
 
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(WORK_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)$(GRADE)/config.mk WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(2)'
 
 design_files = $(shell $(PYTHON_EXE) flow/scripts/design_files.py $(1))
@@ -44,8 +52,8 @@ lane: lane-place
 top: top-place
 
 # lane
-LANE_FLOW := flow/are_lane/config.mk flow/scripts/design_files.py
-LANE_SDC := constraints/are_lane.sdc constraints/are_lane_shift.sdc constraints/are_lane_ports.sdc
+LANE_FLOW := $(strip flow/are_lane$(GRADE)/config.mk $(if $(GRADE),flow/are_lane/config.mk) flow/scripts/design_files.py)
+LANE_SDC := $(CONSTRAINTS)/are_lane.sdc $(CONSTRAINTS)/are_lane_shift.sdc $(CONSTRAINTS)/are_lane_ports.sdc
 
 $(STAMPS)/are_lane/synth.hash: FORCE designs/are_lane.json
 	$(call rehash,designs/are_lane.json $(LANE_RTL) $(LANE_FLOW) $(LANE_SDC),$(DONT_USE_SYNTH) $(TOOLS))
@@ -130,8 +138,8 @@ lane-place: $(STAMPS)/are_lane/place.done
 lane-abstract: $(STAMPS)/are_lane/abstract.done
 
 # top: the netlist alone needs no lane views
-TOP_FLOW := flow/are_top/config.mk flow/are_top/synth_canonicalize.tcl flow/scripts/design_files.py
-TOP_SDC := constraints/are_top.sdc constraints/are_top_shift.sdc constraints/are_top_ports.sdc
+TOP_FLOW := $(strip flow/are_top$(GRADE)/config.mk $(if $(GRADE),flow/are_top/config.mk) flow/are_top/synth_canonicalize.tcl flow/scripts/design_files.py)
+TOP_SDC := $(CONSTRAINTS)/are_top.sdc $(CONSTRAINTS)/are_top_shift.sdc $(CONSTRAINTS)/are_top_ports.sdc
 
 $(STAMPS)/are_top/netlist.hash: FORCE design.json
 	$(call rehash,design.json $(TOP_RTL) $(TOP_FLOW) $(TOP_SDC),$(DONT_USE_SYNTH) $(TOOLS))
@@ -148,7 +156,7 @@ $(STAMPS)/are_top/synth.done: $(STAMPS)/are_top/synth.hash $(STAMPS)/are_top/net
 	touch $@
 
 $(STAMPS)/are_top/floorplan.hash: FORCE $(STAMPS)/are_top/synth.hash
-	$(call rehash,$(STAMPS)/are_top/synth.hash flow/are_top/config.mk flow/are_top/macros.tcl flow/are_top/fence.tcl flow/are_top/channel_rows.tcl flow/are_top/pdn.tcl flow/scripts/scan_swap.tcl,$(DONT_USE))
+	$(call rehash,$(STAMPS)/are_top/synth.hash flow/are_top$(GRADE)/config.mk flow/are_top/macros.tcl flow/are_top/fence.tcl flow/are_top/channel_rows.tcl flow/are_top/pdn.tcl flow/scripts/scan_swap.tcl,$(DONT_USE))
 
 $(STAMPS)/are_top/floorplan.done: $(STAMPS)/are_top/floorplan.hash $(STAMPS)/are_top/synth.done
 	$(call orfs,are_top,$(DONT_USE)) do-floorplan
@@ -215,7 +223,7 @@ top-final: $(STAMPS)/are_top/final.done
 # the bump feed points of the top's supplies, from its floorplan
 .PHONY: power-sources
 power-sources: $(STAMPS)/are_top/floorplan.done
-	POWER_ODB=$(TOP_RESULTS)/2_floorplan.odb POWER_TOML=signoff/are_top_power.toml \
+	POWER_ODB=$(TOP_RESULTS)/2_floorplan.odb POWER_TOML=signoff/are_top$(GRADE)_power.toml \
 		openroad -no_init -exit scripts/power_sources.tcl
 
 # placed timing, congestion and layout picture of each level
@@ -243,8 +251,8 @@ ci-flow: $(STAMPS)/are_lane/place.done
 # CI: signoff's early checks, on the placed lane and the top's netlist
 .PHONY: early
 early: $(STAMPS)/are_lane/place.done $(STAMPS)/are_top/netlist.done
-	$(SIGNOFF) run signoff/are_lane.toml --early $(LANE_RESULTS)/3_place.odb
-	$(SIGNOFF) run signoff/are_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	$(SIGNOFF) run signoff/are_lane$(GRADE).toml --early $(LANE_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/are_top$(GRADE).toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 # CI: the floorplan and scan targets, on every placed level
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-top
@@ -280,7 +288,7 @@ bench:
 # top's build, A0's beside the B0 ECO), each flow stage with its own eight
 # threads and one make (-j1) of the flow, whose goals run in order; every
 # part runs, and the target fails at the end if any part failed
-FAILED := build/signoff/failed
+FAILED := build/signoff/failed$(GRADE)
 SIGNOFF_CORES := 6
 SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_CORES) --record
 STA := sta -no_init -no_splash -threads 3 -exit
@@ -324,19 +332,49 @@ signoff-parts: signoff-lane signoff-a0 signoff-b0 own-a0 own-b0
 # the top's levels check reads the lane's whole run, so the lane comes first
 signoff-lane: lane-final lane-abstract
 	@mkdir -p $(FAILED)
-	$(SIGNOFF_RUN) signoff/are_lane.toml || echo "signoff are_lane" > $(FAILED)/signoff_lane
+	$(SIGNOFF_RUN) signoff/are_lane$(GRADE).toml || echo "signoff are_lane" > $(FAILED)/signoff_lane
 
 signoff-a0: signoff-lane top-eco power-sources
-	$(SIGNOFF_RUN) signoff/are_top.toml || echo "signoff are_top" > $(FAILED)/signoff_a0
+	$(SIGNOFF_RUN) signoff/are_top$(GRADE).toml || echo "signoff are_top" > $(FAILED)/signoff_a0
 
 signoff-b0: signoff-lane b0-constraints top-b0 power-sources
 	$(SIGNOFF_RUN) signoff/are_top_b0.toml || echo "signoff are_top_b0" > $(FAILED)/signoff_b0
 
 # A0's own checks follow its sign-off, beside the B0 ECO and B0's sign-off
 own-a0: lane-final top-eco signoff-a0
-	@mkdir -p $(FAILED) && rm -f $(FAILED)/own_a0
-	$(call own_checks,a0,$(A0_RESULTS),constraints)
+	@mkdir -p $(FAILED) && rm -f $(FAILED)/own_a0$(GRADE)
+	$(call own_checks,a0$(GRADE),$(A0_RESULTS),$(CONSTRAINTS))
 
 own-b0: lane-final top-b0 b0-constraints
 	@mkdir -p $(FAILED) && rm -f $(FAILED)/own_b0
 	$(call own_checks,b0,$(B0_RESULTS),$(B0_CONSTRAINTS))
+
+# the 900 MHz speed grade (A0 only), from its own configurations, constraints
+# and build folder: the lane to its views and signoff's run, the top through
+# its hold ECO and signoff's run, then the project's own checks on the
+# grade; every part runs, and the target fails at the end if any failed
+.PHONY: signoff-900mhz signoff-grade signoff-grade-parts
+signoff-900mhz:
+	$(MAKE) --no-print-directory GRADE=_900mhz signoff-grade
+
+signoff-grade:
+	@test -n '$(GRADE)' || { echo "signoff-grade: no GRADE given"; exit 1; }
+	$(PYTHON_EXE) scripts/grade_sdc.py --check
+	@rm -rf $(FAILED) && mkdir -p $(FAILED)
+	$(MAKE) --no-print-directory -j2 signoff-grade-parts
+	@if ls $(FAILED)/* >/dev/null 2>&1; then echo "failed:"; cat $(FAILED)/*; exit 1; fi
+
+signoff-grade-parts: signoff-lane signoff-a0 own-a0
+
+# CI for the grade: its constraints against their generator, signoff's
+# lock, design and bench checks on both grade levels, the grade's lane
+# through placement held to its constraints, floorplan and scan targets, and
+# signoff's early checks on both grade levels
+.PHONY: test-900mhz bench-grade
+test-900mhz:
+	$(PYTHON_EXE) scripts/grade_sdc.py --check
+	$(MAKE) --no-print-directory GRADE=_900mhz bench-grade ci-flow early check-floorplan-lane
+
+bench-grade:
+	$(SIGNOFF) run signoff/are_lane$(GRADE).toml --only lock,design,bench --out build/signoff/are_lane$(GRADE).bench
+	$(SIGNOFF) run signoff/are_top$(GRADE).toml --only lock,design,bench --out build/signoff/are_top$(GRADE).bench

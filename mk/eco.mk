@@ -22,7 +22,7 @@ $(STAMPS)/are_top/eco.done: $(STAMPS)/are_top/eco.hash $(ECO_ROUTED)
 	rm -f $(A0_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/1_2_yosys.v $(A0_RESULTS)/
 	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_hold.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco_hold ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=constraints/are_top.sdc \
+		RUN_LOG_NAME_STEM=6_0_eco_hold ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(CONSTRAINTS)/are_top.sdc \
 		$(TOP_BACK) $(TOP_ECO)
 	for session in $$(seq 20); do \
 	  test -f $(A0_RESULTS)/6_1_fill.odb && break; \

@@ -1,0 +1,9 @@
+# the top of the 900 MHz speed grade: the 1.0 top's flow (the frozen RTL,
+# outline, pins, floorplan, grid, scan and clock-tree plan) over the grade's
+# lanes, with the grade's constraints and period; the grade builds in a
+# folder of its own (make GRADE=_900mhz)
+include $(dir $(DESIGN_CONFIG))../are_top/config.mk
+
+export SDC_FILE = $(PROJECT)/constraints/900mhz/are_top.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export TOP_CTS_SDC = $(PROJECT)/constraints/900mhz/are_top.sdc
