@@ -374,3 +374,87 @@ Specification, section Directed cases, and signoff checks by their name.
        channels carry repeater rows, that they are within the 12 um limit,
        and what may stand in the rows
      - the floorplan check script (plain_channels, lane_channels)
+   * - G1
+     - A grade SDC with its budgets written as shares of the period in the 1.0
+       files turns the literal budget lines that the B0 patch in eco/ edits
+       into expressions, so the patch is rejected and B0 no longer rebuilds.
+       55% of 1,250 ps also gives 687.5 ps in place of the 688 ps that 1.0
+       signed off.
+     - high
+     - the grade's SDC is written by ``scripts/grade_sdc.py`` from the 1.0
+       files, which stay as they are. Each replaced text must stand in its
+       file as often as the generator expects, so a change to the 1.0
+       constraints stops the generator rather than drifting from the grade.
+     - ``scripts/grade_sdc.py --check``, run first by ``make test-900mhz``
+       and ``make signoff-900mhz`` (CI's ``make test`` does not run it);
+       ``make -n`` of signoff, handoff and test for 1.0, compared with
+       release 1.0's when the grade was added (commit 5f52d98); the 1.0
+       rebuild of G2
+   * - G2
+     - Not every file that the 1.0 flow reads can stay byte-identical. The
+       grade adds to the Makefile and to mk/eco.mk, whose hold ECO now takes
+       its SDC from the selected constraint folder, and the fix of G3 changes
+       the scripts that build 1.0's hand-off views. A fault there would change
+       the 1.0 build while every check of the grade passes.
+     - medium
+     - 1.0's constraints, eco/ and flow configurations stay byte-identical,
+       and with ``GRADE`` empty the Makefile gives the commands of release
+       1.0. The three 1.0 configurations are rebuilt by one ``make signoff``
+       from an empty build folder at release 1.1's commit, which must give
+       SIGNOFF PASS for are_lane, are_top and are_top_b0, and ``signoff run
+       --release`` PASS.
+     - the release run of 1.1, not yet recorded
+   * - G3
+     - In every hand-off model the core_clk pin's max_clock_tree_path for a
+       rising edge is below its min_clock_tree_path (233.7 against 300.3 ps
+       at SS in the third run), which is no latency range. Matching the pair
+       to the flat clock script would take the wrong origin, because that
+       script measures from the top's core_clk through the lanes (391.6 ps at
+       most in the release run of 1.0), while a lane model counts from the
+       lane's own clock pin (201 ps mean at the lane's registers).
+     - medium
+     - each model's clock-tree paths are measured on the hand-off netlists
+       and parasitics from its own block's clock pin, the top's through its
+       lanes and the lane's from the lane's pin, at that view's corner, and
+       written into the model. The read-back holds every model against the
+       same measurement.
+     - the read-back of ``make handoff`` for A0, B0 and the grade, and a bad
+       input of ``make handoff-bad-inputs`` with the two paths of core_clk
+       swapped in the slow model, on which the read-back must fail
+   * - G4
+     - The locked pending list holds one row, ``*``, so it accepts a row for
+       any configuration and check, the 1.0 levels included. A row such as
+       ``are_top:slack`` would turn a 1.0 regression into SIGNOFF OPEN.
+     - medium
+     - rows of ``signoff/pending`` name only are_lane_900mhz and
+       are_top_900mhz, or the project's own checks of the grade under keys
+       that end in _900mhz. The 1.0 levels have no row and must reach
+       SIGNOFF PASS.
+     - the release run of 1.1, whose ``signoff run --release`` at the three
+       1.0 levels fails on any open item
+   * - G5
+     - The link rate and the credit loop are counted in cycles. At 900 MHz 16
+       elements a cycle are 230.4 Gb/s of payload in each direction, and the
+       loop's 110 cycles of flight are 122.2 ns in place of 137.5 ns. A link
+       partner built for 137.5 ns, about 124 cycles at the grade, leaves 128
+       credits for a loop of about 142 cycles, so the link carries about 14.4
+       elements a cycle.
+     - medium
+     - the Specification and the Integration notes (900 MHz speed grade)
+       state the rate and the flight time in ns that the link partner must
+       meet at the grade
+     - documents only. The testbench counts cycles, so no run checks a figure
+       in ns.
+   * - G6
+     - The grade keeps 1.0's frozen outline, which the die-area goal binds, so
+       every cell that synthesis, repair and hold fixing add at 1,111 ps
+       raises the flat utilization. The release run of 1.0 read 52.47%, and
+       the utilization script fails more than 1 point from 52%, so about
+       456 um2 more cell area, 2.2% of 1.0's standard-cell area over all
+       levels, would fail it.
+     - lesser
+     - none to the outline, which is frozen. The figure is reported against
+       the frozen outline, never against a larger die, and the Specification
+       (900 MHz speed grade) states the margin.
+     - the flat utilization script in ``make signoff-900mhz``, on the grade's
+       first run, not yet recorded

@@ -486,3 +486,68 @@ B0's SDC at the 812 ps budgets, leave these margins inside the block:
 The figures are OpenSTA's on B0's final database and SPEF with the lane's
 view of each corner, one corner a session; they rest on the kit's
 typical-only register-file views, so they are estimates.
+
+
+900 MHz speed grade
+===================
+
+The 900 MHz speed grade is A0 with core_clk at 1.111 ns (Specification,
+900 MHz speed grade). Its macro has A0's outline, pins and pin places, layers,
+supply straps, scan chains and protocols, so Outline and supplies, Pins and
+sides, Scan and Power apply to it unchanged, and a chip can take either
+grade's views in the same place. fab_clk stays at 500 MHz, and both clocks run
+at 100 MHz in shift. The grade is built for A0 alone.
+
+Its budgets keep the share of the core period that each port has at 800 MHz,
+so the link partner, the local gradient source and sink and the scalar network
+must run at the same grade. They count, as for A0, from the mean clock arrival
+at the top's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Ports
+     - Input and output delay
+     - Left inside
+   * - lrx_*, ltx_*
+     - 611 ps
+     - 463 ps
+   * - gin_*, gout_*
+     - 498 ps
+     - 576 ps
+   * - sc_*
+     - 556 ps
+     - 518 ps
+   * - ahb_*
+     - 800 ps
+     - 1,163 ps
+   * - scan_in, scan_out
+     - 444 ps
+     - 630 ps on core_clk, 1,519 ps on fab_clk (chain 38)
+   * - scan_en, against both clocks
+     - 222 ps
+     - 852 ps and 1,741 ps
+
+The link keeps full rate at the grade while the flight of a beat and of its
+returned credit take at most 110 core cycles together, as at 800 MHz. That is
+122.2 ns at 1.111 ns, against 137.5 ns at 800 MHz, so the link partner must
+return credits within 122.2 ns for the link to carry 16 elements a cycle,
+which is 230.4 Gb/s of payload in each direction. A link whose flight takes
+137.5 ns carries about 14.4 elements a cycle at the grade. The other
+requirements of these notes that are given in cycles stay in cycles, among
+them the minimum reset of 32 core cycles (35.6 ns) and the scalar round trip
+of N x 512 - 159 cycles. A ring reset must still outlast the flight of every
+link in nanoseconds (Ring reset and link timing).
+
+The block's clock tree is built again for the grade, so core_clk's arrival at
+the registers and the mean arrival that the budgets count from are the grade's
+own, not A0's figures in Clocks and resets. No run of the grade is recorded
+yet, and these notes give no figure measured on it.
+
+``make handoff`` builds the grade's views beside those of A0 and B0, from the
+grade's final database in its own build folder. They are the same set as
+A0's (GDS, LEF abstract, Liberty models at SS, TT and FF, netlists, SPEF by
+corner and SDC by mode), made and read back as Hand-off views describes. The
+SDC views carry the grade's period and budgets, and the timing models the
+grade's own delays.

@@ -1656,6 +1656,236 @@ The global route of each level ends with no overflow. Both runs were made
 with ``RESCALE_MULS`` = 2, before the value was set to 1. The placements at 1,
 and the runs at the frozen outline, are in the table of runs.
 
+
+900 MHz speed grade
+===================
+
+The 900 MHz speed grade is A0 built a second time with core_clk at 1.111 ns,
+beside the 800 MHz design of release 1.0, and is intended for release 1.1. Its
+configurations are ``are_lane_900mhz`` and ``are_top_900mhz``. It keeps the
+frozen RTL, the frozen outline of 414.72 x 207.36 um and the A0 pins. Every
+port budget keeps its share of the core period, because the link partner, the
+gradient source and sink and the scalar network run at the same grade. B0 has
+no 900 MHz grade.
+
+No run of the grade is recorded yet, so this section gives its targets and
+what follows from them, and no measured figure of its own.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.0
+     - Grade
+   * - core_clk in func
+     - 1.25 ns (800 MHz)
+     - 1.111 ns (900 MHz)
+   * - fab_clk in func
+     - 2.0 ns
+     - 2.0 ns
+   * - both clocks in shift
+     - 10 ns
+     - 10 ns
+
+The uncertainty stays at 37 ps for setup and 8 ps for hold, on both clocks in
+both modes.
+
+Each budget below is an external delay, counted from the mean clock arrival at
+the level's registers as at 1.0 (Sizes and margins, Port budgets). It is the
+1.0 share of the period, rounded to the nearest picosecond with halves up, as
+1.0 rounded 55% of 1,250 ps (687.5 ps) to 688 ps. The locked limits of the
+grade give the link, stream, scalar and AHB figures, and the grade's signoff
+configurations those of the lane and the scan ports. What is left inside is
+the period less the external delay and the 37 ps of setup uncertainty, derated
+by a further 5% for on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 10 14 10 24
+
+   * - Ports
+     - Share
+     - 1.0
+     - Exact share
+     - Grade
+     - Left inside at the grade
+   * - lrx_*, ltx_*
+     - 55% of core_clk
+     - 688 ps
+     - 611.05 ps
+     - 611 ps
+     - 463 ps
+   * - gin_*, gout_*
+     - 44.8% of core_clk
+     - 560 ps
+     - 497.73 ps
+     - 498 ps
+     - 576 ps
+   * - sc_*
+     - 50% of core_clk
+     - 625 ps
+     - 555.5 ps
+     - 556 ps
+     - 518 ps
+   * - ahb_*
+     - 40% of fab_clk
+     - 800 ps
+     - 800 ps
+     - 800 ps
+     - 1,163 ps
+   * - scan_in, scan_out of chains 0 to 37
+     - 40% of core_clk
+     - 500 ps
+     - 444.4 ps
+     - 444 ps
+     - 630 ps
+   * - scan_in, scan_out of chain 38 (fab_clk)
+     - 40% of core_clk
+     - 500 ps
+     - 444.4 ps
+     - 444 ps
+     - 1,519 ps
+   * - scan_en, against both clocks
+     - 20% of core_clk
+     - 250 ps
+     - 222.2 ps
+     - 222 ps
+     - 852 ps and 1,741 ps
+   * - every port of ``are_lane``, at the lane
+     - 60% of core_clk
+     - 750 ps
+     - 666.6 ps
+     - 667 ps
+     - 407 ps
+
+The 1.0 constraints give every scan port a share of the core period, the
+fabric chain included, so chain 38 also moves to 444 ps although fab_clk keeps
+its period. In the shift mode every port keeps the delays of the functional
+mode, as at 1.0.
+
+The paths from the reset pins and the paths between core_clk and fab_clk, in
+either direction, keep a bound of one core period with no hold check. That
+bound is 1,111 ps at the grade in both modes, against 1,250 ps at 1.0.
+
+Clock tree, skew and slew
+-------------------------
+
+The grade uses the clock-tree scripts of Clock tree unchanged. Its tree is
+built again and balanced to the internal latency of the grade's lane views.
+The insertion and skew targets are set in picoseconds, not as shares, so they
+stay those of 1.0: at most 595 ps of insertion and 100 ps of skew at the
+registers of every level together, at SS and FF.
+
+Signoff's clocks check holds every register on a port path within 5% of the
+period of its level's mean clock arrival in ASAP7, at every corner. That bound
+was 62.5 ps at 1.0 and is 55.6 ps at the grade. In the release run of 1.0,
+A0's port registers were within 53.8 ps, which is 1.8 ps inside the grade's
+bound.
+
+The clock-pin slew limit is not a share of the period. Signoff's clocks check
+holds the slew at the registers' clock pins to 60 ps at the typical corner in
+ASAP7, at 1.0 and at the grade alike. The 1.0 SDC sets no slew limit, on clock
+paths (set_max_transition -clock_path) or on data, so the grade's SDC sets none
+either, and the grade has no clock-slew script of its own. The 320 ps limit on
+signal slew is the library's max_transition, which does not depend on the
+period.
+
+Link rate and credit flight
+---------------------------
+
+The engine's rates are counted in cycles and stay so at the grade. The link
+carries 16 elements of 16 bits a cycle in each direction, which is 230.4 Gb/s
+of payload at 900 MHz against 204.8 Gb/s at 800 MHz. The rescale rate of 4
+elements a cycle, the cut-through of 4 cycles and the scalar round trip that
+the schedule hides (Sizes and margins, Rescale time and scalar round trip)
+are unchanged in cycles.
+
+The credit loop is also counted in cycles (Sizes and margins, Credit depth).
+The link keeps full rate while the flight of a beat and of its credit take at
+most 110 cycles together, which is 137.5 ns at 1.0 and 122.2 ns at the grade
+(137.5 ns x 1.111 / 1.25). The link partner must therefore return credits
+within 122.2 ns at the grade. A link whose flight takes 137.5 ns needs about
+124 cycles at the grade, so its credit loop takes about 142 cycles for 128
+credits, and the link carries about 14.4 elements a cycle.
+
+Shared and rebuilt
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Part
+     - At the grade
+   * - RTL, ``RESCALE_MULS`` = 1 and every package constant
+     - the frozen RTL of release 1.0
+   * - outlines of the top and the lanes, pins, floorplan, power grid, scan
+       chains, macros
+     - the 1.0 scripts and settings, through the grade's flow configurations,
+       which include the 1.0 ones
+   * - clock-tree plan
+     - the 1.0 scripts. The tree is built again for the grade's lane views.
+   * - constraints
+     - ``constraints/900mhz/``, written from the 1.0 files
+   * - synthesis, placement, timing and hold repair, the hold ECO, routing
+     - run again at 1,111 ps, so their netlists, layouts and figures are the
+       grade's own
+   * - limits
+     - the grade's locked limits, with 1.0's cell ceilings, IR-drop shares
+       (1.0% in a lane, 2.0% at the top), routing layers, macro power, bench
+       goals and die-area goal, and the grade's period and port budgets
+
+The outline is 1.0's and the die-area goal binds it, so every cell that
+synthesis and repair add at 1,111 ps raises the flat utilization, which is
+reported against the frozen outline. The utilization script allows 1 point either side of 52%. At
+1.0's 52.47% (release run) that leaves about 456 um2, about 2.2% of the
+standard-cell area of all levels at 1.0 (Design review, G6).
+
+Build
+-----
+
+The grade's SDC is written by ``scripts/grade_sdc.py`` from the 1.0 constraint
+files into ``constraints/900mhz/`` and committed with it. The generator
+replaces the period, each budget and the one-period bounds as literal text,
+and stops if a replaced text does not stand in its file exactly as often as
+it expects, so a change to the 1.0 constraints cannot reach the grade unseen.
+``scripts/grade_sdc.py --check`` fails where a committed file differs from
+what the generator writes.
+
+Two other ways were not taken. Budgets written in the 1.0 files as
+expressions of the period would break the B0 patch in ``eco/``, which edits
+literal budget lines, and would move 1.0's signed-off 688 ps to 687.5 ps.
+Constraint files of the grade's own, kept by hand, could drift from 1.0's
+without notice (Design review, G1).
+
+The flow configurations ``flow/are_lane_900mhz`` and ``flow/are_top_900mhz``
+include the 1.0 ones and replace only the constraints and the synthesis clock
+period. The Makefile's ``GRADE`` variable selects the grade. Left empty it
+gives the commands of release 1.0, and ``GRADE=_900mhz`` names the grade's
+flow configurations, constraints, signoff configurations and build folder
+(``build/flow_900mhz``).
+
+``make signoff-900mhz`` runs the generator check, builds the grade's lane to
+its views and A0 through its hold ECO, runs signoff on ``are_lane_900mhz`` and
+``are_top_900mhz``, and runs the project's own checks with the grade's
+constraints: flat setup and hold at SS and FF in both modes, core_clk
+insertion and skew through the hierarchy at SS and FF, the SLVT share of each
+level and of all levels against 28%, flat utilization at the frozen outline,
+the scan shift through every chain and the four-state reset simulation.
+``make test-900mhz`` runs the generator check, signoff's lock, design and bench
+checks at both grade levels, the grade's lane through global placement with
+its floorplan and scan targets, and signoff's early checks. CI's ``make test``
+runs neither.
+
+An open item of the grade stands in ``signoff/pending`` under
+``are_lane_900mhz`` or ``are_top_900mhz``, or under a key ending in ``_900mhz``
+for the project's own checks. The 1.0 levels have no row, and must reach
+SIGNOFF PASS (Design review, G4).
+
+
 Package constants
 =================
 
