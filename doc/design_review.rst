@@ -10,7 +10,8 @@ and R22 from the top's first clock trees. Findings R23 to R31 come from a
 review of the repeater rows in the lane channels, the south pins under them and
 the balanced top clock tree. Their figures were read on the placed and
 clock-tree databases of the fourth top run with placement parasitics, so they
-are estimates until that run is routed and extracted. Each
+are estimates until that run is routed and extracted. Rows G1 to G6 concern
+the 900 MHz speed grade and how it is built beside release 1.0. Each
 row gives the failing case, its severity, the change that it made to the
 design or the reason for none, and the test or run that covers it. Testbench
 runs are named by their plusarg, directed cases by their identifier in the
