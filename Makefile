@@ -12,6 +12,7 @@ NUM_CORES := 8
 # and stage input is that of release 1.0
 GRADE ?=
 CONSTRAINTS := constraints$(if $(GRADE),/$(patsubst _%,%,$(GRADE)))
+CORE_PERIOD_NS := $(if $(GRADE),1.111,1.25)
 
 BUILD ?= build/flow$(GRADE)
 WORK_HOME := $(CURDIR)/$(BUILD)
@@ -265,9 +266,11 @@ check-floorplan-top: $(STAMPS)/are_top/place.done
 		RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(TOP_RESULTS)/3_place.odb \
 		LANE_ODB=$(LANE_RESULTS)/6_final.odb
 
-# what CI runs on every landing
-.PHONY: test
-test: bench ci-flow early check-floorplan-lane
+# what CI runs on every landing: release 1.0's checks, then the 900 MHz
+# grade's
+.PHONY: test test-800mhz
+test: test-800mhz test-900mhz
+test-800mhz: bench ci-flow early check-floorplan-lane
 
 # further stages, each in a file of its own
 -include mk/*.mk
@@ -301,9 +304,9 @@ own-bad-inputs:
 
 # the own checks of one stepping: its name, results folder and SDC folder
 define own_checks
-	$(PYTHON_EXE) scripts/gatesim/scan_shift.py --lane $(LANE_RESULTS)/6_final.v --top $(2)/6_final.v \
+	$(PYTHON_EXE) scripts/gatesim/scan_shift.py --lane $(LANE_RESULTS)/6_final.v --top $(2)/6_final.v$(if $(GRADE), --work build/gatesim/scan_shift_$(1)) \
 	  || echo "scan_shift $(1)" >> $(FAILED)/own_$(1)
-	$(PYTHON_EXE) scripts/gatesim/reset_x.py --lane $(LANE_RESULTS)/6_final.v --top $(2)/6_final.v \
+	$(PYTHON_EXE) scripts/gatesim/reset_x.py --lane $(LANE_RESULTS)/6_final.v --top $(2)/6_final.v$(if $(GRADE), --work build/gatesim/reset_x_$(1) --period $(CORE_PERIOD_NS)) \
 	  || echo "reset_x $(1)" >> $(FAILED)/own_$(1)
 	for mode in func shift; do for corner in slow fast; do \
 	  sdc=$(3)/are_top.sdc; test $$mode = shift && sdc=$(3)/are_top_shift.sdc; \

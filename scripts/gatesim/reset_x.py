@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--top", help="top netlist (default: 6_final.v, else written from 3_place.odb)")
     parser.add_argument("--work", default=os.path.join(simulation.ROOT, "build/gatesim/reset_x"))
     parser.add_argument("--timeout", type=int, default=600, help="seconds for the simulation")
+    parser.add_argument("--period", type=float, default=1.25, help="core clock period in ns")
     args = parser.parse_args()
     start = time.time()
     os.makedirs(args.work, exist_ok=True)
@@ -32,7 +33,8 @@ def main():
         if note:
             print(f"note: {note}")
         files = simulation.sources(args.work, lane, top)
-        image = simulation.build(args.work, "reset_x", os.path.join(HERE, "reset_x_tb.sv"), "reset_x_tb", files)
+        image = simulation.build(args.work, "reset_x", os.path.join(HERE, "reset_x_tb.sv"), "reset_x_tb", files,
+                                 defines=[f"CORE_PERIOD={args.period}"])
         output = simulation.run(["vvp", "-n", image], os.path.join(args.work, "reset_x_sim.log"), args.timeout)
     except (simulation.SimulationError, OSError) as error:
         print(f"FAIL {error}")

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// core clock period in ns, 1.25 unless the script gives the grade's
+`ifndef CORE_PERIOD
+`define CORE_PERIOD 1.25
+`endif
+
 module reset_x_tb;
 
   localparam int RESET_CYCLES = 32;
@@ -88,9 +93,9 @@ module reset_x_tb;
     return index == 0 ? "ahb_hresp" : "ahb_hreadyout";
   endfunction
 
-  // core_clk rises at 0.625 + 1.25k ns and fab_clk at 0.3 + 2k ns, so the
-  // two never share an edge
-  always #0.625 core_clk = ~core_clk;
+  // core_clk rises at half a period + k periods (0.625 + 1.25k ns at 800
+  // MHz) and fab_clk at 0.3 + 2k ns, so the two never share an edge
+  always #(`CORE_PERIOD / 2.0) core_clk = ~core_clk;
   initial begin
     #0.3;
     fab_clk = 1'b1;
@@ -99,7 +104,7 @@ module reset_x_tb;
 
   // both resets asserted from time 0, when every flop and memory is unknown,
   // and each released after exactly its minimum of 32 rising edges
-  realtime core_release = RESET_CYCLES * 1.25;
+  realtime core_release = RESET_CYCLES * `CORE_PERIOD;
   realtime fab_release = RESET_CYCLES * 2.0;
   initial begin
     #(core_release);
@@ -160,7 +165,7 @@ module reset_x_tb;
 
   always @(posedge core_clk) begin
     if (core_rst_n && core_checked < CHECK_CYCLES) begin
-      #1.15;
+      #(`CORE_PERIOD - 0.1);
       for (int index = 0; index < CORE_OUTPUTS; index++) begin
         if (core_outputs[index] !== 1'b0 && core_outputs[index] !== 1'b1) begin
           if (core_unknown[index] == 0) begin

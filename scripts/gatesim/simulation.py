@@ -136,10 +136,10 @@ def run(command, log, timeout, env=None):
     return output
 
 
-def build(work, name, bench, top_module, files, timeout=600):
+def build(work, name, bench, top_module, files, timeout=600, defines=()):
     image = os.path.join(work, f"{name}.vvp")
     if os.path.exists(image):
         os.remove(image)
-    run(["iverilog", "-g2012", "-o", image, "-s", top_module, bench] + files,
+    run(["iverilog", "-g2012", "-o", image, "-s", top_module] + [f"-D{define}" for define in defines] + [bench] + files,
         os.path.join(work, f"{name}_compile.log"), timeout)
     return image
