@@ -82,7 +82,12 @@ $(STAMPS)/are_lane/place.done: $(STAMPS)/are_lane/place.hash $(STAMPS)/are_lane/
 # floorplan's repair would read them from the configuration too. Repair keeps
 # every buffer: at global route it took one out of the scan_en tree for a
 # clock gate's enable, and left 54 scan flops with 436 ps of slew
-LANE_BACK := CORNERS="slow fast" HOLD_SLACK_MARGIN=15 SKIP_BUFFER_REMOVAL=1
+
+# the grade's lane also repairs setup with 25 ps of margin: with none, its
+# rescale multiplier's middle stage had +14.0 ps at global route and -1.35
+# ps on the routed lane (run record 900 MHz lane)
+LANE_GRADE_BACK := $(if $(GRADE), SETUP_SLACK_MARGIN=25)
+LANE_BACK := CORNERS="slow fast" HOLD_SLACK_MARGIN=15 SKIP_BUFFER_REMOVAL=1$(LANE_GRADE_BACK)
 
 $(STAMPS)/are_lane/cts.hash: FORCE $(STAMPS)/are_lane/place.hash
 	$(call rehash,$(STAMPS)/are_lane/place.hash flow/are_lane/cts_prepare.tcl flow/are_lane/cts.tcl,$(DONT_USE) $(LANE_BACK))
