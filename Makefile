@@ -13,6 +13,8 @@ NUM_CORES := 8
 GRADE ?=
 CONSTRAINTS := constraints$(if $(GRADE),/$(patsubst _%,%,$(GRADE)))
 CORE_PERIOD_NS := $(if $(GRADE),1.111,1.25)
+# the grade's own checks read the grade's lane, not the default 1.0 one
+FLAT_GRADE = $(if $(GRADE),FLAT_LANE_RESULTS=$(LANE_RESULTS) FLAT_LANE_ODB=$(LANE_RESULTS)/6_final.odb )
 
 BUILD ?= build/flow$(GRADE)
 WORK_HOME := $(CURDIR)/$(BUILD)
@@ -315,17 +317,17 @@ define own_checks
 	  || echo "reset_x $(1)" >> $(FAILED)/own_$(1)
 	for mode in func shift; do for corner in slow fast; do \
 	  sdc=$(3)/are_top.sdc; test $$mode = shift && sdc=$(3)/are_top_shift.sdc; \
-	  FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb FLAT_SDC=$$sdc FLAT_OUT=build/flatsta/$(1) \
+	  FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb $(FLAT_GRADE)FLAT_SDC=$$sdc FLAT_OUT=build/flatsta/$(1) \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(STA) scripts/flat_timing.tcl \
 	    || echo "flat_timing $(1) $$mode $$corner" >> $(FAILED)/own_$(1); \
 	done; done
 	for corner in slow fast; do \
-	  FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb FLAT_SDC=$(3)/are_top.sdc FLAT_OUT=build/flatsta/$(1) \
+	  FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb $(FLAT_GRADE)FLAT_SDC=$(3)/are_top.sdc FLAT_OUT=build/flatsta/$(1) \
 	    FLAT_CORNER=$$corner $(STA) scripts/flat_clock.tcl || echo "flat_clock $(1) $$corner" >> $(FAILED)/own_$(1); \
 	done
-	FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb FLAT_OUT=build/flatsta/$(1) \
+	FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb $(FLAT_GRADE)FLAT_OUT=build/flatsta/$(1) \
 	  $(OPENROAD) scripts/flat_vt.tcl || echo "flat_vt $(1)" >> $(FAILED)/own_$(1)
-	FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb FLAT_OUT=build/flatsta/$(1) \
+	FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb $(FLAT_GRADE)FLAT_OUT=build/flatsta/$(1)$(if $(GRADE), FLAT_UTILIZATION_FROZEN=1) \
 	  $(OPENROAD) scripts/flat_utilization.tcl || echo "flat_utilization $(1)" >> $(FAILED)/own_$(1)
 endef
 

@@ -37,5 +37,7 @@ expect vt_slvt_lane "are_lane .* SLVT, over" \
   FLAT_LANE_ODB="$bad/are_lane_slvt.odb" $openroad scripts/flat_vt.tcl
 expect utilization_wide_die "more than 1 point" \
   FLAT_TOP_ODB="$bad/are_top_wide.odb" $openroad scripts/flat_utilization.tcl
+expect utilization_frozen_wide_die "not the frozen" \
+  FLAT_UTILIZATION_FROZEN=1 FLAT_TOP_ODB="$bad/are_top_wide.odb" $openroad scripts/flat_utilization.tcl
 
 exit $status

@@ -20,6 +20,12 @@ file mkdir $out_dir
 set target 52.0
 set tolerance 1.0
 
+# a speed grade keeps 1.0's outline, where upsizing raises the figure: it is
+# reported with its rise over the target that set the outline, and the die
+# must be that outline
+set frozen [setting FLAT_UTILIZATION_FROZEN 0]
+set frozen_die {414.72 207.36}
+
 # fill and decap cells only fill what is left, so they are not counted; tap
 # cells are
 proc filler {master} {
@@ -93,6 +99,17 @@ set figures [open $out_dir/utilization.figures w]
 puts $figures [format "flat_area_um2 %.1f\ndie_area_um2 %.1f\nutilization_pct %.2f" $flat $die_area $utilization]
 close $figures
 
+if {$frozen} {
+  lassign $frozen_die width height
+  if {abs($die_width - $width) > 0.005 || abs($die_height - $height) > 0.005} {
+    puts [format "flat utilization: FAIL\n  the die is %.2f x %.2f um, not the frozen %.2f x %.2f um" \
+      $die_width $die_height $width $height]
+    exit 1
+  }
+  puts [format "flat utilization: PASS\n  %.2f%% at the frozen outline, %+.2f points from the %.0f%% that set it" \
+    $utilization [expr {$utilization - $target}] $target]
+  exit 0
+}
 if {abs($utilization - $target) > $tolerance} {
   puts [format "flat utilization: FAIL\n  %.2f%% is more than %.0f point from %.0f%%" $utilization $tolerance $target]
   exit 1
