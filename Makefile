@@ -86,7 +86,7 @@ $(STAMPS)/are_lane/place.done: $(STAMPS)/are_lane/place.hash $(STAMPS)/are_lane/
 # clock gate's enable, and left 54 scan flops with 436 ps of slew
 
 # the grade's lane also repairs setup with 25 ps of margin: with none, its
-# rescale multiplier's middle stage had +14.0 ps at global route and -1.35
+# rescale multiplier's middle stage had +0.01 ps at global route and -1.35
 # ps on the routed lane (run record 900 MHz lane)
 LANE_GRADE_BACK := $(if $(GRADE), SETUP_SLACK_MARGIN=25)
 LANE_BACK := CORNERS="slow fast" HOLD_SLACK_MARGIN=15 SKIP_BUFFER_REMOVAL=1$(LANE_GRADE_BACK)
