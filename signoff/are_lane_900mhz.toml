@@ -39,5 +39,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops after synthesis and stitches the chains by location"
 
+# the workload at the grade's period
 [power]
 mode = "func"
+workload = "test=workload +period_ns=1.111"

@@ -101,3 +101,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops after synthesis and stitches the top's chains by location"
+
+# the workload at the grade's period
+[power]
+workload = "test=workload +period_ns=1.111"
