@@ -4,7 +4,10 @@
 # and b0 the B0 stepping made on a0
 A0_RESULTS := $(WORK_HOME)/results/asap7/are_top/a0
 B0_RESULTS := $(WORK_HOME)/results/asap7/are_top/b0
-ECO_STEPS := flow/are_top/eco_steps.tcl
+# the grade runs the same sessions with one more step of its own
+ECO_DIR := flow/are_top$(GRADE)
+ECO_GRADE_STEPS := $(if $(GRADE), $(addprefix $(ECO_DIR)/,eco_steps.tcl eco_hold.tcl eco_route.tcl))
+ECO_STEPS := flow/are_top/eco_steps.tcl$(ECO_GRADE_STEPS)
 
 # slew and hold misses left on the routed top, repaired against its
 # extracted wires
@@ -21,12 +24,12 @@ $(STAMPS)/are_top/eco.done: $(STAMPS)/are_top/eco.hash $(ECO_ROUTED)
 	mkdir -p $(A0_RESULTS)
 	rm -f $(A0_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/1_2_yosys.v $(A0_RESULTS)/
-	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_hold.tcl \
+	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco_hold.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_hold ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(CONSTRAINTS)/are_top.sdc \
 		$(TOP_BACK) $(TOP_ECO)
 	for session in $$(seq 20); do \
 	  test -f $(A0_RESULTS)/6_1_fill.odb && break; \
-	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_route.tcl \
+	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_route_$$session $(TOP_BACK) || exit 1; \
 	done
 	test -f $(A0_RESULTS)/6_1_fill.odb
