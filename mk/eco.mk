@@ -11,7 +11,12 @@ ECO_STEPS := flow/are_top/eco_steps.tcl$(ECO_GRADE_STEPS)
 
 # slew and hold misses left on the routed top, repaired against its
 # extracted wires
-TOP_ECO := ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=5
+# the grade keeps 10 ps of hold margin at the lanes' inputs, against 5: after
+# its first ECO, flat timing at FF found -0.35 ps from scan_in[23] into lane
+# 2's first scan flop, about 5 ps less than the lane's view gave (run record
+# 900 MHz top)
+ECO_LANE_HOLD := $(if $(GRADE),10,5)
+TOP_ECO := ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=$(ECO_LANE_HOLD)
 
 # the routed top that the ECO waits for; empty, the ECO runs on the
 # results already in BUILD (make BUILD=... ECO_ROUTED= top-eco)
