@@ -16,7 +16,13 @@ ECO_STEPS := flow/are_top/eco_steps.tcl$(ECO_GRADE_STEPS)
 # 2's first scan flop, about 5 ps less than the lane's view gave (run record
 # 900 MHz top)
 ECO_LANE_HOLD := $(if $(GRADE),10,5)
-TOP_ECO := ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=$(ECO_LANE_HOLD)
+
+# and 15% of slew margin, against 5: after its first ECO, signoff found 20
+# scan enables of clock-gate copies at up to 347 ps against 320, on one net
+# of 42 sinks across 83 um, where the ECO's own extraction had found 2 nets
+# over 304 ps (run record 900 MHz top)
+ECO_SLEW := $(if $(GRADE),15,5)
+TOP_ECO := ECO_SLEW_MARGIN=$(ECO_SLEW) ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=$(ECO_LANE_HOLD)
 
 # the routed top that the ECO waits for; empty, the ECO runs on the
 # results already in BUILD (make BUILD=... ECO_ROUTED= top-eco)
