@@ -177,12 +177,14 @@ chip's grid and package up to those pins comes on top.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of each revision into ``build/handoff/A0``
-and ``build/handoff/B0`` from that revision's final database, netlist and
-GDS. The views are built, never committed. The target rebuilds no flow stage,
-so the revision's layout must be built first, and it builds a revision again
-only when the content of a source, a view script or a tool version changes.
-One revision takes about six minutes on two threads.
+``make handoff`` builds the views of each revision into ``build/handoff/A0``,
+``build/handoff/B0`` and ``build/handoff/G900`` (the 900 MHz grade's A0) from
+that revision's final database, netlist and GDS. The views are built, never
+committed. The target rebuilds no flow stage, so the revision's layout must
+be built first, and it builds a revision again only when the content of a
+source, a view script or a tool version changes. One revision takes about 18
+minutes on two threads, 12 of them in the sta sessions of the clock tree
+latency.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +210,9 @@ One revision takes about six minutes on two threads.
      - ``write_timing_model`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
        (0.77 V, 0 C), each corner in a session of its own with only its
        libraries and the lane's view of that corner loaded, on the final
-       database and its extracted parasitics.
+       database and its extracted parasitics. The clock tree paths of
+       core_clk and fab_clk are then written again from sta (Clock tree
+       latency).
    * - netlist
      - ``are_top.v``, ``are_lane.v``
      - The final Verilog netlist of each level as the flow wrote it, without
@@ -230,14 +234,89 @@ The timing models are written from ``constraints/are_top.sdc``, the flow's
 constraints, with the clocks propagated and no source latency, so every arc
 counts from the block's clock pins and carries the latency of its tree.
 scan_en is left free, and the models hold the scan arcs beside the
-functional ones. The 5% derates for on-chip variation and the 10% on the
-register files are in the arcs, as they are in the lane's own views. The
+functional ones. ``write_timing_model`` leaves the constraints' derates out
+of every arc: the lane's view written with the 5% derates for on-chip
+variation and the 10% on the SRAMs is the same, byte for byte, as one written
+with no derate at all. The arcs are the corner's own delays, and a chip
+applies its derates to them as to its own cells. The
 constraints give every input a BUFx4_ASAP7_75t_L driver, and
 ``write_timing_model`` would add the clock driver's delay to every arc (16 ps
 on ltx_data[0] at SS), so the clock ports are left without one while the
 models are written. A chip must time the models with propagated clocks,
 because with an ideal clock OpenSTA takes the model's clock tree path off
 every arc from the clock.
+
+Clock tree latency
+------------------
+
+Each model gives core_clk and fab_clk a ``min_clock_tree_path`` and a
+``max_clock_tree_path``, which a chip's clock tree balances against: the
+least and the most arrival of each clock edge at the clock pins of the
+registers and macros behind the pin, from a sharp edge at the pin, at the
+model's corner. They are without derates, as the arcs are. At the top they
+count the registers of every level, the lanes' as well as the top's own.
+
+``write_timing_model`` cannot give these figures at the top, where the lanes
+are Liberty cells. It takes a lane's clock pin for one register whose latency
+is the arrival at that pin plus the lane view's own ``max_clock_tree_path``,
+as ``report_clock_latency -include_internal_latency`` does, but where that
+pin is the latest it writes the arrival at the pin alone as the maximum, so
+the maximum can fall below the minimum. In A0 of the clean rebuild of release
+1.0 at commit 5c39fc5, the latest pin was u_lane2/core_clk at TT and FF, and
+the models carried 128.3 and 107.6 ps as their maximum against minimums of
+211.4 and 171.7 ps, while the lanes' registers are reached at up to 293.0 and
+246.7 ps. At SS a top register came out latest (374.6 ps), still 2.5 ps short
+of the latest lane register (377.1 ps). The third top run's models showed the
+same inverted range at SS (233.7 against 300.3 ps).
+
+After each model, ``flow/scripts/handoff_clock_tree.tcl`` therefore measures
+the arrivals in sta, one corner a session, and writes them into both groups
+of each clock pin; the model's comment says so. It reads the hand-off
+netlists and SPEF of both levels flat, each lane's SPEF with ``read_spef
+-path``, as the flat clock script does, with the model's SDC, but without a
+driver on the clocks and without derates, as the models are written. The
+lane's own views, which the flow writes (``make lane-abstract``), come from
+``write_timing_model`` on the lane alone, which counts every lane register,
+and they agree with sta on the lane's final layout to within 0.01 ps at
+every corner, so the hand-off reads them as written.
+
+In that rebuild, the rising edge of core_clk reached the registers behind
+each clock pin at these times (ps), the least and the most at each corner.
+The lane's figures are its views' and sta's, which agree; the top's models
+carry sta's figures, which the read-back found within 0.01 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 24 24 24
+
+   * - Corner
+     - Lane
+     - A0, as ``write_timing_model`` wrote it
+     - A0, flat
+     - B0, flat
+   * - SS
+     - 161.6 to 207.8
+     - 280.6 to 374.6
+     - 280.6 to 377.1
+     - 282.9 to 377.9
+   * - TT
+     - 121.6 to 161.5
+     - 211.4 to 128.3
+     - 211.4 to 293.0
+     - 212.8 to 289.8
+   * - FF
+     - 99.0 to 137.0
+     - 171.7 to 107.6
+     - 171.7 to 246.7
+     - 172.7 to 243.9
+
+B0's models as ``write_timing_model`` wrote them had the same fault at TT
+and FF (125.1 and 104.9 ps as their maximum). The falling edge and fab_clk
+are written the same way. fab_clk reaches only the top's own registers, so
+``write_timing_model`` already gave sta's figures for it: 102.6 to 131.5 ps
+at SS, 79.0 to 100.4 ps at TT and 65.8 to 83.2 ps at FF in A0. Like every
+delay in the views, these rest on the kit's typical-only SRAM and
+register-file views, so they are estimates.
 
 The port budgets in the SDC views count from the mean clock arrival at the
 top's registers. ``write_sdc`` resolves each of them to a ``-reference_pin``
@@ -268,13 +347,29 @@ Variables
        ``results`` set to the revision's folder
    * - ``HANDOFF_A0_MODEL_SDC``, ``HANDOFF_B0_MODEL_SDC``
      - ``constraints/are_top.sdc``, B0's copy in its results folder
-     - constraints that the timing models are written from
-   * - ``HANDOFF_LANE``
-     - ``build/flow/results/asap7/are_lane/base``
+     - constraints that the timing models are written from, whose clock
+       periods the read-back also takes
+   * - ``HANDOFF_A0_LANE``, ``HANDOFF_B0_LANE``
+     - ``HANDOFF_LANE``, which is ``build/flow/results/asap7/are_lane/base``
      - the lane's netlist, parasitics, abstract and timing views
+   * - ``HANDOFF_A0_LANE_SDC``, ``HANDOFF_B0_LANE_SDC``
+     - ``constraints/are_lane.sdc``
+     - the lane's constraints, with which its views are read back
+   * - ``HANDOFF_A0_CONFIG``, ``HANDOFF_B0_CONFIG``
+     - ``flow/are_top/config.mk``
+     - the flow configuration of the revision's OpenROAD sessions
+   * - ``HANDOFF_G900_RESULTS``, ``_LANE``, ``_SIGNOFF``, ``_MODEL_SDC``,
+       ``_LANE_SDC``, ``_CONFIG``
+     - ``build/flow_900mhz/results/asap7/are_top/a0`` and
+       ``.../are_lane/base``, ``signoff/are_top_900mhz.toml``,
+       ``constraints/900mhz/are_top.sdc`` and ``are_lane.sdc``,
+       ``flow/are_top_900mhz/config.mk``
+     - the same for the 900 MHz grade, from its own build folder whatever
+       ``GRADE`` is
 
-``make handoff-A0`` and ``make handoff-B0`` build one revision each, from
-the results of ``make top-eco`` and ``make top-b0``.
+``make handoff-A0``, ``make handoff-B0`` and ``make handoff-G900`` build one
+revision each, from the results of ``make top-eco``, ``make top-b0`` and
+``make GRADE=_900mhz top-eco``.
 
 Reading the views back
 ----------------------
@@ -298,11 +393,16 @@ that it came from. They are not a sign-off of the views.
    * - Liberty
      - ``read_lef`` of the abstract and ``read_liberty`` of the three models
        in OpenROAD, and a wrapper holding one ``are_top`` linked and timed
-       against a small SDC (both clocks, zero external delays, clocks
-       propagated)
+       against a small SDC (both clocks at the periods of the revision's
+       model SDC, zero external delays, clocks propagated); at every corner,
+       sta on the hand-off netlists and SPEF, the top flat and the lane
+       alone
      - a port of the netlist missing from a model, an interface without a
-       setup path at some corner, or worst output slacks not ordered SS, TT,
-       FF, as they would not be if a view carried another corner's delays
+       setup path at some corner, worst output slacks not ordered SS, TT,
+       FF, as they would not be if a view carried another corner's delays,
+       or a clock tree path of a top model or of the lane's view that is
+       missing, more than 1 ps from sta's arrival, or a maximum below its
+       minimum
    * - SPEF, SDC
      - each level's netlist, with the top's lanes as their abstract and
        views, ``read_spef`` of each corner's file, then at the top
@@ -317,9 +417,10 @@ that it came from. They are not a sign-off of the views.
 
 ``make handoff-bad-inputs`` shows each read failing on a bad input made from
 A0's views: a pin moved by 1 um and an outline 1 um wider in the LEF, the fast
-model replaced by the slow one, a model without ltx_credit, one net left out
-of the SPEF, a reference pin that the netlist does not hold, and a shape
-outside the outline in the GDS.
+model replaced by the slow one, a model without ltx_credit, the slow model
+with core_clk's two clock tree paths swapped, one net left out of the SPEF, a
+reference pin that the netlist does not hold, and a shape outside the outline
+in the GDS.
 
 The views of release 1.0 were built and read back from its release run's
 A0 and B0 databases (run record Release run) with ``make handoff`` in that
@@ -385,10 +486,6 @@ Known limits of the views
   is left unconstrained and the shift view gives signoff's figures at SS
   (+1,055.0 ps setup, +4.2 ps hold). A chip-level shift analysis needs the
   same copy.
-* In every model the core_clk pin's ``max_clock_tree_path`` for a rising edge
-  is below its ``min_clock_tree_path`` (233.7 against 300.3 ps at SS in the
-  third run), which cannot be a latency range. The attributes are as
-  ``write_timing_model`` writes them, and the reads above do not use them.
 * The three SPEF files of a level are one extraction, because the platform
   has no rules for other corners.
 * The GDS holds no layout of the 24 SRAMs and register files, whose cells are

@@ -34,14 +34,29 @@ def edited(text, pattern, replacement, flags=0):
     return result
 
 
-def without_group(text, head):
+def group_span(text, head):
     start = text.index(head)
     depth = 0
     for index in range(text.index("{", start), len(text)):
         depth += {"{": 1, "}": -1}.get(text[index], 0)
         if depth == 0:
-            return text[:start] + text[index + 1:]
+            return start, index + 1
     sys.exit(f"bad input not made: {head} is not closed")
+
+
+def without_group(text, head):
+    start, end = group_span(text, head)
+    return text[:start] + text[end:]
+
+
+def tree_swapped(text, clock):
+    start, end = group_span(text, f'pin("{clock}")')
+    group, count = re.subn(r"\b(min|max)_clock_tree_path\b",
+                           lambda match: {"min": "max", "max": "min"}[match.group(1)] + "_clock_tree_path",
+                           text[start:end])
+    if count != 2:
+        sys.exit(f"bad input not made: pin {clock} has {count} clock tree paths, not 2")
+    return text[:start] + group + text[end:]
 
 
 def make_read(check, folder, *settings):
@@ -66,7 +81,8 @@ def main():
     replace(folder, "are_top.lef", edited(read(views, "are_top.lef"), r"SIZE 414\.72 BY", "SIZE 415.72 BY"))
     cases.append(("abstract_outline", "outline 415.72 x 207.36 um", make_read("abstract", folder)))
 
-    # models: the fast view with the slow delays, and a port without its pin
+    # models: the fast view with the slow delays, a port without its pin, and
+    # the slow view with core_clk's earliest and latest clock arrival swapped
     folder = os.path.join(bad, "models_fast_as_slow")
     folder_of_links(views, folder)
     replace(folder, "are_top_fast.lib", read(views, "are_top_slow.lib"))
@@ -78,6 +94,11 @@ def main():
         name = f"are_top_{corner}.lib"
         replace(folder, name, without_group(read(views, name), 'pin("ltx_credit")'))
     cases.append(("models_missing_pin", "ports of the netlist not in the model", make_read("models", folder)))
+
+    folder = os.path.join(bad, "models_tree_swapped")
+    folder_of_links(views, folder)
+    replace(folder, "are_top_slow.lib", tree_swapped(read(views, "are_top_slow.lib"), "core_clk"))
+    cases.append(("models_tree_swapped", "below min_clock_tree_path", make_read("models", folder)))
 
     # parasitics: one net left out, and a reference pin that the netlist lacks
     folder = os.path.join(bad, "parasitics_missing_net")

@@ -1,5 +1,6 @@
-# reads the abstract and the timing models of every corner back, and times
-# them at the top of a wrapper that holds one are_top against a small SDC
+# reads the abstract and the timing models of every corner back, times them
+# at the top of a wrapper that holds one are_top against a small SDC, and
+# holds their clock tree paths and the lane's to sta on the layout
 set view_dir $::env(HANDOFF_DIR)
 read_lef $::env(TECH_LEF)
 read_lef $view_dir/are_top.lef
@@ -80,14 +81,23 @@ if {[llength $unlinked]} {
 }
 puts "ports: [dict size $bits] in the netlist, [expr {[dict size $bits] - [llength $unlinked]}] of them in the model"
 
-# small SDC: both clocks at their periods, and every data port at zero delay
-# from the edge at the clock pin on both clocks, so that the model's arcs
-# decide which clock times a port. The clocks are asynchronous, and the
-# paths between them that the zero delays would make exist only in this SDC.
-# The clocks are propagated, because an ideal clock takes the model's own
-# clock tree latency off every arc from the clock.
-create_clock -name core_clk -period 1250 [get_ports core_clk]
-create_clock -name fab_clk -period 2000 [get_ports fab_clk]
+# small SDC: both clocks at the periods of the revision's constraints, and
+# every data port at zero delay from the edge at the clock pin on both
+# clocks, so that the model's arcs decide which clock times a port. The
+# clocks are asynchronous, and the paths between them that the zero delays
+# would make exist only in this SDC. The clocks are propagated, because an
+# ideal clock takes the model's own clock tree latency off every arc from
+# the clock.
+set handle [open $::env(HANDOFF_MODEL_SDC)]
+set constraints [read $handle]
+close $handle
+foreach clock {core_clk fab_clk} {
+  if {![regexp "create_clock -name $clock -period (\\S+) " $constraints -> period] || ![string is double -strict $period]} {
+    error "no period of $clock in $::env(HANDOFF_MODEL_SDC)"
+  }
+  create_clock -name $clock -period $period [get_ports $clock]
+  puts "$clock: $period ps"
+}
 set_propagated_clock [all_clocks]
 set_clock_groups -asynchronous -group core_clk -group fab_clk
 set data_inputs [all_inputs -no_clocks]
@@ -162,6 +172,38 @@ puts "worst setup slack at the outputs, slow/typ/fast: [join $overall /]"
 lassign $overall slow typ fast
 if {"" in $overall || !($slow < $typ && $typ < $fast)} {
   lappend misses "setup slack not ordered slow < typ < fast: [join $overall /]"
+}
+
+# clock tree paths of the top's models and of the lane's views at every
+# corner, against sta on the hand-off netlists and parasitics, the top flat
+# through its lanes; each in an sta session of its own
+set tree_script [file join [file dirname [file normalize [info script]]] handoff_clock_tree.tcl]
+foreach corner $corners {
+  foreach level {are_lane are_top} {
+    set ::env(HANDOFF_CLOCK_TREE) check
+    set ::env(HANDOFF_LEVEL) $level
+    set ::env(HANDOFF_CORNER) $corner
+    if {$level eq "are_top"} {
+      set ::env(HANDOFF_CLOCK_SDC) $::env(HANDOFF_MODEL_SDC)
+      set ::env(HANDOFF_CLOCK_MODEL) $view_dir/are_top_$corner.lib
+    } else {
+      set ::env(HANDOFF_CLOCK_SDC) $::env(HANDOFF_LANE_SDC)
+      set ::env(HANDOFF_CLOCK_MODEL) $::env(LANE_VIEWS)/are_lane_$corner.lib
+    }
+    catch {exec $::env(OPENSTA_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $tree_script 2>@1} output
+    puts $output
+    if {![regexp -line "^clock tree $level $corner: (PASS|FAIL)$" $output -> verdict]} {
+      lappend misses "clock tree $level $corner: no verdict from sta"
+    } elseif {$verdict eq "FAIL"} {
+      set lines [split $output \n]
+      set start [lsearch -exact $lines "clock tree $level $corner: FAIL"]
+      foreach line [lrange $lines [expr {$start + 1}] end] {
+        if {[string match "  *" $line]} {
+          lappend misses "$level $corner [string trim $line]"
+        }
+      }
+    }
+  }
 }
 
 if {[llength $misses]} {

@@ -27,4 +27,8 @@ read_sdc $::env(HANDOFF_MODEL_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# The model's clock tree paths take each lane as one register at its clock
+# pin, and where a lane is the latest they give the arrival at that pin
+# alone, below the minimum; handoff_clock_tree.tcl writes them again from
+# flat timing.
 write_timing_model -scene $corner $::env(HANDOFF_DIR)/are_top_$corner.lib
