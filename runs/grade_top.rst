@@ -1,0 +1,111 @@
+900 MHz top
+===========
+
+The grade's top (``are_top_900mhz``) is the 1.0 top's flow over the grade's
+lanes (run record 900 MHz lane), with the grade's constraints: the frozen
+outline, pins, floorplan, grid, scan and clock-tree scripts of 1.0, the tree
+balanced again on the grade's lane views. Every run was on 8 threads in the
+grade's build folder (``make GRADE=_900mhz top-eco``), beside other runs.
+
+Trial on the first lane
+-----------------------
+
+A trial of the top to global route on the first grade lane's views, in a
+copy of the build folder, met at global route with +10.6 ps (the flow's
+estimate at SS) and no overflow, so the classes of run record Grade
+baseline were left to the flow's repair at the grade's period and its
+placement on the grade's constraints. The run below is on the second lane.
+
+Placement, tree and routing
+---------------------------
+
+Placement has ideal clocks; its -31.0 ps at SS is on scan_en, whose tree
+the placement's repair does not buffer yet. The tree put 115 copies of clock
+gates on local groups, and its balancing left the top's registers at 336 to
+455 ps (target 373.3 ps) with 221 delay buffers; the lanes came within 5 ps
+of the top's registers (382.5 against 387.5 ps). Repair after the tree ran
+the gout_ready class from -54.6 ps to the margin.
+
+============== ============== ============== ============== ===============
+Stage          Setup WNS      Hold WNS       Cell area      Other
+============== ============== ============== ============== ===============
+placement      -31.0 ps       +8.4 ps        4,476 um2      ideal clocks
+global route   +0.19 ps       +8.0 ps        5,245 um2      no overflow
+routed         +20.6 ps       -0.04 ps       .              0 router markers
+============== ============== ============== ============== ===============
+
+The global route row is the flow's report; its worst path is scan_en into
+an AHB register, which signoff's functional mode holds low. The routed row
+is the hold ECO's own timing on its fresh extraction before the ECO.
+Detailed routing took five passes (15,330, 2,006, 1,382, 37 and 0
+violations).
+
+Hold ECO
+--------
+
+The first hold ECO (A0's margins) added 60 hold buffers and one slew buffer
+and routed 133 nets, but stopped after its last round on one net::
+
+  violation type: Metal Spacing
+    srcs: net:VSS net:u_link_rx/_0750_
+    bbox = (357.8250, 169.5430) - (357.8400, 169.5770) on Layer M3
+
+The router put an M3 wire of u_link_rx/_0750_ 15 nm from a VSS via's M3
+landing in seven rounds. The 1.0 step blocks a supply shape only where the
+router reports a short with it, so the spacing marker came back every
+round. The grade's ECO (flow/are_top_900mhz) runs the 1.0 sessions with one
+more step that reads a spacing violation against a supply as a short, so
+the shape becomes an obstruction in the next round. Tried by hand on that
+state, the next round routed the net clean and the ECO ended with no
+marker.
+
+On that hand-finished layout, signoff's whole run passed every check but
+electrical and record (no row yet), and the project's scripts found three
+misses:
+
+* electrical: 20 scan-enable pins of clock-gate copies (u_staging's beat
+  gate and the clipped output's entry gates) at up to 333 ps at SS and 347
+  ps at FF against 320, on one net of 42 sinks driven from 83 um away; the
+  ECO's own extraction had found only two nets over its 304 ps;
+* flat timing at FF, both modes: hold -0.35 ps from scan_in[23] into lane
+  2's first scan flop, about 5 ps less than the lane's timing view gave the
+  ECO;
+* flat clock at SS: core_clk skew 103.3 ps across every level, against 100.
+
+The second hold ECO keeps 15% of slew margin and 10 ps of hold margin at
+the lanes' inputs (5% and 5 ps at 1.0), in make, from the routed database.
+Its repair found 14 slew violations (10 buffers) and 68 hold endpoints (67
+buffers), and its routing ended with no marker after six rounds.
+
+Clock skew through the hierarchy
+--------------------------------
+
+Neither ECO touches the clock. The flat clock script at SS::
+
+  top registers            6811   314.31   417.02   355.11   102.72
+  u_lane2 registers        3183   366.70   417.60   384.49    50.90
+  every level             19575   314.31   417.60   371.88   103.29
+
+The early end is the square root's registers (u_scalar/u_sqrt, 50 pins at
+314 to 318 ps) and the input-capture registers, which the tree aims 30 ps
+early for hold at the ports (sc_in_data_q from 315.6 ps). The late end is
+the lanes' rescale operand registers (417.6 ps in lanes 2 and 3) and one top
+register, u_scalar/u_divide/low_borrow_q (417.0 ps); every other top
+register is at 395.7 ps or less. Two causes add up:
+
+* the grade lane's own skew is 50.9 ps against 35.4 at 1.0: timing-driven
+  placement at the grade's period placed the lane differently, and the same
+  tree scripts balanced it less well;
+* the top balances the lanes to its registers' mean at the tree, on
+  placement parasitics (382.5 against 387.5 ps), but on the routed layout
+  the top's registers came out at a mean of 355.1 ps and the lanes at 377
+  to 384, about 25 ps later.
+
+At 1.0 the lanes' own skew was 15 ps smaller and the same drift left 84.9
+ps. The fix belongs to the tree, so it needs the top rebuilt from its clock
+tree: balance the lanes earlier by the drift that routing gives the top's
+tree, or tighten the grade lane's own tree. It stands open (signoff/pending)
+until a run makes it.
+
+Every timing and power figure rests on the kit's typical-only SRAM and
+register-file views, so it is an estimate.
