@@ -5,7 +5,12 @@ Before the grade's flow was run, release 1.0's final databases were timed at
 the grade's period, with no optimization, to find what a 1.111 ns clock
 breaks and where. The databases are those of a clean ``make signoff`` of the
 1.0 configurations at commit 5c39fc5, whose flow inputs are the release's
-(39f4002), so its lane and A0 are the release's. Both were timed in OpenSTA
+(39f4002), so its lane and A0 are the release's. That run, from a fresh
+clone with an empty build folder on a newly provisioned machine (5 h 10 min
+beside the grade's runs), gave SIGNOFF PASS for are_lane, are_top and
+are_top_b0, every project script passed on A0 and B0, and its ``--record``
+left runs/signoff.csv unchanged, so every recorded figure of the three came
+out the same to the last digit. Both were timed in OpenSTA
 at SS with the grade's SDC (constraints/900mhz), its 5% derates, and the
 final netlists and SPEF:
 
