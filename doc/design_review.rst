@@ -404,7 +404,10 @@ Specification, section Directed cases, and signoff checks by their name.
        from an empty build folder at release 1.1's commit, which must give
        SIGNOFF PASS for are_lane, are_top and are_top_b0, and ``signoff run
        --release`` PASS.
-     - the release run of 1.1, not yet recorded
+     - the release run of 1.1, not yet made; a clean ``make signoff`` at
+       commit 5c39fc5, whose flow inputs are 1.0's, gave SIGNOFF PASS at the
+       three with every own script passing and runs/signoff.csv unchanged
+       (run record Grade baseline)
    * - G3
      - In every hand-off model the core_clk pin's max_clock_tree_path for a
        rising edge is below its min_clock_tree_path (233.7 against 300.3 ps
@@ -454,8 +457,11 @@ Specification, section Directed cases, and signoff checks by their name.
        456 um2 more cell area, 2.2% of 1.0's standard-cell area over all
        levels, would fail it.
      - lesser
-     - none to the outline, which is frozen. The figure is reported against
-       the frozen outline, never against a larger die, and the Specification
-       (900 MHz speed grade) states the margin.
-     - the flat utilization script in ``make signoff-900mhz``, on the grade's
-       first run, not yet recorded
+     - none to the outline, which is frozen. For the grade the script
+       (FLAT_UTILIZATION_FROZEN) reports the figure against the frozen
+       outline with its rise over 52%, and fails where the die is not that
+       outline, never against a larger die; the Specification (900 MHz
+       speed grade) states the margin.
+     - the flat utilization script on the grade's development top: 52.61%,
+       0.14 points over 1.0 (run record 900 MHz top); the release run of
+       1.1, not yet made

@@ -639,8 +639,9 @@ link in nanoseconds (Ring reset and link timing).
 
 The block's clock tree is built again for the grade, so core_clk's arrival at
 the registers and the mean arrival that the budgets count from are the grade's
-own, not A0's figures in Clocks and resets. No run of the grade is recorded
-yet, and these notes give no figure measured on it.
+own, not A0's figures in Clocks and resets. No release run of the grade has
+been made, so these notes give no figure measured on it; development figures
+are in run record 900 MHz top.
 
 ``make handoff`` builds the grade's views beside those of A0 and B0, from the
 grade's final database in its own build folder. They are the same set as

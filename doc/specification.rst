@@ -1668,8 +1668,9 @@ port budget keeps its share of the core period, because the link partner, the
 gradient source and sink and the scalar network run at the same grade. B0 has
 no 900 MHz grade.
 
-No run of the grade is recorded yet, so this section gives its targets and
-what follows from them, and no measured figure of its own.
+Its runs are in run records Grade baseline, 900 MHz lane and 900 MHz top,
+and its measured figures in the README's table of the grade. They come from
+development runs: no release run of the grade has been made.
 
 Clocks and port budgets
 -----------------------
@@ -1840,9 +1841,12 @@ Shared and rebuilt
 
 The outline is 1.0's and the die-area goal binds it, so every cell that
 synthesis and repair add at 1,111 ps raises the flat utilization, which is
-reported against the frozen outline. The utilization script allows 1 point either side of 52%. At
-1.0's 52.47% (release run) that leaves about 456 um2, about 2.2% of the
-standard-cell area of all levels at 1.0 (Design review, G6).
+reported against the frozen outline. For 1.0 the utilization script allows
+1 point either side of 52%, which at 1.0's 52.47% (release run) leaves about
+456 um2, 2.2% of the standard-cell area of all levels. For the grade it
+reports the figure and its rise over 52%, and fails only where the die is
+not the frozen outline (Design review, G6). The grade's development top
+reads 52.61%, 0.14 points over 1.0 (run record 900 MHz top).
 
 Build
 -----
