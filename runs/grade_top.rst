@@ -91,7 +91,11 @@ The early end is the square root's registers (u_scalar/u_sqrt, 50 pins at
 early for hold at the ports (sc_in_data_q from 315.6 ps). The late end is
 the lanes' rescale operand registers (417.6 ps in lanes 2 and 3) and one top
 register, u_scalar/u_divide/low_borrow_q (417.0 ps); every other top
-register is at 395.7 ps or less. Two causes add up:
+register is at 395.7 ps or less. That register stands at x = 266 um and
+hangs on the leaf buffer clkbuf_leaf_29_core_clk_regs at x = 388 um, through
+three wire buffers that repair put on its clock net (wire8827, wire8826 and
+wire8825), so it comes 21 ps after the rest of the top. Two more causes add
+up:
 
 * the grade lane's own skew is 50.9 ps against 35.4 at 1.0: timing-driven
   placement at the grade's period placed the lane differently, and the same
@@ -102,10 +106,11 @@ register is at 395.7 ps or less. Two causes add up:
   to 384, about 25 ps later.
 
 At 1.0 the lanes' own skew was 15 ps smaller and the same drift left 84.9
-ps. The fix belongs to the tree, so it needs the top rebuilt from its clock
-tree: balance the lanes earlier by the drift that routing gives the top's
-tree, or tighten the grade lane's own tree. It stands open (signoff/pending)
-until a run makes it.
+ps. The top's registers alone span 314.7 to 417.0 ps, so aiming the lanes
+earlier is not enough by itself: the register far from its leaf must come
+back onto a leaf near it as well. Both belong to the tree, so the fix needs
+the top rebuilt from its clock tree, or a clock ECO of the grade on the
+routed top. It stands open (signoff/pending) until a run makes it.
 
 Every timing and power figure rests on the kit's typical-only SRAM and
 register-file views, so it is an estimate.
