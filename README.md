@@ -5,8 +5,10 @@ scale-up port of a training accelerator. It runs the ring reduce-scatter of
 BF16 gradients with FP32 accumulation, the scalar all-reduce of the sum of
 squares, the clip scale min(1, max_norm / (sqrt(S) + eps)) and the rescaling
 all-gather, at 800 MHz in ASAP7. The block is a top level, `are_top`, over four
-copies of one hardened lane partition, `are_lane`. The specification, the
-interface and the review are in `doc/`.
+copies of one hardened lane partition, `are_lane`. A 900 MHz speed grade of
+A0 (`are_lane_900mhz`, `are_top_900mhz`) is built beside it from the same
+frozen RTL, outline and pins. The specification, the interface and the
+review are in `doc/`.
 
 ![Routed top level](runs/top_route.png)
 
@@ -24,6 +26,10 @@ Each release is named by its commit; the repository carries no tags.
 |---|---|---|
 | 1.0 | 39f4002 | are_lane, are_top (A0) and are_top_b0 (B0) at 800 MHz, each at SIGNOFF PASS and `signoff run --release` PASS (run record Release run) |
 
+Release 1.1, the 900 MHz grade beside 1.0, is not made yet: the grade's top
+has one open item (below), and neither its release run nor that of the 1.0
+configurations at its commit has been made.
+
 ## Status
 
 Release 1.0 is commit 39f4002. Its release run, one
@@ -32,7 +38,12 @@ invocation (run record Release run), gives SIGNOFF PASS for `are_lane`,
 `are_top` (A0) and `are_top_b0` (B0), and every project script passes on
 A0 and on B0; `signoff run --release` then gives SIGNOFF PASS at each of
 the three levels at that commit, each record compared. `signoff/pending`
-is empty, and the bench has no pending list. The run's record,
+holds no row of a 1.0 configuration (its one row is the 900 MHz grade's),
+and the bench's locked pending list names only the grade. A clean
+`make signoff` at commit 5c39fc5, whose flow inputs are the release's, on
+a newly provisioned machine gave SIGNOFF PASS at the three levels, every
+project script passing, and left `runs/signoff.csv` unchanged (run record
+Grade baseline). The run's record,
 `runs/signoff.csv`, and its documents were committed after that commit
 (commit d039695 and later); from 39f4002 on, only README.md, doc/ and runs/
 have changed, so the flow's inputs are those of the release.
@@ -105,7 +116,7 @@ the release run's databases (Integration notes, Hand-off views), release
 design, with the limits that the specification's Verification section
 states.
 
-What is open: no sign-off item; `signoff/pending` is empty. Limits of what is signed off, each written down where it is
+What is open for 1.0: no sign-off item. Limits of what is signed off, each written down where it is
 measured:
 
 * every timing and power figure rests on the kit's typical-only SRAM and
@@ -122,18 +133,67 @@ measured:
   shipped, leave 6,144 endpoints unconstrained (Integration notes, Known
   limits of the views).
 
+### 900 MHz grade
+
+The grade is A0 at a 1.111 ns core clock with every port budget at its 1.0
+share (Specification, 900 MHz speed grade), built with `make GRADE=_900mhz`
+in its own build folder from its own configurations and generated SDC; the
+1.0 flow's files and commands are unchanged. Its figures below come from
+development runs, not from a release run: the lane's second run and
+signoff's whole run on it at commit 220a162 (run record 900 MHz lane), and
+the top through its second hold ECO at commit 4b9035e with signoff's whole
+run and the project's scripts on it (run record 900 MHz top). The release
+databases of 1.0 timed at 1.111 ns, and the failing classes that set the
+plan, are in run record Grade baseline. Every timing and power figure rests
+on the kit's typical-only SRAM and register-file views, so it is an
+estimate.
+
+| Target | Required | are_lane_900mhz | are_top_900mhz |
+|---|---|---|---|
+| core clock | 1.111 ns | 1.111 ns | 1.111 ns |
+| setup at SS with OCV | >= 0 | +41.2 ps | +20.8 ps func, +827.0 ps shift; +20.8 ps flat |
+| setup at TT, FF | >= 0 | +232.3 ps, +265.8 ps | +143.2 ps, +212.2 ps |
+| hold at SS, TT, FF | >= 0 | +22.4, +16.0, +7.4 ps | +20.1, +12.6, +5.0 ps; +4.98 ps flat at FF |
+| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 203 ps mean, 50.9 ps | 355 ps mean, **102.3 ps (open)** |
+| port-register skew | <= 55.6 ps | 32.9 ps | 39.1 ps |
+| clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 417.6 ps at most; **102.9 ps at SS (open)**, 86.7 ps at FF |
+| clock-pin slew at typical | <= 60 ps | 20.8 ps | 59.3 ps |
+| SLVT share | <= 28% | 0.95% | 0.88%; 0.93% for all levels |
+| static IR drop | 1.0% lane, 2.0% top | 0.37% | 1.00% |
+| DRC, LVS | clean | 0, clean | 0, clean |
+| placed cells | ceilings 54,000 and 36,000 | 30,157 | 32,932 at the top; 119,292 in all levels without buffers and ties |
+| utilization | frozen outline | 73.1% | 52.61% flat (1.0: 52.47%) |
+| scan shift, reset to known outputs | every chain, every control output | | 39 chains; 8 outputs, at 1.111 ns |
+| power at TT | | 21.9 mW | 140.3 mW |
+
+What is closed for the grade: its configurations, generated SDC and flow
+variant (in CI: its SDC against the generator, lock, design and bench at
+both grade levels, its lane placed and held to its constraints, floorplan
+and scan targets, and its early checks), the grade lane at SIGNOFF PASS,
+and the grade top passing every signoff check but record, which has no row
+before a release run, with every project script passing but one. What is
+open: the core clock's skew at SS, 102.9 ps through the hierarchy and 102.3
+ps at the top's own registers, against 100 (`signoff/pending`, row
+flat_clock_900mhz, with its cause: one top register 122 um from its leaf
+buffer, the grade lane's own skew of 50.9 ps, and the lanes balanced on
+placement parasitics); the top's tree must be rebuilt, or mended by a clock
+ECO, to close it. Then come one clean
+`make signoff-900mhz` and `signoff run --release` at both grade levels, the
+1.0 configurations' release run at the same commit, and release 1.1.
+
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): signoff's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check |
+| `make -j2 test` | what CI runs (`.ci/run`): for 1.0 (`test-800mhz`), signoff's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check; for the grade (`test-900mhz`), its SDC against scripts/grade_sdc.py, signoff's lock, design and bench checks at both grade levels (coverage and mutants, on the same RTL and bench, are left to 1.0's run and to `make signoff-900mhz`), its lane placed with the same checks, and its early checks; 17 min on a clean clone at commit c779bf1 |
 | `make signoff` | every level rebuilt to GDS, A0 through its hold ECO and B0 on it, signoff's whole run of are_lane, are_top and are_top_b0, each recorded in `runs/signoff.csv`, and the project's own checks on A0 and B0, three parts side by side (3 h 48 min from an empty build folder in the release run; not in CI) |
 | `make mutant-proofs` | equivalence proofs of the top's surviving mutants against the design (Specification, Verification); not in CI |
 | `make model` | the Murphi protocol models (needs the Debian package rumur); not in CI |
 | `make lane-final top-final` | both levels through clock tree, routing and GDS |
 | `make top-eco` | the slew and hold ECO on the routed top, written as the flow variant `a0`, which `signoff/are_top.toml` judges |
 | `make b0-constraints top-b0` | B0's constraints (A0's with `eco/b0_link_budgets.patch`) and the B0 ECO on A0, as the flow variant `b0` |
-| `make handoff` | GDS, LEF abstract, Liberty models at SS, TT and FF, netlists, SPEF by corner and SDC by mode of A0 and B0, each read back (doc/integration.rst, Hand-off views) |
+| `make handoff` | GDS, LEF abstract, Liberty models at SS, TT and FF, netlists, SPEF by corner and SDC by mode of A0, B0 and the 900 MHz grade's A0, each read back (doc/integration.rst, Hand-off views); the grade's views need its top built first |
+| `make signoff-900mhz` | the 900 MHz grade rebuilt in build/flow_900mhz to GDS, lane and top through its hold ECO, signoff's whole runs of are_lane_900mhz and are_top_900mhz with `--record`, and the project's own checks on the grade; not in CI |
 | `make lane-report top-report top-picture` | placed timing, congestion and the layout pictures |
 | `make power-sources` | the top's bump feed points for signoff, from its floorplan |
 
