@@ -77,6 +77,46 @@ the lanes' inputs (5% and 5 ps at 1.0), in make, from the routed database.
 Its repair found 14 slew violations (10 buffers) and 68 hold endpoints (67
 buffers), and its routing ended with no marker after six rounds.
 
+Signoff and the project's scripts
+---------------------------------
+
+``signoff run signoff/are_top_900mhz.toml -j 6`` on the second ECO's layout
+(commit 4b9035e) passed 29 checks and failed only record, which needs a
+recorded row that only a release run writes::
+
+  error run: runs/signoff.csv has no row for are_top_900mhz: run once with
+  --record, and commit it
+
+The project's scripts passed scan shift (39 chains), reset (8 control
+outputs, at 1.111 ns), flat timing in both modes at SS and FF, the flat
+clock at FF, the SLVT share and the utilization, and failed the flat clock
+at SS (next section).
+
+================================ ==================== ====================
+Figure                           A0, 1.0 (release)    Grade, second ECO
+================================ ==================== ====================
+period                           1.25 ns              1.111 ns
+setup WNS at SS, TT, FF          +20.0, +171.6,       +20.8, +143.2,
+                                 +259.1 ps            +212.2 ps
+hold WNS at SS, TT, FF           +16.2, +9.0, +4.4 ps +20.1, +12.6, +5.0 ps
+flat setup SS, flat hold FF      +20.0, +4.41 ps      +20.8, +4.98 ps
+clock latency, skew (top)        361, 84.6 ps         355, 102.3 ps
+port-register skew (bound)       53.8 ps (62.5)       39.1 ps (55.6)
+clock-pin slew at TT             52.9 ps              59.3 ps
+flat skew SS, FF                 84.9, 67.9 ps        102.9, 86.7 ps
+flat insertion at most           391.6 ps             417.6 ps
+SLVT top, all levels             0.89%, 0.59%         0.88%, 0.93%
+static IR drop                   0.95%                1.00%
+placed top cells                 32,560               32,932
+flat utilization                 52.47%               52.61%
+power at TT                      132.8 mW             140.3 mW
+DRC, LVS                         0, clean             0, clean
+================================ ==================== ====================
+
+The gout_ready class, -57.0 ps on the release A0 at 1.111 ns, is still the
+top's worst setup path, now at +20.8 ps; the lanes' multiplier class keeps
++41.2 ps and the out_valid class +47.2 ps (flat at SS).
+
 Clock skew through the hierarchy
 --------------------------------
 

@@ -97,3 +97,32 @@ The last two rows are the release run of 1.0's, one ``make signoff`` at
 commit 39f4002 from an empty build folder (run record Release run): signoff's
 whole runs of A0 and B0, B0 with the A0 ECO's hold step on its own
 extraction; the DRC column is signoff's DRC deck.
+
+900 MHz grade
+-------------
+
+The grade's runs, at its 1.111 ns period and with its SDC, as above. The
+hold ECO rows are signoff's whole runs, whose DRC column is signoff's DRC
+deck; the first ECO's was finished by hand (run record 900 MHz top).
+
+=============== ================ ======== ======= ======= ========== ===== ======= ==================
+Level           Stage reached    WNS      TNS     Hold    Overflow   DRC   Area    Record
+=============== ================ ======== ======= ======= ========== ===== ======= ==================
+are_lane        (1.0, timed)     -41.6    -387.2  +22.9   .          .     .       grade_baseline.rst
+are_top (A0)    (1.0, flat)      -71.2    -15,611 +16.2   .          .     .       grade_baseline.rst
+lane, grade     global route     +0.01    0       +15.0   0          .     3,813   grade_lane.rst
+lane, grade     routed, GDS      -1.35    -3.2    +4.9    0          0     3,813   grade_lane.rst
+lane, grade     global route     +20.8    0       +15.0   0          .     3,817   grade_lane.rst
+lane, grade     routed, GDS      +41.2    0       +7.4    0          0     3,762   grade_lane.rst
+top, grade      global route     +10.6    0       +3.5    0          .     5,267   grade_top.rst
+top, grade      placement        -31.0    .       +8.4    .          .     4,476   grade_top.rst
+top, grade      global route     +0.19    0       +8.0    0          .     5,245   grade_top.rst
+top, grade      hold ECO         +19.6    0       +5.0    0          0     5,134   grade_top.rst
+top, grade      hold ECO         +20.8    0       +5.0    0          0     5,137   grade_top.rst
+=============== ================ ======== ======= ======= ========== ===== ======= ==================
+
+The first two rows time release 1.0's databases at the grade's SDC with no
+optimization. The first top row is the trial on the first grade lane. The
+grade lane's routed rows are the flow's report, and the second one's
+signoff run gave the same setup; its hold is signoff's worst (FF) and its
+area signoff's cell area.
