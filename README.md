@@ -170,8 +170,10 @@ What is closed for the grade: its configurations, generated SDC and flow
 variant (in CI: its SDC against the generator, lock, design and bench at
 both grade levels, its lane placed and held to its constraints, floorplan
 and scan targets, and its early checks), the grade lane at SIGNOFF PASS,
-and the grade top passing every signoff check but record, which has no row
-before a release run, with every project script passing but one. What is
+the grade top passing every signoff check but record, which has no row
+before a release run, with every project script passing but one, and the
+grade's hand-off views built by `make handoff-G900` from the development
+databases and read back, their clock-tree latency within 1 ps of sta. What is
 open: the core clock's skew at SS, 102.9 ps through the hierarchy and 102.3
 ps at the top's own registers, against 100 (`signoff/pending`, row
 flat_clock_900mhz, with its cause: one top register 122 um from its leaf
@@ -185,7 +187,7 @@ ECO, to close it. Then come one clean
 
 | Command | What it does |
 |---|---|
-| `make -j2 test` | what CI runs (`.ci/run`): for 1.0 (`test-800mhz`), signoff's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check; for the grade (`test-900mhz`), its SDC against scripts/grade_sdc.py, signoff's lock, design and bench checks at both grade levels (coverage and mutants, on the same RTL and bench, are left to 1.0's run and to `make signoff-900mhz`), its lane placed with the same checks, and its early checks; 17 min on a clean clone at commit c779bf1 |
+| `make -j2 test` | what CI runs (`.ci/run`): for 1.0 (`test-800mhz`), signoff's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check; for the grade (`test-900mhz`), its SDC against scripts/grade_sdc.py, signoff's lock, design and bench checks at both grade levels (coverage and mutants, on the same RTL and bench, are left to 1.0's run and to `make signoff-900mhz`), its lane placed with the same checks, and its early checks; 13 min on a clean clone with an empty HOME at commit 5349423 |
 | `make signoff` | every level rebuilt to GDS, A0 through its hold ECO and B0 on it, signoff's whole run of are_lane, are_top and are_top_b0, each recorded in `runs/signoff.csv`, and the project's own checks on A0 and B0, three parts side by side (3 h 48 min from an empty build folder in the release run; not in CI) |
 | `make mutant-proofs` | equivalence proofs of the top's surviving mutants against the design (Specification, Verification); not in CI |
 | `make model` | the Murphi protocol models (needs the Debian package rumur); not in CI |
