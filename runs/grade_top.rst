@@ -134,7 +134,10 @@ register, u_scalar/u_divide/low_borrow_q (417.0 ps); every other top
 register is at 395.7 ps or less. That register stands at x = 266 um and
 hangs on the leaf buffer clkbuf_leaf_29_core_clk_regs at x = 388 um, through
 three wire buffers that repair put on its clock net (wire8827, wire8826 and
-wire8825), so it comes 21 ps after the rest of the top. Two more causes add
+wire8825), so it comes 21 ps after the rest of the top. It stands where
+placement put it, and the tree step's own database already has it on that
+leaf behind those buffers, so the tree step, not a later move, made the
+connection. Two more causes add
 up:
 
 * the grade lane's own skew is 50.9 ps against 35.4 at 1.0: timing-driven
