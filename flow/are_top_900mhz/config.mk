@@ -7,3 +7,5 @@ include $(dir $(DESIGN_CONFIG))../are_top/config.mk
 export SDC_FILE = $(PROJECT)/constraints/900mhz/are_top.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export TOP_CTS_SDC = $(PROJECT)/constraints/900mhz/are_top.sdc
+# 1.0's tree with two changes of the grade (cts.tcl beside this file)
+export POST_CTS_TCL = $(FLOW_DIR)/are_top_900mhz/cts.tcl

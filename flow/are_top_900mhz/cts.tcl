@@ -1,0 +1,128 @@
+# the 1.0 top's tree (cts.tcl of are_top) for the grade, with two changes,
+# each from the grade's development top (run record 900 MHz top), where the
+# core_clk skew through the hierarchy came out at 102.9 ps at SS against 100
+
+# 1. a register far from its leaf. The tree builder hung
+# u_scalar/u_divide/low_borrow_q (x = 266 um) on a leaf buffer at x = 388
+# um, and its repair then put three buffers on that wire: the register came
+# out at 417.0 ps, 21 ps after every other register of the top. Ahead of
+# 1.0's steps, a register more than 60 um from its leaf buffer, counted
+# through the repair's buffers, moves to the nearest leaf buffer of the
+# same tree (the same clock net at the root, so a gated register stays
+# behind its gate) where that one is at most half as far, and a repair
+# buffer left without a load goes
+proc leaf_of {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(wire|max_length)[0-9]+$} [$driver getName]]} {
+      return [list $driver $chain]
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc manhattan {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc rehang_far_registers {block limit_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> root]} {
+      dict lappend leaves $root $inst
+    }
+  }
+  set moved 0
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    lassign [leaf_of $clock] leaf chain
+    if {$leaf eq "" || ![regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$leaf getName] -> root]} {
+      continue
+    }
+    set distance [manhattan $inst $leaf]
+    if {$distance <= $limit_um * $dbu} {
+      continue
+    }
+    set nearest $leaf
+    set best $distance
+    foreach other [dict get $leaves $root] {
+      set value [manhattan $inst $other]
+      if {$value < $best} {
+        set nearest $other
+        set best $value
+      }
+    }
+    if {$best > $distance / 2} {
+      continue
+    }
+    $clock disconnect
+    $clock connect [[$nearest findITerm Y] getNet]
+    utl::info FLW 1050 "[$inst getName]: [$leaf getName] [format %.1f [expr {double($distance) / $dbu}]] um away through [llength $chain] repair buffers, now on [$nearest getName] [format %.1f [expr {double($best) / $dbu}]] um away"
+    incr moved
+    # the repair's buffers nearest the register first
+    foreach buffer [lreverse $chain] {
+      set output [[$buffer findITerm Y] getNet]
+      if {[llength [$output getITerms]] > 1} {
+        break
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  utl::info FLW 1051 "$moved registers more than $limit_um um from their leaf buffer moved to a nearer leaf, $removed repair buffers left without a load removed"
+}
+rehang_far_registers [ord::get_db_block] 60
+
+# 2. the lanes against the top's registers. 1.0 brings the lanes' estimated
+# register arrival to within 15 ps of the mean of the top's registers, both
+# on placement parasitics. On the routed layouts the top's registers came
+# out 28 ps earlier than that estimate in release 1.0 (389.3 to 360.9 ps)
+# and 27 ps in the grade's development top (382.5 to 355.1 ps), the lanes'
+# registers 10 and 7 ps earlier (378.3 to 368.0, 387.5 to 380.9 ps, the
+# mean of the four lanes), so the lanes came out 18 and 21 ps later than the
+# estimate said, relative to the top. The grade aims the lanes' estimate 20
+# ps earlier than the top's mean, to within 8 ps, about half of a balancing
+# buffer's delay
+set ::lane_drift 20.0
+set ::lane_tolerance 8.0
+set handle [open [file join [file dirname [file normalize [info script]]] ../are_top/cts.tcl]]
+set text [read $handle]
+close $handle
+foreach {old new} {
+  {if {abs($lane - $top) <= 15.0 || $stages >= 12}}
+  {if {abs($lane - ($top - $::lane_drift)) <= $::lane_tolerance || $stages >= 12}}
+  {if {$lane < $top}}
+  {if {$lane < $top - $::lane_drift}}
+} {
+  set count 0
+  set at [string first $old $text]
+  while {$at >= 0} {
+    incr count
+    set at [string first $old $text [expr {$at + 1}]]
+  }
+  if {$count != 1} {
+    utl::error FLW 1052 "are_top cts.tcl: '$old' found $count times, not once"
+  }
+  set text [string map [list $old $new] $text]
+}
+utl::info FLW 1053 "lanes aimed [format %.0f $::lane_drift] ps before the top's registers, within [format %.0f $::lane_tolerance] ps"
+eval $text
