@@ -153,7 +153,42 @@ ps. The top's registers alone span 314.7 to 417.0 ps, so aiming the lanes
 earlier is not enough by itself: the register far from its leaf must come
 back onto a leaf near it as well. Both belong to the tree, so the fix needs
 the top rebuilt from its clock tree, or a clock ECO of the grade on the
-routed top. It stands open (signoff/pending) until a run makes it.
+routed top.
+
+The tree rebuilt
+----------------
+
+The grade's tree step (flow/are_top_900mhz/cts.tcl, commit 4c92e12) runs
+1.0's tree script with two changes, one for each cause at the top:
+
+* ahead of 1.0's steps, every register more than 60 um from its leaf buffer
+  moves to the nearest leaf buffer of its own tree, where that one is at
+  most half as far. On the grade's placement the tree builder had hung 13
+  registers 60 to 123 um from their leaf (low_borrow_q among them, five
+  link receive pointers 99 to 101 um, three clipped-output selects);
+  each moved to a leaf 4.5 to 27.1 um away, before repair puts any buffer
+  on those wires;
+* the lanes are aimed 20 ps before the mean of the top's registers on
+  placement parasitics, within 8 ps, in place of 1.0's within 15 ps of it.
+  From the estimate to the routed layout the top's registers moved 28 ps in
+  release 1.0 (389.3 to 360.9 ps) and 27 ps in the development top (382.5 to
+  355.1 ps), the lanes 10 and 7 ps (378.3 to 368.0, 387.5 to 380.9 ps, the
+  four lanes' mean), so the routed lanes came 18 and 21 ps later than the
+  estimate had them against the top.
+
+A trial of the tree step and global route in a copy of the development
+build folder, on the same placement: the latest register of the top on
+placement parasitics fell from 454.7 to 397.4 ps (target 373.0 ps, 193
+delay buffers against 221), and the balancing put one buffer ahead of the
+top's tree, which moved its registers' mean from 381.8 to 405.9 ps against
+the lanes' 384.2 ps. Global route had no overflow; its worst setup path,
+-10.44 ps at SS on the flow's estimate (TNS -110.4 ps), is scan_en into an
+AHB register on fab_clk, whose input delay counts from a core_clk register
+near the mean, which the extra buffer moved 23.6 ps later (397.8 to 421.4
+ps). That path kept +35.8 ps in the development top's flat timing at SS,
+and the flow's global-route estimate there was 20.4 ps below the routed
+figure, so it was left to the flow's repair. The grade's release run builds
+this tree from a clean checkout; its figures are below.
 
 Every timing and power figure rests on the kit's typical-only SRAM and
 register-file views, so it is an estimate.
