@@ -192,3 +192,39 @@ this tree from a clean checkout; its figures are below.
 
 Every timing and power figure rests on the kit's typical-only SRAM and
 register-file views, so it is an estimate.
+
+Clean run at 4c92e12
+--------------------
+
+``make signoff-900mhz`` from a fresh clone at commit 4c92e12, with an empty
+build folder and an empty HOME, 8 threads a flow stage. The lane came out
+as in the development run to the last digit (setup +41.2 ps, hold +7.4
+ps at FF, 21.94 mW), signoff passed it and recorded its row, and
+``signoff run --release`` on it then passed (29 checks, record compared).
+The top's tree step gave the trial's figures to the last digit (13
+registers moved, one balancing buffer, 381.8 to 405.9 ps against 384.2
+ps), global route the trial's -10.44 ps, and detailed routing ended with
+no violation after 84.6 min (seven passes: 15,275, 2,169, 1,617, 23, 5, 5
+and 0 violations).
+
+The hold ECO added 13 slew buffers on 17 nets and two hold buffers, and its
+routing stopped after round 10 on one marker, the same in every round from
+round 2::
+
+  violation type: Short
+    srcs: net:net15218 net:u_scalar/_0039_
+    bbox = (302.0350, 155.1600) - (302.0990, 155.1780) on Layer M2
+
+The two nets are the input and the output of the new hold buffer hold15226,
+and the short lies at its pins, with every wire around them held, so
+routing the two again gave the same short each round. The grade's ECO step
+(commit 2bf8418) now takes the held nets with a wire or via within 0.5 um
+of a short that comes back at the same box into the next round, as 1.0's
+step already does for a held net in a marker. The flat clock script, run on
+this routed top before its ECO (the ECO's own extraction of 5_route), gave
+the skew through the hierarchy at 75.2 ps at SS and 69.9 ps at FF, against
+102.9 and 86.7 ps in the development top::
+
+  top registers            6811   337.97   408.79   375.70    70.81
+  u_lane2 registers        3183   362.25   413.15   380.04    50.90
+  every level             19575   337.97   413.15   371.81    75.17
