@@ -24,6 +24,11 @@ ECO_LANE_HOLD := $(if $(GRADE),10,5)
 ECO_SLEW := $(if $(GRADE),15,5)
 TOP_ECO := ECO_SLEW_MARGIN=$(ECO_SLEW) ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=$(ECO_LANE_HOLD)
 
+# routing sessions of the A0 ECO: the grade's step allows 20 rounds, against
+# 10 (flow/are_top_900mhz/eco_steps.tcl), and a round can take a session to
+# route and one to check
+ECO_SESSIONS := $(if $(GRADE),40,20)
+
 # the routed top that the ECO waits for; empty, the ECO runs on the
 # results already in BUILD (make BUILD=... ECO_ROUTED= top-eco)
 ECO_ROUTED ?= $(STAMPS)/are_top/route.done
@@ -38,7 +43,7 @@ $(STAMPS)/are_top/eco.done: $(STAMPS)/are_top/eco.hash $(ECO_ROUTED)
 	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco_hold.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_hold ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(CONSTRAINTS)/are_top.sdc \
 		$(TOP_BACK) $(TOP_ECO)
-	for session in $$(seq 20); do \
+	for session in $$(seq $(ECO_SESSIONS)); do \
 	  test -f $(A0_RESULTS)/6_1_fill.odb && break; \
 	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_route_$$session $(TOP_BACK) || exit 1; \

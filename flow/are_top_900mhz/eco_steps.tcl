@@ -1,5 +1,13 @@
 source [file join [file dirname [file normalize [info script]]] ../are_top/eco_steps.tcl]
 
+# 20 routing rounds, against 10: in the grade's run at commit 2bf8418 the
+# router's checker found 23, 10, 5, 5 and 3 markers in its five checks,
+# fewer each time and at the end all corner spacing on M2 around
+# u_scalar/net6683 in the scalar unit (x = 295 to 303 um), and the ECO
+# stopped after round 10, its bound (run record 900 MHz top); make allows
+# the grade 40 sessions (mk/eco.mk)
+set ::eco_last_round 20
+
 # spacing to a supply shape is taken as a short with it: in the grade's
 # first hold ECO the router left an M3 wire of u_link_rx/_0750_ 15 nm from a
 # VSS via's M3 landing in each of seven rounds (run record 900 MHz top),
