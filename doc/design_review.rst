@@ -10,7 +10,7 @@ and R22 from the top's first clock trees. Findings R23 to R31 come from a
 review of the repeater rows in the lane channels, the south pins under them and
 the balanced top clock tree. Their figures were read on the placed and
 clock-tree databases of the fourth top run with placement parasitics, so they
-are estimates until that run is routed and extracted. Rows G1 to G6 concern
+are estimates until that run is routed and extracted. Rows G1 to G8 concern
 the 900 MHz speed grade and how it is built beside release 1.0. Each
 row gives the failing case, its severity, the change that it made to the
 design or the reason for none, and the test or run that covers it. Testbench
@@ -465,3 +465,41 @@ Specification, section Directed cases, and signoff checks by their name.
      - the flat utilization script on the grade's development top: 52.61%,
        0.14 points over 1.0 (run record 900 MHz top); the release run of
        1.1, not yet made
+   * - G7
+     - The grade's development top came out with core_clk skew of 102.9 ps
+       at SS through the hierarchy against 100. One top register,
+       u_scalar/u_divide/low_borrow_q, hung on a leaf buffer 123 um away
+       behind three repair buffers (417.0 ps, 21 ps after every other top
+       register), and the lanes, balanced against the top's registers on
+       placement parasitics, came out about 25 ps later than the top on the
+       routed layout.
+     - high
+     - the grade's tree step (flow/are_top_900mhz/cts.tcl) runs 1.0's
+       script with two changes: a register more than 60 um from its leaf
+       buffer moves to the nearest leaf of its own tree first (13 moved),
+       and the lanes are aimed 20 ps before the top's registers, from the
+       drift that the routed tops of release 1.0 and of the grade showed
+       (18 and 21 ps). One buffer ahead of the top's tree then moved its
+       registers 24 ps later.
+     - the flat clock script on the grade's top: 75.2 ps at SS and 69.9 ps
+       at FF on the clean run's routed top at 4c92e12, before its ECO (run
+       record 900 MHz top); the release run of 1.1, not yet made
+   * - G8
+     - The grade's hold ECO stopped twice in routing. At 4c92e12 one M2
+       short between the input and output nets of a new hold buffer
+       (hold15226) came back in each of rounds 2 to 10, with every wire
+       around it held. With that cleared, the router's checker found corner
+       spacing markers around u_scalar/net6683 in the scalar unit round after
+       round (23, 10, 5, 5 and 3), and the ECO stopped at its bound of 10
+       rounds.
+     - medium
+     - in the grade's ECO step (flow/are_top_900mhz/eco_steps.tcl) a short
+       that comes back at the same box takes the held nets within 0.5 um
+       of it into the next round, and the bound is 20 rounds (40 sessions
+       in mk/eco.mk). 1.0's step and bound are unchanged. The run at
+       4f6f5ce ended with no marker after round 19, one round inside the
+       bound, so a different placement could need more; this is listed as
+       a weakness.
+     - the grade's ECO of the run at 4f6f5ce, continued in the clean run's
+       build folder from the routed top (run record 900 MHz top); the
+       release run of 1.1, not yet made

@@ -9,8 +9,12 @@
 # 1.0's steps, a register more than 60 um from its leaf buffer, counted
 # through the repair's buffers, moves to the nearest leaf buffer of the
 # same tree (the same clock net at the root, so a gated register stays
-# behind its gate) where that one is at most half as far, and a repair
-# buffer left without a load goes
+# behind its gate) where that one is at most 12 um away, and a repair
+# buffer left without a load goes. The bound keeps the new leaf's net to a
+# short stub more: in the run at commit 4f6f5ce, without it, a register of
+# u_clipped_out moved 18 um onto clkbuf_leaf_0_core_clk_regs, whose net
+# already ran 32 um west, and six clock pins on it came to up to 71.5 ps of clock
+# slew at TT against 60 (59.1 ps without the move; run record 900 MHz top)
 proc leaf_of {iterm} {
   set chain {}
   set net [$iterm getNet]
@@ -35,7 +39,7 @@ proc manhattan {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-proc rehang_far_registers {block limit_um} {
+proc rehang_far_registers {block limit_um near_um} {
   set dbu [$block getDbUnitsPerMicron]
   set leaves [dict create]
   foreach inst [$block getInsts] {
@@ -70,7 +74,7 @@ proc rehang_far_registers {block limit_um} {
         set best $value
       }
     }
-    if {$best > $distance / 2} {
+    if {$best > $near_um * $dbu} {
       continue
     }
     $clock disconnect
@@ -88,9 +92,9 @@ proc rehang_far_registers {block limit_um} {
       incr removed
     }
   }
-  utl::info FLW 1051 "$moved registers more than $limit_um um from their leaf buffer moved to a nearer leaf, $removed repair buffers left without a load removed"
+  utl::info FLW 1051 "$moved registers more than $limit_um um from their leaf buffer moved to a leaf within $near_um um, $removed repair buffers left without a load removed"
 }
-rehang_far_registers [ord::get_db_block] 60
+rehang_far_registers [ord::get_db_block] 60 12
 
 # 2. the lanes against the top's registers. 1.0 brings the lanes' estimated
 # register arrival to within 15 ps of the mean of the top's registers, both
