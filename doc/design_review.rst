@@ -476,14 +476,18 @@ Specification, section Directed cases, and signoff checks by their name.
      - high
      - the grade's tree step (flow/are_top_900mhz/cts.tcl) runs 1.0's
        script with two changes: a register more than 60 um from its leaf
-       buffer moves to the nearest leaf of its own tree first (13 moved),
-       and the lanes are aimed 20 ps before the top's registers, from the
+       buffer moves to the nearest leaf of its own tree within 12 um first
+       (13 moved without the 12 um bound, one of them 18 um onto a leaf
+       whose six clock pins then came to 71.5 ps of slew at TT against 60,
+       so the bound came in at 9fb9fbf; 10 move with it), and the lanes are aimed 20 ps before the top's registers, from the
        drift that the routed tops of release 1.0 and of the grade showed
        (18 and 21 ps). One buffer ahead of the top's tree then moved its
        registers 24 ps later.
      - the flat clock script on the grade's top: 75.2 ps at SS and 69.9 ps
        at FF on the clean run's routed top at 4c92e12, before its ECO (run
-       record 900 MHz top); the release run of 1.1, not yet made
+       record 900 MHz top), and 75.2 ps at SS after its ECO at 4f6f5ce;
+       signoff's clocks check for the slew; the 12 um bound has not yet
+       been run to a routed layout; the release run of 1.1, not yet made
    * - G8
      - The grade's hold ECO stopped twice in routing. At 4c92e12 one M2
        short between the input and output nets of a new hold buffer

@@ -228,3 +228,65 @@ the skew through the hierarchy at 75.2 ps at SS and 69.9 ps at FF, against
   top registers            6811   337.97   408.79   375.70    70.81
   u_lane2 registers        3183   362.25   413.15   380.04    50.90
   every level             19575   337.97   413.15   371.81    75.17
+
+The ECO continued at 4f6f5ce
+----------------------------
+
+The clean run's build folder went on from its routed top with the ECO of
+commit 2bf8418 and then 4f6f5ce (``make signoff-900mhz`` again in the same
+clone; every stage before the ECO kept its inputs, so only the ECO,
+signoff and the project's scripts ran). At 2bf8418 the repeated short
+cleared in the next round (19 held nets within 0.5 um routed with the two,
+no violation after round 4), but the router's checker then found 23, 10, 5,
+5 and 3 markers in its next five checks, at the end all corner spacing on M2
+around u_scalar/net6683 in the scalar unit, and the ECO stopped after round
+10, its bound. At 4f6f5ce the grade allows 20 rounds (40 sessions): the
+checker found 3, 2, 1, 3, 3, 2, 1, 1 and then 0 markers, and the ECO ended
+clean after round 19, 90 nets routed again, 38 of them held nets (among
+them clknet_leaf_43 and clknet_leaf_46, two clock leaf nets beside the
+markers). The hold step before it found one setup miss on its extraction
+(-10.75 ps) and 14 hold endpoints, and added 13 slew buffers and 2 hold
+buffers; after it, +8.68 ps setup and +5.18 ps hold on its own timing.
+
+``signoff run --record`` of are_top_900mhz on that layout passed 28 checks
+and failed clocks::
+
+  fail slew/func/TT: 71.515 ps (at most 60), u_clipped_out/read_select_q[13]$_SDFFE_PN0P_/CLK; 6 of 7110 pins over
+
+Every project script passed: scan shift through 39 chains, reset to 8
+known outputs at 1.111 ns, flat timing in both modes at SS and FF (setup
++10.14 ps at SS, hold +4.16 ps at FF), the flat clock (74.9 ps at SS, 69.7
+ps at FF, 413.1 ps at most), SLVT 0.85% at the top and 0.93% over all
+levels, flat utilization 52.60%.
+
+================================ ==================== ====================
+Figure                           second ECO, 4b9035e  ECO at 4f6f5ce
+================================ ==================== ====================
+setup WNS at SS (func)           +20.8 ps             +10.1 ps (ltx_data[15])
+hold WNS at SS, TT, FF           +20.1, +12.6, +5.0   +16.9, +11.8, +4.2 ps
+clock latency, skew (top)        355, 102.3 ps        376, 70.6 ps
+port-register skew (bound 55.6)  39.1 ps              36.2 ps
+clock-pin slew at TT             59.3 ps              71.5 ps (fail)
+flat skew SS, FF                 102.9, 86.7 ps       74.9, 69.7 ps
+flat insertion at most           417.6 ps             413.1 ps
+SLVT top, all levels             0.88%, 0.93%         0.85%, 0.93%
+static IR drop                   1.00%                1.00%
+placed top cells                 32,932               32,880
+flat utilization                 52.61%               52.60%
+power at TT                      140.3 mW             140.2 mW
+================================ ==================== ====================
+
+The six pins over the slew limit hang on clkbuf_leaf_0_core_clk_regs at x
+= 113 um, whose net runs 32 um west to the read selects of u_clipped_out.
+The development top had the same leaf with one register fewer and 59.1 ps
+there (the highest clock-pin slew of that top); the tree step had moved
+u_clipped_out/write_select_q[13] 18 um onto it, and with it the net came to
+71.4 ps at read_select_q[7] on the routed extraction at TT. Of the 13 moves
+three went more than 12 um (18.1, 25.6 and 27.1 um, all in
+u_clipped_out), the other ten 4.5 to 10.1 um. At commit 9fb9fbf a register
+moves only onto a leaf within 12 um, so u_clipped_out keeps the earlier
+top's leaves, and low_borrow_q (5.2 um) and the link receive pointers (7.2
+to 10.1 um) still move. That change has not yet been run to a routed
+layout. The setup figure fell from +20.8 to +10.1 ps because the top's
+registers now come about 24 ps later against the ports' reference, which
+the link output ltx_data[15] pays; it meets.

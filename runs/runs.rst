@@ -119,6 +119,9 @@ top, grade      placement        -31.0    .       +8.4    .          .     4,476
 top, grade      global route     +0.19    0       +8.0    0          .     5,245   grade_top.rst
 top, grade      hold ECO         +19.6    0       +5.0    0          0     5,134   grade_top.rst
 top, grade      hold ECO         +20.8    0       +5.0    0          0     5,137   grade_top.rst
+top, grade      global route     -10.4    -110.4  +6.6    0          .     5,247   grade_top.rst
+top, grade      hold ECO         failed   .       .       .          .     .       grade_top.rst
+top, grade      hold ECO         +10.1    0       +4.2    0          0     5,134   grade_top.rst
 =============== ================ ======== ======= ======= ========== ===== ======= ==================
 
 The first two rows time release 1.0's databases at the grade's SDC with no
@@ -126,3 +129,9 @@ optimization. The first top row is the trial on the first grade lane. The
 grade lane's routed rows are the flow's report, and the second one's
 signoff run gave the same setup; its hold is signoff's worst (FF) and its
 area signoff's cell area.
+
+The last three top rows are the grade's tree rebuilt (commit 4c92e12): its
+global route in the trial and the clean run alike (the flow's estimate;
+the worst path is scan_en into an AHB register on fab_clk); the clean run's
+hold ECO, stopped in routing; and signoff's whole run on the ECO continued
+at 4f6f5ce, which failed only clock-pin slew (71.5 ps at TT against 60).

@@ -27,8 +27,8 @@ Each release is named by its commit; the repository carries no tags.
 | 1.0 | 39f4002 | are_lane, are_top (A0) and are_top_b0 (B0) at 800 MHz, each at SIGNOFF PASS and `signoff run --release` PASS (run record Release run) |
 
 Release 1.1, the 900 MHz grade beside 1.0, is not made yet: the grade's top
-has one open item (below), and neither its release run nor that of the 1.0
-configurations at its commit has been made.
+has one open item (below), and neither the grade's release run nor that of
+the 1.0 configurations at its commit has been made.
 
 ## Status
 
@@ -139,55 +139,65 @@ The grade is A0 at a 1.111 ns core clock with every port budget at its 1.0
 share (Specification, 900 MHz speed grade), built with `make GRADE=_900mhz`
 in its own build folder from its own configurations and generated SDC; the
 1.0 flow's files and commands are unchanged. Its figures below come from
-development runs, not from a release run: the lane's second run and
-signoff's whole run on it at commit 220a162 (run record 900 MHz lane), and
-the top through its second hold ECO at commit 4b9035e with signoff's whole
-run and the project's scripts on it (run record 900 MHz top). The release
-databases of 1.0 timed at 1.111 ns, and the failing classes that set the
-plan, are in run record Grade baseline. Every timing and power figure rests
-on the kit's typical-only SRAM and register-file views, so it is an
-estimate.
+development runs, not from a release run. The lane's are from the clean
+`make signoff-900mhz` at commit 4c92e12 (fresh clone, empty build folder,
+empty HOME), whose lane came out as the earlier development lane to the
+last digit and passed `signoff run --release`. The top's are from that
+clean run continued in its build folder from the routed top: it stopped in
+the ECO's routing at 4c92e12, and the ECO, signoff and the project's
+scripts then ran at commit 4f6f5ce, whose only changes are the grade's ECO
+step (run record 900 MHz top). The release databases of 1.0 timed at 1.111
+ns, and the failing classes that set the plan, are in run record Grade
+baseline. Every timing and power figure rests on the kit's typical-only
+SRAM and register-file views, so it is an estimate.
 
 | Target | Required | are_lane_900mhz | are_top_900mhz |
 |---|---|---|---|
 | core clock | 1.111 ns | 1.111 ns | 1.111 ns |
-| setup at SS with OCV | >= 0 | +41.2 ps | +20.8 ps func, +827.0 ps shift; +20.8 ps flat |
-| setup at TT, FF | >= 0 | +232.3 ps, +265.8 ps | +143.2 ps, +212.2 ps |
-| hold at SS, TT, FF | >= 0 | +22.4, +16.0, +7.4 ps | +20.1, +12.6, +5.0 ps; +4.98 ps flat at FF |
-| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 203 ps mean, 50.9 ps | 355 ps mean, **102.3 ps (open)** |
-| port-register skew | <= 55.6 ps | 32.9 ps | 39.1 ps |
-| clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 417.6 ps at most; **102.9 ps at SS (open)**, 86.7 ps at FF |
-| clock-pin slew at typical | <= 60 ps | 20.8 ps | 59.3 ps |
-| SLVT share | <= 28% | 0.95% | 0.88%; 0.93% for all levels |
+| setup at SS with OCV | >= 0 | +41.2 ps | +10.1 ps func (ltx_data[15] output), +810.9 ps shift; +10.1 ps flat |
+| setup at TT, FF | >= 0 | +232.3 ps, +265.8 ps | +131.2 ps, +199.0 ps |
+| hold at SS, TT, FF | >= 0 | +22.4, +16.0, +7.4 ps | +16.9, +11.8, +4.2 ps; +4.16 ps flat at FF |
+| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 203 ps mean, 50.9 ps | 376 ps mean, 70.6 ps |
+| port-register skew | <= 55.6 ps | 32.9 ps | 36.2 ps |
+| clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 413.1 ps at most; 74.9 ps at SS, 69.7 ps at FF |
+| clock-pin slew at typical | <= 60 ps | 20.8 ps | **71.5 ps on 6 pins (open)** |
+| SLVT share | <= 28% | 0.95% | 0.85%; 0.93% for all levels |
 | static IR drop | 1.0% lane, 2.0% top | 0.37% | 1.00% |
 | DRC, LVS | clean | 0, clean | 0, clean |
-| placed cells | ceilings 54,000 and 36,000 | 30,157 | 32,932 at the top; 119,292 in all levels without buffers and ties |
-| utilization | frozen outline | 73.1% | 52.61% flat (1.0: 52.47%) |
+| placed cells | ceilings 54,000 and 36,000 | 30,157 | 32,880 at the top; 153,508 in all levels; 20,360 top cells without buffers and ties |
+| utilization | frozen outline | 73.1% | 52.60% flat (1.0: 52.47%) |
 | scan shift, reset to known outputs | every chain, every control output | | 39 chains; 8 outputs, at 1.111 ns |
-| power at TT | | 21.9 mW | 140.3 mW |
+| power at TT | | 21.9 mW | 140.2 mW |
 
 What is closed for the grade: its configurations, generated SDC and flow
 variant (in CI: its SDC against the generator, lock, design and bench at
 both grade levels, its lane placed and held to its constraints, floorplan
-and scan targets, and its early checks), the grade lane at SIGNOFF PASS,
-the grade top passing every signoff check but record, which has no row
-before a release run, with every project script passing but one, and the
-grade's hand-off views built by `make handoff-G900` from the development
-databases and read back, their clock-tree latency within 1 ps of sta. What is
-open: the core clock's skew at SS, 102.9 ps through the hierarchy and 102.3
-ps at the top's own registers, against 100 (`signoff/pending`, row
-flat_clock_900mhz, with its cause: one top register 122 um from its leaf
-buffer, the grade lane's own skew of 50.9 ps, and the lanes balanced on
-placement parasitics); the top's tree must be rebuilt, or mended by a clock
-ECO, to close it. Then come one clean
-`make signoff-900mhz` and `signoff run --release` at both grade levels, the
-1.0 configurations' release run at the same commit, and release 1.1.
+and scan targets, and its early checks), the grade lane at SIGNOFF PASS and
+`signoff run --release` PASS from a clean run, and the core clock's skew
+through the hierarchy, 102.9 ps at SS in the earlier development top and
+74.9 ps now, after the grade's tree step moved the registers far from their
+leaf buffers onto near ones and aimed the lanes 20 ps before the top's
+registers (Design review, G7). The grade's hand-off views were built by
+`make handoff-G900` from the earlier development databases and read back,
+their clock-tree latency within 1 ps of sta.
+
+What is open: on the top of 4f6f5ce signoff passes 28 checks and fails one,
+clocks: six clock pins on one leaf buffer of u_clipped_out come to 71.5 ps
+of slew at TT against 60, since the tree step moved a register 18 um onto
+that leaf (`signoff/pending`, row are_top_900mhz:clocks:slew/*); record
+is not applicable to a recording run. Commit 9fb9fbf bounds the move to a
+leaf within 12 um, which leaves that leaf as the earlier top had it (59.1
+ps); it has not yet been run to a routed layout. The grade's ECO routing
+ended clean only in round 19 of its 20 (Design review, G8), which a
+different layout could exceed. Then come one clean `make signoff-900mhz`
+and `signoff run --release` at both grade levels, the 1.0 configurations'
+clean `make signoff` and release runs at the same commit, and release 1.1.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make -j2 test` | what CI runs (`.ci/run`): for 1.0 (`test-800mhz`), signoff's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check; for the grade (`test-900mhz`), its SDC against scripts/grade_sdc.py, signoff's lock, design and bench checks at both grade levels (coverage and mutants, on the same RTL and bench, are left to 1.0's run and to `make signoff-900mhz`), its lane placed with the same checks, and its early checks; 13 min on a clean clone with an empty HOME at commit 5349423 |
+| `make -j2 test` | what CI runs (`.ci/run`): for 1.0 (`test-800mhz`), signoff's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check; for the grade (`test-900mhz`), its SDC against scripts/grade_sdc.py, signoff's lock, design and bench checks at both grade levels (coverage and mutants, on the same RTL and bench, are left to 1.0's run and to `make signoff-900mhz`), its lane placed with the same checks, and its early checks; 11 min 38 s on a clean clone with an empty HOME at commit 4f6f5ce |
 | `make signoff` | every level rebuilt to GDS, A0 through its hold ECO and B0 on it, signoff's whole run of are_lane, are_top and are_top_b0, each recorded in `runs/signoff.csv`, and the project's own checks on A0 and B0, three parts side by side (3 h 48 min from an empty build folder in the release run; not in CI) |
 | `make mutant-proofs` | equivalence proofs of the top's surviving mutants against the design (Specification, Verification); not in CI |
 | `make model` | the Murphi protocol models (needs the Debian package rumur); not in CI |
