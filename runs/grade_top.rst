@@ -241,12 +241,13 @@ no violation after round 4), but the router's checker then found 23, 10, 5,
 5 and 3 markers in its next five checks, at the end all corner spacing on M2
 around u_scalar/net6683 in the scalar unit, and the ECO stopped after round
 10, its bound. At 4f6f5ce the grade allows 20 rounds (40 sessions): the
-checker found 3, 2, 1, 3, 3, 2, 1, 1 and then 0 markers, and the ECO ended
+same rounds came again, and the checks after them found 2, 1, 3, 3, 2, 1, 1
+and then 0 markers, and the ECO ended
 clean after round 19, 90 nets routed again, 38 of them held nets (among
 them clknet_leaf_43 and clknet_leaf_46, two clock leaf nets beside the
 markers). The hold step before it found one setup miss on its extraction
-(-10.75 ps) and 14 hold endpoints, and added 13 slew buffers and 2 hold
-buffers; after it, +8.68 ps setup and +5.18 ps hold on its own timing.
+(-10.75 ps) and 14 hold endpoints, and added 13 slew buffers on 17 nets
+and 2 hold buffers; after it, +8.68 ps setup and +5.18 ps hold on its own timing.
 
 ``signoff run --record`` of are_top_900mhz on that layout passed 28 checks
 and failed clocks::
