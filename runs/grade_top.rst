@@ -207,6 +207,11 @@ ps), global route the trial's -10.44 ps, and detailed routing ended with
 no violation after 84.6 min (seven passes: 15,275, 2,169, 1,617, 23, 5, 5
 and 0 violations).
 
+A clean ``make signoff`` of the 1.0 configurations at the same commit,
+started beside it 84 minutes later, was stopped in the 1.0 top's detailed
+routing once the grade's run had failed, since release 1.1 needs both
+at one commit; it gave no result.
+
 The hold ECO added 13 slew buffers on 17 nets and two hold buffers, and its
 routing stopped after round 10 on one marker, the same in every round from
 round 2::
