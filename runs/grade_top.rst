@@ -245,7 +245,10 @@ cleared in the next round (19 held nets within 0.5 um routed with the two,
 no violation after round 4), but the router's checker then found 23, 10, 5,
 5 and 3 markers in its next five checks, at the end all corner spacing on M2
 around u_scalar/net6683 in the scalar unit, and the ECO stopped after round
-10, its bound. At 4f6f5ce the grade allows 20 rounds (40 sessions): the
+10, its bound. A second clean run of the grade at 2bf8418, started
+beside it, was stopped at the top's tree step with no result, as it would
+have stopped the same way. At 4f6f5ce the grade allows 20 rounds (40
+sessions): the
 same rounds came again, and the checks after them found 2, 1, 3, 3, 2, 1, 1
 and then 0 markers, and the ECO ended
 clean after round 19, 90 nets routed again, 38 of them held nets (among
