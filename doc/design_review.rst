@@ -486,8 +486,10 @@ Specification, section Directed cases, and signoff checks by their name.
      - the flat clock script on the grade's top: 75.2 ps at SS and 69.9 ps
        at FF on the clean run's routed top at 4c92e12, before its ECO (run
        record 900 MHz top), and 75.2 ps at SS after its ECO at 4f6f5ce;
-       signoff's clocks check for the slew; the 12 um bound has not yet
-       been run to a routed layout; the release run of 1.1, not yet made
+       signoff's clocks check for the slew; a routed trial of the 12 um
+       bound (82.6 ps at SS; the leaf of u_clipped_out at 58.0 ps, but a
+       leaf of u_scalar at 67.7 ps, open); the release run of 1.1, not yet
+       made
    * - G8
      - The grade's hold ECO stopped twice in routing. At 4c92e12 one M2
        short between the input and output nets of a new hold buffer

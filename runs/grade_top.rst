@@ -299,3 +299,30 @@ to 10.1 um) still move. That change has not yet been run to a routed
 layout. The setup figure fell from +20.8 to +10.1 ps because the top's
 registers now come about 24 ps later against the ports' reference, which
 the link output ltx_data[15] pays; it meets.
+
+Trial of the 12 um bound
+------------------------
+
+The tree step of 9fb9fbf, global route and detailed routing, in a copy of
+the development build folder on the same placement (8 threads): 10
+registers moved (the three of u_clipped_out stayed), one balancing buffer
+ahead of the top's tree as before (381.8 to 406.0 ps against the lanes'
+384.2 ps), and routing ended with no violation. On that routed top, not
+through the ECO, with an extraction of its own:
+
+* the flat clock script at SS gives 82.6 ps through the hierarchy (333.99
+  to 416.55 ps) and 76.9 ps at the top's registers: the skew stays met;
+* clock-pin slew at TT, from OpenSTA on the same extraction: the leaf of
+  u_clipped_out is back at 58.0 ps, but nine registers of u_scalar on
+  clkbuf_leaf_55_core_clk_regs come to 64.9 to 67.7 ps. That leaf, at x =
+  270 um, drives 30 registers up to 33 um west of it; in the clean run, with
+  the same leaf and the same registers, its pins stayed under 60 ps, and
+  scale_q in u_scalar reached 59.8 ps on another leaf.
+
+So the bound mends the one leaf it was made for, and the routed clock-pin
+slew of the grade's top sits within a few ps of 60 at several leaves whose
+nets run about 30 um, where a small change of the tree moves which one goes
+over. The fix that this calls for bounds the leaf nets themselves (the
+tree's leaves split or their sinks regrouped where a leaf's registers
+spread more than about 25 um, ahead of the balancing), or a clock ECO on the
+routed top; neither is made yet.

@@ -186,12 +186,16 @@ clocks: six clock pins on one leaf buffer of u_clipped_out come to 71.5 ps
 of slew at TT against 60, since the tree step moved a register 18 um onto
 that leaf (`signoff/pending`, row are_top_900mhz:clocks:slew/*); record
 is not applicable to a recording run. Commit 9fb9fbf bounds the move to a
-leaf within 12 um, which leaves that leaf as the earlier top had it (59.1
-ps); it has not yet been run to a routed layout. The grade's ECO routing
-ended clean only in round 19 of its 20 (Design review, G8), which a
-different layout could exceed. Then come one clean `make signoff-900mhz`
-and `signoff run --release` at both grade levels, the 1.0 configurations'
-clean `make signoff` and release runs at the same commit, and release 1.1.
+leaf within 12 um. A routed trial of it (run record 900 MHz top, Trial of
+the 12 um bound) brought that leaf back to 58.0 ps and kept the flat skew
+at 82.6 ps, but nine pins on a leaf of u_scalar came to 67.7 ps: several
+leaves of the grade's top, whose nets run about 30 um, sit within a few ps
+of 60, so the leaf nets need bounding, or a clock ECO on the routed top.
+The grade's ECO routing ended clean only in round 19 of its 20 (Design
+review, G8), which a different layout could exceed. Then come one clean
+`make signoff-900mhz` and `signoff run --release` at both grade levels, the
+1.0 configurations' clean `make signoff` and release runs at the same
+commit, and release 1.1.
 
 ## Use
 
