@@ -325,4 +325,7 @@ nets run about 30 um, where a small change of the tree moves which one goes
 over. The fix that this calls for bounds the leaf nets themselves (the
 tree's leaves split or their sinks regrouped where a leaf's registers
 spread more than about 25 um, ahead of the balancing), or a clock ECO on the
-routed top; neither is made yet.
+routed top; neither is made yet. A larger leaf buffer alone does not do it:
+with clkbuf_leaf_55 swapped to BUFx16f or BUFx24 on the same wires and
+extraction, its worst pin comes to 63.8 and 62.6 ps, so the wire to the
+far registers sets the slew, and the fix must shorten it.
