@@ -1,6 +1,7 @@
-# the 1.0 top's tree (cts.tcl of are_top) for the grade, with two changes,
-# each from the grade's development top (run record 900 MHz top), where the
-# core_clk skew through the hierarchy came out at 102.9 ps at SS against 100
+# the 1.0 top's tree (cts.tcl of are_top) for the grade, with three changes
+# (run record 900 MHz top): the first two from the grade's development top,
+# where the core_clk skew through the hierarchy came out at 102.9 ps at SS
+# against 100, the third from the clock-pin slew of the routed tops after them
 
 # 1. a register far from its leaf. The tree builder hung
 # u_scalar/u_divide/low_borrow_q (x = 266 um) on a leaf buffer at x = 388
@@ -95,6 +96,149 @@ proc rehang_far_registers {block limit_um near_um} {
   utl::info FLW 1051 "$moved registers more than $limit_um um from their leaf buffer moved to a leaf within $near_um um, $removed repair buffers left without a load removed"
 }
 rehang_far_registers [ord::get_db_block] 60 12
+
+# 3. a leaf net's span. At the grade's period the clock-pin slew limit is
+# 60 ps at TT, and the leaves that 1.0's clustering builds (a diameter of
+# 40 um, which the tree builder's leaves overrun) came out of routing at up
+# to 67.7 ps: in the routed trial of the 12 um bound (run record 900 MHz
+# top) the four leaves over 55 ps each spread their registers over 68 to
+# 81 um (half-perimeter of the registers' box), and every leaf under 48 ps
+# over less. A leaf's registers whose box is wider than 40 um are cut in
+# two along the box's longer side, at the widest gap between neighbouring
+# registers in the middle half, and again until each part fits. The part
+# nearest the leaf buffer stays on it, and the buffer moves to that part's
+# centre; every other part gets a buffer of the leaf's kind at its centre,
+# fed from the leaf buffer's input, ahead of 1.0's steps, whose balancing
+# takes up the new buffers' delay
+proc span_box {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
+proc span_parts {iterms limit} {
+  lassign [span_box $iterms] x0 y0 x1 y1
+  set count [llength $iterms]
+  if {$count < 2 || ($x1 - $x0) + ($y1 - $y0) <= $limit} {
+    return [list $iterms]
+  }
+  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+  set keyed [lmap iterm $iterms {
+    list [lindex [[$iterm getInst] getLocation] $axis] $iterm
+  }]
+  set keyed [lsort -integer -index 0 $keyed]
+  set first [expr {max(1, $count / 4)}]
+  set last [expr {min($count - 1, max($first, (3 * $count) / 4))}]
+  set cut $first
+  set widest -1
+  for {set index $first} {$index <= $last} {incr index} {
+    set gap [expr {[lindex $keyed $index 0] - [lindex $keyed [expr {$index - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set low [lmap item [lrange $keyed 0 [expr {$cut - 1}]] {lindex $item 1}]
+  set high [lmap item [lrange $keyed $cut end] {lindex $item 1}]
+  return [concat [span_parts $low $limit] [span_parts $high $limit]]
+}
+
+proc span_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] px py
+    incr x $px
+    incr y $py
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc bound_leaf_spans {block limit_um} {
+  set limit [expr {round($limit_um * [$block getDbUnitsPerMicron])}]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  set split 0
+  set added 0
+  foreach net $nets {
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend sinks $iterm
+      } else {
+        # only the tree builder's dummy loads, which drive nothing, may
+        # stand beside the registers of a leaf
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            set leaf 0
+          }
+        }
+      }
+    }
+    if {!$leaf || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set parts [span_parts $sinks $limit]
+    if {[llength $parts] < 2} {
+      continue
+    }
+    lassign [span_box $sinks] x0 y0 x1 y1
+    set own ""
+    set best ""
+    lassign [$driver getLocation] dx dy
+    foreach part $parts {
+      lassign [span_centre $part] cx cy
+      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set own $part
+      }
+    }
+    set input [[$driver findITerm A] getNet]
+    set sizes {}
+    foreach part $parts {
+      lappend sizes [llength $part]
+      if {$part eq $own} {
+        $driver setLocation {*}[span_centre $part]
+        continue
+      }
+      set name "clock_span_$added"
+      set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+      set output [odb::dbNet_create $block ${name}_clk]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation {*}[span_centre $part]
+      $buffer setPlacementStatus PLACED
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr added
+    }
+    utl::info FLW 1054 "[$net getName]: [llength $sinks] registers over [format %.1f [expr {double(($x1 - $x0) + ($y1 - $y0)) / $dbu}]] um cut into parts of [join $sizes {, }]"
+    incr split
+  }
+  utl::info FLW 1055 "$split clock leaves wider than $limit_um um cut: $added leaf buffers added"
+}
+bound_leaf_spans [ord::get_db_block] 40
 
 # 2. the lanes against the top's registers. 1.0 brings the lanes' estimated
 # register arrival to within 15 ps of the mean of the top's registers, both
