@@ -329,3 +329,58 @@ routed top; neither is made yet. A larger leaf buffer alone does not do it:
 with clkbuf_leaf_55 swapped to BUFx16f or BUFx24 on the same wires and
 extraction, its worst pin comes to 63.8 and 62.6 ps, so the wire to the
 far registers sets the slew, and the fix must shorten it.
+
+Leaf spans bounded (15a0c02)
+----------------------------
+
+The leaves over 55 ps in the trial of the 12 um bound were wider than the
+tree builder's cluster diameter of 40 um would suggest. On its routed
+database (register positions of each leaf net against its driver):
+
+==================================  =========  ==============  ============
+Leaf                                Registers  Half-perimeter  Slew at TT
+==================================  =========  ==============  ============
+clkbuf_leaf_55_core_clk_regs        30         68.0 um         67.7 ps
+clkbuf_leaf_0_core_clk_regs         30         81.4 um         58.0 ps
+clkbuf_leaf_40_core_clk_regs        30         80.4 um         57.2 ps
+clkbuf_leaf_45_core_clk_regs        26         46.9 um         57.0 ps
+clkbuf_leaf_49_core_clk_regs        30         59.8 um         47.7 ps
+clkbuf_leaf_38_core_clk_regs        30         74.7 um         47.6 ps
+clkbuf_leaf_56_core_clk_regs        30         73.5 um         46.8 ps
+other register leaves               up to 31   45 um at most   43.4 ps at most
+==================================  =========  ==============  ============
+
+Global-route parasitics (estimate_parasitics -global_routing, OpenSTA at
+TT, the same leaves) gave the same order within a few ps for most leaves
+(median 0.6 ps above the routed figure, from 3.4 ps below to 18 ps above):
+75.0 ps on clkbuf_leaf_55, 71.0 on clkbuf_leaf_40, 55.9 on clkbuf_leaf_0.
+So the grade's tree step now bounds a leaf's span: a leaf whose registers
+spread over more than 40 um (half-perimeter of their box) is cut in two
+along the box's longer side at the widest gap in the middle half, again
+until each part fits; the leaf buffer keeps the part nearest to it and
+moves to its centre, and every other part gets a leaf buffer of the same
+kind at its centre, fed from the leaf's input, ahead of 1.0's steps (the
+split at the register files and the balancing).
+
+The tree step and global route of 15a0c02 in a copy of the development
+build folder, on the same placement (8 threads): 10 far registers moved as
+before, 24 leaves cut with 39 buffers added (clkbuf_leaf_55 into 9 and 21
+registers, clkbuf_leaf_0 into 9, 14 and 7), then 15 leaves split at the
+register files with 15 buffers. The balancing took three buffers ahead of
+the trees this time (top registers 391.7 ps against the lanes' 387.5 ps at
+the start, 452.5 against 435.8 ps at the end, the lanes 16.7 ps early
+against the aimed 20 +- 8), so the insertion is about 40 ps higher than in
+the trial of the 12 um bound. On global-route parasitics:
+
+================================  ========================  ========================
+Figure                            12 um bound (9fb9fbf)     leaf spans (15a0c02)
+================================  ========================  ========================
+clock-pin slew at TT, highest     75.0 ps (clkbuf_leaf_55)  40.8 ps (clkbuf_leaf_47)
+setup at SS, core_clk             +7.25 ps                  +20.79 ps
+hold at FF, core_clk              +9.31 ps                  +9.46 ps
+hold at SS, core_clk              +13.14 ps                 +17.90 ps
+================================  ========================  ========================
+
+This commit is the one that the clean runs for release 1.1 build; no
+routed trial of it was made beforehand, since its detailed routing (25 GB)
+could not run beside the clean runs' own.
