@@ -501,11 +501,11 @@ Specification, section Directed cases, and signoff checks by their name.
      - medium
      - in the grade's ECO step (flow/are_top_900mhz/eco_steps.tcl) a short
        that comes back at the same box takes the held nets within 0.5 um
-       of it into the next round, and the bound is 20 rounds (40 sessions
+       of it into the next round, and the bound is 30 rounds (60 sessions
        in mk/eco.mk). 1.0's step and bound are unchanged. The run at
-       4f6f5ce ended with no marker after round 19, one round inside the
-       bound, so a different placement could need more; this is listed as
-       a weakness.
+       4f6f5ce ended with no marker after round 19, one round inside its
+       bound of 20, which was then raised to 30; a different placement
+       could need more still, and this is listed as a weakness.
      - the grade's ECO of the run at 4f6f5ce, continued in the clean run's
        build folder from the routed top (run record 900 MHz top); the
        release run of 1.1, not yet made

@@ -24,10 +24,10 @@ ECO_LANE_HOLD := $(if $(GRADE),10,5)
 ECO_SLEW := $(if $(GRADE),15,5)
 TOP_ECO := ECO_SLEW_MARGIN=$(ECO_SLEW) ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=$(ECO_LANE_HOLD)
 
-# routing sessions of the A0 ECO: the grade's step allows 20 rounds, against
+# routing sessions of the A0 ECO: the grade's step allows 30 rounds, against
 # 10 (flow/are_top_900mhz/eco_steps.tcl), and a round can take a session to
 # route and one to check
-ECO_SESSIONS := $(if $(GRADE),40,20)
+ECO_SESSIONS := $(if $(GRADE),60,20)
 
 # the routed top that the ECO waits for; empty, the ECO runs on the
 # results already in BUILD (make BUILD=... ECO_ROUTED= top-eco)

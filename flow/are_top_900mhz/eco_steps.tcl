@@ -1,12 +1,13 @@
 source [file join [file dirname [file normalize [info script]]] ../are_top/eco_steps.tcl]
 
-# 20 routing rounds, against 10: in the grade's run at commit 2bf8418 the
+# 30 routing rounds, against 10: in the grade's run at commit 2bf8418 the
 # router's checker found 23, 10, 5, 5 and 3 markers in its five checks,
 # fewer each time and at the end all corner spacing on M2 around
 # u_scalar/net6683 in the scalar unit (x = 295 to 303 um), and the ECO
-# stopped after round 10, its bound (run record 900 MHz top); make allows
-# the grade 40 sessions (mk/eco.mk)
-set ::eco_last_round 20
+# stopped after round 10, its bound (run record 900 MHz top). With 20
+# rounds the ECO of the run at 4f6f5ce ended clean after round 19, so the
+# bound is 30; make allows the grade 60 sessions (mk/eco.mk)
+set ::eco_last_round 30
 
 # spacing to a supply shape is taken as a short with it: in the grade's
 # first hold ECO the router left an M3 wire of u_link_rx/_0750_ 15 nm from a
