@@ -381,6 +381,7 @@ hold at FF, core_clk              +9.31 ps                  +9.46 ps
 hold at SS, core_clk              +13.14 ps                 +17.90 ps
 ================================  ========================  ========================
 
-This commit is the one that the clean runs for release 1.1 build; no
-routed trial of it was made beforehand, since its detailed routing (25 GB)
+The clean runs for release 1.1 build its successor f072f93, which also
+raises the grade's ECO bound to 30 rounds (60 sessions). No routed trial of
+the leaf-span bound was made beforehand, since its detailed routing (25 GB)
 could not run beside the clean runs' own.
