@@ -22,7 +22,12 @@ ECO_LANE_HOLD := $(if $(GRADE),10,5)
 # of 42 sinks across 83 um, where the ECO's own extraction had found 2 nets
 # over 304 ps (run record 900 MHz top)
 ECO_SLEW := $(if $(GRADE),15,5)
-TOP_ECO := ECO_SLEW_MARGIN=$(ECO_SLEW) ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=$(ECO_LANE_HOLD)
+# and setup repaired with 10 ps of margin ahead of hold (the grade's
+# eco_hold.tcl): in the clean run at commit f072f93 routing left four
+# clock-gate enables of u_clipped_out, reached from gout_ready, at up to
+# -16.3 ps at SS (run record 900 MHz top); 1.0's A0 ECO repairs no setup
+ECO_SETUP := $(if $(GRADE), ECO_SETUP_MARGIN=10)
+TOP_ECO := ECO_SLEW_MARGIN=$(ECO_SLEW) ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=$(ECO_LANE_HOLD)$(ECO_SETUP)
 
 # routing sessions of the A0 ECO: the grade's step allows 30 rounds, against
 # 10 (flow/are_top_900mhz/eco_steps.tcl), and a round can take a session to
