@@ -10,7 +10,7 @@ and R22 from the top's first clock trees. Findings R23 to R31 come from a
 review of the repeater rows in the lane channels, the south pins under them and
 the balanced top clock tree. Their figures were read on the placed and
 clock-tree databases of the fourth top run with placement parasitics, so they
-are estimates until that run is routed and extracted. Rows G1 to G8 concern
+are estimates until that run is routed and extracted. Rows G1 to G10 concern
 the 900 MHz speed grade and how it is built beside release 1.0. Each
 row gives the failing case, its severity, the change that it made to the
 design or the reason for none, and the test or run that covers it. Testbench
@@ -509,3 +509,18 @@ Specification, section Directed cases, and signoff checks by their name.
      - the grade's ECO of the run at 4f6f5ce, continued in the clean run's
        build folder from the routed top (run record 900 MHz top); the
        release run of 1.1, not yet made
+   * - G9
+     - The grade's top broke the clock-pin slew limit (60 ps at TT) on one
+       leaf or another from run to run: 71.5 ps on clkbuf_leaf_0 at
+       4f6f5ce, and 67.7 ps on clkbuf_leaf_55 in the routed trial of the
+       12 um bound. The tree builder's leaves spread their registers over
+       up to 81 um (half-perimeter) in spite of its 40 um cluster diameter,
+       and every leaf over 55 ps spread over 47 um or more.
+     - high
+     - the grade's tree step cuts a leaf whose registers spread over more
+       than 40 um into parts that fit, each on a leaf buffer at its centre,
+       ahead of 1.0's split at the register files and its balancing
+       (15a0c02): 24 leaves and 39 buffers on the grade's placement.
+     - the CTS and global-route trial of 15a0c02 (75.0 to 40.8 ps on
+       global-route parasitics) and signoff's clocks check in the clean run
+       at f072f93: 35.8 ps at TT, passing (run record 900 MHz top)

@@ -385,3 +385,72 @@ The clean runs for release 1.1 build its successor f072f93, which also
 raises the grade's ECO bound to 30 rounds (60 sessions). No routed trial of
 the leaf-span bound was made beforehand, since its detailed routing (25 GB)
 could not run beside the clean runs' own.
+
+Clean runs at f072f93
+---------------------
+
+Two fresh clones of commit f072f93, each with an empty build folder under
+/var/cache and an empty HOME, on the 15-core machine: ``make signoff``
+(1.0) started first and ``make signoff-900mhz`` 12 minutes later. So that
+the two detailed routes of the tops (20 and 25 GB) never ran together, a
+guard stopped the grade top's router process (SIGSTOP) from the moment it
+started while the 1.0 top's was running, and let it go on once that one
+ended: it was held 66 minutes (20:26 to 21:32), which the grade's elapsed
+time below includes; nothing else was touched.
+
+1.0, ``make signoff``: exit 0 after 12,478 s (3 h 28 min). SIGNOFF PASS at
+are_lane, are_top and are_top_b0, each recorded, every project script
+passing on A0 and B0, and ``runs/signoff.csv`` unchanged by the three
+records, so every recorded figure of the three 1.0 levels is that of
+release 1.0 to the last digit: their flow inputs are release 1.0's.
+
+The grade, ``make signoff-900mhz``: exit 2 after 14,964 s (4 h 9 min, the
+66 minutes of the guard included). The lane came out as in every earlier
+clean run and passed (SIGNOFF PASS, recorded). The top's tree step gave the
+figures of the CTS trial of 15a0c02 to the last digit (24 leaves cut, 39
+buffers; three balancing buffers; top registers 452.5 ps against the lanes'
+435.8 ps on placement parasitics). Detailed routing ended clean (76 minutes
+of router time, 20.8 GB peak), and the ECO added 10 hold cells and ended
+with no marker after round 3 of its 30. signoff on are_top_900mhz passed
+every check but one:
+
+===============================  ============================================
+Check                            are_top_900mhz at f072f93
+===============================  ============================================
+slack                            FAIL: setup -16.3 ps at SS, func, at four
+                                 clock-gate enables of u_clipped_out
+                                 (gen_entry[11] copies 4 to 6 and
+                                 gen_entry[13] copy 6), from gout_ready
+setup TT, FF; shift SS           +113.9, +184.4 ps; +817.3 ps
+hold SS, TT, FF                  +24.3, +12.8, +4.9 ps
+clocks                           pass: clock-pin slew 35.8 ps at TT (60;
+                                 71.5 ps in the run at 4f6f5ce); port skew
+                                 43.7 ps at SS (55.55); skew 85.7 ps and
+                                 mean arrival 415.8 ps at the top's registers
+IR drop, power                   1.00%; 140.5 mW
+placed cells                     33,293
+every other check                pass
+===============================  ============================================
+
+The project's scripts on the same top: scan shift (39 chains, 1,199
+cycles) and the reset simulation (8 outputs) pass; flat timing fails in
+func at SS with the same -16.28 ps (TNS -42.51 ps) and passes in func at FF
+(hold +4.91 ps) and in shift at both corners; the flat clock script passes
+(373.7 to 459.5 ps, skew 85.7 ps at SS; 72.9 ps at FF); SLVT 0.87% at the
+top and 0.93% over all levels; flat utilization 52.64%.
+
+So bounding the leaf spans closed the clock-pin slew (35.8 ps), and the one
+open item moved to setup at SS on the class that the baseline had already
+named (gout_ready to the clipped output's clock-gate enables). On the
+routed top, timed in OpenSTA at SS with the top's extraction, the worst
+path runs gout_ready, input856, a NOR2 with 11 loads, an OAI21,
+place7030 (34 loads), a NOR2 and three buffers that the tree step's repair
+had added (rebuffer8854, 8853 and 8852), then the gate's enable.
+rebuffer8853, a BUFx6f at x = 148 um, drives a 130 um net to the three
+clock gates of gen_entry[11] at x = 258 to 281 um with no repeater: 64 to
+72 ps of wire and 194 to 216 ps of slew at its far end, which also raises
+the gate's setup time from 39 to 69 ps. The gates' clock arrives 114 ps
+before the mean of the top's registers, from which the port budgets count,
+so this class has the least room of the top. The ECO of 1.0's steps
+repairs hold and slew but not setup; in the trial of 15a0c02 on
+global-route parasitics the same gate had +27.4 ps.

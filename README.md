@@ -26,9 +26,10 @@ Each release is named by its commit; the repository carries no tags.
 |---|---|---|
 | 1.0 | 39f4002 | are_lane, are_top (A0) and are_top_b0 (B0) at 800 MHz, each at SIGNOFF PASS and `signoff run --release` PASS (run record Release run) |
 
-Release 1.1, the 900 MHz grade beside 1.0, is not made yet: the grade's top
-has one open item (below), and neither the grade's release run nor that of
-the 1.0 configurations at its commit has been made.
+Release 1.1, the 900 MHz grade beside 1.0, is not made yet: in its clean
+run at commit f072f93 the grade's top missed setup at SS by 16.3 ps (below),
+so the grade's release runs and those of the 1.0 configurations at one
+commit are still to be made.
 
 ## Status
 
@@ -45,8 +46,14 @@ a newly provisioned machine gave SIGNOFF PASS at the three levels, every
 project script passing, and left `runs/signoff.csv` unchanged (run record
 Grade baseline). The run's record,
 `runs/signoff.csv`, and its documents were committed after that commit
-(commit d039695 and later); from 39f4002 on, only README.md, doc/ and runs/
-have changed, so the flow's inputs are those of the release.
+(commit d039695 and later). Later commits add the 900 MHz grade beside it
+and leave every file that the 1.0 flow reads, and the commands of
+`make signoff`, as they were; a clean `make signoff` at commit f072f93,
+from a fresh clone with an empty build folder and an empty HOME, again
+gave SIGNOFF PASS at the three levels with every project script passing
+and `runs/signoff.csv` unchanged, and `signoff run --release` then passed
+at are_top and are_top_b0 (run record 900 MHz top, Clean runs at
+f072f93).
 
 | Target | Required | are_lane | are_top (A0) | B0 | Where measured |
 |---|---|---|---|---|---|
@@ -139,63 +146,54 @@ The grade is A0 at a 1.111 ns core clock with every port budget at its 1.0
 share (Specification, 900 MHz speed grade), built with `make GRADE=_900mhz`
 in its own build folder from its own configurations and generated SDC; the
 1.0 flow's files and commands are unchanged. Its figures below come from
-development runs, not from a release run. The lane's are from the clean
-`make signoff-900mhz` at commit 4c92e12 (fresh clone, empty build folder,
-empty HOME), whose lane came out as the earlier development lane to the
-last digit and passed `signoff run --release`. The top's are from that
-clean run continued in its build folder from the routed top: it stopped in
-the ECO's routing at 4c92e12, and the ECO, signoff and the project's
-scripts then ran at commit 4f6f5ce, whose only changes are the grade's ECO
-step (run record 900 MHz top). The release databases of 1.0 timed at 1.111
-ns, and the failing classes that set the plan, are in run record Grade
-baseline. Every timing and power figure rests on the kit's typical-only
-SRAM and register-file views, so it is an estimate.
+the clean `make signoff-900mhz` at commit f072f93 (fresh clone, empty build
+folder, empty HOME; run record 900 MHz top, Clean runs at f072f93), which
+is not a release run: the lane passed, and the top failed setup at SS. The
+release databases of 1.0 timed at 1.111 ns, and the failing classes that
+set the plan, are in run record Grade baseline. Every timing and power
+figure rests on the kit's typical-only SRAM and register-file views, so it
+is an estimate.
 
 | Target | Required | are_lane_900mhz | are_top_900mhz |
 |---|---|---|---|
 | core clock | 1.111 ns | 1.111 ns | 1.111 ns |
-| setup at SS with OCV | >= 0 | +41.2 ps | +10.1 ps func (ltx_data[15] output), +810.9 ps shift; +10.1 ps flat |
-| setup at TT, FF | >= 0 | +232.3 ps, +265.8 ps | +131.2 ps, +199.0 ps |
-| hold at SS, TT, FF | >= 0 | +22.4, +16.0, +7.4 ps | +16.9, +11.8, +4.2 ps; +4.16 ps flat at FF |
-| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 203 ps mean, 50.9 ps | 376 ps mean, 70.6 ps |
-| port-register skew | <= 55.6 ps | 32.9 ps | 36.2 ps |
-| clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 413.1 ps at most; 74.9 ps at SS, 69.7 ps at FF |
-| clock-pin slew at typical | <= 60 ps | 20.8 ps | **71.5 ps on 6 pins (open)** |
-| SLVT share | <= 28% | 0.95% | 0.85%; 0.93% for all levels |
+| setup at SS with OCV | >= 0 | +41.2 ps | **-16.3 ps func (open)**, at 4 clock-gate enables of u_clipped_out from gout_ready; +817.3 ps shift; -16.28 ps flat |
+| setup at TT, FF | >= 0 | +232.3 ps, +265.8 ps | +113.9 ps, +184.4 ps |
+| hold at SS, TT, FF | >= 0 | +22.4, +16.0, +7.4 ps | +24.3, +12.8, +4.9 ps; +4.91 ps flat at FF |
+| clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 203 ps mean, 50.9 ps | 416 ps mean, 85.7 ps |
+| port-register skew | <= 55.6 ps | 32.9 ps | 43.7 ps |
+| clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 459.5 ps at most; 85.7 ps at SS, 72.9 ps at FF |
+| clock-pin slew at typical | <= 60 ps | 20.8 ps | 35.8 ps |
+| SLVT share | <= 28% | 0.95% | 0.87%; 0.93% for all levels |
 | static IR drop | 1.0% lane, 2.0% top | 0.37% | 1.00% |
 | DRC, LVS | clean | 0, clean | 0, clean |
-| placed cells | ceilings 54,000 and 36,000 | 30,157 | 32,880 at the top; 153,508 in all levels; 20,360 top cells without buffers and ties |
-| utilization | frozen outline | 73.1% | 52.60% flat (1.0: 52.47%) |
+| placed cells | ceilings 54,000 and 36,000 | 30,157 | 33,293 at the top; 20,360 top cells without buffers and ties |
+| utilization | frozen outline | 73.1% | 52.64% flat (1.0: 52.47%) |
 | scan shift, reset to known outputs | every chain, every control output | | 39 chains; 8 outputs, at 1.111 ns |
-| power at TT | | 21.9 mW | 140.2 mW |
+| power at TT | | 21.9 mW | 140.5 mW |
 
 What is closed for the grade: its configurations, generated SDC and flow
 variant (in CI: its SDC against the generator, lock, design and bench at
 both grade levels, its lane placed and held to its constraints, floorplan
-and scan targets, and its early checks), the grade lane at SIGNOFF PASS and
-`signoff run --release` PASS from a clean run, and the core clock's skew
-through the hierarchy, 102.9 ps at SS in the earlier development top and
-74.9 ps now, after the grade's tree step moved the registers far from their
-leaf buffers onto near ones and aimed the lanes 20 ps before the top's
-registers (Design review, G7). The grade's hand-off views were built by
-`make handoff-G900` from the earlier development databases and read back,
-their clock-tree latency within 1 ps of sta.
+and scan targets, and its early checks); the grade lane at SIGNOFF PASS
+in the clean runs at commits 4c92e12 and f072f93, with `signoff run
+--release` PASS at 4c92e12;
+the core clock's skew through the hierarchy (85.7 ps at SS, Design review
+G7); and the clock-pin slew at the top (35.8 ps at TT, against 71.5 ps
+before the tree step bounded the leaves' spans; Design review G9). The
+grade's hand-off views were built by `make handoff-G900` from earlier
+development databases and read back, their clock-tree latency within 1 ps
+of sta.
 
-What is open: on the top of 4f6f5ce signoff passes 28 checks and fails one,
-clocks: six clock pins on one leaf buffer of u_clipped_out come to 71.5 ps
-of slew at TT against 60, since the tree step moved a register 18 um onto
-that leaf (`signoff/pending`, row are_top_900mhz:clocks:slew/*); record
-is not applicable to a recording run. Commit 9fb9fbf bounds the move to a
-leaf within 12 um. A routed trial of it (run record 900 MHz top, Trial of
-the 12 um bound) brought that leaf back to 58.0 ps and kept the flat skew
-at 82.6 ps, but nine pins on a leaf of u_scalar came to 67.7 ps: several
-leaves of the grade's top, whose nets run about 30 um, sit within a few ps
-of 60, so the leaf nets need bounding, or a clock ECO on the routed top.
-The grade's ECO routing ended clean only in round 19 of its 20 (Design
-review, G8), which a different layout could exceed. Then come one clean
-`make signoff-900mhz` and `signoff run --release` at both grade levels, the
-1.0 configurations' clean `make signoff` and release runs at the same
-commit, and release 1.1.
+What is open: setup at SS in func on the grade's top, -16.3 ps at four
+clock-gate enables of u_clipped_out reached from gout_ready, through a 130
+um net with no repeater ahead of the gates (Design review G10,
+`signoff/pending`). The ECO step now repairs setup on the routed top as
+well (commit 7614588), which a trial on the clean run's routed top brought
+to -1.6 ps at one enable; then come one clean `make signoff-900mhz` and
+`signoff run --release` at both grade levels, the 1.0 configurations'
+clean `make signoff` and release runs at the same commit, and release 1.1.
+The grade's ECO routing is bounded at 30 rounds (Design review, G8).
 
 ## Use
 
