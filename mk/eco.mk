@@ -22,11 +22,15 @@ ECO_LANE_HOLD := $(if $(GRADE),10,5)
 # of 42 sinks across 83 um, where the ECO's own extraction had found 2 nets
 # over 304 ps (run record 900 MHz top)
 ECO_SLEW := $(if $(GRADE),15,5)
-# and setup repaired with 10 ps of margin ahead of hold (the grade's
+# and setup repaired with 40 ps of margin ahead of hold (the grade's
 # eco_hold.tcl): in the clean run at commit f072f93 routing left four
 # clock-gate enables of u_clipped_out, reached from gout_ready, at up to
-# -16.3 ps at SS (run record 900 MHz top); 1.0's A0 ECO repairs no setup
-ECO_SETUP := $(if $(GRADE), ECO_SETUP_MARGIN=10)
+# -16.3 ps at SS. The ECO's view takes the nets at the cells it changes
+# from placement, and on that routed top it came out 25 ps above the
+# extraction with a margin of 10 (+23.3 against -1.6 ps) and 43 ps above it
+# with 40 (+48.2 against +4.8 ps; run record 900 MHz top); 1.0's A0 ECO
+# repairs no setup
+ECO_SETUP := $(if $(GRADE), ECO_SETUP_MARGIN=40)
 TOP_ECO := ECO_SLEW_MARGIN=$(ECO_SLEW) ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=$(ECO_LANE_HOLD)$(ECO_SETUP)
 
 # routing sessions of the A0 ECO: the grade's step allows 30 rounds, against

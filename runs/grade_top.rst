@@ -454,3 +454,40 @@ before the mean of the top's registers, from which the port budgets count,
 so this class has the least room of the top. The ECO of 1.0's steps
 repairs hold and slew but not setup; in the trial of 15a0c02 on
 global-route parasitics the same gate had +27.4 ps.
+
+Setup repair in the ECO (7614588 and its successor)
+---------------------------------------------------
+
+The grade's ECO now repairs setup on the routed top ahead of hold
+(``repair_timing -setup -setup_margin``, as B0's ECO does), through the
+grade's eco_hold.tcl, which runs 1.0's session with that one line added;
+1.0's A0 ECO and the commands of ``make signoff`` are unchanged. Two trials,
+each in a copy of the clean grade run's build folder at f072f93 with the
+routed top and everything before it as built there, ran ``make
+GRADE=_900mhz top-eco`` (8 threads) and then the checks:
+
+==========================  ==========================  ==========================
+Figure                      margin 10 ps (7614588)      margin 40 ps
+==========================  ==========================  ==========================
+ECO's view at SS, before    -15.65 ps                   -15.65 ps
+ECO's view at SS, after     +23.27 ps                   +48.19 ps
+cells added, resized        11, 2                       11, 5 (1 moved)
+ECO routing                 3 rounds, no marker         3 rounds, no marker
+setup at SS, func, routed   -1.61 ps (signoff slack,    +4.76 ps (OpenSTA on the
+                            flat timing script)         trial's extraction)
+==========================  ==========================  ==========================
+
+With 10 ps the ECO split the first NOR2's load and moved rebuffer8852 to
+SLVT, but the 130 um net from rebuffer8853 to the gates kept its wire (72
+ps, 216 ps of slew at the gates), and copy 6 of gen_entry[11], which hangs
+on that net directly, stayed at -1.6 ps; signoff's run on that trial failed
+slack with that one endpoint (and record, since the trial's clone had no
+grade rows), every other check passing, and the flat timing script gave
+the same -1.61 ps. The ECO's view times the nets at the cells that it
+changes from placement, and here it came out 25 ps (10 ps margin) and 43
+ps (40 ps margin) above the extraction of the routed result. With 40 ps the
+worst path keeps the same wire and passes at +4.76 ps, from a larger input
+buffer and the other changes. The flow is repeatable at its fixed thread
+counts (the clean run's tree step equalled the trial's to the last digit),
+so a clean run from a commit with the 40 ps margin rebuilds this trial's
+top.
