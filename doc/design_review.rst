@@ -524,3 +524,22 @@ Specification, section Directed cases, and signoff checks by their name.
      - the CTS and global-route trial of 15a0c02 (75.0 to 40.8 ps on
        global-route parasitics) and signoff's clocks check in the clean run
        at f072f93: 35.8 ps at TT, passing (run record 900 MHz top)
+   * - G10
+     - In the clean run at f072f93 the grade's top missed setup at SS by
+       16.3 ps at four clock-gate enables of u_clipped_out reached from
+       gout_ready. A repair buffer of the tree step drives a 130 um net to
+       the gates of gen_entry[11] with no repeater (72 ps of wire, 216 ps
+       of slew at the gates), and those gates' clock arrives 114 ps before
+       the mean of the top's registers, from which the port budgets count.
+       At global route the same gate had +27.4 ps.
+     - high
+     - the grade's ECO repairs setup on the routed top ahead of hold
+       (7614588), with 40 ps of margin (6566f28), because its view takes
+       the nets at the cells that it changes from placement and came out
+       25 to 43 ps above the routed extraction on this path. 1.0's ECO is
+       unchanged. The margin covers the error seen on this top; another
+       top could err by more, which is listed as a weakness.
+     - two ECO trials on the clean run's routed top (10 ps: -1.6 ps in
+       signoff's slack and the flat timing script; 40 ps: +4.76 ps in the
+       flat timing script, every own script passing; run record 900 MHz
+       top); the release run of 1.1, not yet made
