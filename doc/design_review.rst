@@ -540,6 +540,7 @@ Specification, section Directed cases, and signoff checks by their name.
        unchanged. The margin covers the error seen on this top; another
        top could err by more, which is listed as a weakness.
      - two ECO trials on the clean run's routed top (10 ps: -1.6 ps in
-       signoff's slack and the flat timing script; 40 ps: +4.76 ps in the
-       flat timing script, every own script passing; run record 900 MHz
-       top); the release run of 1.1, not yet made
+       signoff's slack and the flat timing script; 40 ps: +4.8 ps, signoff
+       passing every check but record, which a run without --record
+       cannot fill, and every own script passing; run record 900 MHz top);
+       the release run of 1.1, not yet made

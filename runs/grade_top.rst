@@ -403,6 +403,9 @@ are_lane, are_top and are_top_b0, each recorded, every project script
 passing on A0 and B0, and ``runs/signoff.csv`` unchanged by the three
 records, so every recorded figure of the three 1.0 levels is that of
 release 1.0 to the last digit: their flow inputs are release 1.0's.
+``signoff run --release`` in the same clone then gave SIGNOFF PASS at
+are_top (30 passed), are_top_b0 (31) and are_lane (29), record passing at
+each.
 
 The grade, ``make signoff-900mhz``: exit 2 after 14,964 s (4 h 9 min, the
 66 minutes of the guard included). The lane came out as in every earlier
@@ -487,7 +490,27 @@ the same -1.61 ps. The ECO's view times the nets at the cells that it
 changes from placement, and here it came out 25 ps (10 ps margin) and 43
 ps (40 ps margin) above the extraction of the routed result. With 40 ps the
 worst path keeps the same wire and passes at +4.76 ps, from a larger input
-buffer and the other changes. The flow is repeatable at its fixed thread
-counts (the clean run's tree step equalled the trial's to the last digit),
-so a clean run from a commit with the 40 ps margin rebuilds this trial's
-top.
+buffer and the other changes. signoff's whole run on the second trial
+(``signoff run signoff/are_top_900mhz.toml -j 6``, 29 minutes) passed every
+check but record, which has no grade row to compare against in a run
+without ``--record`` (the release run records it):
+
+===============================  ============================================
+Check                            are_top_900mhz, ECO trial with 40 ps
+===============================  ============================================
+setup func SS, TT, FF            +4.8, +125.5, +190.4 ps
+setup shift SS                   +817.3 ps
+hold SS, TT, FF                  +24.3, +12.8, +4.9 ps
+clocks                           slew 35.8 ps at TT; port skew 43.7 ps;
+                                 skew 85.7 ps, mean 415.8 ps at SS
+IR drop, power                   1.00%; 140.5 mW
+placed cells                     33,294
+===============================  ============================================
+
+The project's scripts on it all pass: scan shift (39 chains), reset (8
+outputs), flat timing in both modes at SS and FF (func SS +4.76 ps, FF hold
++4.91 ps), the flat clock script at SS and FF, SLVT share and flat
+utilization. The flow is repeatable at its fixed thread counts (the clean
+run's tree step equalled the trial's to the last digit), so a clean run
+from a commit with the 40 ps margin should rebuild this trial's top; that
+run, with the 1.0 configurations' at the same commit, makes release 1.1.

@@ -39,8 +39,7 @@ invocation (run record Release run), gives SIGNOFF PASS for `are_lane`,
 `are_top` (A0) and `are_top_b0` (B0), and every project script passes on
 A0 and on B0; `signoff run --release` then gives SIGNOFF PASS at each of
 the three levels at that commit, each record compared. `signoff/pending`
-holds no row of a 1.0 configuration (its one row is the 900 MHz grade's),
-and the bench's locked pending list names only the grade. A clean
+holds no row, and the bench's locked pending list names only the grade. A clean
 `make signoff` at commit 5c39fc5, whose flow inputs are the release's, on
 a newly provisioned machine gave SIGNOFF PASS at the three levels, every
 project script passing, and left `runs/signoff.csv` unchanged (run record
@@ -52,7 +51,7 @@ and leave every file that the 1.0 flow reads, and the commands of
 from a fresh clone with an empty build folder and an empty HOME, again
 gave SIGNOFF PASS at the three levels with every project script passing
 and `runs/signoff.csv` unchanged, and `signoff run --release` then passed
-at are_top and are_top_b0 (run record 900 MHz top, Clean runs at
+at the three, each record compared (run record 900 MHz top, Clean runs at
 f072f93).
 
 | Target | Required | are_lane | are_top (A0) | B0 | Where measured |
@@ -185,15 +184,20 @@ grade's hand-off views were built by `make handoff-G900` from earlier
 development databases and read back, their clock-tree latency within 1 ps
 of sta.
 
-What is open: setup at SS in func on the grade's top, -16.3 ps at four
-clock-gate enables of u_clipped_out reached from gout_ready, through a 130
-um net with no repeater ahead of the gates (Design review G10,
-`signoff/pending`). The ECO step now repairs setup on the routed top as
-well (commit 7614588), which a trial on the clean run's routed top brought
-to -1.6 ps at one enable; then come one clean `make signoff-900mhz` and
+What is open: release 1.1 itself. In the clean run at f072f93 the grade's
+top missed setup at SS in func by 16.3 ps at four clock-gate enables of
+u_clipped_out reached from gout_ready, through a 130 um net with no
+repeater ahead of the gates (Design review G10). The grade's ECO now
+repairs setup on the routed top with 40 ps of margin (commits 7614588 and
+6566f28); the same ECO run on that clean run's routed top gave +4.8 ps, and
+signoff passed every check on it but record, which only a recording run
+fills, with every project script passing (run record 900 MHz top, Setup
+repair in the ECO). Still to be made: one clean `make signoff-900mhz` and
 `signoff run --release` at both grade levels, the 1.0 configurations'
-clean `make signoff` and release runs at the same commit, and release 1.1.
-The grade's ECO routing is bounded at 30 rounds (Design review, G8).
+clean `make signoff` and release runs at the same commit, the grade's rows
+in `runs/signoff.csv`, and the release. The grade's ECO routing is bounded
+at 30 rounds (Design review, G8), and its setup margin covers the error of
+its view seen on one top (G10).
 
 ## Use
 
