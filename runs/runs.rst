@@ -122,6 +122,10 @@ top, grade      hold ECO         +20.8    0       +5.0    0          0     5,137
 top, grade      global route     -10.4    -110.4  +6.6    0          .     5,247   grade_top.rst
 top, grade      hold ECO         failed   .       .       .          .     .       grade_top.rst
 top, grade      hold ECO         +10.1    0       +4.2    0          0     5,134   grade_top.rst
+top, grade      global route     +20.8    0       +9.5    0          .     .       grade_top.rst
+top, grade      hold ECO         -16.3    -42.5   +4.9    0          0     5,170   grade_top.rst
+top, grade      setup+hold ECO   -1.6     -1.6    +4.9    0          0     .       grade_top.rst
+top, grade      setup+hold ECO   +4.8     0       +4.9    0          0     .       grade_top.rst
 =============== ================ ======== ======= ======= ========== ===== ======= ==================
 
 The first two rows time release 1.0's databases at the grade's SDC with no
@@ -135,3 +139,11 @@ global route in the trial and the clean run alike (the flow's estimate;
 the worst path is scan_en into an AHB register on fab_clk); the clean run's
 hold ECO, stopped in routing; and signoff's whole run on the ECO continued
 at 4f6f5ce, which failed only clock-pin slew (71.5 ps at TT against 60).
+
+The four rows after them: the tree step with the leaf spans bounded
+(15a0c02) at global route in a copy of the development folder (OpenSTA on
+global-route parasitics, setup at SS and hold at FF of core_clk); signoff's
+whole run of the clean run at f072f93, which failed only setup at SS; and
+the two ECO trials with setup repair on that clean run's routed top, with
+10 ps of margin (signoff's run) and 40 ps (signoff's run, every check but
+record passing).
