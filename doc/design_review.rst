@@ -404,10 +404,11 @@ Specification, section Directed cases, and signoff checks by their name.
        from an empty build folder at release 1.1's commit, which must give
        SIGNOFF PASS for are_lane, are_top and are_top_b0, and ``signoff run
        --release`` PASS.
-     - the release run of 1.1, not yet made; a clean ``make signoff`` at
-       commit 5c39fc5, whose flow inputs are 1.0's, gave SIGNOFF PASS at the
-       three with every own script passing and runs/signoff.csv unchanged
-       (run record Grade baseline)
+     - the release run of 1.1 at commit 70a6280: a clean ``make signoff``
+       gave SIGNOFF PASS at the three with every own script passing and
+       runs/signoff.csv unchanged, and ``signoff run --release`` passed at
+       the three (run record Release 1.1); earlier, the same at commits
+       5c39fc5 (run record Grade baseline) and f072f93
    * - G3
      - In every hand-off model the core_clk pin's max_clock_tree_path for a
        rising edge is below its min_clock_tree_path (233.7 against 300.3 ps
@@ -435,7 +436,8 @@ Specification, section Directed cases, and signoff checks by their name.
        that end in _900mhz. The 1.0 levels have no row and must reach
        SIGNOFF PASS.
      - the release run of 1.1, whose ``signoff run --release`` at the three
-       1.0 levels fails on any open item
+       1.0 levels fails on any open item: SIGNOFF PASS at each, with
+       ``signoff/pending`` empty (run record Release 1.1)
    * - G5
      - The link rate and the credit loop are counted in cycles. At 900 MHz 16
        elements a cycle are 230.4 Gb/s of payload in each direction, and the
@@ -463,8 +465,8 @@ Specification, section Directed cases, and signoff checks by their name.
        outline, never against a larger die; the Specification (900 MHz
        speed grade) states the margin.
      - the flat utilization script on the grade's development top: 52.61%,
-       0.14 points over 1.0 (run record 900 MHz top); the release run of
-       1.1, not yet made
+       0.14 points over 1.0 (run record 900 MHz top); in the release run of
+       1.1, 52.64% at the frozen outline, passing (run record Release 1.1)
    * - G7
      - The grade's development top came out with core_clk skew of 102.9 ps
        at SS through the hierarchy against 100. One top register,
@@ -488,8 +490,9 @@ Specification, section Directed cases, and signoff checks by their name.
        record 900 MHz top), and 75.2 ps at SS after its ECO at 4f6f5ce;
        signoff's clocks check for the slew; a routed trial of the 12 um
        bound (82.6 ps at SS; the leaf of u_clipped_out at 58.0 ps, but a
-       leaf of u_scalar at 67.7 ps, open); the release run of 1.1, not yet
-       made
+       leaf of u_scalar at 67.7 ps, open); the release run of 1.1: 85.7 ps
+       at SS and 72.9 ps at FF through the hierarchy (run record Release
+       1.1)
    * - G8
      - The grade's hold ECO stopped twice in routing. At 4c92e12 one M2
        short between the input and output nets of a new hold buffer
@@ -508,7 +511,8 @@ Specification, section Directed cases, and signoff checks by their name.
        could need more still, and this is listed as a weakness.
      - the grade's ECO of the run at 4f6f5ce, continued in the clean run's
        build folder from the routed top (run record 900 MHz top); the
-       release run of 1.1, not yet made
+       release run of 1.1, whose ECO ended with no marker after round 3 of
+       30 (run record Release 1.1)
    * - G9
      - The grade's top broke the clock-pin slew limit (60 ps at TT) on one
        leaf or another from run to run: 71.5 ps on clkbuf_leaf_0 at
@@ -523,7 +527,8 @@ Specification, section Directed cases, and signoff checks by their name.
        (15a0c02): 24 leaves and 39 buffers on the grade's placement.
      - the CTS and global-route trial of 15a0c02 (75.0 to 40.8 ps on
        global-route parasitics) and signoff's clocks check in the clean run
-       at f072f93: 35.8 ps at TT, passing (run record 900 MHz top)
+       at f072f93: 35.8 ps at TT, passing (run record 900 MHz top), and the
+       same 35.8 ps in the release run of 1.1 (run record Release 1.1)
    * - G10
      - In the clean run at f072f93 the grade's top missed setup at SS by
        16.3 ps at four clock-gate enables of u_clipped_out reached from
@@ -543,4 +548,6 @@ Specification, section Directed cases, and signoff checks by their name.
        signoff's slack and the flat timing script; 40 ps: +4.8 ps, signoff
        passing every check but record, which a run without --record
        cannot fill, and every own script passing; run record 900 MHz top);
-       the release run of 1.1, not yet made
+       the release run of 1.1 at 70a6280, which rebuilt that trial's top to
+       the last digit: +4.8 ps at SS in signoff's slack and +4.76 ps in the
+       flat timing script, SIGNOFF PASS (run record Release 1.1)

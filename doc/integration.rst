@@ -311,7 +311,18 @@ carry sta's figures, which the read-back found within 0.01 ps.
      - 172.7 to 243.9
 
 B0's models as ``write_timing_model`` wrote them had the same fault at TT
-and FF (125.1 and 104.9 ps as their maximum). The falling edge and fab_clk
+and FF (125.1 and 104.9 ps as their maximum). ``make handoff-A0
+handoff-B0`` on the release run of 1.1 (commit 70a6280) gave A0's and B0's
+flat figures at SS of this table again (280.6 to 377.1 and 282.9 to 377.9
+ps) and read every view back.
+
+The 900 MHz grade's views of the release run of 1.1 (``make
+handoff-G900``) carry, for the rising edge of core_clk: the lane 161.4 to
+222.9 ps at SS, 121.3 to 176.9 ps at TT and 98.5 to 151.2 ps at FF; the
+top, flat, 349.6 to 447.0, 264.1 to 349.9 and 215.0 to 295.3 ps. There,
+too, ``write_timing_model`` wrote an inverted range at TT and FF (170.0 and
+142.1 ps as the maximum), which the measured figures replaced; the
+read-back found the models and sta equal to 0.01 ps. The falling edge and fab_clk
 are written the same way. fab_clk reaches only the top's own registers, so
 ``write_timing_model`` already gave sta's figures for it: 102.6 to 131.5 ps
 at SS, 79.0 to 100.4 ps at TT and 65.8 to 83.2 ps at FF in A0. Like every
@@ -639,9 +650,13 @@ link in nanoseconds (Ring reset and link timing).
 
 The block's clock tree is built again for the grade, so core_clk's arrival at
 the registers and the mean arrival that the budgets count from are the grade's
-own, not A0's figures in Clocks and resets. No release run of the grade has
-been made, so these notes give no figure measured on it; development figures
-are in run record 900 MHz top.
+own, not A0's figures in Clocks and resets. In the grade's release run
+(run record Release 1.1), core_clk reaches the registers of every level
+373.7 to 459.5 ps after its pin at SS (226.0 to 298.9 ps at FF), and
+fab_clk 126.0 to 159.5 ps after its pin at SS (flat clock script). The port
+budgets count from the mean arrival at the top's own registers, 415.8 ps
+for core_clk at SS in signoff, which the chip must allow for when it times
+the ports; that is 54.9 ps later than A0's.
 
 ``make handoff`` builds the grade's views beside those of A0 and B0, from the
 grade's final database in its own build folder. They are the same set as

@@ -1661,7 +1661,7 @@ and the runs at the frozen outline, are in the table of runs.
 ===================
 
 The 900 MHz speed grade is A0 built a second time with core_clk at 1.111 ns,
-beside the 800 MHz design of release 1.0, and is intended for release 1.1. Its
+beside the 800 MHz design of release 1.0, and is part of release 1.1. Its
 configurations are ``are_lane_900mhz`` and ``are_top_900mhz``. It keeps the
 frozen RTL, the frozen outline of 414.72 x 207.36 um and the A0 pins. Every
 port budget keeps its share of the core period, because the link partner, the
@@ -1670,7 +1670,7 @@ no 900 MHz grade.
 
 Its runs are in run records Grade baseline, 900 MHz lane and 900 MHz top,
 and its measured figures in the README's table of the grade. They come from
-development runs: no release run of the grade has been made.
+the grade's release run of 1.1 (run record Release 1.1).
 
 Clocks and port budgets
 -----------------------

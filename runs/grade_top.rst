@@ -514,3 +514,5 @@ utilization. The flow is repeatable at its fixed thread counts (the clean
 run's tree step equalled the trial's to the last digit), so a clean run
 from a commit with the 40 ps margin should rebuild this trial's top; that
 run, with the 1.0 configurations' at the same commit, makes release 1.1.
+The release run of 1.1 at commit 70a6280 did rebuild it to the last digit
+(run record Release 1.1).

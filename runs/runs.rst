@@ -126,6 +126,8 @@ top, grade      global route     +20.8    0       +9.5    0          .     .    
 top, grade      hold ECO         -16.3    -42.5   +4.9    0          0     5,170   grade_top.rst
 top, grade      setup+hold ECO   -1.6     -1.6    +4.9    0          0     .       grade_top.rst
 top, grade      setup+hold ECO   +4.8     0       +4.9    0          0     .       grade_top.rst
+lane, grade     routed, GDS      +41.2    0       +7.4    0          0     3,762   release_1p1.rst
+top, grade      setup+hold ECO   +4.8     0       +4.9    0          0     5,170   release_1p1.rst
 =============== ================ ======== ======= ======= ========== ===== ======= ==================
 
 The first two rows time release 1.0's databases at the grade's SDC with no
@@ -147,3 +149,7 @@ whole run of the clean run at f072f93, which failed only setup at SS; and
 the two ECO trials with setup repair on that clean run's routed top, with
 10 ps of margin (signoff's run) and 40 ps (signoff's run, every check but
 record passing).
+
+The last two rows are the release run of 1.1, one clean ``make
+signoff-900mhz`` at commit 70a6280 (run record Release 1.1): signoff's
+whole runs of the grade's lane and top, both at SIGNOFF PASS.

@@ -15,6 +15,22 @@ are_lane,setup_slack_ns,0.097413
 are_lane,synth_cells,26279
 are_lane,timed_endpoints,13766
 are_lane,wire_length_um,130004
+are_lane_900mhz,bench_cut_through_cycles,4
+are_lane_900mhz,bench_rescale_elements_per_cycle,4
+are_lane_900mhz,bench_rescale_muls,1
+are_lane_900mhz,bench_rs_elements_per_cycle,16
+are_lane_900mhz,cell_area_um2,3761.89
+are_lane_900mhz,core_area_um2,12912
+are_lane_900mhz,die_area_um2,13413.6
+are_lane_900mhz,excepted_endpoints,0
+are_lane_900mhz,exceptions,2
+are_lane_900mhz,hold_slack_ns,0.007387
+are_lane_900mhz,period_ns,1.111
+are_lane_900mhz,power_mw,21.9418
+are_lane_900mhz,setup_slack_ns,0.04121
+are_lane_900mhz,synth_cells,26279
+are_lane_900mhz,timed_endpoints,13766
+are_lane_900mhz,wire_length_um,130980
 are_top,bench_cut_through_cycles,4
 are_top,bench_rescale_elements_per_cycle,4
 are_top,bench_rescale_muls,1
@@ -33,6 +49,24 @@ are_top,setup_slack_ns,0.019962
 are_top,synth_cells,21876
 are_top,timed_endpoints,32777
 are_top,wire_length_um,530457
+are_top_900mhz,bench_cut_through_cycles,4
+are_top_900mhz,bench_rescale_elements_per_cycle,4
+are_top_900mhz,bench_rescale_muls,1
+are_top_900mhz,bench_rs_elements_per_cycle,16
+are_top_900mhz,cell_area_um2,5169.97
+are_top_900mhz,core_area_um2,84657.3
+are_top_900mhz,die_area_um2,85996.3
+are_top_900mhz,excepted_endpoints,470
+are_top_900mhz,exceptions,11
+are_top_900mhz,hold_slack_ns,0.004911
+are_top_900mhz,max_delays_ns,1.111
+are_top_900mhz,period_ns,1.111
+are_top_900mhz,power_mw,140.457
+are_top_900mhz,rescale_elements_per_multiplier,4
+are_top_900mhz,setup_slack_ns,0.00476
+are_top_900mhz,synth_cells,21876
+are_top_900mhz,timed_endpoints,32777
+are_top_900mhz,wire_length_um,533153
 are_top_b0,bench_cut_through_cycles,4
 are_top_b0,bench_rescale_elements_per_cycle,4
 are_top_b0,bench_rescale_muls,1

@@ -25,11 +25,11 @@ Each release is named by its commit; the repository carries no tags.
 | Release | Commit | What it is |
 |---|---|---|
 | 1.0 | 39f4002 | are_lane, are_top (A0) and are_top_b0 (B0) at 800 MHz, each at SIGNOFF PASS and `signoff run --release` PASS (run record Release run) |
+| 1.1 | 70a6280 | release 1.0's three configurations unchanged, and the 900 MHz grade of A0, are_lane_900mhz and are_top_900mhz; all five at SIGNOFF PASS from clean runs at that commit and `signoff run --release` PASS (run record Release 1.1) |
 
-Release 1.1, the 900 MHz grade beside 1.0, is not made yet: in its clean
-run at commit f072f93 the grade's top missed setup at SS by 16.3 ps (below),
-so the grade's release runs and those of the 1.0 configurations at one
-commit are still to be made.
+Each release's record (`runs/signoff.csv`) and documents were committed
+after its commit.
+
 
 ## Status
 
@@ -45,14 +45,14 @@ a newly provisioned machine gave SIGNOFF PASS at the three levels, every
 project script passing, and left `runs/signoff.csv` unchanged (run record
 Grade baseline). The run's record,
 `runs/signoff.csv`, and its documents were committed after that commit
-(commit d039695 and later). Later commits add the 900 MHz grade beside it
-and leave every file that the 1.0 flow reads, and the commands of
-`make signoff`, as they were; a clean `make signoff` at commit f072f93,
-from a fresh clone with an empty build folder and an empty HOME, again
-gave SIGNOFF PASS at the three levels with every project script passing
-and `runs/signoff.csv` unchanged, and `signoff run --release` then passed
-at the three, each record compared (run record 900 MHz top, Clean runs at
-f072f93).
+(commit d039695 and later). Release 1.1 (commit 70a6280) adds the 900 MHz grade beside it and leaves
+every file that the 1.0 flow reads, and the commands of `make signoff`, as
+they were: a clean `make signoff` at commit 70a6280, from a fresh clone
+with an empty build folder and an empty HOME, gave SIGNOFF PASS at the
+three levels with every project script passing and `runs/signoff.csv`
+unchanged, and `signoff run --release` then passed at the three, each
+record compared (run record Release 1.1). So every 1.0 figure below holds
+at release 1.1 to the last digit.
 
 | Target | Required | are_lane | are_top (A0) | B0 | Where measured |
 |---|---|---|---|---|---|
@@ -145,59 +145,59 @@ The grade is A0 at a 1.111 ns core clock with every port budget at its 1.0
 share (Specification, 900 MHz speed grade), built with `make GRADE=_900mhz`
 in its own build folder from its own configurations and generated SDC; the
 1.0 flow's files and commands are unchanged. Its figures below come from
-the clean `make signoff-900mhz` at commit f072f93 (fresh clone, empty build
-folder, empty HOME; run record 900 MHz top, Clean runs at f072f93), which
-is not a release run: the lane passed, and the top failed setup at SS. The
-release databases of 1.0 timed at 1.111 ns, and the failing classes that
-set the plan, are in run record Grade baseline. Every timing and power
-figure rests on the kit's typical-only SRAM and register-file views, so it
-is an estimate.
+the release run of 1.1, the clean `make signoff-900mhz` at commit 70a6280
+(fresh clone, empty build folder, empty HOME; run record Release 1.1),
+which gave SIGNOFF PASS at both grade levels with every project script
+passing; `signoff run --release` then passed at both. The release
+databases of 1.0 timed at 1.111 ns, and the failing classes that set the
+plan, are in run record Grade baseline. Every timing and power figure
+rests on the kit's typical-only SRAM and register-file views, so it is an
+estimate.
 
 | Target | Required | are_lane_900mhz | are_top_900mhz |
 |---|---|---|---|
 | core clock | 1.111 ns | 1.111 ns | 1.111 ns |
-| setup at SS with OCV | >= 0 | +41.2 ps | **-16.3 ps func (open)**, at 4 clock-gate enables of u_clipped_out from gout_ready; +817.3 ps shift; -16.28 ps flat |
-| setup at TT, FF | >= 0 | +232.3 ps, +265.8 ps | +113.9 ps, +184.4 ps |
+| setup at SS with OCV | >= 0 | +41.2 ps | +4.8 ps func, +817.3 ps shift; +4.76 ps flat |
+| setup at TT, FF | >= 0 | +232.3 ps, +265.8 ps | +125.5 ps, +190.4 ps |
+| TNS, every mode and corner | 0 | 0 | 0 |
 | hold at SS, TT, FF | >= 0 | +22.4, +16.0, +7.4 ps | +24.3, +12.8, +4.9 ps; +4.91 ps flat at FF |
 | clock insertion, skew at the level's registers | <= 595 ps, <= 100 ps | 203 ps mean, 50.9 ps | 416 ps mean, 85.7 ps |
 | port-register skew | <= 55.6 ps | 32.9 ps | 43.7 ps |
 | clock insertion, skew through the hierarchy | <= 595 ps, <= 100 ps | | 459.5 ps at most; 85.7 ps at SS, 72.9 ps at FF |
 | clock-pin slew at typical | <= 60 ps | 20.8 ps | 35.8 ps |
-| SLVT share | <= 28% | 0.95% | 0.87%; 0.93% for all levels |
+| SLVT share | <= 28% | 0.95% | 0.88%; 0.93% for all levels |
 | static IR drop | 1.0% lane, 2.0% top | 0.37% | 1.00% |
 | DRC, LVS | clean | 0, clean | 0, clean |
-| placed cells | ceilings 54,000 and 36,000 | 30,157 | 33,293 at the top; 20,360 top cells without buffers and ties |
+| placed cells | ceilings 54,000 and 36,000 | 30,157 | 33,294 at the top; 20,360 top cells without buffers and ties |
 | utilization | frozen outline | 73.1% | 52.64% flat (1.0: 52.47%) |
 | scan shift, reset to known outputs | every chain, every control output | | 39 chains; 8 outputs, at 1.111 ns |
 | power at TT | | 21.9 mW | 140.5 mW |
 
-What is closed for the grade: its configurations, generated SDC and flow
-variant (in CI: its SDC against the generator, lock, design and bench at
-both grade levels, its lane placed and held to its constraints, floorplan
-and scan targets, and its early checks); the grade lane at SIGNOFF PASS
-in the clean runs at commits 4c92e12 and f072f93, with `signoff run
---release` PASS at 4c92e12;
-the core clock's skew through the hierarchy (85.7 ps at SS, Design review
-G7); and the clock-pin slew at the top (35.8 ps at TT, against 71.5 ps
-before the tree step bounded the leaves' spans; Design review G9). The
-grade's hand-off views were built by `make handoff-G900` from earlier
-development databases and read back, their clock-tree latency within 1 ps
-of sta.
+What is closed for the grade: release 1.1 itself, with its configurations,
+generated SDC and flow variant (in CI: its SDC against the generator,
+lock, design and bench at both grade levels, its lane placed and held to
+its constraints, floorplan and scan targets, and its early checks); both
+grade levels at SIGNOFF PASS in one clean run and at `signoff run
+--release` PASS; the core clock's skew through the hierarchy (85.7 ps at
+SS, Design review G7); the clock-pin slew at the top (35.8 ps at TT,
+Design review G9); and setup at the clipped output's clock-gate enables,
+repaired by the grade's ECO with 40 ps of margin (+4.8 ps at SS, Design
+review G10). The grade's hand-off views
+were built by `make handoff-G900` from the release run's databases and
+read back, their clock-tree paths within 1 ps of OpenSTA on those views
+(run record Release 1.1).
 
-What is open: release 1.1 itself. In the clean run at f072f93 the grade's
-top missed setup at SS in func by 16.3 ps at four clock-gate enables of
-u_clipped_out reached from gout_ready, through a 130 um net with no
-repeater ahead of the gates (Design review G10). The grade's ECO now
-repairs setup on the routed top with 40 ps of margin (commits 7614588 and
-6566f28); the same ECO run on that clean run's routed top gave +4.8 ps, and
-signoff passed every check on it but record, which only a recording run
-fills, with every project script passing (run record 900 MHz top, Setup
-repair in the ECO). Still to be made: one clean `make signoff-900mhz` and
-`signoff run --release` at both grade levels, the 1.0 configurations'
-clean `make signoff` and release runs at the same commit, the grade's rows
-in `runs/signoff.csv`, and the release. The grade's ECO routing is bounded
-at 30 rounds (Design review, G8), and its setup margin covers the error of
-its view seen on one top (G10).
+What is open for the grade: no sign-off item; `signoff/pending` holds no
+row. Limits of what is signed off, besides those of 1.0 above:
+
+* the grade's ECO repairs setup with 40 ps of margin because its view came
+  out 25 to 43 ps above the routed extraction on the worst path of this
+  top; another placement could err by more (Design review, G10);
+* the grade's ECO routing is bounded at 30 rounds; this top needed 3, an
+  earlier one 19, and another placement could need more (Design review,
+  G8);
+* the top's worst setup path at SS keeps 4.8 ps, the least margin of any
+  signed-off level.
 
 ## Use
 
@@ -211,7 +211,7 @@ its view seen on one top (G10).
 | `make top-eco` | the slew and hold ECO on the routed top, written as the flow variant `a0`, which `signoff/are_top.toml` judges |
 | `make b0-constraints top-b0` | B0's constraints (A0's with `eco/b0_link_budgets.patch`) and the B0 ECO on A0, as the flow variant `b0` |
 | `make handoff` | GDS, LEF abstract, Liberty models at SS, TT and FF, netlists, SPEF by corner and SDC by mode of A0, B0 and the 900 MHz grade's A0, each read back (doc/integration.rst, Hand-off views); the grade's views need its top built first |
-| `make signoff-900mhz` | the 900 MHz grade rebuilt in build/flow_900mhz to GDS, lane and top through its hold ECO, signoff's whole runs of are_lane_900mhz and are_top_900mhz with `--record`, and the project's own checks on the grade; not in CI |
+| `make signoff-900mhz` | the 900 MHz grade rebuilt in build/flow_900mhz to GDS, lane and top through its hold ECO, signoff's whole runs of are_lane_900mhz and are_top_900mhz with `--record`, and the project's own checks on the grade (4 h 7 min from an empty build folder in the release run of 1.1, beside 1.0's `make signoff`, 65 minutes of it held so that the two tops' detailed routes did not overlap); not in CI |
 | `make lane-report top-report top-picture` | placed timing, congestion and the layout pictures |
 | `make power-sources` | the top's bump feed points for signoff, from its floorplan |
 
