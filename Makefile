@@ -253,6 +253,14 @@ top-picture: $(STAMPS)/are_top/final.done
 		RUN_LOG_NAME_STEM=picture PICTURE_ODB=$(TOP_RESULTS)/6_final.odb \
 		PICTURE=$(CURDIR)/runs/top_route.png PICTURE_RESOLUTION=0.5
 
+# layout picture of the A0 top after its ECO, the database that signoff
+# judges (the grade's as runs/top_900mhz_a0_route.png)
+.PHONY: a0-picture
+a0-picture: $(STAMPS)/are_top/eco.done
+	$(call orfs,are_top,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl \
+		RUN_LOG_NAME_STEM=picture_a0 PICTURE_ODB=$(A0_RESULTS)/6_final.odb \
+		PICTURE=$(CURDIR)/runs/top$(GRADE)_a0_route.png PICTURE_RESOLUTION=0.5
+
 # CI: the lane through placement, held to its constraints, macros and grid
 .PHONY: ci-flow
 ci-flow: $(STAMPS)/are_lane/place.done

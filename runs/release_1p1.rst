@@ -138,3 +138,8 @@ built and read back A0's and B0's views with no failure; core_clk's flat
 range at SS came out as in the clean rebuild of release 1.0 (280.6 to
 377.1 ps in A0, 282.9 to 377.9 ps in B0; Integration notes, Clock tree
 latency).
+
+The layout picture runs/top_900mhz_a0_route.png is the grade's routed top
+after its ECO in this run (flow/scripts/picture.tcl on its final database,
+the command of ``make GRADE=_900mhz a0-picture``, which was added after
+the run and run by hand with that command's arguments).

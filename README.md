@@ -152,7 +152,8 @@ passing; `signoff run --release` then passed at both. The release
 databases of 1.0 timed at 1.111 ns, and the failing classes that set the
 plan, are in run record Grade baseline. Every timing and power figure
 rests on the kit's typical-only SRAM and register-file views, so it is an
-estimate.
+estimate. `runs/top_900mhz_a0_route.png` is the grade's routed top after
+its ECO in that run (`make GRADE=_900mhz a0-picture`).
 
 | Target | Required | are_lane_900mhz | are_top_900mhz |
 |---|---|---|---|
@@ -212,7 +213,7 @@ row. Limits of what is signed off, besides those of 1.0 above:
 | `make b0-constraints top-b0` | B0's constraints (A0's with `eco/b0_link_budgets.patch`) and the B0 ECO on A0, as the flow variant `b0` |
 | `make handoff` | GDS, LEF abstract, Liberty models at SS, TT and FF, netlists, SPEF by corner and SDC by mode of A0, B0 and the 900 MHz grade's A0, each read back (doc/integration.rst, Hand-off views); the grade's views need its top built first |
 | `make signoff-900mhz` | the 900 MHz grade rebuilt in build/flow_900mhz to GDS, lane and top through its hold ECO, signoff's whole runs of are_lane_900mhz and are_top_900mhz with `--record`, and the project's own checks on the grade (4 h 7 min from an empty build folder in the release run of 1.1, beside 1.0's `make signoff`, 65 minutes of it held so that the two tops' detailed routes did not overlap); not in CI |
-| `make lane-report top-report top-picture` | placed timing, congestion and the layout pictures |
+| `make lane-report top-report top-picture` | placed timing, congestion and the layout pictures; `make a0-picture` pictures the A0 top after its ECO (with `GRADE=_900mhz`, the grade's) |
 | `make power-sources` | the top's bump feed points for signoff, from its floorplan |
 
 The project's own checks, which `make signoff` runs after signoff, cover what
