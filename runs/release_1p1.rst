@@ -143,3 +143,6 @@ The layout picture runs/top_900mhz_a0_route.png is the grade's routed top
 after its ECO in this run (flow/scripts/picture.tcl on its final database,
 the command of ``make GRADE=_900mhz a0-picture``, which was added after
 the run and run by hand with that command's arguments).
+
+CI's command (``.ci/run``) passed on a clean clone of commit 9650128 (this
+record and the picture on release 1.1) with an empty HOME, in 8 min 33 s.

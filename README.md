@@ -204,7 +204,7 @@ row. Limits of what is signed off, besides those of 1.0 above:
 
 | Command | What it does |
 |---|---|
-| `make -j2 test` | what CI runs (`.ci/run`): for 1.0 (`test-800mhz`), signoff's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check; for the grade (`test-900mhz`), its SDC against scripts/grade_sdc.py, signoff's lock, design and bench checks at both grade levels (coverage and mutants, on the same RTL and bench, are left to 1.0's run and to `make signoff-900mhz`), its lane placed with the same checks, and its early checks; 11 min 38 s on a clean clone with an empty HOME at commit 4f6f5ce |
+| `make -j2 test` | what CI runs (`.ci/run`): for 1.0 (`test-800mhz`), signoff's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check; for the grade (`test-900mhz`), its SDC against scripts/grade_sdc.py, signoff's lock, design and bench checks at both grade levels (coverage and mutants, on the same RTL and bench, are left to 1.0's run and to `make signoff-900mhz`), its lane placed with the same checks, and its early checks; 8 min 33 s on a clean clone with an empty HOME at commit 9650128 |
 | `make signoff` | every level rebuilt to GDS, A0 through its hold ECO and B0 on it, signoff's whole run of are_lane, are_top and are_top_b0, each recorded in `runs/signoff.csv`, and the project's own checks on A0 and B0, three parts side by side (3 h 48 min from an empty build folder in the release run; not in CI) |
 | `make mutant-proofs` | equivalence proofs of the top's surviving mutants against the design (Specification, Verification); not in CI |
 | `make model` | the Murphi protocol models (needs the Debian package rumur); not in CI |
