@@ -777,7 +777,8 @@ Register map
      - STATUS
      - R
      - 0x00000000
-     - bit 0 busy, bit 1 nonfinite, bits 31 to 16 groups done
+     - bit 0 busy, bit 1 nonfinite, bits 15 to 8 clipped (are_top_clip and
+       are_top_b0_clip only), bits 31 to 16 groups done
    * - 0x08
      - RING
      - RW
@@ -819,17 +820,33 @@ to 0xFC are not mapped.
      - nonfinite
      - sticky. Set when the global sum of a group of the run is a NaN, an
        infinity or negative. Cleared by a start.
+   * - 15 to 8
+     - clipped
+     - revisions are_top_clip and are_top_b0_clip only; 0 in are_top,
+       are_top_b0 and are_top_900mhz. Groups of the run whose scale was
+       written below 1.0, saturating at 255. Cleared by a start.
    * - 31 to 16
      - groups done
      - groups of the run that are done, G at its end. Cleared by a start.
 
-When busy reads 0 after a run, groups done and nonfinite hold the run's final
-values. They keep them through a later core reset alone. After a fabric reset
-alone they read 0 until the core raises its next status word (Specification,
-section Resets). The status word crosses from the core
+When busy reads 0 after a run, groups done, nonfinite and clipped hold the
+run's final values. They keep them through a later core reset alone. After a
+fabric reset alone they read 0 until the core raises its next status word
+(Specification, section Resets). The status word crosses from the core
 clock, so a read during a run shows the count of the last word taken, which may
 lag the core by a few cycles. Each group is counted by the core 2 cycles after
 the transfer of its last clipped beat on gout.
+
+Where the revision has it, clipped counts a group when the scale engine writes
+a quotient below 1.0 as the group's scale. A NaN, infinite or negative global
+sum (scale 1.0), a quotient of 1.0 or more and a discarded or duplicate sum do
+not count. The scale is written about 112 cycles after the group's sc_in
+transfer, before the group's rescale, so during a run clipped counts the
+groups whose scale has been written and can be up to three ahead of groups
+done: with N = 2 and gout_ready held low from the last beat of the all-gather
+of group 0, STATUS can read clipped 3 with groups done 0. All three fields come
+from one status word, and a change of clipped raises a status word like a
+change of the other two (Specification, section Clipped-group count).
 
 Wait states and responses
 -------------------------
@@ -894,7 +911,7 @@ buffer, counter or handshake, or states that the order is free.
      - ERROR, nothing starts
    * - STATUS read whose address phase completes at the edge that ends a
        start write
-     - busy 1, nonfinite 0, groups done 0
+     - busy 1, nonfinite 0, clipped 0, groups done 0
    * - read in the data phase of a write to the same register
      - the old value. The read's data is registered at the edge at which the
        write takes effect.
@@ -956,14 +973,15 @@ buffer, counter or handshake, or states that the order is free.
    * - core reset during the start handshake
      - nothing starts, busy falls
    * - core reset during a status handshake
-     - busy falls. groups done and nonfinite keep the last values taken.
+     - busy falls. groups done, nonfinite and clipped keep the last values
+       taken.
    * - fabric reset during the start handshake
      - the run starts with the configuration written before the start, or
        nothing starts. busy shows which.
    * - STATUS read whose address phase completes at the first edge after the
        fabric release edge
      - busy 1 if the core holds a status word up (a run in flight or a
-       finished one), groups done 0 and nonfinite 0
+       finished one), groups done 0, nonfinite 0 and clipped 0
    * - fabric reset during a status handshake
      - the handshake completes after the reset. The held word is acknowledged
        and not taken, and the fields read 0 until the core's next word

@@ -842,7 +842,8 @@ fabric side knows the core's state in the first cycle after its own reset.
    * - status_req, status_ack
      - core to fab, fab to core
      - four-phase handshake for each new status word
-   * - status_word (groups done, nonfinite)
+   * - status_word (groups done, nonfinite; and clipped in the revisions
+       with the count, section Clipped-group count)
      - core to fab
      - qualified by status_req. Changes only while status_req and the
        synchronized status_ack are both low. Has no reset.
@@ -989,7 +990,8 @@ The fabric side sees core_in_reset through its synchronizer. While it is seen,
 start_req is cleared and a start write gets an ERROR response. STATUS.busy falls
 once start_req, the synchronized start_ack and the synchronized core_busy are
 all low, which takes a few fabric cycles after the assertion. STATUS.groups done
-and STATUS.nonfinite keep the last values taken from the core, because the
+and STATUS.nonfinite (and STATUS.clipped, where the revision has it; section
+Clipped-group count) keep the last values taken from the core, because the
 fabric stops taking the word when status_req falls and the core's word has no
 reset (Design review, C2).
 
@@ -1006,7 +1008,8 @@ A run in flight continues with its snapshot and completes. The core to fabric
 synchronizers keep sampling through the reset, so STATUS.busy never reads 0
 during the run after it, and a start or configuration write while the run is
 in flight still gets ERROR (Design review, C2). STATUS.groups done and
-STATUS.nonfinite read 0 after the reset until the core raises its next status
+STATUS.nonfinite (and STATUS.clipped, where the revision has it) read 0 after
+the reset until the core raises its next status
 word. The word that the core holds up (status_req high) across the reset is
 acknowledged but not taken, because it can belong to the run before a start
 that the reset cut short. During a run the next word comes when the next group
@@ -1888,6 +1891,130 @@ An open item of the grade stands in ``signoff/pending`` under
 ``are_lane_900mhz`` or ``are_top_900mhz``, or under a key ending in ``_900mhz``
 for the project's own checks. The 1.0 levels have no row, and must reach
 SIGNOFF PASS (Design review, G4).
+
+
+Clipped-group count
+===================
+
+Training software logs how many clipping groups of a step were clipped, so
+STATUS gains a field for it, ``clipped`` in bits 15 to 8. The field is made
+as a late functional change of A0's routed top, and B0 is then built on that
+result by its own ECO. Two revisions have the field; every other one reads 0
+in bits 15 to 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Revision (signoff configuration)
+     - STATUS bits 15 to 8
+   * - ``are_top`` (A0) and ``are_top_b0`` (B0), release 1.0
+     - 0
+   * - ``are_top_900mhz`` (900 MHz grade of A0), release 1.1
+     - 0
+   * - ``are_top_clip`` (A0 with the count)
+     - clipped
+   * - ``are_top_b0_clip`` (B0 with the count)
+     - clipped
+
+The RTL of the change is ``eco/clipped_count.patch``, which the build applies
+to a copy of ``rtl/``; ``rtl/`` itself stays the frozen RTL of releases 1.0
+and 1.1. The lanes do not change.
+
+Count
+-----
+
+The count is an 8-bit register in the scalar unit, beside the sticky flag
+nonfinite. A group counts when the scale engine's divide step writes a
+quotient below 1.0 into the group's scale register (step 6 of Local sum and
+scale, with q below 1.0, so q itself is written). These do not count:
+
+* a NaN, infinite or negative global sum, whose scale 1.0 is written at the
+  first edge after the sc_in transfer (step 2);
+* a quotient of 1.0 or more, or a NaN quotient, whose scale is 1.0;
+* a sum taken on sc_in and discarded (a duplicate, a group not yet sent, or
+  any sum outside a run), which writes no scale.
+
+A zero-sum group (S = +0) has q = max_norm / eps and counts only if that
+quotient is below 1.0. A negative quotient (a negative max_norm) is written
+and counts. The count rises by one at the edge at which the scale is written,
+and saturates at 255: a count of 255 stays 255 until it is cleared. A core
+reset clears it, and so does a run start, at the same edge as nonfinite.
+
+Status word
+-----------
+
+The core's status word becomes {clipped, nonfinite, groups done}, 25 bits, in
+bits 24 to 17, 16 and 15 to 0. It is held and qualified by status_req as
+before (Run control and clock-domain crossings), and a change of any field,
+the count included, raises a status handshake like any change of the word. The
+fabric side takes the whole word at once into STATUS, so the three fields it
+shows always come from one word.
+
+On the fabric side the field has the resets of groups done and nonfinite: a
+start write clears it, it keeps its value through a core reset alone (the
+fabric stops taking the word when status_req falls), and after a fabric reset
+alone it reads 0 until the core raises its next status word (Resets, Core
+reset alone and Fabric reset alone).
+
+Timing against groups done
+--------------------------
+
+A group's scale is written about 112 cycles after its sc_in transfer, before
+the group's own rescale, so when busy reads 0 after a run the field holds the
+run's final count: the number of groups of the run whose quotient was below
+1.0, at most 255. During a run the field counts the groups whose scale has
+been written, which is ahead of groups done, since a group is done only when
+its last clipped beat has left on gout. It can be up to three groups ahead:
+with N = 2 and gout_ready held low from the last beat of the all-gather of
+group 0, the scales of groups 0, 1 and 2 are written while groups done reads 0,
+so STATUS can read clipped 3 with groups done 0 (Design review, C4). A STATUS
+read during a run therefore gives no relation between the two fields other
+than that both count the run's groups in order.
+
+Implementation
+--------------
+
+The change adds 24 flops: 8 for the count in the scalar unit, 8 in the core's
+status word register and 8 in the fabric's STATUS register. Each is a scan
+flop on an existing chain of its own clock, so full scan holds and the scan
+ports stay as they are. A new register's enable is a multiplexer in its data
+path, since a new clock gate would be a clock cell added to the frozen tree.
+No lane, pin, port, outline or clock-tree cell changes, and the new flops'
+clock pins join existing leaf nets of their clock.
+
+The patched top is synthesized with release 1.0's synthesis script, which
+gives the reference netlist. The ECO copies the fan-in cones of the changed
+registers from that netlist into A0's routed database, sweeps the gates that
+drive nothing any more, places the new cells in free sites next to the scalar
+unit, run control and AHB registers with every other cell locked, stitches the
+new flops into their chains and routes only the nets that it touched. Setup
+and hold are then repaired on the ECO database with its own extraction, and
+release 1.0's B0 ECO runs unchanged on the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - Configuration
+     - Starts from
+     - Kept
+     - Changed at most
+   * - ``are_top_clip``
+     - A0's routed top after its hold ECO
+     - ports, pins, pin order, outline, the lanes and their places, every
+       clock-tree cell and its place; the 24 new flops are the only new sinks
+     - 500 top cells added, resized or moved
+   * - ``are_top_b0_clip``
+     - ``are_top_clip``'s routed top
+     - logic, ports, clock tree and outline, as B0 keeps them against A0, with
+       B0's pins and its 812 ps link budgets
+     - 1,500 top cells
+
+Every other target of A0 and B0 applies unchanged to the two revisions. Their
+locked limits are A0's; the changed-cell bounds and B0's 812 ps budgets are
+targets of the late change and stand in the configurations themselves, as in
+release 1.0 (Design review, C2).
 
 
 Package constants
