@@ -213,8 +213,13 @@ $(STAMPS)/are_top/grt.done: $(STAMPS)/are_top/grt.hash $(STAMPS)/are_top/cts.don
 $(STAMPS)/are_top/route.hash: FORCE $(STAMPS)/are_top/grt.hash
 	$(call rehash,$(STAMPS)/are_top/grt.hash,$(DONT_USE) $(TOP_BACK))
 
+# a top's detailed route peaks at about 25 GB (24.8 GB in release 1.1's
+# run), so two makes in one build folder, such as make signoff beside make
+# signoff-900mhz, take turns at it
+ROUTE_LOCK ?= build/top_route.lock
+
 $(STAMPS)/are_top/route.done: $(STAMPS)/are_top/route.hash $(STAMPS)/are_top/grt.done
-	$(call orfs,are_top,$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(TOP_BACK)
+	flock $(ROUTE_LOCK) $(call orfs,are_top,$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(TOP_BACK)
 	touch $@
 
 $(STAMPS)/are_top/final.hash: FORCE $(STAMPS)/are_top/route.hash
@@ -284,10 +289,10 @@ check-floorplan-top: $(STAMPS)/are_top/place.done
 		RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(TOP_RESULTS)/3_place.odb \
 		LANE_ODB=$(LANE_RESULTS)/6_final.odb
 
-# what CI runs on every landing: release 1.0's checks, then the 900 MHz
-# grade's
+# what CI runs on every landing: release 1.0's checks, the 900 MHz grade's,
+# and those of the clipped-group count (mk/eco_clip.mk)
 .PHONY: test test-800mhz
-test: test-800mhz test-900mhz
+test: test-800mhz test-900mhz test-clip
 test-800mhz: bench ci-flow early check-floorplan-lane
 
 # further stages, each in a file of its own

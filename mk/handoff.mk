@@ -30,7 +30,21 @@ HANDOFF_G900_MODEL_SDC ?= constraints/900mhz/are_top.sdc
 HANDOFF_G900_LANE_SDC ?= constraints/900mhz/are_lane.sdc
 HANDOFF_G900_CONFIG ?= flow/are_top_900mhz/config.mk
 
-HANDOFF_REVISIONS := A0 B0 G900
+# the two revisions with the clipped-group count, from A0's build folder
+HANDOFF_CLIP_RESULTS ?= $(CLIP_RESULTS)
+HANDOFF_CLIP_LANE ?= $(HANDOFF_LANE)
+HANDOFF_CLIP_SIGNOFF ?= signoff/are_top_clip.toml
+HANDOFF_CLIP_MODEL_SDC ?= constraints/are_top.sdc
+HANDOFF_CLIP_LANE_SDC ?= constraints/are_lane.sdc
+HANDOFF_CLIP_CONFIG ?= flow/are_top/config.mk
+HANDOFF_B0CLIP_RESULTS ?= $(B0_CLIP_RESULTS)
+HANDOFF_B0CLIP_LANE ?= $(HANDOFF_LANE)
+HANDOFF_B0CLIP_SIGNOFF ?= signoff/are_top_b0_clip.toml
+HANDOFF_B0CLIP_MODEL_SDC ?= $(B0_CONSTRAINTS)/are_top.sdc
+HANDOFF_B0CLIP_LANE_SDC ?= constraints/are_lane.sdc
+HANDOFF_B0CLIP_CONFIG ?= flow/are_top/config.mk
+
+HANDOFF_REVISIONS := A0 B0 G900 CLIP B0CLIP
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_VIEW_SCRIPTS := flow/scripts/top_views_layout.tcl flow/scripts/top_views.tcl \
 	flow/scripts/top_views_sdc.tcl flow/scripts/handoff_clock_tree.tcl flow/scripts/handoff_modes.py
