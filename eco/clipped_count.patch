@@ -1,6 +1,6 @@
 diff -ru a/rtl/are_ahb_regs.sv b/rtl/are_ahb_regs.sv
---- a/rtl/are_ahb_regs.sv	2026-12-28 07:08:08.733282296 +0000
-+++ b/rtl/are_ahb_regs.sv	2026-12-28 07:08:15.532186330 +0000
+--- a/rtl/are_ahb_regs.sv
++++ b/rtl/are_ahb_regs.sv
 @@ -22,7 +22,7 @@
    output logic                  start_req,
    input  logic                  start_ack,
@@ -46,8 +46,8 @@ diff -ru a/rtl/are_ahb_regs.sv b/rtl/are_ahb_regs.sv
      end
    end
 diff -ru a/rtl/are_run_control.sv b/rtl/are_run_control.sv
---- a/rtl/are_run_control.sv	2026-12-28 07:08:08.734278802 +0000
-+++ b/rtl/are_run_control.sv	2026-12-28 07:08:15.530788323 +0000
+--- a/rtl/are_run_control.sv
++++ b/rtl/are_run_control.sv
 @@ -19,10 +19,11 @@
    output logic [31:0]                   cfg_eps,
    input  logic                          group_done,
@@ -79,8 +79,8 @@ diff -ru a/rtl/are_run_control.sv b/rtl/are_run_control.sv
    assign raise_request = !status_req_q && !status_ack_sync && !start_ack_q && update_needed;
  
 diff -ru a/rtl/are_scalar.sv b/rtl/are_scalar.sv
---- a/rtl/are_scalar.sv	2026-12-28 07:08:08.734318776 +0000
-+++ b/rtl/are_scalar.sv	2026-12-28 07:08:15.529715305 +0000
+--- a/rtl/are_scalar.sv
++++ b/rtl/are_scalar.sv
 @@ -20,7 +20,8 @@
    output logic [63:0]            scale,
    output logic [1:0]             scale_valid,
@@ -134,8 +134,8 @@ diff -ru a/rtl/are_scalar.sv b/rtl/are_scalar.sv
  
  endmodule
 diff -ru a/rtl/are_top.sv b/rtl/are_top.sv
---- a/rtl/are_top.sv	2026-12-28 07:08:08.734479297 +0000
-+++ b/rtl/are_top.sv	2026-12-28 07:08:15.533124055 +0000
+--- a/rtl/are_top.sv
++++ b/rtl/are_top.sv
 @@ -78,7 +78,7 @@
    logic start_ack;
    logic status_req;
