@@ -11,7 +11,13 @@ review of the repeater rows in the lane channels, the south pins under them and
 the balanced top clock tree. Their figures were read on the placed and
 clock-tree databases of the fourth top run with placement parasitics, so they
 are estimates until that run is routed and extracted. Rows G1 to G10 concern
-the 900 MHz speed grade and how it is built beside release 1.0. Each
+the 900 MHz speed grade and how it is built beside release 1.0. Rows CC1 to
+CC5 come from a reading of the plan for the clipped-group count, its locked
+limits, the specification, interface and RTL of the scalar unit, run control
+and AHB registers, and the B0 ECO, with the count worked through ordinary
+runs, starts, each reset alone, a read in the capture cycle and discarded,
+duplicate and nonfinite sums. That reading found no fault in the count's
+logic. Each
 row gives the failing case, its severity, the change that it made to the
 design or the reason for none, and the test or run that covers it. Testbench
 runs are named by their plusarg, directed cases by their identifier in the
@@ -551,3 +557,55 @@ Specification, section Directed cases, and signoff checks by their name.
        the release run of 1.1 at 70a6280, which rebuilt that trial's top to
        the last digit: +4.8 ps at SS in signoff's slack and +4.76 ps in the
        flat timing script, SIGNOFF PASS (run record Release 1.1)
+   * - CC1
+     - Saturation cannot be reached in the testbench. 256 clipped groups at
+       N = 2 with one multiplier take at least 3,584 cycles each, 917,504
+       in all, against the bench's limits of 600,000 cycles a test, 16
+       groups a run and 32,768 vector words.
+     - medium
+     - saturation at 255, and the clearing of a saturated count by a start
+       or a core reset, proved on the patched scalar unit with SymbiYosys.
+       The bench's clipped cases stay within 16 groups.
+     - ``make clip-proof`` (any_state and from_reset PASS by induction, and
+       FAIL with a counterexample on a copy whose count wraps); CI
+   * - CC2
+     - The locked limits hold neither B0's 812 ps link budgets nor the
+       changed-cell bounds, so a loosened budget in the B0 configuration
+       would pass the lock, which holds 688 ps.
+     - medium
+     - none in the lock, since both are targets of the late change and stay
+       in the configurations, as they did for B0 in release 1.0. The
+       configurations state 812 ps, 500 and 1,500, the values of the plan.
+     - signoff's sdc and goals checks on are_top_clip and are_top_b0_clip
+   * - CC3
+     - signoff's clock_tree item fails on the new flops as new sinks, and its
+       placement item on the gates that the ECO sweeps.
+     - medium
+     - the new flops are listed under except for the frozen tree with their
+       reason, and placement is not kept, because the changed-cell bound
+       covers moves. The ECO stage itself stops if a lane, a register file
+       or a clock-tree cell is moved, resized or removed.
+     - signoff's frozen check on are_top_clip, and the ECO's own check
+   * - CC4
+     - During a run the field can read above groups done. With N = 2, every
+       group clipped and gout_ready held low from the last beat of the
+       all-gather of group 0, the scales of groups 0, 1 and 2 are written
+       while groups done reads 0, so STATUS reads clipped 3 with groups done
+       0.
+     - low
+     - the interface states that during a run the field counts the groups
+       whose scale has been written, up to three ahead of groups done
+       (Specification, section Clipped-group count). The bench checks every
+       read against the sums that it has returned, and the final value
+       against the model.
+     - the patched bench's case with gout_ready held low across a turn
+   * - CC5
+     - The bench change is a patch in eco/, which the lock does not hold, so
+       a patch that drops a failing check would still pass the lock, design
+       and bench checks.
+     - medium
+     - the new checks are written from the specification apart from the RTL
+       change and are seen to fail on the unpatched RTL, and the patched
+       bench must kill the mutants of the changed RTL lines
+     - the patched bench run once on the released RTL (run record
+       Clipped-group count), and signoff's mutants check on are_top_clip

@@ -1968,7 +1968,7 @@ been written, which is ahead of groups done, since a group is done only when
 its last clipped beat has left on gout. It can be up to three groups ahead:
 with N = 2 and gout_ready held low from the last beat of the all-gather of
 group 0, the scales of groups 0, 1 and 2 are written while groups done reads 0,
-so STATUS can read clipped 3 with groups done 0 (Design review, C4). A STATUS
+so STATUS can read clipped 3 with groups done 0 (Design review, CC4). A STATUS
 read during a run therefore gives no relation between the two fields other
 than that both count the run's groups in order.
 
@@ -2014,7 +2014,7 @@ release 1.0's B0 ECO runs unchanged on the result.
 Every other target of A0 and B0 applies unchanged to the two revisions. Their
 locked limits are A0's; the changed-cell bounds and B0's 812 ps budgets are
 targets of the late change and stand in the configurations themselves, as in
-release 1.0 (Design review, C2).
+release 1.0 (Design review, CC2).
 
 
 Package constants

@@ -19,6 +19,9 @@ BF16 = (8, 7)
 MIN_EXPONENT = -126
 MAX_EXPONENT = 127
 
+# STATUS.clipped is 8 bits and saturates
+CLIPPED_MOST = 255
+
 
 # decode and round
 
@@ -208,6 +211,21 @@ def group_scale(global_sum, max_norm, eps):
     return min_num_one(quotient), 0
 
 
+def group_clipped(global_sum, max_norm, eps):
+    """Return 1 when the divide step writes a quotient below 1.0 as the group's scale."""
+    s = decode(global_sum, FP32)
+    if s[0] in ("nan", "inf") or (s[0] == "num" and s[1]):
+        return 0
+    quotient = fp32_div(max_norm, fp32_add(fp32_sqrt(global_sum), eps))
+    if is_nan32(quotient):
+        return 0
+    return int(bool(quotient >> 31) or quotient < FP32_ONE)
+
+
+def clipped_count(flags):
+    return min(CLIPPED_MOST, sum(flags))
+
+
 def min_num_one(q):
     if is_nan32(q):
         return FP32_ONE
@@ -312,6 +330,7 @@ def run(ring_size, position, groups, max_norm, eps, local, receive, global_sums)
     returned = []
     scales = []
     nonfinite = []
+    clipped_groups = []
     shards = {}
     local_index = 0
     receive_index = 0
@@ -340,6 +359,7 @@ def run(ring_size, position, groups, max_norm, eps, local, receive, global_sums)
             scale, flag = group_scale(back, max_norm, eps)
             scales.append(scale)
             nonfinite.append(flag)
+            clipped_groups.append(group_clipped(back, max_norm, eps))
         else:
             shard = shards.pop(g)
             for q in range(ring_size):
@@ -365,6 +385,8 @@ def run(ring_size, position, groups, max_norm, eps, local, receive, global_sums)
         "scales": scales,
         "nonfinite": nonfinite,
         "status_nonfinite": int(any(nonfinite)),
+        "clipped_groups": clipped_groups,
+        "status_clipped": clipped_count(clipped_groups),
     }
 
 
@@ -386,7 +408,27 @@ EXAMPLES = [
     ("scale with max_norm = eps = 0 and S = 0", lambda: group_scale(0, 0, 0)[0], FP32_ONE),
 ]
 
+# cases of the clipped-group count
+CLIPPED_EXAMPLES = [
+    ("quotient 0.5", lambda: group_clipped(0x41800000, 0x40000000, 0), 1),
+    ("quotient exactly 1.0", lambda: group_clipped(0x40800000, 0x40000000, 0), 0),
+    ("quotient just below 1.0", lambda: group_clipped(0x40800004, 0x40000000, 0), 1),
+    ("quotient above 1.0", lambda: group_clipped(0x3F800000, 0x40000000, 0), 0),
+    ("NaN sum", lambda: group_clipped(0x7FC00000, 0x40000000, 0), 0),
+    ("infinite sum", lambda: group_clipped(0x7F800000, 0x40000000, 0), 0),
+    ("negative sum", lambda: group_clipped(0xBF800000, 0x40000000, 0), 0),
+    ("zero sum, max_norm / eps below 1.0", lambda: group_clipped(0, 0x3F000000, 0x3F800000), 1),
+    ("zero sum, max_norm / eps above 1.0", lambda: group_clipped(0, 0x40000000, 0x3F800000), 0),
+    ("negative zero sum, max_norm / eps below 1.0", lambda: group_clipped(0x80000000, 0x3F000000, 0x3F800000), 1),
+    ("subnormal sum taken as zero", lambda: group_clipped(0x00000005, 0x3F000000, 0x3F800000), 1),
+    ("zero sum with max_norm = eps = 0", lambda: group_clipped(0, 0, 0), 0),
+    ("zero sum with eps = 0", lambda: group_clipped(0, 0x40000000, 0), 0),
+    ("negative quotient", lambda: group_clipped(0x41800000, 0xBF000000, 0), 1),
+    ("count of 300 clipped groups", lambda: clipped_count([1] * 300), 255),
+]
+
 if __name__ == "__main__":
+    EXAMPLES += CLIPPED_EXAMPLES
     wrong = [(text, result(), expected) for text, result, expected in EXAMPLES if result() != expected]
     for text, got, expected in wrong:
         print("%s gives %x, the specification %x" % (text, got, expected))

@@ -1,0 +1,463 @@
+--- a/tb/are_tb.sv
++++ b/tb/are_tb.sv
+@@ -4,12 +4,13 @@
+ 
+   import are_pkg::*;
+ 
+-  localparam int MAX_WORDS = 32768;
++  localparam int MAX_WORDS = 65536;
+   localparam int MAX_BEATS = 16384;
+   localparam int MAX_GROUPS = 16;
+   localparam logic [31:0] MAGIC = 32'h41524531;
+   localparam int RESET_CYCLES = 32;
+   localparam int FREE_WINDOW = 16;
++  localparam int REQUESTS = 80;
+ 
+   localparam logic [1:0] IDLE = 2'd0;
+   localparam logic [1:0] BUSY = 2'd1;
+@@ -132,6 +133,7 @@
+   // errors
+ 
+   string test;
++  string clip_test;
+   int errors = 0;
+   longint core_cycle = 0;
+ 
+@@ -171,6 +173,8 @@
+   logic [31:0] max_norm;
+   logic [31:0] eps;
+   bit expect_nonfinite;
++  bit group_clips [MAX_GROUPS];
++  int expect_clipped;
+   int gin_base;
+   int gin_count;
+   int lrx_base;
+@@ -318,6 +322,22 @@
+     max_norm = header[63:32];
+     eps = header[95:64];
+     expect_nonfinite = header[96];
++    expect_clipped = 0;
++    for (int g = 0; g < groups; g++) begin
++      // a group clips when its scale is written below 1.0
++      group_clips[g] = vectors[1 + g][111:80] != 32'h3f80_0000;
++      expect_clipped += int'(group_clips[g]);
++      if (header[97] && vectors[1 + g][113] != group_clips[g]) begin
++        fail($sformatf("case %s: group %0d has clipped flag %b and scale %08h", name, g, vectors[1 + g][113],
++                       vectors[1 + g][111:80]));
++      end
++    end
++    if (expect_clipped > 255) begin
++      expect_clipped = 255;
++    end
++    if (header[97] && int'(header[111:104]) != expect_clipped) begin
++      fail($sformatf("case %s: the header counts %0d clipped groups, its scales %0d", name, header[111:104], expect_clipped));
++    end
+     gin_base = 1 + groups;
+     gin_count = groups * ring_size * CHUNK_BEATS;
+     lrx_base = gin_base + gin_count;
+@@ -391,6 +411,12 @@
+   bit sc_in_ready_before;
+   int sc_in_group;
+   bit sc_returned [MAX_GROUPS];
++  int sc_quota = -1;
++  bit gout_block = 0;
++  int gout_block_at = -1;
++  int clip_returned = 0;
++  int clip_last = 0;
++  int status_checks = 0;
+   bit gout_hold;
+   logic [BEAT_BITS-1:0] gout_hold_data;
+   bit sc_out_hold;
+@@ -436,6 +462,9 @@
+     foreach (sc_returned[g]) begin
+       sc_returned[g] = 0;
+     end
++    sc_quota = -1;
++    gout_block = 0;
++    gout_block_at = -1;
+     gout_hold = 0;
+     sc_out_hold = 0;
+     gin_pause = 0;
+@@ -686,7 +715,12 @@
+       gout_hold = gout_valid && !gout_ready && core_armed;
+       gout_hold_data = gout_data;
+       gout_ready_run = gout_ready ? gout_ready_run + 1 : 0;
+-      if (gout_pause > 0) begin
++      if (gout_block_at >= 0 && gout_seen >= gout_block_at && case_active) begin
++        gout_block = 1;
++      end
++      if (gout_block) begin
++        gout_ready <= 0;
++      end else if (gout_pause > 0) begin
+         gout_pause--;
+         gout_ready <= 0;
+       end else if (tail_stalls && case_active && gout_seen < gout_count && gout_seen == tail_mark) begin
+@@ -766,6 +800,9 @@
+         if (sc_in_real) begin
+           sc_returned[sc_in_group] = 1;
+           sc_in_done++;
++          if (group_clips[sc_in_group]) begin
++            clip_returned++;
++          end
+           progress++;
+         end
+         free = 1;
+@@ -774,7 +811,7 @@
+         int pick;
+         pick = -1;
+         for (int i = 0; i < sc_pending_group.size(); i++) begin
+-          if (sc_pending_due[i] <= core_cycle && pick < 0) begin
++          if (sc_pending_due[i] <= core_cycle && pick < 0 && sc_quota != 0) begin
+             pick = i;
+           end
+         end
+@@ -788,6 +825,9 @@
+           sc_in_data <= global_word_of(sc_pending_group[pick]);
+           sc_in_real = 1;
+           sc_in_group = sc_pending_group[pick];
++          if (sc_quota > 0) begin
++            sc_quota--;
++          end
+           sc_pending_group.delete(pick);
+           sc_pending_due.delete(pick);
+         end else if (case_active && sc_bogus_permille > 0 && $urandom_range(999, 0) < sc_bogus_permille) begin
+@@ -839,20 +879,20 @@
+     end
+   end
+ 
+-  bit req_sel [8];
+-  logic [1:0] req_trans [8];
+-  bit req_write [8];
+-  logic [7:0] req_addr [8];
+-  logic [2:0] req_size [8];
+-  logic [31:0] req_wdata [8];
+-  int req_expect [8];
+-  int req_waits [8];
+-  bit req_check [8];
+-  logic [31:0] req_rdata [8];
+-  int req_other_waits [8];
+-  bit res_error [8];
+-  logic [31:0] res_rdata [8];
+-  int res_waits [8];
++  bit req_sel [REQUESTS];
++  logic [1:0] req_trans [REQUESTS];
++  bit req_write [REQUESTS];
++  logic [7:0] req_addr [REQUESTS];
++  logic [2:0] req_size [REQUESTS];
++  logic [31:0] req_wdata [REQUESTS];
++  int req_expect [REQUESTS];
++  int req_waits [REQUESTS];
++  bit req_check [REQUESTS];
++  logic [31:0] req_rdata [REQUESTS];
++  int req_other_waits [REQUESTS];
++  bit res_error [REQUESTS];
++  logic [31:0] res_rdata [REQUESTS];
++  int res_waits [REQUESTS];
+ 
+   function automatic void request(int i, bit sel, logic [1:0] trans, bit write, logic [7:0] addr, logic [2:0] size,
+                                   logic [31:0] wdata, int expect_error);
+@@ -1037,6 +1077,11 @@
+     if (req_check[i] && !req_write[i] && !res_error[i] && res_rdata[i] !== req_rdata[i]) begin
+       fail($sformatf("AHB %s: read %08h, expected %08h", request_text(i), res_rdata[i], req_rdata[i]));
+     end
++    // a start clears the clipped count
++    if (req_write[i] && req_addr[i] == REG_CONTROL && req_wdata[i][0] && !res_error[i]) begin
++      clip_returned = 0;
++      clip_last = 0;
++    end
+     progress++;
+   endtask
+ 
+@@ -1098,6 +1143,8 @@
+     bit single;
+     #(fab_period * 0.001 * $urandom_range(950, 50));
+     fab_rst_n = 0;
++    // STATUS reads 0 until the core's next word, which carries the whole count
++    clip_last = 0;
+     // the slave records the bus while hready is high, so the bus shows it high in some cycle of the reset
+     single = !bus_multi && ahb_idle_expected;
+     if (single) begin
+@@ -1210,10 +1257,34 @@
+     lrx_on = 1;
+   endtask
+ 
++  function automatic int clipped_among(int count);
++    int total;
++    total = 0;
++    for (int g = 0; g < count && g < groups; g++) begin
++      total += int'(group_clips[g]);
++    end
++    return total > 255 ? 255 : total;
++  endfunction
++
+   task automatic check_status(logic [31:0] value, bit done);
+-    if (value[15:2] != 0) begin
++    int clipped;
++    clipped = int'(value[15:8]);
++    status_checks++;
++    if (value[7:2] != 0) begin
+       fail($sformatf("STATUS %08h has reserved bits set", value));
+     end
++    if (clipped < clipped_among(int'(value[31:16]))) begin
++      fail($sformatf("STATUS %08h: clipped %0d, below the %0d clipped groups among the %0d done", value, clipped,
++                     clipped_among(int'(value[31:16])), value[31:16]));
++    end
++    if (clipped > (clip_returned > 255 ? 255 : clip_returned)) begin
++      fail($sformatf("STATUS %08h: clipped %0d, above the %0d clipped groups whose sums sc_in has taken in this run", value,
++                     clipped, clip_returned));
++    end
++    if (clipped < clip_last) begin
++      fail($sformatf("STATUS %08h: clipped fell from %0d during the run", value, clip_last));
++    end
++    clip_last = clipped;
+     if (int'(value[31:16]) > groups) begin
+       fail($sformatf("STATUS %08h: more groups done than the %0d of the run", value, groups));
+     end else if (value[31:16] != 0 && case_active && gout_seen < gout_group_end[int'(value[31:16]) - 1]) begin
+@@ -1227,6 +1298,9 @@
+       if (value[1] != expect_nonfinite) begin
+         fail($sformatf("STATUS %08h at the end: nonfinite %b, expected %b", value, value[1], expect_nonfinite));
+       end
++      if (clipped != expect_clipped) begin
++        fail($sformatf("STATUS %08h at the end: clipped %0d, expected %0d", value, clipped, expect_clipped));
++      end
+     end
+   endtask
+ 
+@@ -1555,7 +1629,18 @@
+       "random_stalls": test_random_stalls();
+       default: fail($sformatf("unknown test %s", test));
+     endcase
++    if ($value$plusargs("clip=%s", clip_test)) begin
++      $display("clipped-count test %s from core cycle %0d", clip_test, core_cycle);
++      case (clip_test)
++        "counts": test_clip_counts();
++        "ahead": test_clip_ahead();
++        "core_reset": test_clip_core_reset();
++        "fab_reset": test_clip_fab_reset();
++        default: fail($sformatf("unknown clipped-count test %s", clip_test));
++      endcase
++    end
+     core_cycles(100);
++    $display("STATUS.clipped checked at %0d reads", status_checks);
+     $display("test %s finished at core cycle %0d with %0d errors", test, core_cycle, errors);
+     if (errors == 0) begin
+       $display("BENCH PASS");
+@@ -2055,4 +2140,218 @@
+     $display("case reset_traffic passed through the checks at core cycle %0d", core_cycle);
+   endtask
+ 
++  // clipped-group count
++
++  task automatic clip_settings();
++    tail_stalls = 0;
++    two_sums = 0;
++    turn_stalls = 0;
++    pace_all_gather = 0;
++    pause_permille = 0;
++    drain_stall_permille = 0;
++    sc_out_stall_permille = 0;
++    lrx_rate = 100;
++    gin_rate = 100;
++    gout_rate = 100;
++    sc_out_rate = 100;
++    drain_rate = 100;
++    credit_delay_low = 0;
++    credit_delay_high = 4;
++    sc_delay_low = 8;
++    sc_delay_high = 60;
++    sc_reorder = 0;
++    sc_bogus_permille = 0;
++    poll_low = 20;
++    poll_high = 80;
++    lrx_start_delay = 0;
++    other_slaves = 0;
++    bus_multi = 0;
++  endtask
++
++  task automatic status_expect(logic [31:0] expected, string situation);
++    logic [31:0] value;
++    status_now(value);
++    if (value !== expected) begin
++      fail($sformatf("STATUS %08h %s, expected %08h", value, situation, expected));
++    end
++  endtask
++
++  task automatic status_until(logic [31:0] target, int limit, string situation);
++    logic [31:0] value;
++    longint began;
++    began = core_cycle;
++    forever begin
++      fab_cycles($urandom_range(poll_high, poll_low));
++      status_now(value);
++      if (value === target) begin
++        break;
++      end
++      if (core_cycle - began > limit) begin
++        fail($sformatf("STATUS never read %08h %s; the last read gave %08h", target, situation, value));
++        break;
++      end
++    end
++  endtask
++
++  // back-to-back reads put an address phase at every edge, so one of them meets the edge at which the word is taken
++  task automatic status_burst(logic [31:0] old_word, logic [31:0] new_word, string situation);
++    int first_new;
++    for (int i = 0; i < REQUESTS; i++) begin
++      request(i, 1, NONSEQ, 0, REG_STATUS, 3'd2, 32'h0, 0);
++    end
++    ahb_sequence(REQUESTS);
++    first_new = -1;
++    for (int i = 0; i < REQUESTS; i++) begin
++      check_status(res_rdata[i], 0);
++      if (res_rdata[i] === new_word && first_new < 0) begin
++        first_new = i;
++      end else if (res_rdata[i] !== (first_new < 0 ? old_word : new_word)) begin
++        fail($sformatf("STATUS %08h in read %0d of %0d back-to-back reads %s: expected %08h, then %08h", res_rdata[i], i,
++                       REQUESTS, situation, old_word, new_word));
++      end
++    end
++    if (first_new <= 0) begin
++      fail($sformatf("%0d back-to-back STATUS reads %s did not see the word change from %08h to %08h", REQUESTS, situation,
++                     old_word, new_word));
++    end else begin
++      $display("STATUS %08h to %08h %s at read %0d of %0d", old_word, new_word, situation, first_new, REQUESTS);
++    end
++  endtask
++
++  // a start write, then STATUS reads at every edge from the one that ends it, with the scalar network holding
++  // every sum so that each word of the new run reads busy alone
++  task automatic clip_start_held();
++    start_streams();
++    sc_quota = 0;
++    request(0, 1, NONSEQ, 1, REG_CONTROL, 3'd2, 32'h1, 0);
++    for (int i = 1; i < REQUESTS / 2; i++) begin
++      request(i, 1, NONSEQ, 0, REG_STATUS, 3'd2, 32'h0, 0);
++      req_check[i] = 1;
++      req_rdata[i] = 32'h1;
++    end
++    ahb_sequence(REQUESTS / 2);
++    lrx_allowed_at = core_cycle;
++    lrx_on = 1;
++    wait (sc_out_seen >= 1);
++    repeat (3) begin
++      fab_cycles($urandom_range(200, 50));
++      status_expect(32'h1, "after a start with no sum returned");
++    end
++    sc_quota = -1;
++  endtask
++
++  task automatic test_clip_counts();
++    clip_settings();
++    lrx_rate = 90;
++    gin_rate = 90;
++    gout_rate = 85;
++    sc_delay_high = 400;
++    sc_reorder = 1;
++    sc_bogus_permille = 20;
++    run_case("clip_mixed");
++    sc_bogus_permille = 0;
++    load_case("clip_zero_sum");
++    configure();
++    clip_start_held();
++    wait_run_done();
++    $display("case clip_zero_sum passed through the checks at core cycle %0d", core_cycle);
++  endtask
++
++  task automatic test_clip_ahead();
++    clip_settings();
++    load_case("clip_every");
++    configure();
++    start_streams();
++    // the last beat of all-gather 0 waits on gout_ready, and the sums return one at a time
++    gout_block_at = gout_group_end[0] - 1;
++    sc_quota = 0;
++    start_run();
++    for (int g = 0; g < 3; g++) begin
++      wait (sc_out_seen > g);
++      core_cycles(300);
++      status_expect(32'h1 | g << 8, $sformatf("before the sum of group %0d returns", g));
++      sc_quota = 1;
++      wait (sc_in_done > g);
++      core_cycles(48);
++      status_burst(32'h1 | g << 8, 32'h1 | (g + 1) << 8, $sformatf("across the scale write of group %0d", g));
++    end
++    // group 3 is stored only after all-gather 1, which waits for gout
++    core_cycles(2000);
++    status_expect(32'h0000_0301, "with gout_ready held low from the last beat of all-gather 0");
++    sc_quota = -1;
++    gout_block_at = -1;
++    gout_block = 0;
++    wait_run_done();
++    $display("case clip_every passed through the checks at core cycle %0d", core_cycle);
++  endtask
++
++  task automatic test_clip_core_reset();
++    clip_settings();
++    load_case("clip_every");
++    configure();
++    start_streams();
++    // groups done 1 and clipped 4 while the last beat of all-gather 1 waits
++    gout_block_at = gout_group_end[1] - 1;
++    start_run();
++    status_until(32'h0001_0401, 40000, "with gout_ready held low from the last beat of all-gather 1");
++    core_cycles(300);
++    status_expect(32'h0001_0401, "before a core reset");
++    pulse_core_reset();
++    fab_cycles(8);
++    status_expect(32'h0001_0400, "after a core reset alone");
++    core_cycles(500);
++    status_expect(32'h0001_0400, "500 cycles after a core reset alone");
++    expect_configuration();
++    load_case("clip_zero_sum");
++    configure();
++    clip_start_held();
++    wait_run_done();
++    $display("case clip_zero_sum passed through the checks at core cycle %0d", core_cycle);
++  endtask
++
++  task automatic status_after_fab_release(logic [31:0] expected);
++    @(posedge fab_rst_n);
++    bus_multi = 1;
++    owner_this = 0;
++    other_ready = 1;
++    request(0, 1, NONSEQ, 0, REG_STATUS, 3'd2, 32'h0, 0);
++    req_check[0] = 1;
++    req_rdata[0] = expected;
++    @(posedge fab_clk);
++    ahb_sequence(1, 0);
++    bus_multi = other_slaves;
++  endtask
++
++  task automatic test_clip_fab_reset();
++    clip_settings();
++    load_case("clip_every");
++    configure();
++    start_streams();
++    gout_block_at = gout_group_end[1] - 1;
++    start_run();
++    status_until(32'h0001_0401, 40000, "with gout_ready held low from the last beat of all-gather 1");
++    core_cycles(300);
++    // the first read after the release edge, then reads while the core's word stays
++    fork
++      pulse_fab_reset();
++      status_after_fab_release(32'h1);
++    join
++    repeat (4) begin
++      fab_cycles($urandom_range(200, 50));
++      status_expect(32'h1, "after a fabric reset alone, before the core's next word");
++    end
++    expect_reset_values();
++    // group 1 done: the core's next word brings every field at once
++    fork
++      status_burst(32'h1, 32'h0002_0401, "across the first word after a fabric reset");
++      begin
++        fab_cycles(16);
++        gout_block_at = -1;
++        gout_block = 0;
++      end
++    join
++    wait_run_done();
++    $display("case clip_every passed through the checks at core cycle %0d", core_cycle);
++  endtask
++
+ endmodule
