@@ -76,7 +76,7 @@
    "+test=groups1",
    "+test=groups2 +clip=ahead",
    "+test=nonfinite +clip=counts",
-   "+test=ahb_errors",
+   "+test=ahb_errors +clip=many",
    "+test=reset_core +clip=core_reset",
    "+test=reset_fab +clip=fab_reset",
    "+test=reset_both",

@@ -565,9 +565,11 @@ Specification, section Directed cases, and signoff checks by their name.
      - medium
      - saturation at 255, and the clearing of a saturated count by a start
        or a core reset, proved on the patched scalar unit with SymbiYosys.
-       The bench's clipped cases stay within 16 groups.
+       The bench still drives the field to 130 in one run of zero gradients
+       that all clip, so every bit of it is seen at 1 on its whole path.
      - ``make clip-proof`` (any_state and from_reset PASS by induction, and
-       FAIL with a counterexample on a copy whose count wraps); CI
+       FAIL with a counterexample on a copy whose count wraps); CI;
+       ``+test=ahb_errors +clip=many``
    * - CC2
      - The locked limits hold neither B0's 812 ps link budgets nor the
        changed-cell bounds, so a loosened budget in the B0 configuration

@@ -2017,6 +2017,53 @@ targets of the late change and stand in the configurations themselves, as in
 release 1.0 (Design review, CC2).
 
 
+Verification of the count
+-------------------------
+
+The released bench stays as it is, and the bench of the revisions with the
+count is ``eco/clipped_count_tb.patch`` applied to a copy of it. The patched
+bench checks bits 15 to 8 at every STATUS read of every run: they never fall
+during a run, lie between the clipped groups among those done and the
+clipped sums taken on sc_in, and equal the model's count once busy falls.
+Bits 7 to 2 are reserved. signoff allows twelve bench runs, so the tests of
+the count run as a second plusarg after a released test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Run
+     - What it adds
+   * - ``+test=groups2 +clip=ahead``
+     - N = 2 with gout_ready held low from the last beat of the all-gather
+       of group 0, sums returned one at a time, and bursts of back-to-back
+       reads across each scale write: STATUS reads clipped 3 with groups
+       done 0, then the final 8
+   * - ``+test=nonfinite +clip=counts``
+     - case ``clip_mixed`` (clipped and unclipped groups, NaN and -inf sums,
+       a zero sum with eps = 0, q of exactly 1.0 and just below it, reordered
+       and duplicate sums), a start read at every edge from the start write,
+       then case ``clip_zero_sum``
+   * - ``+test=ahb_errors +clip=many``
+     - 130 groups of zero gradients with max_norm 0.5 and eps 1.0, every one
+       clipped, streams made by the bench, every count from 0 to 130 read,
+       and a start that clears 130
+   * - ``+test=reset_core +clip=core_reset``
+     - a core reset alone with a count held up: the field keeps it, and the
+       next start clears it
+   * - ``+test=reset_fab +clip=fab_reset``
+     - a fabric reset alone with a count held up: the field reads 0 until
+       the core's next word, which then shows all three fields at once
+
+The bench's runs stay within its 600,000-cycle limit, and 256 clipped groups
+take more than 900,000 cycles, so saturation at 255 and the clearing of a
+saturated count are proved on the patched scalar unit with SymbiYosys
+(``make clip-proof``, Design review, CC1). The same proof runs on a copy
+whose count wraps and must fail there. The patched bench was run once on the
+released RTL, where every run fails on the new checks (run record
+Clipped-group count).
+
+
 Package constants
 =================
 

@@ -1,21 +1,25 @@
 --- a/tb/are_tb.sv
 +++ b/tb/are_tb.sv
-@@ -4,12 +4,13 @@
+@@ -4,12 +4,15 @@
  
    import are_pkg::*;
  
 -  localparam int MAX_WORDS = 32768;
+-  localparam int MAX_BEATS = 16384;
+-  localparam int MAX_GROUPS = 16;
 +  localparam int MAX_WORDS = 65536;
-   localparam int MAX_BEATS = 16384;
-   localparam int MAX_GROUPS = 16;
++  localparam int MAX_GROUPS = 256;
++  localparam int MAX_BEATS = MAX_GROUPS * 2 * CHUNK_BEATS;
    localparam logic [31:0] MAGIC = 32'h41524531;
    localparam int RESET_CYCLES = 32;
    localparam int FREE_WINDOW = 16;
 +  localparam int REQUESTS = 80;
++  localparam int MANY_GROUPS = 130;
++  localparam int CLIP_LAG = 200;
  
    localparam logic [1:0] IDLE = 2'd0;
    localparam logic [1:0] BUSY = 2'd1;
-@@ -132,6 +133,7 @@
+@@ -132,6 +135,7 @@
    // errors
  
    string test;
@@ -23,7 +27,15 @@
    int errors = 0;
    longint core_cycle = 0;
  
-@@ -171,6 +173,8 @@
+@@ -164,6 +168,7 @@
+   // vectors of the loaded case
+ 
+   logic [BEAT_BITS-1:0] vectors [MAX_WORDS];
++  bit synthetic = 0;
+   string case_name;
+   int ring_size;
+   int position;
+@@ -171,6 +176,8 @@
    logic [31:0] max_norm;
    logic [31:0] eps;
    bit expect_nonfinite;
@@ -32,7 +44,15 @@
    int gin_base;
    int gin_count;
    int lrx_base;
-@@ -318,6 +322,22 @@
+@@ -303,6 +310,7 @@
+   task automatic load_case(string name);
+     logic [BEAT_BITS-1:0] header;
+     streams_reset();
++    synthetic = 0;
+     case_name = name;
+     vectors[0] = '0;
+     $readmemh({"tests/cases/", name, ".hex"}, vectors);
+@@ -318,6 +326,22 @@
      max_norm = header[63:32];
      eps = header[95:64];
      expect_nonfinite = header[96];
@@ -55,7 +75,109 @@
      gin_base = 1 + groups;
      gin_count = groups * ring_size * CHUNK_BEATS;
      lrx_base = gin_base + gin_count;
-@@ -391,6 +411,12 @@
+@@ -333,15 +357,101 @@
+   endtask
+ 
+   function automatic logic [31:0] local_sum_of(int g);
++    if (synthetic) begin
++      return 32'h0;
++    end
+     return vectors[1 + g][31:0];
+   endfunction
+ 
+   function automatic logic [63:0] global_word_of(int g);
+     logic [15:0] group_number;
+     group_number = 16'(g);
++    if (synthetic) begin
++      return {16'($urandom()), group_number, 32'h0};
++    end
+     return {vectors[1 + g][79:64], group_number, vectors[1 + g][63:32]};
+   endfunction
+ 
++  // zero-store case: N = 2, the store chunk zero on both inputs, so every local sum and every shard is +0 and the
++  // returned +0 gives q = max_norm / eps. The start and last-hop chunks carry normal BF16 values, which both
++  // pass unchanged.
++  task automatic load_zero_store(string name, int count);
++    streams_reset();
++    synthetic = 1;
++    case_name = name;
++    ring_size = 2;
++    position = 0;
++    groups = count;
++    max_norm = 32'h3f00_0000;
++    eps = 32'h3f80_0000;
++    expect_nonfinite = 0;
++    for (int g = 0; g < groups; g++) begin
++      group_clips[g] = 1;
++    end
++    expect_clipped = groups > 255 ? 255 : groups;
++    gin_base = 0;
++    gin_count = groups * ring_size * CHUNK_BEATS;
++    lrx_base = 0;
++    lrx_count = groups * 2 * (ring_size - 1) * CHUNK_BEATS;
++    ltx_base = 0;
++    ltx_count = lrx_count;
++    gout_base = 0;
++    gout_count = gin_count;
++    build_schedule();
++  endtask
++
++  function automatic logic [BEAT_BITS-1:0] pattern_beat(int g, int b, int salt);
++    logic [BEAT_BITS-1:0] beat;
++    for (int i = 0; i < BEAT_BITS / 16; i++) begin
++      beat[16*i +: 16] = {i % 2 == 0 ? b[8] : b[7], 8'(32 + i + 16 * salt + g % 64), i % 2 == 0 ? 7'(b) : 7'(g)};
++    end
++    return beat;
++  endfunction
++
++  function automatic logic [BEAT_BITS-1:0] gin_word(int i);
++    if (!synthetic) begin
++      return vectors[gin_base + i];
++    end
++    if ((i / CHUNK_BEATS) % ring_size == position) begin
++      return pattern_beat(i / (ring_size * CHUNK_BEATS), i % CHUNK_BEATS, 0);
++    end
++    return '0;
++  endfunction
++
++  // at N = 2 every phase takes exactly one chunk from lrx
++  function automatic logic [BEAT_BITS-1:0] lrx_word(int i);
++    bit all_gather;
++    int g;
++    if (!synthetic) begin
++      return vectors[lrx_base + i];
++    end
++    phase_at(i / CHUNK_BEATS, all_gather, g);
++    if (all_gather) begin
++      return pattern_beat(g, i % CHUNK_BEATS, 1);
++    end
++    return '0;
++  endfunction
++
++  function automatic logic [BEAT_BITS-1:0] ltx_word(int i);
++    if (!synthetic) begin
++      return vectors[ltx_base + i];
++    end
++    if (ltx_kind[i] == KIND_PARTIAL) begin
++      return pattern_beat(ltx_tag[i] >> 20, ltx_tag[i] % CHUNK_BEATS, 0);
++    end
++    return '0;
++  endfunction
++
++  function automatic logic [BEAT_BITS-1:0] gout_word(int i);
++    if (!synthetic) begin
++      return vectors[gout_base + i];
++    end
++    if (int'(gout_tag[i][18:10]) == (position + 1) % ring_size) begin
++      return '0;
++    end
++    return pattern_beat(gout_tag[i] >> 20, gout_tag[i] % CHUNK_BEATS, 1);
++  endfunction
++
+   // settings of the run
+ 
+   int lrx_rate = 100;
+@@ -391,6 +501,13 @@
    bit sc_in_ready_before;
    int sc_in_group;
    bit sc_returned [MAX_GROUPS];
@@ -63,12 +185,13 @@
 +  bit gout_block = 0;
 +  int gout_block_at = -1;
 +  int clip_returned = 0;
++  longint sc_taken_at [MAX_GROUPS];
 +  int clip_last = 0;
 +  int status_checks = 0;
    bit gout_hold;
    logic [BEAT_BITS-1:0] gout_hold_data;
    bit sc_out_hold;
-@@ -436,6 +462,9 @@
+@@ -436,6 +553,9 @@
      foreach (sc_returned[g]) begin
        sc_returned[g] = 0;
      end
@@ -78,7 +201,46 @@
      gout_hold = 0;
      sc_out_hold = 0;
      gin_pause = 0;
-@@ -686,7 +715,12 @@
+@@ -532,7 +652,7 @@
+                    && upstream_credits > 0 && chance(lrx_rate)) begin
+         if (!lrx_hold[lrx_sent] || (lrx_back == lrx_sent && ltx_seen >= hold_ltx[lrx_sent])) begin
+           lrx_valid <= 1;
+-          lrx_data <= vectors[lrx_base + lrx_sent];
++          lrx_data <= lrx_word(lrx_sent);
+           lrx_time[lrx_sent] = core_cycle + 1;
+           occupancy_at[lrx_sent] = ltx_seen - credits_given;
+           gout_run_at[lrx_sent] = gout_ready_run;
+@@ -557,7 +677,7 @@
+           fail($sformatf("ltx beat %0d not expected (case %s active %0d): %064h", ltx_seen, case_name, case_active, ltx_data));
+         end else begin
+           logic [BEAT_BITS-1:0] expected;
+-          expected = vectors[ltx_base + ltx_seen];
++          expected = ltx_word(ltx_seen);
+           if (ltx_seen + 1 - credits_given > RX_DEPTH) begin
+             fail($sformatf("ltx beat %0d sent with no credit: %0d beats, %0d credits returned", ltx_seen, ltx_seen + 1,
+                            credits_given));
+@@ -647,7 +767,7 @@
+           gin_stall_left = $urandom_range(80, 20);
+         end else if (gin_on && gin_taken < gin_count && chance(gin_rate)) begin
+           gin_valid <= 1;
+-          gin_data <= vectors[gin_base + gin_taken];
++          gin_data <= gin_word(gin_taken);
+         end else if (gin_on && gin_taken >= gin_count && chance(20)) begin
+           // a beat beyond the run's stream, which the engine must never take
+           gin_valid <= 1;
+@@ -670,9 +790,9 @@
+       if (gout_valid && gout_ready && core_armed) begin
+         if (!case_active || gout_seen >= gout_count) begin
+           fail($sformatf("gout beat %0d not expected (case %s): %064h", gout_seen, case_name, gout_data));
+-        end else if (gout_data !== vectors[gout_base + gout_seen]) begin
++        end else if (gout_data !== gout_word(gout_seen)) begin
+           fail($sformatf("gout mismatch at beat %0d (%s): expected %064h got %064h;%s", gout_seen, tag_text(gout_tag[gout_seen]),
+-                         vectors[gout_base + gout_seen], gout_data, beat_difference(vectors[gout_base + gout_seen], gout_data)));
++                         gout_word(gout_seen), gout_data, beat_difference(gout_word(gout_seen), gout_data)));
+         end
+         gout_time[gout_seen] = core_cycle;
+         gout_seen++;
+@@ -686,7 +806,12 @@
        gout_hold = gout_valid && !gout_ready && core_armed;
        gout_hold_data = gout_data;
        gout_ready_run = gout_ready ? gout_ready_run + 1 : 0;
@@ -92,17 +254,18 @@
          gout_pause--;
          gout_ready <= 0;
        end else if (tail_stalls && case_active && gout_seen < gout_count && gout_seen == tail_mark) begin
-@@ -766,6 +800,9 @@
+@@ -766,6 +891,10 @@
          if (sc_in_real) begin
            sc_returned[sc_in_group] = 1;
            sc_in_done++;
 +          if (group_clips[sc_in_group]) begin
 +            clip_returned++;
 +          end
++          sc_taken_at[sc_in_group] = core_cycle;
            progress++;
          end
          free = 1;
-@@ -774,7 +811,7 @@
+@@ -774,7 +903,7 @@
          int pick;
          pick = -1;
          for (int i = 0; i < sc_pending_group.size(); i++) begin
@@ -111,7 +274,7 @@
              pick = i;
            end
          end
-@@ -788,6 +825,9 @@
+@@ -788,6 +917,9 @@
            sc_in_data <= global_word_of(sc_pending_group[pick]);
            sc_in_real = 1;
            sc_in_group = sc_pending_group[pick];
@@ -121,7 +284,7 @@
            sc_pending_group.delete(pick);
            sc_pending_due.delete(pick);
          end else if (case_active && sc_bogus_permille > 0 && $urandom_range(999, 0) < sc_bogus_permille) begin
-@@ -839,20 +879,20 @@
+@@ -839,20 +971,20 @@
      end
    end
  
@@ -156,7 +319,7 @@
  
    function automatic void request(int i, bit sel, logic [1:0] trans, bit write, logic [7:0] addr, logic [2:0] size,
                                    logic [31:0] wdata, int expect_error);
-@@ -1037,6 +1077,11 @@
+@@ -1037,6 +1169,11 @@
      if (req_check[i] && !req_write[i] && !res_error[i] && res_rdata[i] !== req_rdata[i]) begin
        fail($sformatf("AHB %s: read %08h, expected %08h", request_text(i), res_rdata[i], req_rdata[i]));
      end
@@ -168,7 +331,16 @@
      progress++;
    endtask
  
-@@ -1098,6 +1143,8 @@
+@@ -1081,7 +1218,7 @@
+     reset_junk = 0;
+     // an access in the first cycle after the reset: a local beat and a stray global sum
+     gin_valid <= gin_count > 0;
+-    gin_data <= vectors[gin_base];
++    gin_data <= gin_word(0);
+     sc_in_valid <= 1;
+     sc_in_data <= {16'($urandom()), 16'($urandom_range(60000, 1000)), $urandom()};
+     ltx_credit <= 0;
+@@ -1098,6 +1235,8 @@
      bit single;
      #(fab_period * 0.001 * $urandom_range(950, 50));
      fab_rst_n = 0;
@@ -177,7 +349,7 @@
      // the slave records the bus while hready is high, so the bus shows it high in some cycle of the reset
      single = !bus_multi && ahb_idle_expected;
      if (single) begin
-@@ -1210,10 +1257,34 @@
+@@ -1210,10 +1349,34 @@
      lrx_on = 1;
    endtask
  
@@ -213,7 +385,7 @@
      if (int'(value[31:16]) > groups) begin
        fail($sformatf("STATUS %08h: more groups done than the %0d of the run", value, groups));
      end else if (value[31:16] != 0 && case_active && gout_seen < gout_group_end[int'(value[31:16]) - 1]) begin
-@@ -1227,6 +1298,9 @@
+@@ -1227,6 +1390,9 @@
        if (value[1] != expect_nonfinite) begin
          fail($sformatf("STATUS %08h at the end: nonfinite %b, expected %b", value, value[1], expect_nonfinite));
        end
@@ -223,7 +395,7 @@
      end
    endtask
  
-@@ -1555,7 +1629,18 @@
+@@ -1555,7 +1721,19 @@
        "random_stalls": test_random_stalls();
        default: fail($sformatf("unknown test %s", test));
      endcase
@@ -234,6 +406,7 @@
 +        "ahead": test_clip_ahead();
 +        "core_reset": test_clip_core_reset();
 +        "fab_reset": test_clip_fab_reset();
++        "many": test_clip_many();
 +        default: fail($sformatf("unknown clipped-count test %s", clip_test));
 +      endcase
 +    end
@@ -242,7 +415,7 @@
      $display("test %s finished at core cycle %0d with %0d errors", test, core_cycle, errors);
      if (errors == 0) begin
        $display("BENCH PASS");
-@@ -2055,4 +2140,218 @@
+@@ -2055,4 +2233,304 @@
      $display("case reset_traffic passed through the checks at core cycle %0d", core_cycle);
    endtask
  
@@ -458,6 +631,92 @@
 +    join
 +    wait_run_done();
 +    $display("case clip_every passed through the checks at core cycle %0d", core_cycle);
++  endtask
++
++  // every group clips, so the field steps through every count up to MANY_GROUPS. A read must count every sum taken
++  // CLIP_LAG cycles before it began, since a scale is written within 115 cycles of its sum and the word then
++  // crosses in at most two status handshakes.
++  task automatic test_clip_many();
++    logic [31:0] value;
++    bit seen [256];
++    int least;
++    int clipped;
++    int done;
++    int reads;
++    int exact;
++    int missing;
++    longint began;
++    clip_settings();
++    poll_low = 100;
++    poll_high = 300;
++    foreach (seen[v]) begin
++      seen[v] = 0;
++    end
++    reads = 0;
++    exact = 0;
++    load_zero_store("clip_many", MANY_GROUPS);
++    configure();
++    start_streams();
++    start_run();
++    began = core_cycle;
++
++    // reads through the run
++    forever begin
++      fab_cycles($urandom_range(poll_high, poll_low));
++      least = 0;
++      for (int g = 0; g < groups; g++) begin
++        if (sc_returned[g] && group_clips[g] && sc_taken_at[g] + CLIP_LAG <= core_cycle) begin
++          least++;
++        end
++      end
++      status_now(value);
++      clipped = int'(value[15:8]);
++      done = int'(value[31:16]);
++      reads++;
++      if (least == clip_returned) begin
++        exact++;
++      end
++      if (clipped < least) begin
++        fail($sformatf("STATUS %08h: clipped %0d, below the %0d clipped groups whose sums sc_in took over %0d cycles before",
++                       value, clipped, least, CLIP_LAG));
++      end
++      if (clipped > done + 3) begin
++        fail($sformatf("STATUS %08h: clipped %0d, more than three ahead of %0d groups done", value, clipped, done));
++      end
++      seen[clipped] = 1;
++      if (!value[0]) begin
++        break;
++      end
++      if (core_cycle - began > MANY_GROUPS * 4000) begin
++        fail($sformatf("case %s still busy after %0d cycles", case_name, MANY_GROUPS * 4000));
++        break;
++      end
++    end
++
++    // final count
++    check_status(value, 1);
++    check_streams_done();
++    case_active = 0;
++    gin_on = 0;
++    lrx_on = 0;
++    missing = 0;
++    for (int v = 0; v <= expect_clipped; v++) begin
++      if (!seen[v]) begin
++        missing++;
++      end
++    end
++    if (missing > 0) begin
++      fail($sformatf("STATUS reads missed %0d of the counts 0 to %0d", missing, expect_clipped));
++    end
++    $display("case %s: %0d groups in %0d cycles, %0d STATUS reads (%0d exact), every count from 0 to %0d read", case_name,
++             groups, core_cycle - began, reads, exact, expect_clipped);
++
++    // a start clears the field from its high count
++    load_zero_store("clip_many_cleared", 1);
++    configure();
++    clip_start_held();
++    wait_run_done();
++    $display("case %s passed through the checks at core cycle %0d", case_name, core_cycle);
 +  endtask
 +
  endmodule
