@@ -57,20 +57,29 @@ $(CLIP_RESULTS)/clip_cones.tcl: $(STAMPS)/are_top/clip_netlist.done flow/scripts
 	  --out $@ --registers $(foreach register,$(CLIP_REGISTERS),'$(register)')
 
 # the functional ECO on A0's routed top, its routing rounds, then the A0
-# ECO's slew and hold step on its own fresh extraction, as B0 has it
+# ECO's slew and hold step on its own fresh extraction, as B0 has it. The
+# rounds are those of the grade's ECO (flow/are_top_900mhz), which allow 30
+# rounds, block a wire's spacing to a supply shape as 1.0's block a short, and
+# reroute the held nets beside a short that comes back: in the first trials
+# 1.0's rounds ended at their bound of ten, once with 159 markers of the
+# router's checker and once with one M3 spacing to VDD and one M2 short
+# repeated from round 2 to round 10 (run record Clipped-group count)
 CLIP_ECO := ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=5 ECO_SETUP_MARGIN=10
+CLIP_ROUTE := flow/are_top_900mhz/eco_route.tcl
+CLIP_ROUTE_STEPS := flow/are_top_900mhz/eco_steps.tcl
+CLIP_SESSIONS := 60
 
 $(STAMPS)/are_top/clip.hash: FORCE $(STAMPS)/are_top/eco.hash $(STAMPS)/are_top/clip_netlist.hash
-	$(call rehash,$(STAMPS)/are_top/eco.hash $(STAMPS)/are_top/clip_netlist.hash flow/scripts/eco_cones.py flow/are_top/eco_clip.tcl flow/are_top/eco_hold.tcl $(ECO_STEPS) flow/are_top/eco_route.tcl flow/are_top/final_report.tcl,$(DONT_USE) $(TOP_BACK) $(CLIP_ECO) $(CLIP_REGISTERS) CLIP_HOLD $(TOP_ECO))
+	$(call rehash,$(STAMPS)/are_top/eco.hash $(STAMPS)/are_top/clip_netlist.hash flow/scripts/eco_cones.py flow/are_top/eco_clip.tcl flow/are_top/eco_hold.tcl $(ECO_STEPS) flow/are_top/eco_route.tcl $(CLIP_ROUTE) $(CLIP_ROUTE_STEPS) flow/are_top/final_report.tcl,$(DONT_USE) $(TOP_BACK) $(CLIP_ECO) $(CLIP_REGISTERS) CLIP_HOLD $(TOP_ECO) $(CLIP_SESSIONS))
 
 $(STAMPS)/are_top/clip.done: $(STAMPS)/are_top/clip.hash $(STAMPS)/are_top/eco.done $(CLIP_RESULTS)/clip_cones.tcl
 	rm -f $(CLIP_RESULTS)/6_1_fill.odb
 	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=clip RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_clip.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_clip ECO_ODB=$(A0_RESULTS)/6_final.odb ECO_SDC=$(CONSTRAINTS)/are_top.sdc \
 		ECO_CONES=$(CLIP_RESULTS)/clip_cones.tcl $(TOP_BACK) $(CLIP_ECO)
-	for session in $$(seq 20); do \
+	for session in $$(seq $(CLIP_SESSIONS)); do \
 	  test -f $(CLIP_RESULTS)/6_1_fill.odb && break; \
-	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=clip RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_route.tcl \
+	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=clip RUN_SCRIPT=$(CURDIR)/$(CLIP_ROUTE) \
 	    RUN_LOG_NAME_STEM=6_0_eco_route_$$session $(TOP_BACK) || exit 1; \
 	done
 	test -f $(CLIP_RESULTS)/6_1_fill.odb
@@ -78,9 +87,9 @@ $(STAMPS)/are_top/clip.done: $(STAMPS)/are_top/clip.hash $(STAMPS)/are_top/eco.d
 	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=clip RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_hold.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_clip_hold ECO_ODB=$(CLIP_RESULTS)/6_clip_routed.odb ECO_SDC=$(CONSTRAINTS)/are_top.sdc \
 		$(TOP_BACK) $(TOP_ECO)
-	for session in $$(seq 20); do \
+	for session in $$(seq $(CLIP_SESSIONS)); do \
 	  test -f $(CLIP_RESULTS)/6_1_fill.odb && break; \
-	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=clip RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_route.tcl \
+	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=clip RUN_SCRIPT=$(CURDIR)/$(CLIP_ROUTE) \
 	    RUN_LOG_NAME_STEM=6_0_eco_hold_route_$$session $(TOP_BACK) || exit 1; \
 	done
 	test -f $(CLIP_RESULTS)/6_1_fill.odb

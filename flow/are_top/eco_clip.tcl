@@ -442,6 +442,94 @@ foreach kind {removed resized moved} {
 utl::info FLW 1115 "[llength $kept] macros and clock-tree cells kept"
 eco_report_timing after
 
+# held wires on M1, V1 and M2 over the new and moved cells short with their
+# shapes, and the router, which holds them as special wires, reports none of
+# it: the first trial's check found 50 such shorts after a clean round 8, and
+# rerouting their nets round by round did not end within the ECO's ten
+# rounds. Those nets are routed again from the start
+proc cells_boxes {block names margin} {
+  set boxes {}
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  return $boxes
+}
+
+proc nets_over {block boxes layers} {
+  set tile [expr {2 * [$block getDbUnitsPerMicron]}]
+  set buckets [dict create]
+  foreach box $boxes {
+    lassign $box left bottom right top
+    for {set x [expr {$left / $tile}]} {$x <= $right / $tile} {incr x} {
+      for {set y [expr {$bottom / $tile}]} {$y <= $top / $tile} {incr y} {
+        dict lappend buckets "$x,$y" $box
+      }
+    }
+  }
+  set found {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    $paths begin $wire
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {!$hit && [$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni $layers} {
+          continue
+        }
+        set left [$shape xMin]
+        set bottom [$shape yMin]
+        set right [$shape xMax]
+        set top [$shape yMax]
+        for {set x [expr {$left / $tile}]} {!$hit && $x <= $right / $tile} {incr x} {
+          for {set y [expr {$bottom / $tile}]} {!$hit && $y <= $top / $tile} {incr y} {
+            if {![dict exists $buckets "$x,$y"]} {
+              continue
+            }
+            foreach box [dict get $buckets "$x,$y"] {
+              lassign $box box_left box_bottom box_right box_top
+              if {$left < $box_right && $right > $box_left && $bottom < $box_top && $top > $box_bottom} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+set placed [concat [dict get $changes added] [dict get $changes moved] [dict get $changes resized]]
+set ::held_over [nets_over $block [cells_boxes $block $placed [expr {[$block getDbUnitsPerMicron] / 10}]] {M1 M2}]
+utl::info FLW 1117 "[llength $::held_over] held nets run over the [llength $placed] new, moved and resized cells"
+
+rename eco_touched_nets eco_touched_nets_by_pins
+proc eco_touched_nets {block before} {
+  return [lsort -unique [concat [eco_touched_nets_by_pins $block $before] $::held_over]]
+}
+
 eco_global_route $block $before 6_eco_groute $fillers
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
