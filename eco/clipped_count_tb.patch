@@ -349,7 +349,41 @@
      // the slave records the bus while hready is high, so the bus shows it high in some cycle of the reset
      single = !bus_multi && ahb_idle_expected;
      if (single) begin
-@@ -1210,10 +1349,34 @@
+@@ -1149,17 +1288,22 @@
+     repeat (2) @(posedge core_clk);
+     core_armed = 1;
+     fab_armed = 1;
+-    fork
+-      begin
+-        repeat (RESET_CYCLES + $urandom_range(8, 0)) @(posedge core_clk);
+-        release_core_reset();
+-      end
+-      begin
+-        repeat (RESET_CYCLES + $urandom_range(8, 0)) @(posedge fab_clk);
+-        #(fab_period * 0.001 * $urandom_range(950, 50));
+-        fab_rst_n = 1;
+-      end
+-    join
++
++    // keep this fork inside a block, because Verilator splits the long initial block that calls this task at its
++    // top-level statements and can leave a top-level fork's join state in the piece before the fork
++    if (!core_rst_n && !fab_rst_n) begin
++      fork
++        begin
++          repeat (RESET_CYCLES + $urandom_range(8, 0)) @(posedge core_clk);
++          release_core_reset();
++        end
++        begin
++          repeat (RESET_CYCLES + $urandom_range(8, 0)) @(posedge fab_clk);
++          #(fab_period * 0.001 * $urandom_range(950, 50));
++          fab_rst_n = 1;
++        end
++      join
++    end
+     fab_cycles(6);
+     bus_multi = other_slaves;
+     core_cycles(8);
+@@ -1210,10 +1354,34 @@
      lrx_on = 1;
    endtask
  
@@ -385,7 +419,7 @@
      if (int'(value[31:16]) > groups) begin
        fail($sformatf("STATUS %08h: more groups done than the %0d of the run", value, groups));
      end else if (value[31:16] != 0 && case_active && gout_seen < gout_group_end[int'(value[31:16]) - 1]) begin
-@@ -1227,6 +1390,9 @@
+@@ -1227,6 +1395,9 @@
        if (value[1] != expect_nonfinite) begin
          fail($sformatf("STATUS %08h at the end: nonfinite %b, expected %b", value, value[1], expect_nonfinite));
        end
@@ -395,7 +429,7 @@
      end
    endtask
  
-@@ -1555,7 +1721,19 @@
+@@ -1555,7 +1726,19 @@
        "random_stalls": test_random_stalls();
        default: fail($sformatf("unknown test %s", test));
      endcase
@@ -415,7 +449,7 @@
      $display("test %s finished at core cycle %0d with %0d errors", test, core_cycle, errors);
      if (errors == 0) begin
        $display("BENCH PASS");
-@@ -2055,4 +2233,304 @@
+@@ -2055,4 +2238,304 @@
      $display("case reset_traffic passed through the checks at core cycle %0d", core_cycle);
    endtask
  
