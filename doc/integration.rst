@@ -664,3 +664,34 @@ A0's (GDS, LEF abstract, Liberty models at SS, TT and FF, netlists, SPEF by
 corner and SDC by mode), made and read back as Hand-off views describes. The
 SDC views carry the grade's period and budgets, and the timing models the
 grade's own delays.
+
+
+Revisions with the clipped-group count
+======================================
+
+are_top_clip is A0 with the clipped-group count in STATUS bits 15 to 8, and
+are_top_b0_clip is B0 with it (Specification, Clipped-group count). Both are
+late functional ECOs of the routed tops, so they keep the outline, pins, pin
+places, layers, supply straps, clock trees, scan ports and protocols of A0
+and B0, and Outline and supplies, Pins and sides, Clocks and resets, Scan
+and Power apply to them unchanged. are_top_clip has A0's pins and budgets,
+are_top_b0_clip B0's (A0 and B0 at the boundary). A chip takes the views of
+a revision with the count in the place of A0's or B0's, and its software
+reads bits 15 to 8 of STATUS, which read 0 in A0, B0 and the 900 MHz grade.
+
+Inside, the 24 new flops stand on existing chains of their clocks, so the
+chains keep their number and their ports, and three of them are 8 flops
+longer: the two core_clk chains through the scalar unit and run control, and
+the fab_clk chain 38. A tester's patterns of A0 or B0 do not serve the
+revisions with the count, whose chains are traced from their own netlists.
+
+``make handoff`` builds and reads back the views of both revisions beside
+those of A0, B0 and the grade, in ``build/handoff/CLIP`` and
+``build/handoff/B0CLIP``: the same set (GDS, LEF abstract, Liberty models at
+SS, TT and FF, netlists, SPEF by corner and SDC by mode), made and read back
+as Hand-off views describes, with the clock tree paths of the models written
+from the revision's own tree as measured flat through the lanes. The models
+hold the new STATUS paths and the netlists the new flops, so a chip's own
+equivalence check of the block compares them with the patched RTL, which is
+``eco/clipped_count.patch`` applied to ``rtl/``.
+

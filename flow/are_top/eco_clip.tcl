@@ -164,6 +164,7 @@ proc scan_master {master} {
 
 # new registers, each with a net of its own on QN
 set mapped [dict create]
+set unit_of [dict create]
 set created {}
 set new_registers {}
 foreach register $eco_registers {
@@ -214,6 +215,7 @@ foreach cell $eco_cells {
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   set net [odb::dbNet_create $block $output]
   [$inst findITerm $output_pin] connect $net
+  dict set unit_of $name [lindex [split $source /] 0]
   foreach {pin input} $inputs {
     [$inst findITerm $pin] connect $input
   }
@@ -371,9 +373,15 @@ foreach {pattern anchor_name} $anchors {
     ahead of [expr {[string match *ITerm* $successor] ? [[$successor getInst] getName] : [$successor getName]}]"
 }
 
-# the new gates near what they connect to: at the mean place of the cells
-# on their nets, drivers first and then loads
+# the new gates inside their own unit, next to what they connect to there:
+# at the mean place of the unit's cells on their nets, drivers first and
+# then loads. In the first trials a mean over every neighbour put gates of
+# the count between the scalar unit and run control, 70 um from both, where
+# the router could not reach one pin in 30 rounds (run record Clipped-group
+# count)
 proc neighbours {inst} {
+  global unit_of
+  set unit [dict get $unit_of [$inst getName]]
   set places {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -382,7 +390,11 @@ proc neighbours {inst} {
     }
     foreach other [$net getITerms] {
       set cell [$other getInst]
-      if {$cell ne $inst && [$cell getPlacementStatus] ne "NONE"} {
+      set name [$cell getName]
+      if {$cell eq $inst || [$cell getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      if {[dict exists $unit_of $name] ? [dict get $unit_of $name] eq $unit : [string match $unit/* $name]} {
         lappend places [$cell getLocation]
       }
     }
@@ -406,6 +418,9 @@ proc place_mean {inst} {
   return 1
 }
 
+foreach register $new_registers {
+  dict set unit_of [$register getName] [lindex [split [$register getName] /] 0]
+}
 set gates_created [lmap inst $created {expr {$inst in $new_registers ? [continue] : $inst}}]
 for {set pass 0} {$pass < 3} {incr pass} {
   foreach inst $gates_created {
@@ -417,10 +432,15 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 foreach inst $gates_created {
   if {[$inst getPlacementStatus] eq "NONE"} {
-    utl::error FLW 1111 "[$inst getName] has no placed neighbour"
+    utl::error FLW 1111 "[$inst getName] has no placed neighbour in [dict get $unit_of [$inst getName]]"
   }
 }
 
+# a free site either side of each copied gate: in the fourth trial the
+# gates of run control's new compare, packed site to site beside the status
+# word, left corner spacing and end-of-line markers there through 30
+# routing rounds (run record Clipped-group count)
+set_placement_padding -instances [get_cells clip_eco_cell_*] -left 1 -right 1
 eco_legalize $block $before
 eco_report_timing edited
 

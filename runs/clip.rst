@@ -1,0 +1,87 @@
+Clipped-group count
+===================
+
+The clipped-group count (Specification, Clipped-group count) is built as a
+functional ECO on A0's routed top after its hold ECO, the database that
+``signoff/are_top.toml`` judges, and B0 is then built on the result by
+release 1.0's B0 ECO. This record gives the development runs that decided
+the ECO's steps, in A0's build folder of the clean ``make signoff`` at
+commit 70a6280 (run record Release 1.1), whose A0 database it started from.
+
+Reference netlist and cones
+---------------------------
+
+``make clip-netlist`` synthesizes the patched top with 1.0's script and
+settings. Its netlist has 7,136 flops against A0's 7,112, the 24 new ones
+alone differing in name: ``u_scalar/clipped[0..7]``,
+``u_run_control/status_word[17..24]`` and
+``u_ahb_regs/status_clipped_q[0..7]``. The changed registers are those 24,
+the 17 bits of the status word that were there, its request, refresh and
+busy flags (their next state compares the whole word) and bits 15 to 8 of
+the AHB read data, 52 in all. Their fan-in cones in the reference netlist
+hold 322 cells from 144 starts (register outputs and ports):
+
+============================================ =====
+Cone cells                                   Count
+============================================ =====
+copied into the database                     216
+found there, the same function on the same   45
+inputs (through buffers)
+buffers, taken as wires                      61
+============================================ =====
+
+The 28 registers that were there all moved onto new cones, and 110 cells of
+their old cones drove nothing any more and were swept. The new flops went
+behind u_scalar/nonfinite, u_run_control/status_word[16] and
+u_ahb_regs/status_nonfinite_q in their chains, on those registers' leaf
+clock nets (clknet_leaf_35_core_clk_regs, clknet_leaf_2_core_clk_regs and
+clknet_leaf_4_fab_clk). Setup and hold repair in the ECO's view added one
+hold buffer, and the view showed no violation after it.
+
+The released bench and the patch
+--------------------------------
+
+The patched bench (``eco/clipped_count_tb.patch``) was run once on the
+released RTL with signoff's bench check: every one of the 12 runs failed,
+each on a new check of STATUS bits 15 to 8, for example::
+
+    run/test=workload: STATUS 00010001: clipped 0, below the 1 clipped groups among the 1 done
+    run/test=ahb_errors: STATUS 00010000 at the end: clipped 0, expected 1
+
+On the patched RTL the design, bench and coverage checks pass (99.8% of
+lines and 99.3% of branches), and signoff's mutants check passes. Two hand
+mutants of the changed lines survived the first version of the patch, a
+STATUS bit 4 stuck at 0 in the fabric register and a count that saturates at
+15; the run ``+test=ahb_errors +clip=many``, which drives the field to 130,
+was added for them and fails on each.
+
+Routing the ECO
+---------------
+
+=========== ============================================== ================================================
+Trial       Change                                          Result
+=========== ============================================== ================================================
+1           1.0's ECO steps, as A0's hold ECO               431 nets routed clean in 8 rounds, then the
+                                                            router's checker found 159 markers (50 shorts
+                                                            on M2 between held wires and the new cells);
+                                                            round 10, the bound, left violations on 5 nets
+2           held nets with M1 or M2 wires over the new       896 nets; round 2 to round 10 left the same M3
+            cells routed again from the first round          spacing to VDD and one M2 short, which 1.0's
+            (553 nets)                                       steps cannot block
+3           the grade's ECO steps for the rounds (30        the same short on M6 at the A1 pin of a gate
+            rounds, supply spacing blocked, held nets        fed by clipped[7], placed 70 um from the scalar
+            beside a repeated short rerouted)                unit towards run control, in rounds 10 to 26
+4           each new gate placed among its own unit's       812 nets routed clean in 2 rounds; the checker's
+            cells, at the anchors of the scalar unit,        corner spacing markers fell from 96 to 57 and 37
+            run control and the AHB registers                in the first checks
+=========== ============================================== ================================================
+
+Trial 1's shorts come from the held wires: the router holds every wire that
+the ECO leaves as a special wire, so a held M2 wire across a new cell's pins
+is not reported until the checker reads the whole window. Routing those
+nets again from the start removed every short from the checker's markers.
+Trial 3's gate (an AOI21 fed by clipped[7]) had been placed at the
+mean place of all cells on its nets, which lay half-way between the scalar
+unit and run control, by the transmit fence; placed by its own
+unit's cells, every gate of the count stands beside the unit that its
+source names.
