@@ -65,8 +65,8 @@ $(CLIP_RESULTS)/clip_cones.tcl: $(STAMPS)/are_top/clip_netlist.done flow/scripts
 # router's checker and once with one M3 spacing to VDD and one M2 short
 # repeated from round 2 to round 10 (run record Clipped-group count)
 CLIP_ECO := ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=5 ECO_SETUP_MARGIN=10
-CLIP_ROUTE := flow/are_top_900mhz/eco_route.tcl
-CLIP_ROUTE_STEPS := flow/are_top_900mhz/eco_steps.tcl
+CLIP_ROUTE := flow/are_top_clip/eco_route.tcl
+CLIP_ROUTE_STEPS := flow/are_top_clip/eco_steps.tcl flow/are_top_900mhz/eco_steps.tcl
 CLIP_SESSIONS := 60
 
 $(STAMPS)/are_top/clip.hash: FORCE $(STAMPS)/are_top/eco.hash $(STAMPS)/are_top/clip_netlist.hash

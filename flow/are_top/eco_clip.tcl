@@ -263,6 +263,7 @@ proc has_load {net} {
 }
 
 set removed {}
+set removed_nets {}
 set work $old_nets
 while {[llength $work]} {
   set net [lindex $work end]
@@ -272,6 +273,7 @@ while {[llength $work]} {
   }
   set driver [driver_of $net]
   if {$driver eq "NULL"} {
+    lappend removed_nets [$net getName]
     odb::dbNet_destroy $net
     continue
   }
@@ -296,11 +298,15 @@ while {[llength $work]} {
     }
   }
   lappend removed [$inst getName]
+  lappend removed_nets [$net getName]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
   lappend work {*}$inputs
 }
-utl::info FLW 1107 "[llength $removed] cells swept"
+utl::info FLW 1107 "[llength $removed] cells and [llength $removed_nets] nets swept"
+set handle [open $::env(RESULTS_DIR)/6_eco_removed_nets.txt w]
+puts $handle $removed_nets
+close $handle
 
 # the new flops: clock and scan enable from the nearest register of their
 # unit on the same clock, which is ungated, and each group of eight joined
