@@ -72,9 +72,21 @@ Trial       Change                                          Result
             rounds, supply spacing blocked, held nets        fed by clipped[7], placed 70 um from the scalar
             beside a repeated short rerouted)                unit towards run control, in rounds 10 to 26
 4           each new gate placed among its own unit's       812 nets routed clean in 2 rounds; the checker's
-            cells, at the anchors of the scalar unit,        corner spacing markers fell from 96 to 57 and 37
-            run control and the AHB registers                in the first checks
+            cells, at the anchors of the scalar unit,        corner spacing markers fell from 96 to 57, 37 and
+            run control and the AHB registers                27, and round 30, the grade's bound, left 11
+                                                            violations among run control's new gates
+5           a free site either side of each copied gate      831 nets; no marker of the checker after 23
+                                                            rounds (918 nets routed again, 87 of them held);
+                                                            the final check of held wiring then stopped on
+                                                            the 110 nets removed with the swept gates
 =========== ============================================== ================================================
+
+After trial 5 the check of held wiring leaves out the nets that the ECO
+removed (flow/are_top_clip), and trial 5 was taken on from its last routing
+round with that check, then through the hold step on its own extraction, the
+final report and the GDS. That run had not ended when this record was
+written, so signoff's runs of are_top_clip and are_top_b0_clip, the own
+checks on them and B0's ECO are still to be made.
 
 Trial 1's shorts come from the held wires: the router holds every wire that
 the ECO leaves as a special wire, so a held M2 wire across a new cell's pins

@@ -200,11 +200,52 @@ row. Limits of what is signed off, besides those of 1.0 above:
 * the top's worst setup path at SS keeps 4.8 ps, the least margin of any
   signed-off level.
 
+### Clipped-group count (release 1.2, in progress)
+
+STATUS bits 15 to 8 count the clipped groups of a run in two new revisions,
+are_top_clip (A0 with the count) and are_top_b0_clip (B0 with it),
+built as functional ECOs of the routed A0 top and, for B0, release 1.0's B0
+ECO on that result (Specification, Clipped-group count). `rtl/`, `tb/` and
+every file that the stages of releases 1.0 and 1.1 read are unchanged; the
+RTL and bench changes are `eco/clipped_count.patch` and
+`eco/clipped_count_tb.patch`, applied by `make clip-sources` to copies in
+build/clip. The figures below come from development runs in A0's build
+folder of release 1.1's clean `make signoff` at 70a6280, with the files of
+commit cb91121 (run record Clipped-group count); no release run has been
+made, and release 1.2 has no commit yet.
+
+What is closed: the locked limits of both revisions; the specification and
+interface of the field; the RTL patch; the reference model's count and three
+generated cases; the patched bench, which passes signoff's design, bench and
+coverage checks (99.8% of lines, 99.3% of branches) and its mutants check on
+are_top_clip, fails every run on the released RTL, and drives the field to
+130 in one run; the SymbiYosys proof that the count saturates at 255 and
+that a start or a core reset clears it (`make clip-proof`, which also fails
+on a count that wraps); the ECO's scripts (`make top-clip`, `make
+top-b0-clip`), signoff configurations, own checks (`make signoff-clip`),
+hand-off revisions CLIP and B0CLIP, and CI's `test-clip`; a lock that lets
+one top's detailed route run at a time in a build folder (a top's route
+peaks at 24.8 GB in release 1.1's run). In the fifth ECO trial the
+functional ECO added 243 cells (24 flops, 218 gates, 1 hold buffer),
+removed 110, resized and moved none, and its routing ended with no marker
+of the router's checker after 23 rounds.
+
+What is open: the ECO's hold step, final report and GDS of are_top_clip
+(the fifth trial's final check stopped on the nets that the ECO removed,
+which the committed route step now leaves out, and its rerun had not ended
+when this was written); then B0's ECO on it; signoff's whole runs of both
+revisions and the project's own checks on them; their hand-off views; the
+rows of `runs/signoff.csv`; the release run (`make signoff signoff-clip`
+and `make signoff-900mhz` side by side in one clone) and `signoff run
+--release` at all five levels. Known weakness: the bench cannot reach
+saturation (256 clipped groups take more than 900,000 cycles), which rests
+on the proof of the scalar unit alone (Design review, CC1).
+
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make -j2 test` | what CI runs (`.ci/run`): for 1.0 (`test-800mhz`), signoff's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check; for the grade (`test-900mhz`), its SDC against scripts/grade_sdc.py, signoff's lock, design and bench checks at both grade levels (coverage and mutants, on the same RTL and bench, are left to 1.0's run and to `make signoff-900mhz`), its lane placed with the same checks, and its early checks; 8 min 33 s on a clean clone with an empty HOME at commit 9650128 |
+| `make -j2 test` | what CI runs (`.ci/run`): for 1.0 (`test-800mhz`), signoff's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check; for the grade (`test-900mhz`), its SDC against scripts/grade_sdc.py, signoff's lock, design and bench checks at both grade levels (coverage and mutants, on the same RTL and bench, are left to 1.0's run and to `make signoff-900mhz`), its lane placed with the same checks, and its early checks; for the count (`test-clip`), signoff's lock, design and bench checks of are_top_clip on the patched files and `make clip-proof` (1 min 21 s in development); 8 min 33 s on a clean clone with an empty HOME at commit 9650128, before `test-clip` was added |
 | `make signoff` | every level rebuilt to GDS, A0 through its hold ECO and B0 on it, signoff's whole run of are_lane, are_top and are_top_b0, each recorded in `runs/signoff.csv`, and the project's own checks on A0 and B0, three parts side by side (3 h 48 min from an empty build folder in the release run; not in CI) |
 | `make mutant-proofs` | equivalence proofs of the top's surviving mutants against the design (Specification, Verification); not in CI |
 | `make model` | the Murphi protocol models (needs the Debian package rumur); not in CI |
@@ -212,6 +253,7 @@ row. Limits of what is signed off, besides those of 1.0 above:
 | `make top-eco` | the slew and hold ECO on the routed top, written as the flow variant `a0`, which `signoff/are_top.toml` judges |
 | `make b0-constraints top-b0` | B0's constraints (A0's with `eco/b0_link_budgets.patch`) and the B0 ECO on A0, as the flow variant `b0` |
 | `make handoff` | GDS, LEF abstract, Liberty models at SS, TT and FF, netlists, SPEF by corner and SDC by mode of A0, B0 and the 900 MHz grade's A0, each read back (doc/integration.rst, Hand-off views); the grade's views need its top built first |
+| `make signoff-clip` | are_top_clip and are_top_b0_clip rebuilt from A0's routed top in A0's build folder (`make top-clip top-b0-clip`), signoff's whole run of each with `--record`, and the project's own checks on both; `make clip-proof` runs the SymbiYosys proof of the count; not in CI |
 | `make signoff-900mhz` | the 900 MHz grade rebuilt in build/flow_900mhz to GDS, lane and top through its hold ECO, signoff's whole runs of are_lane_900mhz and are_top_900mhz with `--record`, and the project's own checks on the grade (4 h 7 min from an empty build folder in the release run of 1.1, beside 1.0's `make signoff`, 65 minutes of it held so that the two tops' detailed routes did not overlap); not in CI |
 | `make lane-report top-report top-picture` | placed timing, congestion and the layout pictures; `make a0-picture` pictures the A0 top after its ECO (with `GRADE=_900mhz`, the grade's) |
 | `make power-sources` | the top's bump feed points for signoff, from its floorplan |
@@ -240,7 +282,7 @@ at the registers' clock pins.
 
 The project needs these tools from the machine image: `signoff` (the project's
 sign-off command), OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA,
-Verilator, Icarus Verilog, KLayout and Python 3. Generated test vectors in
+Verilator, Icarus Verilog, KLayout, SymbiYosys with z3, flock and Python 3. Generated test vectors in
 `tests/cases/` are written by `model/gen_vectors.py`.
 
 ## Layout of the repository
