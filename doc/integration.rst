@@ -124,7 +124,14 @@ Scalar network
 Local gradient and clipped output
    The local gradient source offers, for each group, its N chunks in order on
    gin. The clipped output sink takes the clipped gradient on gout. Both may
-   stall for any number of cycles.
+   stall for any number of cycles, but the two streams depend on each other
+   through the group schedule. The first clipped beat of group g comes only
+   after the whole local gradient of group g+1 has been taken, and with gout
+   stalled the engine takes no more of group g+2 than the staging buffer holds
+   (128 beats). A host that offers a group's gradient only after taking the
+   clipped output of the group before therefore hangs any run of two or more
+   groups. The host must serve gin and gout independently, and neither may
+   wait for the other.
 
 AHB-Lite fabric
    The slave serves 32-bit word accesses at offsets 0x00 to 0x14. ahb_hready

@@ -685,9 +685,13 @@ sc_out and sc_in are valid and ready streams of one 64-bit word a transfer.
   scale engine is idle it is high in every other cycle, so two sums never
   transfer in consecutive cycles. After a transfer in cycle t it is low in
   cycles t+1 and t+2 if the sum is discarded or is a NaN, an infinity or
-  negative, and otherwise low in cycles t+1 to t+113, or up to 2 cycles longer
-  when the eps addition waits for the adder. Every sum transferred is taken, and
-  sums are processed in the order taken.
+  negative. Otherwise it is low in cycles t+1 to t+113 with ordinary operands,
+  51 cycles fewer for a zero sum (after the flush) and 51 fewer for a quotient
+  that is a NaN, an infinity or a zero, and up to 2 cycles longer when the eps
+  addition waits for the adder. With max_norm 1.0 and eps 1e-6, a sum of 0
+  transferred in cycle t brings sc_in_ready back in cycle t+63, and with eps 0
+  in cycle t+12. Every sum transferred is taken, and sums are processed in the
+  order taken.
 * The all-gather of group g waits until the global sum of g has been taken and
   its scale computed. A long scalar round trip therefore stalls the engine but
   loses nothing.
@@ -745,7 +749,9 @@ command already staged). An event in cycle t has its effect in cycle t + n.
 A beat that finds the cut-through path free takes exactly
 ``CUT_THROUGH_CYCLES``, and the testbench reports the most over such beats as
 ``cut_through_cycles``. The other figures are least values, and stalls only
-add to them.
+add to them. The rows 117 and 128 hold for ordinary operands. A zero sum and a
+quotient that is a NaN, an infinity or a zero each take 51 cycles fewer
+(Scalar port protocol).
 
 
 AHB-Lite registers
@@ -937,9 +943,12 @@ buffer, counter or handshake, or states that the order is free.
      - gout_valid and gout_data hold. The output FIFO fills, the issue unit
        stops, the receive buffer fills and the upstream engine stops on
        credits. Nothing is lost, and traffic resumes when gout_ready returns.
+       The host must not hold gout_ready low while it waits for gin_ready
+       (Integration notes, Local gradient and clipped output).
    * - gin_valid low for any number of cycles
      - the reduce-scatter waits, and the upstream engine stops on credits.
-       Nothing is lost.
+       Nothing is lost. The host must not hold gin_valid low while it waits
+       for gout_valid (Integration notes, Local gradient and clipped output).
    * - sc_out_ready low for any number of cycles
      - sc_out holds its word. With two sums waiting, the engine stops at the
        all-gather of the older group. Nothing is lost.

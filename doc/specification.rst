@@ -597,7 +597,8 @@ issues only when all of these hold.
   cycle since the phase began. The wait is taken once at the start of the
   phase and holds every chunk of it, also chunks that need no scale. It stays
   open to the end of the phase, after the last rescale beat has cleared the
-  valid bit.
+  valid bit. The wait is a register, so an all-gather issues nothing in its
+  first cycle.
 * For ``OP_RESCALE``, the previous rescale command issued at least
   ``RESCALE_BEAT_CYCLES`` = 4 / ``RESCALE_MULS`` cycles earlier.
 * For a cut-through beat, the ordering rule below allows it.
@@ -710,8 +711,10 @@ The issue unit counts these commands, up at issue and down in the cycle in
 which the transmit register loads the beat, and a registered copy of the
 count being zero allows a cut-through beat. ltx therefore shows at least 2
 idle cycles between the last lane beat and the first cut-through beat after
-it. The rule applies at every turn from lane traffic to cut-through. In the
-schedule that is the turn from a reduce-scatter to an all-gather, because
+it. A cut-through beat can issue from the 14th cycle after the last lane
+command with to_tx, and ltx is idle for exactly 2 cycles between them when
+nothing else holds it. The rule applies at every turn from lane traffic to
+cut-through. In the schedule that is the turn from a reduce-scatter to an all-gather, because
 inside an all-gather the last-hop chunk always separates the rescale chunk
 from a later cut-through chunk. A lane beat issued after cut-through beats
 takes the longer path and cannot overtake them. The clipped output is fed only
@@ -797,7 +800,7 @@ first. The steps take these times, counted in edges from the sc_in transfer.
      - 1 + ``FP32_ADD_LATENCY``, plus at most 2 while the adder serves a lane
        pulse
    * - divide (``are_fp32_div``), one bit every two cycles
-     - 53, or 2 for a special operand or a result out of range
+     - 53, or 2 for a quotient that is a NaN, an infinity or a zero
    * - minNum and write of the scale register
      - 1
 
@@ -908,11 +911,13 @@ scan_en, so every gated clock runs in shift.
 The func constraints, which the flow also uses, hold scan_mode at 0 by case
 analysis, because in func it only selects the reset synchronizers' bypass.
 Left free in the flow, its path through the bypass into ahb_hreadyout missed
-by 164 ps at the floorplan. scan_en is left free in func, in the flow and in
-signoff, so that the gated registers and the scan enable tree are timed and
-repaired. Only signoff's shift mode holds it, at 1, by case analysis (Design
-review, R15). The budgets of the scan ports are in Sizes and margins, section
-Port budgets.
+by 164 ps at the floorplan. scan_en is left free in the flow, so that the
+gated registers and the scan enable tree are timed and repaired. Every signoff
+configuration builds its func mode with the case analysis that holds scan_en
+at 0, and shift holds it at 1. The scan enable tree is therefore timed with
+scan_en free only by the project's flat timing script, in func at SS and FF
+through both levels (Design review, R15). The budgets of the scan ports are
+in Sizes and margins, section Port budgets.
 
 The flow replaces the flops by scan flops and stitches the chains by location.
 The scan ports are declared in the RTL with the outputs tied low.

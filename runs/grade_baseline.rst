@@ -62,9 +62,10 @@ other port paths                       0
 * scan_en: the tree to the scan enables of the clipped output's gates
   (224), the AHB registers (207), link transmit, scalar and staging. At 1.0
   it had 250 ps outside and met; at the grade it has 222 ps and 139 ps less
-  period. signoff holds scan_en low in the functional mode and times it in
-  shift at 10 ns, but the flow repairs the functional mode with scan_en free
-  and the flat script times it, so the grade's tree must meet 1.111 ns.
+  period. signoff holds scan_en at 0 in the functional mode and at 1 in
+  shift, so it times the tree in neither, but the flow repairs the functional
+  mode with scan_en free and the flat script times it, so the grade's tree
+  must meet 1.111 ns.
 * gout_ready: every endpoint is the enable (ENA) of a copy of a clipped
   output entry's clock gate. The path runs from the west pin through the
   FIFO's output_free, pop and push terms into the entry gates, each copied
