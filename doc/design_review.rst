@@ -17,7 +17,9 @@ limits, the specification, interface and RTL of the scalar unit, run control
 and AHB registers, and the B0 ECO, with the count worked through ordinary
 runs, starts, each reset alone, a read in the capture cycle and discarded,
 duplicate and nonfinite sums. That reading found no fault in the count's
-logic. Each
+logic. Cases C5 and C6 come from a reading of the AHB slave's reset behaviour
+against AMBA AHB-Lite, section Reset, on a bus with other slaves and on one
+where this slave alone drives HREADY. Each
 row gives the failing case, its severity, the change that it made to the
 design or the reason for none, and the test or run that covers it. Testbench
 runs are named by their plusarg, directed cases by their identifier in the
@@ -611,3 +613,26 @@ Specification, section Directed cases, and signoff checks by their name.
        bench must kill the mutants of the changed RTL lines
      - the patched bench run once on the released RTL (run record
        Clipped-group count), and signoff's mutants check on are_top_clip
+   * - C5
+     - A fabric reset strikes the data phase of an IDLE to this slave, or
+       comes with nothing selected. ahb_hreadyout falls at once and stays low
+       through the reset, and since it is the bus HREADY in that data phase,
+       every master and slave on the bus waits for as long as fab_rst_n is
+       held.
+     - high
+     - in reset, ahb_hreadyout is low only while the address-phase record
+       holds a NONSEQ or SEQ transfer of this slave
+     - the bench's ``+test=reset_fab`` and ``+test=ahb_errors`` with
+       ahb_hreadyout checked in every cycle of each fabric reset
+   * - C6
+     - On a bus where this slave alone drives HREADY, the record powers up set
+       and the master drives IDLE through the reset. HREADY stays low for the
+       whole reset, nothing refreshes the record, and the slave answers the
+       first cycles after the reset with an ERROR for no transfer.
+     - medium
+     - an IDLE or BUSY to this slave seen in reset with the record set ends
+       the recorded data phase with the two-cycle ERROR inside the reset. No
+       state tells a transfer struck by the reset from a record that powered
+       up set, so a real one whose master shows an IDLE or BUSY to this slave
+       in the reset is refused then, not after the reset.
+     - the bench's single-slave run from power-up with the record set

@@ -135,10 +135,12 @@ Local gradient and clipped output
 
 AHB-Lite fabric
    The slave serves 32-bit word accesses at offsets 0x00 to 0x14. ahb_hready
-   is the bus HREADY, not this slave's own ahb_hreadyout. The bus must show
-   HREADY high at one rising edge of fab_clk at least while fab_rst_n is
-   asserted, because the flop that records an address phase taken during reset
-   has no reset of its own.
+   is the bus HREADY, not this slave's own ahb_hreadyout. A fabric reset holds
+   ahb_hreadyout low only for a NONSEQ or SEQ transfer of this slave in its
+   data phase, so the bus keeps running through it. A bus on which this slave
+   alone drives HREADY may see one two-cycle ERROR during a fabric reset from
+   power-up, while its master is in reset and drives IDLE (Interface, Resets
+   at the ports).
 
 
 Scan

@@ -18,9 +18,11 @@ which both are high.
 
 Every output comes straight from a flop. The only logic between that flop and
 the pin is the AND with the domain's synchronized reset on each ready and valid
-output (gin_ready, gout_valid, sc_out_valid, sc_in_ready, ltx_valid,
-lrx_credit, ahb_hreadyout). The link transmit registers stand in the transmit
-fence of the floorplan, so their nets to the pins are buffered wire.
+output of the core domain (gin_ready, gout_valid, sc_out_valid, sc_in_ready,
+ltx_valid, lrx_credit). ahb_hreadyout and ahb_hresp are each formed from at
+most three flops and the fabric's synchronized reset, as Resets at the ports
+gives. The link transmit registers stand in the transmit fence of the
+floorplan, so their nets to the pins are buffered wire.
 
 Every input goes into a register at the pin, except these, which feed the
 next-state logic of their output registers directly.
@@ -973,9 +975,14 @@ buffer, counter or handshake, or states that the order is free.
        gin, gout, sc_out or sc_in
      - no transfer completes at that edge or later. Transfers completed at
        earlier edges stand, and their beats are dropped with the run.
-   * - fabric reset asserted during an AHB data phase of this slave
+   * - fabric reset asserted during the data phase of a NONSEQ or SEQ transfer
+       of this slave
      - ahb_hreadyout stays low until after the reset, then the two-cycle ERROR.
-       No register is written.
+       If the bus shows an IDLE or BUSY to this slave during the reset, the
+       two-cycle ERROR comes at once, inside the reset. No register is written.
+   * - fabric reset asserted during the data phase of an IDLE or BUSY to this
+       slave, or of another slave's transfer, or with the bus idle
+     - ahb_hreadyout stays 1 and ahb_hresp 0 through the reset
    * - address phase to this slave during a fabric reset or at the first two
        rising edges after fab_rst_n rises
      - ERROR after the reset ends
@@ -1016,16 +1023,24 @@ release may come one edge later.)
 * In the first cycle after the core release edge the ready and valid outputs
   are still low. A beat on lrx or a pulse on ltx_credit is taken from the
   first edge after the release edge.
-* While the fabric domain is in reset, ahb_hreadyout is low. In the first
-  cycle after the fabric release edge it is also low.
-* An address phase to this slave that completes at the fabric release edge or
-  earlier during the reset is recorded. Its data phase then shows wait states
-  through the first cycle after the release edge and ends with the two-cycle
-  ERROR response. An address phase that completes at the first edge after the release
-  edge is served normally.
+* While the fabric domain is in reset, ahb_hreadyout is low only while a
+  NONSEQ or SEQ transfer of this slave is held in its data phase: one whose
+  data phase the reset struck, or whose address phase completed during the
+  reset. In every other cycle of the reset ahb_hreadyout is 1 and ahb_hresp 0.
+  In the first cycle after the fabric release edge ahb_hreadyout is 0, except
+  in the second cycle of a refusal (below).
+* A held transfer shows wait states through the first cycle after the release
+  edge and ends with the two-cycle ERROR response. An address phase that
+  completes at the first edge after the release edge is served normally.
+* If the bus shows an IDLE or BUSY to this slave (ahb_hsel 1, ahb_htrans[1] 0)
+  with ahb_hready low while a transfer is held during the reset, the held
+  transfer ends at once with the two-cycle ERROR, in the next two cycles.
 * The recording flop has no reset and samples the bus whenever ahb_hready is
-  high, so the bus must show ahb_hready high in at least one cycle while
-  fab_rst_n is asserted.
+  high. From power-up it may hold a transfer that was never made. Where other
+  slaves drive HREADY high during the reset, the first such edge clears it.
+  Where this slave alone drives HREADY, the IDLE that a master in reset drives
+  to it ends that data phase with one two-cycle ERROR inside the reset, after
+  which ahb_hreadyout is 1 for the rest of the reset.
 * The fabric side sees the core's reset through a synchronizer. A start
   written within a few fabric cycles after core_rst_n asserts may therefore get
   OKAY and then be dropped, and one written within a few cycles after the core

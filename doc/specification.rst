@@ -973,8 +973,9 @@ clocks running. This covers, with margin, the synchronizer of the reset itself
 (2 cycles), the 2 register stages of the lanes' reset, the crossing of
 core_in_reset into the fabric domain (2 fabric cycles, which must clear
 start_req before the core leaves reset), the settling of the unreset
-synchronizers from any start state, and the one edge with ahb_hready high
-that the address-phase record needs. A shorter reset is not supported.
+synchronizers from any start state, and the 3 cycles in which the
+address-phase record is refreshed or refused from any start state. A shorter
+reset is not supported.
 
 The block's minimum does not cover the link. A ring reset must in addition
 outlast the one-way flight of any beat or credit on a link plus the skew
@@ -1027,8 +1028,24 @@ it.
 An address phase that completes while the slave is in reset, whether it began
 before the reset or during it, is recorded in a flop that has no reset. Its D
 input samples the bus (hsel and htrans) in every cycle in which hready is high.
-Once the reset ends, the recorded transfer is answered with the two-cycle ERROR
-response and writes nothing (Design review, C3).
+During the reset ahb_hreadyout is low only while this record holds a NONSEQ or
+SEQ transfer, so a reset that strikes an IDLE, another slave's data phase or an
+idle bus leaves the bus running (Design review, C5). Once the reset ends, the
+recorded transfer is answered with the two-cycle ERROR response and writes
+nothing (Design review, C3).
+
+The record can power up set with no transfer behind it, and on a bus where
+this slave alone drives HREADY, hready then stays low and nothing refreshes the
+record. So an IDLE or BUSY address phase to this slave, seen with hready low
+while the domain is in reset and the record is set, ends the recorded data
+phase at once with the two-cycle ERROR, inside the reset. Two flops without
+reset run this refusal and settle within two cycles from any start state. No
+state of the slave tells a transfer struck by the reset from a record that
+powered up set, so a real transfer of this slave whose master shows an IDLE or
+BUSY to this slave during the reset is refused inside the reset, not after it
+(Design review, C6). A refusal whose second cycle falls in the first cycle
+after the release edge ends the recorded data phase there, and an address
+phase completing at that edge is served normally.
 
 A fabric reset during the start handshake either lets the run start with the
 configuration written before the start, or starts nothing, because the start
@@ -1046,9 +1063,10 @@ is idle, STATUS.busy is 0, and the transmit credit counter is ``RX_DEPTH``.
 The flops without reset (the AHB address-phase record, the start registers,
 the core's status word, the four core to fabric synchronizers, datapath
 registers and the macros) may start in any state. The address-phase record is
-defined from the first edge at which the bus shows hready high, which the
-fabric must give at least once while fab_rst_n is asserted (see the
-Integration notes). The synchronizers settle within 2 fabric cycles of the
+defined from the first edge at which the bus shows hready high, or at the end
+of a refusal (see Fabric reset alone), which the IDLE that a master in reset
+drives brings about within 3 fabric cycles. The two refusal flops settle within
+2 fabric cycles. The synchronizers settle within 2 fabric cycles of the
 core's reset values. The others never reach an output before they are
 written. The reset therefore gives the same result from any start state.
 

@@ -201,7 +201,7 @@
      gout_hold = 0;
      sc_out_hold = 0;
      gin_pause = 0;
-@@ -532,7 +652,7 @@
+@@ -526,7 +646,7 @@
                     && upstream_credits > 0 && chance(lrx_rate)) begin
          if (!lrx_hold[lrx_sent] || (lrx_back == lrx_sent && ltx_seen >= hold_ltx[lrx_sent])) begin
            lrx_valid <= 1;
@@ -210,7 +210,7 @@
            lrx_time[lrx_sent] = core_cycle + 1;
            occupancy_at[lrx_sent] = ltx_seen - credits_given;
            gout_run_at[lrx_sent] = gout_ready_run;
-@@ -557,7 +677,7 @@
+@@ -551,7 +671,7 @@
            fail($sformatf("ltx beat %0d not expected (case %s active %0d): %064h", ltx_seen, case_name, case_active, ltx_data));
          end else begin
            logic [BEAT_BITS-1:0] expected;
@@ -219,7 +219,7 @@
            if (ltx_seen + 1 - credits_given > RX_DEPTH) begin
              fail($sformatf("ltx beat %0d sent with no credit: %0d beats, %0d credits returned", ltx_seen, ltx_seen + 1,
                             credits_given));
-@@ -647,7 +767,7 @@
+@@ -641,7 +761,7 @@
            gin_stall_left = $urandom_range(80, 20);
          end else if (gin_on && gin_taken < gin_count && chance(gin_rate)) begin
            gin_valid <= 1;
@@ -228,7 +228,7 @@
          end else if (gin_on && gin_taken >= gin_count && chance(20)) begin
            // a beat beyond the run's stream, which the engine must never take
            gin_valid <= 1;
-@@ -670,9 +790,9 @@
+@@ -664,9 +784,9 @@
        if (gout_valid && gout_ready && core_armed) begin
          if (!case_active || gout_seen >= gout_count) begin
            fail($sformatf("gout beat %0d not expected (case %s): %064h", gout_seen, case_name, gout_data));
@@ -240,7 +240,7 @@
          end
          gout_time[gout_seen] = core_cycle;
          gout_seen++;
-@@ -686,7 +806,12 @@
+@@ -680,7 +800,12 @@
        gout_hold = gout_valid && !gout_ready && core_armed;
        gout_hold_data = gout_data;
        gout_ready_run = gout_ready ? gout_ready_run + 1 : 0;
@@ -254,7 +254,7 @@
          gout_pause--;
          gout_ready <= 0;
        end else if (tail_stalls && case_active && gout_seen < gout_count && gout_seen == tail_mark) begin
-@@ -766,6 +891,10 @@
+@@ -760,6 +885,10 @@
          if (sc_in_real) begin
            sc_returned[sc_in_group] = 1;
            sc_in_done++;
@@ -265,7 +265,7 @@
            progress++;
          end
          free = 1;
-@@ -774,7 +903,7 @@
+@@ -768,7 +897,7 @@
          int pick;
          pick = -1;
          for (int i = 0; i < sc_pending_group.size(); i++) begin
@@ -274,7 +274,7 @@
              pick = i;
            end
          end
-@@ -788,6 +917,9 @@
+@@ -782,6 +911,9 @@
            sc_in_data <= global_word_of(sc_pending_group[pick]);
            sc_in_real = 1;
            sc_in_group = sc_pending_group[pick];
@@ -284,8 +284,8 @@
            sc_pending_group.delete(pick);
            sc_pending_due.delete(pick);
          end else if (case_active && sc_bogus_permille > 0 && $urandom_range(999, 0) < sc_bogus_permille) begin
-@@ -839,20 +971,20 @@
-     end
+@@ -912,20 +1044,20 @@
+     fab_reset_at_edge = in_reset;
    end
  
 -  bit req_sel [8];
@@ -319,7 +319,7 @@
  
    function automatic void request(int i, bit sel, logic [1:0] trans, bit write, logic [7:0] addr, logic [2:0] size,
                                    logic [31:0] wdata, int expect_error);
-@@ -1037,6 +1169,11 @@
+@@ -1121,6 +1253,11 @@
      if (req_check[i] && !req_write[i] && !res_error[i] && res_rdata[i] !== req_rdata[i]) begin
        fail($sformatf("AHB %s: read %08h, expected %08h", request_text(i), res_rdata[i], req_rdata[i]));
      end
@@ -331,7 +331,7 @@
      progress++;
    endtask
  
-@@ -1081,7 +1218,7 @@
+@@ -1172,7 +1309,7 @@
      reset_junk = 0;
      // an access in the first cycle after the reset: a local beat and a stray global sum
      gin_valid <= gin_count > 0;
@@ -340,16 +340,16 @@
      sc_in_valid <= 1;
      sc_in_data <= {16'($urandom()), 16'($urandom_range(60000, 1000)), $urandom()};
      ltx_credit <= 0;
-@@ -1098,6 +1235,8 @@
-     bit single;
+@@ -1188,6 +1325,8 @@
+   task automatic pulse_fab_reset();
      #(fab_period * 0.001 * $urandom_range(950, 50));
      fab_rst_n = 0;
 +    // STATUS reads 0 until the core's next word, which carries the whole count
 +    clip_last = 0;
-     // the slave records the bus while hready is high, so the bus shows it high in some cycle of the reset
-     single = !bus_multi && ahb_idle_expected;
-     if (single) begin
-@@ -1149,17 +1288,22 @@
+     repeat (RESET_CYCLES) @(posedge fab_clk);
+     #(fab_period * 0.001 * $urandom_range(950, 50));
+     fab_rst_n = 1;
+@@ -1246,35 +1385,40 @@
      repeat (2) @(posedge core_clk);
      core_armed = 1;
      fab_armed = 1;
@@ -359,11 +359,14 @@
 -        release_core_reset();
 -      end
 -      begin
--        repeat (RESET_CYCLES + $urandom_range(8, 0)) @(posedge fab_clk);
--        #(fab_period * 0.001 * $urandom_range(950, 50));
--        fab_rst_n = 1;
--      end
--    join
+-        for (int k = 1; k < power_up_bus.len(); k++) begin
+-          wait (reset_edges == k);
+-          // the record and the refusal flops may hold any value in the first two cycles
+-          if (k == 2) begin
+-            record_watch = 1;
+-          end
+-          #(0.1);
+-          drive_power_up_bus(power_up_bus[k]);
 +
 +    // keep this fork inside a block, because Verilator splits the long initial block that calls this task at its
 +    // top-level statements and can leave a top-level fork's join state in the piece before the fork
@@ -372,18 +375,48 @@
 +        begin
 +          repeat (RESET_CYCLES + $urandom_range(8, 0)) @(posedge core_clk);
 +          release_core_reset();
-+        end
+         end
+-        wait (reset_edges == RESET_CYCLES);
+-        #(fab_period * 0.001 * $urandom_range(950, 50));
+-        fab_rst_n = 1;
+-        repeat (10) begin
+-          fab_step();
+-          if (ahb_hresp) begin
+-            fail("ERROR response after a power-up reset on a single-slave bus, with the master idle");
 +        begin
-+          repeat (RESET_CYCLES + $urandom_range(8, 0)) @(posedge fab_clk);
++          for (int k = 1; k < power_up_bus.len(); k++) begin
++            wait (reset_edges == k);
++            // the record and the refusal flops may hold any value in the first two cycles
++            if (k == 2) begin
++              record_watch = 1;
++            end
++            #(0.1);
++            drive_power_up_bus(power_up_bus[k]);
++          end
++          wait (reset_edges == RESET_CYCLES);
 +          #(fab_period * 0.001 * $urandom_range(950, 50));
 +          fab_rst_n = 1;
-+        end
++          repeat (10) begin
++            fab_step();
++            if (ahb_hresp) begin
++              fail("ERROR response after a power-up reset on a single-slave bus, with the master idle");
++            end
+           end
++          // the refusal on the single-slave bus ends two cycles after the one in which it is seen
++          check_reset_open(power_up_bus.len() + 3, "in the power-up reset on a single-slave bus with the record set");
++          drive_idle();
+         end
+-        // the refusal on the single-slave bus ends two cycles after the one in which it is seen
+-        check_reset_open(power_up_bus.len() + 3, "in the power-up reset on a single-slave bus with the record set");
+-        drive_idle();
+-      end
+-    join
 +      join
 +    end
      fab_cycles(6);
      bus_multi = other_slaves;
      core_cycles(8);
-@@ -1210,10 +1354,34 @@
+@@ -1325,10 +1469,34 @@
      lrx_on = 1;
    endtask
  
@@ -419,7 +452,7 @@
      if (int'(value[31:16]) > groups) begin
        fail($sformatf("STATUS %08h: more groups done than the %0d of the run", value, groups));
      end else if (value[31:16] != 0 && case_active && gout_seen < gout_group_end[int'(value[31:16]) - 1]) begin
-@@ -1227,6 +1395,9 @@
+@@ -1342,6 +1510,9 @@
        if (value[1] != expect_nonfinite) begin
          fail($sformatf("STATUS %08h at the end: nonfinite %b, expected %b", value, value[1], expect_nonfinite));
        end
@@ -429,7 +462,7 @@
      end
    endtask
  
-@@ -1555,7 +1726,19 @@
+@@ -1670,7 +1841,19 @@
        "random_stalls": test_random_stalls();
        default: fail($sformatf("unknown test %s", test));
      endcase
@@ -449,7 +482,7 @@
      $display("test %s finished at core cycle %0d with %0d errors", test, core_cycle, errors);
      if (errors == 0) begin
        $display("BENCH PASS");
-@@ -2055,4 +2238,304 @@
+@@ -2352,4 +2535,304 @@
      $display("case reset_traffic passed through the checks at core cycle %0d", core_cycle);
    endtask
  

@@ -109,6 +109,20 @@ module are_ahb_regs
     end
   end
 
+  // refusal inside a reset. the record can power up set with no transfer behind it, and where this slave alone
+  // drives HREADY nothing refreshes it, so an IDLE or BUSY to this slave during a reset ends a recorded data
+  // phase with the two-cycle ERROR. neither flop has a reset, and both settle within two cycles of a reset.
+  logic refuse_first_q;
+  logic refuse_second_q;
+  logic refuse_start;
+
+  assign refuse_start = !rst_n && pending_q && !ahb_hready && ahb_hsel && !ahb_htrans[1] && !refuse_first_q && !refuse_second_q;
+
+  always_ff @(posedge fab_clk) begin
+    refuse_first_q <= refuse_start;
+    refuse_second_q <= refuse_first_q;
+  end
+
   // registers
   logic [RING_SIZE_BITS-1:0] ring_size_q;
   logic [RING_POSITION_BITS-1:0] ring_position_q;
@@ -148,7 +162,7 @@ module are_ahb_regs
   logic write_error;
   logic start_commit;
 
-  assign address_open = (state_q == BUS_IDLE) || (state_q == BUS_ERROR_SECOND) || ((state_q == BUS_RESUME) && !pending_q);
+  assign address_open = (state_q == BUS_IDLE) || (state_q == BUS_ERROR_SECOND) || ((state_q == BUS_RESUME) && !refuse_first_q && (!pending_q || refuse_second_q));
   assign write_accept = address_open && address_phase && ahb_hwrite;
   assign read_accept = address_open && address_phase && !ahb_hwrite;
 
@@ -177,7 +191,10 @@ module are_ahb_regs
         state_next = BUS_ERROR_SECOND;
       end
       default: begin
-        if ((state_q == BUS_RESUME) && pending_q) begin
+        // a refusal that runs on past the release edge ends the recorded data phase itself
+        if ((state_q == BUS_RESUME) && refuse_first_q) begin
+          state_next = BUS_RESUME;
+        end else if ((state_q == BUS_RESUME) && pending_q && !refuse_second_q) begin
           state_next = BUS_ERROR_FIRST;
         end else if (write_accept) begin
           state_next = BUS_WRITE;
@@ -244,8 +261,9 @@ module are_ahb_regs
     end
   end
 
-  assign ahb_hreadyout = hreadyout_q && rst_n;
-  assign ahb_hresp = hresp_q;
+  // in reset, high unless a recorded transfer waits
+  assign ahb_hreadyout = refuse_second_q || (rst_n ? hreadyout_q : !pending_q);
+  assign ahb_hresp = hresp_q || refuse_first_q || refuse_second_q;
   assign ahb_hrdata = hrdata_q;
 
   // configuration registers
