@@ -995,7 +995,8 @@ buffer, counter or handshake, or states that the order is free.
      - the run starts with the configuration written before the start, or
        nothing starts. busy shows which.
    * - STATUS read whose address phase completes at the first edge after the
-       fabric release edge
+       fabric release edge, or at the last edge of a refusal that runs past
+       the release edge
      - busy 1 if the core holds a status word up (a run in flight or a
        finished one), groups done 0, nonfinite 0 and clipped 0
    * - fabric reset during a status handshake

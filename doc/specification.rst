@@ -1022,7 +1022,9 @@ that the reset cut short. During a run the next word comes when the next group
 is done, and its last word at the run's end. After a finished run the fields
 therefore stay 0 until the next start. A STATUS read whose address phase
 completes at the first edge after the release edge sees busy 1 if the core
-holds a word up. A status handshake that the reset interrupted completes after
+holds a word up, and so does one that completes at the last edge of a refusal
+that runs past the release edge, since the slave leaves the reset only at the
+refusal's end. A status handshake that the reset interrupted completes after
 it.
 
 An address phase that completes while the slave is in reset, whether it began

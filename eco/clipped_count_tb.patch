@@ -482,7 +482,7 @@
      $display("test %s finished at core cycle %0d with %0d errors", test, core_cycle, errors);
      if (errors == 0) begin
        $display("BENCH PASS");
-@@ -2352,4 +2535,304 @@
+@@ -2357,4 +2540,304 @@
      $display("case reset_traffic passed through the checks at core cycle %0d", core_cycle);
    endtask
  
