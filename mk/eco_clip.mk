@@ -59,11 +59,11 @@ $(CLIP_RESULTS)/clip_cones.tcl: $(STAMPS)/are_top/clip_netlist.done flow/scripts
 # the functional ECO on A0's routed top, its routing rounds, then the A0
 # ECO's slew and hold step on its own fresh extraction, as B0 has it. The
 # rounds are those of the grade's ECO (flow/are_top_900mhz), which allow 30
-# rounds, block a wire's spacing to a supply shape as 1.0's block a short, and
-# reroute the held nets beside a short that comes back: in the first trials
-# 1.0's rounds ended at their bound of ten, once with 159 markers of the
-# router's checker and once with one M3 spacing to VDD and one M2 short
-# repeated from round 2 to round 10 (run record Clipped-group count)
+# rounds and reroute the held nets beside a short that comes back: in the
+# first trials 1.0's rounds ended at their bound of ten, once with 159
+# markers of the router's checker and once with one M3 spacing to VDD and
+# one M2 short repeated from round 2 to round 10 (run record Clipped-group
+# count)
 CLIP_ECO := ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=5 ECO_SETUP_MARGIN=10
 CLIP_ROUTE := flow/are_top_clip/eco_route.tcl
 CLIP_ROUTE_STEPS := flow/are_top_clip/eco_steps.tcl flow/are_top_900mhz/eco_steps.tcl

@@ -425,10 +425,13 @@ proc eco_route_round {block again round drc_report {obstructions {}}} {
   return $failing
 }
 
-# shorts between a routed net and a supply's shape: in the release run's A0
-# ECO the router put an M3 wire of a hold buffer's net on the track beside a
-# supply via's M3 landing at the die's east edge, 3 nm into it, in each of
-# six rounds (run record Top eighth run). The supply's shape on that layer
+# shorts and spacing violations between a routed net and a supply's shape:
+# in the release run's A0 ECO the router put an M3 wire of a hold buffer's
+# net on the track beside a supply via's M3 landing at the die's east edge,
+# 3 nm into it, in each of six rounds (run record Top eighth run), and in
+# the run of the AHB reset change it left two nets of u_staging within the
+# spacing of VDD on M3 and M6 in each of ten rounds (run record AHB slave in
+# a fabric reset). The supply's shape on that layer
 # that the short touches, grown by the layer's spacing, becomes an
 # obstruction in the scratch sessions of later rounds, where the router
 # keeps its wires off it; a short with no such shape takes the short's own
@@ -451,7 +454,7 @@ proc eco_supply_obstructions {block report} {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
       continue
     }
-    if {$type ne "Short" || ![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+    if {$type ni {Short "Metal Spacing"} || ![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
         $line -> left bottom right top layer]} {
       continue
     }

@@ -9,26 +9,6 @@ source [file join [file dirname [file normalize [info script]]] ../are_top/eco_s
 # bound is 30; make allows the grade 60 sessions (mk/eco.mk)
 set ::eco_last_round 30
 
-# spacing to a supply shape is taken as a short with it: in the grade's
-# first hold ECO the router left an M3 wire of u_link_rx/_0750_ 15 nm from a
-# VSS via's M3 landing in each of seven rounds (run record 900 MHz top),
-# where 1.0's step blocks only the shapes in shorts
-rename eco_supply_obstructions eco_supply_obstructions_in_shorts
-proc eco_supply_obstructions {block report} {
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set count [regsub -all {violation type: Metal Spacing} $text {violation type: Short} text]
-  set copy [file rootname $report]_supply.rpt
-  set handle [open $copy w]
-  puts -nonewline $handle $text
-  close $handle
-  if {$count} {
-    utl::info FLW 1040 "$count spacing violations read as shorts for supply obstructions"
-  }
-  return [eco_supply_obstructions_in_shorts $block $copy]
-}
-
 # a short between the nets routed in a round that comes back at the same
 # box in the next round takes the held nets beside it into the round after:
 # in the grade's release run at commit 4c92e12 the router put the input and

@@ -1,7 +1,7 @@
-# the grade's ECO steps (30 rounds, supply spacing blocked, held nets beside
-# a repeated short rerouted), and one change: the nets that the functional
-# ECO removed with the gates that drove them are not held nets, so the check
-# of the held wiring leaves them out of the database before the ECO
+# the grade's ECO steps (30 rounds, held nets beside a repeated short
+# rerouted), and one change: the nets that the functional ECO removed with
+# the gates that drove them are not held nets, so the check of the held
+# wiring leaves them out of the database before the ECO
 source [file join [file dirname [file normalize [info script]]] ../are_top_900mhz/eco_steps.tcl]
 
 rename eco_check_held eco_check_held_all
