@@ -406,6 +406,12 @@ proc eco_route_round {block again round drc_report {obstructions {}}} {
     utl::info FLW 1037 "[llength $added] obstructions over supply shapes in shorts added,\
       [llength $kept] in all"
   }
+  set added [eco_own_obstructions $block $report]
+  if {[llength $added]} {
+    set kept [lsort -unique [concat $kept $added]]
+    utl::info FLW 1043 "[llength $added] obstructions over a routed net's own repeated violations added,\
+      [llength $kept] in all"
+  }
   # an obstruction that a routed net runs into stands where the net must
   # end: it is dropped, and a marker there later sends every net in it
   set dropped [eco_obstruction_shorts $report $kept]
@@ -423,6 +429,76 @@ proc eco_route_round {block again round drc_report {obstructions {}}} {
     utl::error FLW 976 "detailed routing ended with violations on [llength $failing] nets ($report)"
   }
   return $failing
+}
+
+# a violation of one routed net with itself that comes back at the same
+# box as in the round before: in the A0 hold ECO of the AHB reset change's
+# run the router put two V5 cuts of u_staging/_0027_ 24 nm apart, under the
+# VDD strap on M6 over u_staging, in each of rounds 3 to 10. The box grown
+# by its layer's spacing and width becomes an obstruction in the scratch
+# sessions of later rounds, so the router puts the cuts elsewhere. A cut
+# layer gives no spacing or width here, so its box grows by three times its
+# longer side, which takes in the cuts on both sides of the gap. Returns
+# the obstructions as {layer left bottom right top} in database units
+proc eco_own_obstructions {block report} {
+  if {![regexp {^(.*_)([0-9]+)\.rpt$} $report -> stem round]} {
+    return {}
+  }
+  set before ${stem}[expr {$round - 1}].rpt
+  if {![file readable $before]} {
+    return {}
+  }
+  set earlier [eco_report_own $before]
+  set scale [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set found {}
+  foreach marker [eco_report_own $report] {
+    if {$marker ni $earlier} {
+      continue
+    }
+    lassign $marker name layer left bottom right top
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      continue
+    }
+    set grow [expr {[$tech_layer getSpacing] + [$tech_layer getWidth]}]
+    if {$grow == 0} {
+      set grow [expr {3 * round(max($right - $left, $top - $bottom) * $scale)}]
+    }
+    lappend found [list $layer [expr {round($left * $scale) - $grow}] [expr {round($bottom * $scale) - $grow}] \
+      [expr {round($right * $scale) + $grow}] [expr {round($top * $scale) + $grow}]]
+    utl::info FLW 1044 "violation of $name alone on $layer at [lrange $marker 2 end] again as in the round before"
+  }
+  return $found
+}
+
+# the violations in a router's report whose only source is one signal net,
+# each as that source, its layer and its box as written
+proc eco_report_own {report} {
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set found {}
+  set sources ""
+  foreach line $lines {
+    if {[regexp {^\s*violation type:} $line]} {
+      set sources ""
+      continue
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    if {![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+        $line -> left bottom right top layer]} {
+      continue
+    }
+    set items [lsort -unique [regexp -all -inline {\S+} $sources]]
+    if {[llength $items] != 1 || ![regexp {^net:(\S+)$} [lindex $items 0] -> name] || $name in {VDD VSS}} {
+      continue
+    }
+    lappend found [list $name $layer $left $bottom $right $top]
+  }
+  return $found
 }
 
 # shorts and spacing violations between a routed net and a supply's shape:
