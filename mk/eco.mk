@@ -33,10 +33,10 @@ ECO_SLEW := $(if $(GRADE),15,5)
 ECO_SETUP := $(if $(GRADE), ECO_SETUP_MARGIN=40)
 TOP_ECO := ECO_SLEW_MARGIN=$(ECO_SLEW) ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=$(ECO_LANE_HOLD)$(ECO_SETUP)
 
-# routing sessions of the A0 ECO: the grade's step allows 30 rounds, against
-# 10 (flow/are_top_900mhz/eco_steps.tcl), and a round can take a session to
-# route and one to check
-ECO_SESSIONS := $(if $(GRADE),60,20)
+# routing sessions of an ECO: the steps allow 30 rounds
+# (flow/are_top/eco_steps.tcl), and a round can take a session to route and
+# one to check
+ECO_SESSIONS := 60
 
 # the routed top that the ECO waits for; empty, the ECO runs on the
 # results already in BUILD (make BUILD=... ECO_ROUTED= top-eco)
@@ -97,7 +97,7 @@ $(STAMPS)/are_top/b0.done: $(STAMPS)/are_top/b0.hash $(STAMPS)/are_top/eco.done 
 	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_b0.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_b0 ECO_ODB=$(A0_RESULTS)/6_final.odb ECO_SDC=$(B0_CONSTRAINTS)/are_top.sdc \
 		$(TOP_BACK) $(B0_ECO)
-	for session in $$(seq 20); do \
+	for session in $$(seq $(ECO_SESSIONS)); do \
 	  test -f $(B0_RESULTS)/6_1_fill.odb && break; \
 	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_route_$$session $(TOP_BACK) || exit 1; \
@@ -107,7 +107,7 @@ $(STAMPS)/are_top/b0.done: $(STAMPS)/are_top/b0.hash $(STAMPS)/are_top/eco.done 
 	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_hold.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_b0_hold ECO_ODB=$(B0_RESULTS)/6_b0_routed.odb ECO_SDC=$(B0_CONSTRAINTS)/are_top.sdc \
 		$(TOP_BACK) $(B0_HOLD)
-	for session in $$(seq 20); do \
+	for session in $$(seq $(ECO_SESSIONS)); do \
 	  test -f $(B0_RESULTS)/6_1_fill.odb && break; \
 	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0 RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_hold_route_$$session $(TOP_BACK) || exit 1; \

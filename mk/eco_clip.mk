@@ -113,7 +113,7 @@ $(STAMPS)/are_top/b0_clip.done: $(STAMPS)/are_top/b0_clip.hash $(STAMPS)/are_top
 	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0_clip RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_b0.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_b0 ECO_ODB=$(CLIP_RESULTS)/6_final.odb ECO_SDC=$(B0_CONSTRAINTS)/are_top.sdc \
 		$(TOP_BACK) $(B0_ECO)
-	for session in $$(seq 20); do \
+	for session in $$(seq $(ECO_SESSIONS)); do \
 	  test -f $(B0_CLIP_RESULTS)/6_1_fill.odb && break; \
 	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0_clip RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_route_$$session $(TOP_BACK) || exit 1; \
@@ -123,7 +123,7 @@ $(STAMPS)/are_top/b0_clip.done: $(STAMPS)/are_top/b0_clip.hash $(STAMPS)/are_top
 	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0_clip RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_hold.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_b0_hold ECO_ODB=$(B0_CLIP_RESULTS)/6_b0_routed.odb ECO_SDC=$(B0_CONSTRAINTS)/are_top.sdc \
 		$(TOP_BACK) $(B0_HOLD)
-	for session in $$(seq 20); do \
+	for session in $$(seq $(ECO_SESSIONS)); do \
 	  test -f $(B0_CLIP_RESULTS)/6_1_fill.odb && break; \
 	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=b0_clip RUN_SCRIPT=$(CURDIR)/flow/are_top/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_hold_route_$$session $(TOP_BACK) || exit 1; \

@@ -1,7 +1,9 @@
-# the last routing round; the release run's A0 ECO, replayed from its second
-# round with the obstructions over supply shapes and the refused ones,
-# needed seven, the checker's markers falling from 30 to 4, 1 and 0
-set ::eco_last_round 10
+# the last routing round: in the grade's run at commit 2bf8418 the router's
+# checker found 23, 10, 5, 5 and 3 markers in its five checks, fewer each
+# time, and the ECO stopped after round 10, and with 20 rounds the ECO of
+# the run at 4f6f5ce ended clean after round 19 (run record 900 MHz top).
+# make allows 60 sessions (mk/eco.mk)
+set ::eco_last_round 30
 
 proc eco_read_design {odb} {
   source_env_var_if_exists PLATFORM_TCL
@@ -501,6 +503,11 @@ proc eco_report_own {report} {
   return $found
 }
 
+# the same, with the source as a short's list of sources
+proc eco_report_own_sources {report} {
+  return [lmap marker [eco_report_own $report] {lreplace $marker 0 0 [list net:[lindex $marker 0]]}]
+}
+
 # shorts and spacing violations between a routed net and a supply's shape:
 # in the release run's A0 ECO the router put an M3 wire of a hold buffer's
 # net on the track beside a supply via's M3 landing at the die's east edge,
@@ -716,7 +723,7 @@ proc eco_detailed_route {block names report entries {obstructions {}}} {
   if {$violations > 0 && ![llength $failing]} {
     utl::error FLW 976 "detailed routing ended with $violations violations on no signal net ($report)"
   }
-  return $failing
+  return [concat $failing [eco_held_beside_repeats $block $failing $report]]
 }
 
 # a net's wire encoded anew from the routing of its DEF entry, as the DEF
@@ -1321,4 +1328,130 @@ proc eco_marker_obstructions {block markers rerouted {refused {}}} {
     }
   }
   return [list $again $obstructions]
+}
+
+# a short between the nets routed in a round, or a violation of one routed
+# net alone, that comes back at the same box in the next round takes the
+# held nets beside it into the round after:
+# in the grade's release run at commit 4c92e12 the router put the input and
+# the output of a new hold buffer (hold15226, u_scalar/_0039_ and
+# net15218) into one M2 short at the buffer's pins in each of rounds 3 to
+# 10, with every wire around them held, and the ECO stopped (run record 900
+# MHz top), and in the A0 hold ECO of the AHB reset change's run the router
+# put two V5 cuts of u_staging/_0027_ 64 nm apart, an M5 jog between two M6
+# tracks under the VDD strap, in each of rounds 3 to 10, moving one track
+# along each time an obstruction blocked the last place (run record AHB
+# slave in a fabric reset). The held nets with a wire or via within 0.5 um of the short, on
+# its layer or the ones next to it, lose their wires and are routed with
+# them, as a held net in a marker already is
+proc eco_held_beside_repeats {block failing report} {
+  if {![llength $failing] || ![regexp {^(.*_)([0-9]+)\.rpt$} $report -> stem round]} {
+    return {}
+  }
+  set before ${stem}[expr {$round - 1}].rpt
+  if {![file readable $before]} {
+    return {}
+  }
+  set earlier [concat [eco_report_shorts $before] [eco_report_own_sources $before]]
+  set repeated {}
+  foreach marker [concat [eco_report_shorts $report] [eco_report_own_sources $report]] {
+    if {$marker in $earlier} {
+      lappend repeated $marker
+    }
+  }
+  if {![llength $repeated]} {
+    return {}
+  }
+  set tech [ord::get_db_tech]
+  set scale [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.5 * $scale)}]
+  set windows {}
+  foreach marker $repeated {
+    lassign $marker sources layer left bottom right top
+    # a cut layer has no routing level of its own: it takes the metal below
+    set tech_layer [$tech findLayer $layer]
+    if {[$tech_layer getType] eq "CUT"} {
+      set tech_layer [$tech_layer getLowerLayer]
+    }
+    lappend windows [list [$tech_layer getRoutingLevel] \
+      [expr {round($left * $scale) - $reach}] [expr {round($bottom * $scale) - $reach}] \
+      [expr {round($right * $scale) + $reach}] [expr {round($top * $scale) + $reach}]]
+  }
+  set added {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getName] in $failing} {
+      continue
+    }
+    set near 0
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia]} {
+          set levels {}
+          foreach via_box [[expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}] getBoxes] {
+            if {[$via_box getTechLayer] ne "NULL" && [[$via_box getTechLayer] getRoutingLevel] > 0} {
+              lappend levels [[$via_box getTechLayer] getRoutingLevel]
+            }
+          }
+        } else {
+          set levels [[$shape getTechLayer] getRoutingLevel]
+        }
+        foreach window $windows {
+          lassign $window level left bottom right top
+          if {[$shape xMin] > $right || [$shape xMax] < $left || [$shape yMin] > $top || [$shape yMax] < $bottom} {
+            continue
+          }
+          foreach shape_level $levels {
+            if {abs($shape_level - $level) <= 1} {
+              set near 1
+            }
+          }
+        }
+        if {$near} {
+          break
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {$near} {
+      lappend added [$net getName]
+    }
+  }
+  foreach marker $repeated {
+    utl::info FLW 1041 "violation at [lrange $marker 1 end] of [lindex $marker 0] again as in the round before"
+  }
+  utl::info FLW 1042 "[llength $added] held nets within 0.5 um of it routed with them in the next round: [lrange $added 0 19]"
+  return $added
+}
+
+# the shorts between signal nets in a router's report, each as its sources,
+# layer and box as written
+proc eco_report_shorts {report} {
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set found {}
+  set type ""
+  set sources ""
+  foreach line $lines {
+    if {[regexp {^\s*violation type:\s*(.+?)\s*$} $line -> type]} {
+      set sources ""
+      continue
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    if {$type ne "Short" || [string match *obstruction* $sources] ||
+        ![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+        $line -> left bottom right top layer]} {
+      continue
+    }
+    set names [lsort [regexp -all -inline {net:\S+} $sources]]
+    if {[llength $names] < 2 || [lsearch -regexp $names {^net:(VDD|VSS)$}] >= 0} {
+      continue
+    }
+    lappend found [list $names $layer $left $bottom $right $top]
+  }
+  return $found
 }
