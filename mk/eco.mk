@@ -4,9 +4,11 @@
 # and b0 the B0 stepping made on a0
 A0_RESULTS := $(WORK_HOME)/results/asap7/are_top/a0
 B0_RESULTS := $(WORK_HOME)/results/asap7/are_top/b0
-# the grade runs the same sessions with one more step of its own
+# the grade runs the same sessions from a folder of its own; both levels
+# take the setup repair of the grade's hold session
 ECO_DIR := flow/are_top$(GRADE)
-ECO_GRADE_STEPS := $(if $(GRADE), $(addprefix $(ECO_DIR)/,eco_steps.tcl eco_hold.tcl eco_route.tcl))
+ECO_HOLD_SCRIPT := flow/are_top_900mhz/eco_hold.tcl
+ECO_GRADE_STEPS := $(if $(GRADE), $(addprefix $(ECO_DIR)/,eco_steps.tcl eco_hold.tcl eco_route.tcl), $(ECO_HOLD_SCRIPT))
 ECO_STEPS := flow/are_top/eco_steps.tcl$(ECO_GRADE_STEPS)
 
 # slew and hold misses left on the routed top, repaired against its
@@ -17,21 +19,23 @@ ECO_STEPS := flow/are_top/eco_steps.tcl$(ECO_GRADE_STEPS)
 # 900 MHz top)
 ECO_LANE_HOLD := $(if $(GRADE),10,5)
 
-# and 15% of slew margin, against 5: after its first ECO, signoff found 20
+# and 15% of slew margin: after the grade's first ECO, signoff found 20
 # scan enables of clock-gate copies at up to 347 ps against 320, on one net
 # of 42 sinks across 83 um, where the ECO's own extraction had found 2 nets
-# over 304 ps (run record 900 MHz top)
-ECO_SLEW := $(if $(GRADE),15,5)
+# over 304 ps (run record 900 MHz top), and after A0's ECO with 5% in the
+# run of the AHB reset change, u_staging/_1070_/Y at 329.5 ps (run record
+# AHB slave in a fabric reset)
+ECO_SLEW := 15
 # and setup repaired with 40 ps of margin ahead of hold (the grade's
-# eco_hold.tcl): in the clean run at commit f072f93 routing left four
-# clock-gate enables of u_clipped_out, reached from gout_ready, at up to
-# -16.3 ps at SS. The ECO's view takes the nets at the cells it changes
-# from placement, and on that routed top it came out 25 ps above the
+# eco_hold.tcl): in the grade's clean run at commit f072f93 routing left
+# four clock-gate enables of u_clipped_out, reached from gout_ready, at up
+# to -16.3 ps at SS, and A0's in the run of the AHB reset change three at
+# up to -15.5 ps. The ECO's view takes the nets at the cells it changes
+# from placement, and on the grade's routed top it came out 25 ps above the
 # extraction with a margin of 10 (+23.3 against -1.6 ps) and 43 ps above it
-# with 40 (+48.2 against +4.8 ps; run record 900 MHz top); 1.0's A0 ECO
-# repairs no setup
-ECO_SETUP := $(if $(GRADE), ECO_SETUP_MARGIN=40)
-TOP_ECO := ECO_SLEW_MARGIN=$(ECO_SLEW) ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=$(ECO_LANE_HOLD)$(ECO_SETUP)
+# with 40 (+48.2 against +4.8 ps; run record 900 MHz top)
+ECO_SETUP := ECO_SETUP_MARGIN=40
+TOP_ECO := ECO_SLEW_MARGIN=$(ECO_SLEW) ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=$(ECO_LANE_HOLD) $(ECO_SETUP)
 
 # routing sessions of an ECO: the steps allow 30 rounds
 # (flow/are_top/eco_steps.tcl), and a round can take a session to route and
@@ -49,7 +53,7 @@ $(STAMPS)/are_top/eco.done: $(STAMPS)/are_top/eco.hash $(ECO_ROUTED)
 	mkdir -p $(A0_RESULTS)
 	rm -f $(A0_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/1_2_yosys.v $(A0_RESULTS)/
-	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco_hold.tcl \
+	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/$(ECO_HOLD_SCRIPT) \
 		RUN_LOG_NAME_STEM=6_0_eco_hold ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(CONSTRAINTS)/are_top.sdc \
 		$(TOP_BACK) $(TOP_ECO)
 	for session in $$(seq $(ECO_SESSIONS)); do \
