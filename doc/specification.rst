@@ -1266,9 +1266,13 @@ The ECO (``flow/are_top/eco_b0.tcl``, ``make top-b0``) works in this order.
    between a routed and a held wire sends only the routed net back, with an
    obstruction over the gap and the held wire's end for the later rounds,
    because the router keeps plain spacing to held wires but not the corner
-   rule. A short with a supply shape obstructs that shape in later rounds,
-   and an obstruction that a routed net runs into is dropped, its marker
-   then sending every net in it. Every other wire stays as A0 has it.
+   rule. A short or a spacing violation with a supply shape obstructs that
+   shape in later rounds, and an obstruction that a routed net runs into is
+   dropped, its marker then sending every net in it. A violation that comes
+   back at the same box in the next round, a short between routed nets or
+   one routed net's own, sends the held nets within 0.5 um of it too, and
+   one net's own is also obstructed. The rounds stop with an error after
+   the 30th. Every other wire stays as A0 has it.
 5. On B0's routed database, the A0 ECO's slew and hold step runs once more
    with B0's SDC, timed on a fresh extraction of B0's own wires, and its
    routing sessions route the nets it touched. Steps 1 to 4 time every net
@@ -1850,7 +1854,8 @@ Shared and rebuilt
    * - Part
      - At the grade
    * - RTL, ``RESCALE_MULS`` = 1 and every package constant
-     - the frozen RTL of release 1.0
+     - the RTL of A0, with the AHB slave's reset change made after release
+       1.1
    * - outlines of the top and the lanes, pins, floorplan, power grid, scan
        chains, macros
      - the 1.0 scripts and settings, through the grade's flow configurations,
@@ -1943,8 +1948,9 @@ in bits 15 to 8.
      - clipped
 
 The RTL of the change is ``eco/clipped_count.patch``, which the build applies
-to a copy of ``rtl/``; ``rtl/`` itself stays the frozen RTL of releases 1.0
-and 1.1. The lanes do not change.
+to a copy of ``rtl/``; ``rtl/`` itself stays the RTL of A0, which differs
+from releases 1.0 and 1.1 only in the AHB slave's reset behaviour. The lanes
+do not change.
 
 Count
 -----

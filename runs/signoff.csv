@@ -10,7 +10,7 @@ are_lane,excepted_endpoints,0
 are_lane,exceptions,2
 are_lane,hold_slack_ns,0.004945
 are_lane,period_ns,1.25
-are_lane,power_mw,20.8519
+are_lane,power_mw,20.8423
 are_lane,setup_slack_ns,0.097413
 are_lane,synth_cells,26279
 are_lane,timed_endpoints,13766
@@ -26,7 +26,7 @@ are_lane_900mhz,excepted_endpoints,0
 are_lane_900mhz,exceptions,2
 are_lane_900mhz,hold_slack_ns,0.007387
 are_lane_900mhz,period_ns,1.111
-are_lane_900mhz,power_mw,21.9418
+are_lane_900mhz,power_mw,21.9453
 are_lane_900mhz,setup_slack_ns,0.04121
 are_lane_900mhz,synth_cells,26279
 are_lane_900mhz,timed_endpoints,13766

@@ -1,0 +1,126 @@
+AHB slave in a fabric reset
+===========================
+
+Cause
+-----
+
+AMBA AHB-Lite, section Reset, wants every slave's HREADYOUT high during a
+reset. The released slave drove ``ahb_hreadyout = hreadyout_q && rst_n``,
+low in every cycle of a fabric reset. A reset that struck the data phase of
+an IDLE to this slave therefore held the bus HREADY low, and with it every
+master and slave on the bus, for as long as fab_rst_n was held. With
+nothing selected the output was low all the same.
+
+The address-phase record (pending_q) has no reset and samples the bus only
+while ahb_hready is high. On a bus where this slave alone drives HREADY it
+keeps its power-up value through the reset, and where that value is set the
+slave answered the first cycles after the reset with the two-cycle ERROR for
+a transfer that was never made.
+
+Change
+------
+
+In reset the output is ``!pending_q``, high unless a NONSEQ or SEQ transfer
+of this slave is held. An IDLE or BUSY to this slave seen in reset with the
+record set ends the recorded data phase with the two-cycle ERROR at once,
+through two flops without reset (refuse_first_q, refuse_second_q) that settle
+within two cycles. A real transfer whose master shows an IDLE or BUSY to this
+slave during the reset is refused then, not after the reset, since no state
+tells it from a record that powered up set (Design review, C6). The change is
+in rtl/are_ahb_regs.sv alone and adds two flops to the top.
+
+Testbench
+---------
+
+The bench checks ahb_hreadyout and ahb_hresp from the ports in every cycle
+of every fabric reset and the first cycle after it, and every run's power-up
+reset ends on a single-slave bus with the record set. ahb_errors adds an
+IDLE struck by the reset, another slave's data phase struck, held transfers
+refused by an IDLE and by a BUSY, a NONSEQ behind a held write, and reads
+behind refusals that run past the release edge. On the released
+rtl/are_ahb_regs.sv every one of the 12 runs fails first at the same check
+of the power-up reset::
+
+    ERROR at 8.940 ns (core cycle 7): fabric reset, edge 4 after fab_rst_n fell: ahb_hreadyout 0 ahb_hresp 0, expected 1 0 (nothing of this slave held)
+
+On the new RTL all 12 pass.
+
+Hand mutants
+------------
+
+31 hand mutants, one for each term and branch of the change (each term of
+the refusal's start dropped and inverted, the two flops' chain, the terms
+of address_open, the branches of the resume state, and the output
+expressions), were run through all 12 runs with signoff's own Verilator
+build and run command lines.
+
+============================================== ======= =========
+Bench                                          Killed  Survived
+============================================== ======= =========
+with the change                                28      3
+with the STATUS reads behind a refusal         29      2
+============================================== ======= =========
+
+The mutant that sent the refusal's hold in the resume state to the idle state
+read STATUS busy 0 at the second edge after the release, where the design
+reads 1. Two STATUS reads behind refusals that run past the release edge
+were added to ahb_errors for it, and the specification and interface now
+state that such a read sees busy as at the first edge after the release.
+
+Two mutants survive, and both are listed as weaknesses. One drops
+``!refuse_first_q`` from address_open, the other replaces ``!pending_q`` by 1
+there. Each differs from the design only in cycles in which the data phase is
+this slave's and its ahb_hreadyout is 0, so on a legal bus no address phase
+completes in them and no port output changes. The mutant that drops
+ahb_hsel from the refusal's start is killed only by the random bus of the
+reset_fab and reset_both runs, with no directed case aimed at it.
+
+Not run for the hand mutants: signoff's coverage and mutants checks with the
+final bench (they run in each level's whole signoff run below).
+
+Layout
+------
+
+Every delivered revision was laid out again from the changed RTL, none by an
+ECO on a released database. The runs were ``make signoff`` and ``make
+signoff-900mhz`` side by side from an empty build folder on a newly
+provisioned machine, and ``make signoff-clip`` once A0's ECO had ended. The
+flow's stages before the ECOs ran once, from the files of commit 3df879d;
+the changes below touch only the ECO stages and the bench, and stage stamps
+follow content.
+
+Both lanes came out as in release 1.1 to the last digit of every recorded
+figure but power, which follows the bench's activity (20.8519 to 20.8423 mW
+for are_lane, 21.9418 to 21.9453 mW for are_lane_900mhz). Both passed
+signoff's whole run, before and after the bench change of ahb_errors.
+
+A0's hold ECO stopped three times in its routing rounds, each on
+violations that the router made again in every round with every other
+wire held::
+
+    [ERROR FLW-0976] detailed routing ended with violations on 2 nets
+    violation type: Metal Spacing  srcs: net:VDD net:u_staging/_0780_  on Layer M3
+    violation type: Metal Spacing  srcs: net:VDD net:u_staging/_0027_  on Layer M6
+
+    [ERROR FLW-0976] detailed routing ended with violations on 1 nets
+    violation type: Lef58CutSpacingTable  srcs: net:u_staging/_0027_  on Layer V5
+
+The first is spacing to a supply shape, which the grade's steps already
+blocked as they block a short; 1.0's steps now do the same. The second is
+an M5 jog of one net between two M6 tracks under the VDD strap, with its
+two V5 cuts 64 nm apart. An obstruction over the gap moved the jog one
+track along in each round (x = 56.16, 56.45 and 56.74 um), so the steps
+now also take the held nets within 0.5 um of a routed net's own violation
+that comes back at the same box into the next round, as the grade's steps
+did for a repeated short. Every ECO now has 30 rounds and 60 sessions. With
+both, A0's rounds ended clean after 10 rounds, 12 held nets routed again.
+
+Signoff's run on that A0 failed two checks::
+
+    fail setup/func/SS: -0.015454 ns (at least 0), gout_ready to u_clipped_out/gen_entry[12].u_entry_gate/u_icg_copy6/ENA; 3 of 15754 endpoints miss
+    fail slew/func/SS: 1 pins over; worst u_staging/_1070_/Y 0.3295 ns (at most 0.32)
+
+The setup path is the class that the grade's ECO repairs with 40 ps of
+margin (run record 900 MHz top), and 1.0's ECO repaired no setup. A0's
+ECO now runs the grade's hold session, with setup repaired at 40 ps of
+margin and slew at 15%.

@@ -12,8 +12,9 @@ review are in `doc/`.
 
 ![Routed top level](runs/top_route.png)
 
-The picture is the routed A0 top of the release run at the frozen outline,
-414.72 x 207.36 um: the four lanes as hardened blocks along the south edge,
+The picture is the routed A0 top after its ECO, from the run of the AHB
+slave reset change (run record AHB slave in a fabric reset), at the frozen
+outline of 414.72 x 207.36 um: the four lanes as hardened blocks along the south edge,
 the top's own logic and its eight register files in the north strip, and the
 nets to the south pins crossing the lanes through channels 1 and 2, where
 their repeaters stand at mid-height. B0's picture is `runs/top_b0_route.png`.
@@ -32,6 +33,45 @@ after its commit.
 
 
 ## Status
+
+### AHB slave reset change (after release 1.1)
+
+After release 1.1 the AHB slave changed. During a fabric reset
+ahb_hreadyout is high unless a NONSEQ or SEQ transfer of this slave is
+held, and an IDLE or BUSY to this slave seen in the reset with the
+address-phase record set ends the recorded data phase with the two-cycle
+ERROR inside the reset (Specification, Resets; Design review, C5 and C6).
+The change adds two flops to the top and no pin, and neither release holds
+it. The testbench checks both outputs in every cycle of every fabric reset
+and fails every run on the released RTL (run record AHB slave in a fabric
+reset).
+
+Every delivered revision is laid out again from the changed RTL; none takes
+the change by an ECO on a released database, so no ECO script or patch of
+it exists, and every ECO stage of the tree runs in the new layout. The run
+is `make signoff`, `make signoff-900mhz` and `make signoff-clip` in one
+build folder on a newly provisioned machine, with the ECO routing steps and
+A0's ECO settings changed during it (run record AHB slave in a fabric
+reset). Its state when this README was committed:
+
+| Level | State |
+|---|---|
+| are_lane | SIGNOFF PASS (28 passed); every recorded figure as in release 1.0 but power, 20.84 mW |
+| are_lane_900mhz | SIGNOFF PASS (28 passed); every recorded figure as in release 1.1 but power, 21.95 mW |
+| are_top (A0) | first signoff run FAIL: setup at SS -15.5 ps (gout_ready to three clock-gate enables of u_clipped_out) and slew at SS 329.5 ps at one pin; its ECO now repairs setup with 40 ps of margin and slew with 15%, and the new ECO is in progress |
+| are_top_b0 (B0) | waits for A0 |
+| are_top_900mhz | ECO in progress |
+| are_top_clip, are_top_b0_clip | wait for A0 |
+
+What is open: signoff's whole run on the present A0 and on every other
+top-level revision, and the project's own checks on them. Until they pass,
+no top-level revision of the present RTL is signed off. `signoff/pending`
+holds A0's two misses of the first run.
+
+The tables below give the figures of releases 1.0 and 1.1, which are true
+of those commits and not of the present RTL.
+
+### Releases 1.0 and 1.1
 
 Release 1.0 is commit 39f4002. Its release run, one
 `make signoff` from a fresh clone with an empty build folder in one
@@ -205,14 +245,14 @@ row. Limits of what is signed off, besides those of 1.0 above:
 STATUS bits 15 to 8 count the clipped groups of a run in two new revisions,
 are_top_clip (A0 with the count) and are_top_b0_clip (B0 with it),
 built as functional ECOs of the routed A0 top and, for B0, release 1.0's B0
-ECO on that result (Specification, Clipped-group count). `rtl/`, `tb/` and
-every file that the stages of releases 1.0 and 1.1 read are unchanged; the
-RTL and bench changes are `eco/clipped_count.patch` and
+ECO on that result (Specification, Clipped-group count). The count's RTL
+and bench changes are `eco/clipped_count.patch` and
 `eco/clipped_count_tb.patch`, applied by `make clip-sources` to copies in
-build/clip. The figures below come from development runs in A0's build
-folder of release 1.1's clean `make signoff` at 70a6280, with the files of
-commit cb91121 (run record Clipped-group count); no release run has been
-made, and release 1.2 has no commit yet.
+build/clip, on top of the AHB slave reset change. The figures below come
+from development runs in A0's build folder of release 1.1's clean `make
+signoff` at 70a6280, with the files of commit cb91121 (run record
+Clipped-group count), before the AHB change; no release run has been made,
+and release 1.2 has no commit yet.
 
 What is closed: the locked limits of both revisions; the specification and
 interface of the field; the RTL patch; the reference model's count and three
@@ -250,7 +290,7 @@ on the proof of the scalar unit alone (Design review, CC1).
 | `make mutant-proofs` | equivalence proofs of the top's surviving mutants against the design (Specification, Verification); not in CI |
 | `make model` | the Murphi protocol models (needs the Debian package rumur); not in CI |
 | `make lane-final top-final` | both levels through clock tree, routing and GDS |
-| `make top-eco` | the slew and hold ECO on the routed top, written as the flow variant `a0`, which `signoff/are_top.toml` judges |
+| `make top-eco` | the setup, slew and hold ECO on the routed top, written as the flow variant `a0`, which `signoff/are_top.toml` judges |
 | `make b0-constraints top-b0` | B0's constraints (A0's with `eco/b0_link_budgets.patch`) and the B0 ECO on A0, as the flow variant `b0` |
 | `make handoff` | GDS, LEF abstract, Liberty models at SS, TT and FF, netlists, SPEF by corner and SDC by mode of A0, B0 and the 900 MHz grade's A0, each read back (doc/integration.rst, Hand-off views); the grade's views need its top built first |
 | `make signoff-clip` | are_top_clip and are_top_b0_clip rebuilt from A0's routed top in A0's build folder (`make top-clip top-b0-clip`), signoff's whole run of each with `--record`, and the project's own checks on both; `make clip-proof` runs the SymbiYosys proof of the count; not in CI |
