@@ -868,6 +868,21 @@ proc eco_def_supplies {head} {
 # every net that the ECO did not route keeps exactly its entry of the routed
 # database, wires, vias and patches, the supply nets keep their wiring, and
 # every routed net has its entry of the ECO's DEF
+# a net's DEF entry with its connections sorted: repair that touches a
+# cell can write a net's connections in another order while the net and
+# its wiring stay as they were, as three held nets of the grade's ECO in
+# the run of the AHB reset change showed
+proc eco_entry_sorted {entry} {
+  set at [string first " + " $entry]
+  if {$at < 0} {
+    return $entry
+  }
+  set head [string range $entry 0 [expr {$at - 1}]]
+  regexp {^\s*-\s+(\S+)} $head -> name
+  set connections [lsort [regexp -all -inline {\( [^()]* \)} $head]]
+  return [list $name $connections [string range $entry $at end]]
+}
+
 proc eco_check_held {def before eco rerouted} {
   lassign [eco_def_read $def] head entries
   lassign [eco_def_read $before] old_head old_entries
@@ -882,7 +897,7 @@ proc eco_check_held {def before eco rerouted} {
       continue
     }
     incr held
-    if {![dict exists $entries $key] || [dict get $entries $key] ne $entry} {
+    if {![dict exists $entries $key] || [eco_entry_sorted [dict get $entries $key]] ne [eco_entry_sorted $entry]} {
       lappend differing $key
     }
   }
@@ -891,7 +906,7 @@ proc eco_check_held {def before eco rerouted} {
   }
   set routed [lindex [eco_def_read $eco] 1]
   dict for {key entry} $entries {
-    if {[dict exists $again $key] && [dict get $routed $key] ne $entry} {
+    if {[dict exists $again $key] && [eco_entry_sorted [dict get $routed $key]] ne [eco_entry_sorted $entry]} {
       lappend differing $key
     }
   }
