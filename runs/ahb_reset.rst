@@ -124,3 +124,18 @@ The setup path is the class that the grade's ECO repairs with 40 ps of
 margin (run record 900 MHz top), and 1.0's ECO repaired no setup. A0's
 ECO now runs the grade's hold session, with setup repaired at 40 ps of
 margin and slew at 15%.
+
+The grade's ECO, with the new routing steps, ended its rounds clean after 5
+rounds (11 held nets routed again), and then stopped in its final check of
+the held wiring::
+
+    [ERROR FLW-1016] 3 of 34475 held nets differ from .../a0/6_eco_before.def: net15545 net8572 net8573
+
+The three entries differ only in the order of their connections; their
+wiring is as before. Setup repair had touched cells on them and written
+their connections in another order. The check now compares each net's
+connections as a set, and it passes on that state and fails on a copy with
+one held wire moved by 1 nm. The new check reached A0's ECO while its
+rounds were routing, and its last session ran it, so the A0 ECO stage's
+stamp was brought to the new script content by hand
+(``make build/flow/stamps/are_top/eco.hash``) rather than run again.

@@ -60,7 +60,7 @@ reset). Its state when this README was committed:
 | are_lane_900mhz | SIGNOFF PASS (28 passed); every recorded figure as in release 1.1 but power, 21.95 mW |
 | are_top (A0) | first signoff run FAIL: setup at SS -15.5 ps (gout_ready to three clock-gate enables of u_clipped_out) and slew at SS 329.5 ps at one pin; its ECO now repairs setup with 40 ps of margin and slew with 15%, and the new ECO is in progress |
 | are_top_b0 (B0) | waits for A0 |
-| are_top_900mhz | ECO in progress |
+| are_top_900mhz | first ECO stopped in its final check of the held wiring on three nets whose connections were written in another order (the check now compares them as a set); ECO in progress again |
 | are_top_clip, are_top_b0_clip | wait for A0 |
 
 What is open: signoff's whole run on the present A0 and on every other
