@@ -115,8 +115,11 @@ module are_ahb_regs
   logic refuse_first_q;
   logic refuse_second_q;
   logic refuse_start;
+  logic hresp_q;
 
-  assign refuse_start = !rst_n && pending_q && !ahb_hready && ahb_hsel && !ahb_htrans[1] && !refuse_first_q && !refuse_second_q;
+  // an ERROR response already begun is not refused again
+  assign refuse_start = !rst_n && pending_q && !ahb_hready && ahb_hsel && !ahb_htrans[1] && !refuse_first_q && !refuse_second_q
+    && !hresp_q;
 
   always_ff @(posedge fab_clk) begin
     refuse_first_q <= refuse_start;
@@ -142,7 +145,6 @@ module are_ahb_regs
   bus_state_t state_q;
   bus_state_t state_next;
   logic hreadyout_q;
-  logic hresp_q;
   logic [31:0] hrdata_q;
   logic [31:0] hwdata_q;
   logic [4:0] write_select_q;
@@ -205,11 +207,12 @@ module are_ahb_regs
     endcase
   end
 
+  // a reset that strikes the first cycle of an ERROR response ends the response with its second cycle
   always_ff @(posedge fab_clk) begin
     if (!rst_n) begin
-      state_q <= BUS_RESUME;
-      hreadyout_q <= 1'b0;
-      hresp_q <= 1'b0;
+      state_q <= (state_q == BUS_ERROR_FIRST) ? BUS_ERROR_SECOND : BUS_RESUME;
+      hreadyout_q <= state_q == BUS_ERROR_FIRST;
+      hresp_q <= state_q == BUS_ERROR_FIRST;
       commit_q <= 1'b0;
     end else begin
       state_q <= state_next;
@@ -261,8 +264,8 @@ module are_ahb_regs
     end
   end
 
-  // in reset, high unless a recorded transfer waits
-  assign ahb_hreadyout = refuse_second_q || (rst_n ? hreadyout_q : !pending_q);
+  // in reset, high unless a recorded transfer waits; the second cycle of an ERROR response keeps its own
+  assign ahb_hreadyout = refuse_second_q || ((rst_n || (state_q == BUS_ERROR_SECOND)) ? hreadyout_q : !pending_q);
   assign ahb_hresp = hresp_q || refuse_first_q || refuse_second_q;
   assign ahb_hrdata = hrdata_q;
 
