@@ -21,10 +21,9 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "$a0/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-# the netlist names a register after the port that it drives; status_word
-# bits 0 to 16 are A0's, and the bit index may be written with escaped
-# brackets, so the patterns leave them to the stars
-except = ["u_scalar/clipped*[0-7]*", "u_run_control/status_word*1[7-9]*", "u_run_control/status_word*2[0-4]*", "u_ahb_regs/status_clipped_q*"]
+# the netlist names a register after the port that it drives, and * is the
+# only wildcard; status_word bits 0 to 16 are A0's and stay frozen
+except = ["u_scalar/clipped*", "u_run_control/status_word[17]*", "u_run_control/status_word[18]*", "u_run_control/status_word[19]*", "u_run_control/status_word[20]*", "u_run_control/status_word[21]*", "u_run_control/status_word[22]*", "u_run_control/status_word[23]*", "u_run_control/status_word[24]*", "u_ahb_regs/status_clipped_q*"]
 reason = "a functional ECO on the routed A0 top: the clipped-group count's 24 flops join existing leaf nets of their clocks as the only new sinks of the frozen tree"
 
 # at most 500 top cells added, resized or moved
