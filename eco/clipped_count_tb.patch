@@ -284,8 +284,8 @@
            sc_pending_group.delete(pick);
            sc_pending_due.delete(pick);
          end else if (case_active && sc_bogus_permille > 0 && $urandom_range(999, 0) < sc_bogus_permille) begin
-@@ -912,20 +1044,20 @@
-     fab_reset_at_edge = in_reset;
+@@ -933,20 +1065,20 @@
+     error_watch = record_watch;
    end
  
 -  bit req_sel [8];
@@ -319,7 +319,7 @@
  
    function automatic void request(int i, bit sel, logic [1:0] trans, bit write, logic [7:0] addr, logic [2:0] size,
                                    logic [31:0] wdata, int expect_error);
-@@ -1121,6 +1253,11 @@
+@@ -1142,6 +1274,11 @@
      if (req_check[i] && !req_write[i] && !res_error[i] && res_rdata[i] !== req_rdata[i]) begin
        fail($sformatf("AHB %s: read %08h, expected %08h", request_text(i), res_rdata[i], req_rdata[i]));
      end
@@ -331,7 +331,7 @@
      progress++;
    endtask
  
-@@ -1172,7 +1309,7 @@
+@@ -1193,7 +1330,7 @@
      reset_junk = 0;
      // an access in the first cycle after the reset: a local beat and a stray global sum
      gin_valid <= gin_count > 0;
@@ -340,7 +340,7 @@
      sc_in_valid <= 1;
      sc_in_data <= {16'($urandom()), 16'($urandom_range(60000, 1000)), $urandom()};
      ltx_credit <= 0;
-@@ -1188,6 +1325,8 @@
+@@ -1209,6 +1346,8 @@
    task automatic pulse_fab_reset();
      #(fab_period * 0.001 * $urandom_range(950, 50));
      fab_rst_n = 0;
@@ -349,7 +349,7 @@
      repeat (RESET_CYCLES) @(posedge fab_clk);
      #(fab_period * 0.001 * $urandom_range(950, 50));
      fab_rst_n = 1;
-@@ -1246,35 +1385,40 @@
+@@ -1267,35 +1406,40 @@
      repeat (2) @(posedge core_clk);
      core_armed = 1;
      fab_armed = 1;
@@ -416,7 +416,7 @@
      fab_cycles(6);
      bus_multi = other_slaves;
      core_cycles(8);
-@@ -1325,10 +1469,34 @@
+@@ -1346,10 +1490,34 @@
      lrx_on = 1;
    endtask
  
@@ -452,7 +452,7 @@
      if (int'(value[31:16]) > groups) begin
        fail($sformatf("STATUS %08h: more groups done than the %0d of the run", value, groups));
      end else if (value[31:16] != 0 && case_active && gout_seen < gout_group_end[int'(value[31:16]) - 1]) begin
-@@ -1342,6 +1510,9 @@
+@@ -1363,6 +1531,9 @@
        if (value[1] != expect_nonfinite) begin
          fail($sformatf("STATUS %08h at the end: nonfinite %b, expected %b", value, value[1], expect_nonfinite));
        end
@@ -462,7 +462,7 @@
      end
    endtask
  
-@@ -1670,7 +1841,19 @@
+@@ -1691,7 +1862,19 @@
        "random_stalls": test_random_stalls();
        default: fail($sformatf("unknown test %s", test));
      endcase
@@ -482,7 +482,7 @@
      $display("test %s finished at core cycle %0d with %0d errors", test, core_cycle, errors);
      if (errors == 0) begin
        $display("BENCH PASS");
-@@ -2357,4 +2540,304 @@
+@@ -2434,4 +2617,304 @@
      $display("case reset_traffic passed through the checks at core cycle %0d", core_cycle);
    endtask
  
