@@ -19,7 +19,9 @@ runs, starts, each reset alone, a read in the capture cycle and discarded,
 duplicate and nonfinite sums. That reading found no fault in the count's
 logic. Cases C5 and C6 come from a reading of the AHB slave's reset behaviour
 against AMBA AHB-Lite, section Reset, on a bus with other slaves and on one
-where this slave alone drives HREADY. Each
+where this slave alone drives HREADY, and case C7 from a reading of its ERROR
+response against AMBA AHB-Lite, section ERROR response, with a fabric reset
+asserted in each of its cycles. Each
 row gives the failing case, its severity, the change that it made to the
 design or the reason for none, and the test or run that covers it. Testbench
 runs are named by their plusarg, directed cases by their identifier in the
@@ -636,3 +638,17 @@ Specification, section Directed cases, and signoff checks by their name.
        up set, so a real one whose master shows an IDLE or BUSY to this slave
        in the reset is refused then, not after the reset.
      - the bench's single-slave run from power-up with the record set
+   * - C7
+     - A fabric reset asserts in the first cycle of an ERROR response. The
+       slave's state takes its reset value at the next edge, so the second
+       ERROR cycle never comes. Wait states follow through the reset and a
+       second two-cycle ERROR ends the transfer after it. Struck in the second
+       cycle, the response loses ahb_hreadyout at once, and an IDLE to this
+       slave behind it starts a refusal on top of the response.
+     - medium
+     - a reset in the first ERROR cycle moves the response to its second, the
+       second cycle keeps ahb_hreadyout high in the reset, and no refusal
+       starts while ahb_hresp is high
+     - the bench's ``+test=ahb_errors`` with fab_rst_n asserted in each cycle
+       of a read and a write ERROR response, and its check at every edge of
+       every run that a first ERROR cycle is followed by the second

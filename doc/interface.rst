@@ -19,9 +19,9 @@ which both are high.
 Every output comes straight from a flop. The only logic between that flop and
 the pin is the AND with the domain's synchronized reset on each ready and valid
 output of the core domain (gin_ready, gout_valid, sc_out_valid, sc_in_ready,
-ltx_valid, lrx_credit). ahb_hreadyout and ahb_hresp are each formed from at
-most three flops and the fabric's synchronized reset, as Resets at the ports
-gives. The link transmit registers stand in the transmit fence of the
+ltx_valid, lrx_credit). ahb_hreadyout is formed from six flops and
+ahb_hresp from three, with the fabric's synchronized reset, as Resets at the
+ports gives. No input reaches either through logic alone. The link transmit registers stand in the transmit fence of the
 floorplan, so their nets to the pins are buffered wire.
 
 Every input goes into a register at the pin, except these, which feed the
@@ -979,7 +979,8 @@ buffer, counter or handshake, or states that the order is free.
        of this slave
      - ahb_hreadyout stays low until after the reset, then the two-cycle ERROR.
        If the bus shows an IDLE or BUSY to this slave during the reset, the
-       two-cycle ERROR comes at once, inside the reset. No register is written.
+       two-cycle ERROR comes at once, inside the reset. An ERROR response
+       already begun ends with its second cycle. No register is written.
    * - fabric reset asserted during the data phase of an IDLE or BUSY to this
        slave, or of another slave's transfer, or with the bus idle
      - ahb_hreadyout stays 1 and ahb_hresp 0 through the reset
@@ -1026,10 +1027,14 @@ release may come one edge later.)
   first edge after the release edge.
 * While the fabric domain is in reset, ahb_hreadyout is low only while a
   NONSEQ or SEQ transfer of this slave is held in its data phase: one whose
-  data phase the reset struck, or whose address phase completed during the
-  reset. In every other cycle of the reset ahb_hreadyout is 1 and ahb_hresp 0.
-  In the first cycle after the fabric release edge ahb_hreadyout is 0, except
-  in the second cycle of a refusal (below).
+  data phase the reset struck before its response began, or whose address
+  phase completed during the reset. Apart from the cycles of an ERROR
+  response, ahb_hreadyout is 1 and ahb_hresp 0 in every other cycle of the
+  reset. In the first cycle after the fabric release edge ahb_hreadyout is 0,
+  except in the second cycle of a refusal (below).
+* An ERROR response already begun when the reset asserts ends with its second
+  cycle (ahb_hreadyout 1, ahb_hresp 1), in the cycle after its first. Neither
+  a wait state nor a refusal follows its first cycle.
 * A held transfer shows wait states through the first cycle after the release
   edge and ends with the two-cycle ERROR response. An address phase that
   completes at the first edge after the release edge is served normally.

@@ -1034,7 +1034,10 @@ During the reset ahb_hreadyout is low only while this record holds a NONSEQ or
 SEQ transfer, so a reset that strikes an IDLE, another slave's data phase or an
 idle bus leaves the bus running (Design review, C5). Once the reset ends, the
 recorded transfer is answered with the two-cycle ERROR response and writes
-nothing (Design review, C3).
+nothing (Design review, C3). An ERROR response that the reset strikes in its
+first cycle goes on to its second, and one struck in its second keeps
+ahb_hreadyout high, so the response always ends with its second cycle and no
+refusal starts while it runs (Design review, C7).
 
 The record can power up set with no transfer behind it, and on a bus where
 this slave alone drives HREADY, hready then stays low and nothing refreshes the
