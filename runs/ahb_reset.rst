@@ -78,6 +78,46 @@ reset_fab and reset_both runs, with no directed case aimed at it.
 Not run for the hand mutants: signoff's coverage and mutants checks with the
 final bench (they run in each level's whole signoff run below).
 
+ERROR response struck by the reset
+----------------------------------
+
+The slave's response state, ahb_hreadyout and ahb_hresp flops took their
+reset values at the first edge of a fabric reset whatever the state, so a
+reset that asserted in the first cycle of an ERROR response never let it
+reach its second. Wait states followed through the reset and the first
+cycle after it, then a second two-cycle ERROR. Struck in its second cycle,
+the response lost ahb_hreadyout at once, because in reset the output was
+``!pending_q`` and the record still held the transfer. An IDLE to this slave
+behind a write's first ERROR cycle, seen with ahb_hready low, started a
+refusal on top of the response, so its first cycle came twice.
+
+A reset now moves a response in its first cycle to its second, with
+hreadyout_q and hresp_q set, the output keeps hreadyout_q while the state is
+the second ERROR cycle, and no refusal starts while hresp_q is set (Design
+review, C7). The change adds no flop.
+
+ahb_errors asserts fab_rst_n in each cycle of the ERROR response of a read
+of offset 0x78 and of a write to STATUS, with the next address phase an IDLE
+to this slave on a single-slave bus or to another slave, eight cases in
+all. A check in every run fails any cycle with ahb_hreadyout 0 and ahb_hresp
+1 that is not followed by one with both 1, and a second ERROR cycle without
+its first. The reset monitor's two expectations of the old response (a wait
+state after a first ERROR cycle in the reset, and a refusal behind it) were
+changed with it. On the RTL before this change ahb_errors fails and the
+other 11 runs pass::
+
+    fabric reset, edge 2 after fab_rst_n fell: ahb_hreadyout 0 ahb_hresp 0, expected 1 1 (second cycle of an ERROR response that the reset met)
+
+With the bench's error limit raised, each of the eight cases fails on its
+own. On the new RTL all 12 runs pass, and five more seeds of ahb_errors,
+reset_fab, reset_both, reset_core and random_stalls passed. Ten hand
+mutants of the changed lines (the refusal's new term dropped, each reset
+value of the three flops taken from the other ERROR state or held at 0, the
+output's new term dropped or naming the first ERROR state, and the output's
+reset term inverted) were each run through the bench with signoff's
+design and bench checks, and all ten were killed, nine of them by the new
+cases of ahb_errors.
+
 Layout
 ------
 
