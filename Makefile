@@ -355,10 +355,19 @@ signoff:
 
 signoff-parts: signoff-lane signoff-a0 signoff-b0 own-a0 own-b0
 
-# the top's levels check reads the lane's whole run, so the lane comes first
+# the top's levels check reads the lane's whole run, so the lane comes first;
+# it runs again only where the last one did not pass on the lane's present GDS
+lane_passed = $(PYTHON_EXE) -c 'import json, os, sys; report = json.load(open(sys.argv[1])); \
+	sys.exit(not (report.get("verdict") == "PASS" and os.path.getmtime(sys.argv[1]) > os.path.getmtime(sys.argv[2])))' \
+	build/signoff/are_lane$(GRADE)/report.json $(LANE_RESULTS)/6_final.gds 2>/dev/null
+
 signoff-lane: lane-final lane-abstract
 	@mkdir -p $(FAILED)
-	$(SIGNOFF_RUN) signoff/are_lane$(GRADE).toml || echo "signoff are_lane" > $(FAILED)/signoff_lane
+	if $(lane_passed); then \
+	  echo "are_lane$(GRADE): signoff's last run passed on this GDS"; \
+	else \
+	  $(SIGNOFF_RUN) signoff/are_lane$(GRADE).toml || echo "signoff are_lane" > $(FAILED)/signoff_lane; \
+	fi
 
 signoff-a0: signoff-lane top-eco power-sources
 	$(SIGNOFF_RUN) signoff/are_top$(GRADE).toml || echo "signoff are_top" > $(FAILED)/signoff_a0

@@ -166,7 +166,6 @@ endef
 # leaves behind: it runs again only where the last one did not pass on the
 # lane's present GDS
 FAILED_CLIP := build/signoff/failed_clip
-LANE_SIGNOFF_REPORT := build/signoff/are_lane/report.json
 
 .PHONY: signoff-clip signoff-clip-parts signoff-clip-lane signoff-clip-a0 signoff-clip-b0 own-clip-a0 own-clip-b0
 signoff-clip:
@@ -178,9 +177,7 @@ signoff-clip-parts: signoff-clip-a0 signoff-clip-b0 own-clip-a0 own-clip-b0
 
 signoff-clip-lane: lane-final lane-abstract
 	@mkdir -p $(FAILED_CLIP)
-	if $(PYTHON_EXE) -c 'import json, os, sys; report = json.load(open(sys.argv[1])); \
-	    sys.exit(not (report.get("verdict") == "PASS" and os.path.getmtime(sys.argv[1]) > os.path.getmtime(sys.argv[2])))' \
-	    $(LANE_SIGNOFF_REPORT) $(LANE_RESULTS)/6_final.gds 2>/dev/null; then \
+	if $(lane_passed); then \
 	  echo "are_lane: signoff's last run passed on this GDS"; \
 	else \
 	  $(SIGNOFF_RUN) signoff/are_lane.toml || echo "signoff are_lane" > $(FAILED_CLIP)/signoff_lane; \
