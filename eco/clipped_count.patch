@@ -18,7 +18,7 @@ diff -ru a/rtl/are_ahb_regs.sv b/rtl/are_ahb_regs.sv
    logic busy;
  
    assign busy = start_req_q || start_ack_sync || core_busy_sync;
-@@ -240,7 +241,7 @@
+@@ -242,7 +243,7 @@
    // a status read behind a start write already shows the started run. in the first cycle after a reset the
    // status word is taken at the same edge as the read, so busy covers it.
    always_comb begin
@@ -27,7 +27,7 @@ diff -ru a/rtl/are_ahb_regs.sv b/rtl/are_ahb_regs.sv
      if (start_commit) begin
        status_value = 32'h00000001;
      end
-@@ -322,14 +323,17 @@
+@@ -324,14 +325,17 @@
        status_ack_q <= 1'b0;
        status_groups_q <= '0;
        status_nonfinite_q <= 1'b0;

@@ -142,7 +142,9 @@ module are_ahb_regs
   assign busy = start_req_q || start_ack_sync || core_busy_sync;
 
   // write data phase: checked in its first cycle, committed in its last
-  bus_state_t state_q;
+  // kept in the binary code written here, since the reset's next state depends on the state: a one-hot
+  // recoding left codes that power up illegal without a way out through the reset
+  (* fsm_encoding = "none" *) bus_state_t state_q;
   bus_state_t state_next;
   logic hreadyout_q;
   logic [31:0] hrdata_q;
