@@ -121,22 +121,14 @@ cases of ahb_errors.
 Layout
 ------
 
-Every delivered revision was laid out again from the changed RTL, none by an
-ECO on a released database. The runs were ``make signoff`` and ``make
-signoff-900mhz`` side by side from an empty build folder on a newly
-provisioned machine, and ``make signoff-clip`` once A0's ECO had ended. The
-flow's stages before the ECOs ran once, from the files of commit 3df879d;
-the changes below touch only the ECO stages and the bench, and stage stamps
-follow content.
-
-Both lanes came out as in release 1.1 to the last digit of every recorded
-figure but power, which follows the bench's activity (20.8519 to 20.8423 mW
-for are_lane, 21.9418 to 21.9453 mW for are_lane_900mhz). Both passed
-signoff's whole run, before and after the bench change of ahb_errors.
-
-A0's hold ECO stopped three times in its routing rounds, each on
-violations that the router made again in every round with every other
-wire held::
+Every delivered revision is laid out again from the changed RTL, none by an
+ECO on a released database. The first layout, on a machine whose run was
+cut off in A0's second ECO, gave these results. Both lanes came out as in
+release 1.1 to the last digit of every recorded figure but power, which
+follows the bench's activity (20.8519 to 20.8423 mW for are_lane, 21.9418
+to 21.9453 mW for are_lane_900mhz). A0's hold ECO stopped three times in
+its routing rounds, each on violations that the router made again in every
+round with every other wire held::
 
     [ERROR FLW-0976] detailed routing ended with violations on 2 nets
     violation type: Metal Spacing  srcs: net:VDD net:u_staging/_0780_  on Layer M3
@@ -152,8 +144,7 @@ two V5 cuts 64 nm apart. An obstruction over the gap moved the jog one
 track along in each round (x = 56.16, 56.45 and 56.74 um), so the steps
 now also take the held nets within 0.5 um of a routed net's own violation
 that comes back at the same box into the next round, as the grade's steps
-did for a repeated short. Every ECO now has 30 rounds and 60 sessions. With
-both, A0's rounds ended clean after 10 rounds, 12 held nets routed again.
+did for a repeated short. Every ECO now has 30 rounds and 60 sessions.
 
 Signoff's run on that A0 failed two checks::
 
@@ -163,19 +154,45 @@ Signoff's run on that A0 failed two checks::
 The setup path is the class that the grade's ECO repairs with 40 ps of
 margin (run record 900 MHz top), and 1.0's ECO repaired no setup. A0's
 ECO now runs the grade's hold session, with setup repaired at 40 ps of
-margin and slew at 15%.
-
-The grade's ECO, with the new routing steps, ended its rounds clean after 5
-rounds (11 held nets routed again), and then stopped in its final check of
-the held wiring::
+margin and slew at 15%. The grade's ECO stopped in its final check of the
+held wiring on three nets whose connections setup repair had written in
+another order, their wiring as before::
 
     [ERROR FLW-1016] 3 of 34475 held nets differ from .../a0/6_eco_before.def: net15545 net8572 net8573
 
-The three entries differ only in the order of their connections; their
-wiring is as before. Setup repair had touched cells on them and written
-their connections in another order. The check now compares each net's
-connections as a set, and it passes on that state and fails on a copy with
-one held wire moved by 1 nm. The new check reached A0's ECO while its
-rounds were routing, and its last session ran it, so the A0 ECO stage's
-stamp was brought to the new script content by hand
-(``make build/flow/stamps/are_top/eco.hash``) rather than run again.
+The check now compares each net's connections as a set; it passes on that
+state and fails on a copy with one held wire moved by 1 nm.
+
+The second layout, on a newly provisioned machine with the ERROR-response
+change in (RTL of commit 27be543), ran both lanes, A0 and the grade from an
+empty build folder. Both lanes passed signoff's whole run with the present
+bench (28 passed each) and left every recorded figure unchanged. A0 routed
+with no violation (global route +10.3 ps of setup at SS, no hold miss, no
+overflow); its ECO repaired 12 setup endpoints and 12 slew nets (7 buffers,
+2 cells resized), found no hold miss, and its routing rounds ended clean
+after 7 rounds (30 nets routed again, 14 of them held). Signoff's run of
+that A0 passed setup, hold and slew at every corner; its only slack and
+electrical failures were the two rows of signoff/pending, under which
+nothing failed any more, and the rows were removed. Its workload on the
+final netlist failed from the first configuration write on, and so did the
+comparison of the final netlist with the RTL::
+
+    the workload test=workload fails on the final netlist: BENCH FAIL, after: ERROR at 111.142 ns (core cycle 89): AHB write addr 08 size 2 trans 2 data 00000104: 0 wait states, expected 1
+    fail outputs: 1 of 616 outputs differ from the RTL: ahb_hreadyout
+    note: 17 registers of the final netlist have no partner: u_ahb_regs.state_q[3], u_ahb_regs.state_q[4], ...
+
+The reset's next state of the bus state register now depends on the
+state, so Yosys took the register for an FSM and recoded it one-hot (five
+flops). Its next-state logic covers only the five legal codes, and a
+power-up code with no bit or two bits set stays through the reset, so the
+slave never leaves it. Before the change the reset loaded a constant and no
+FSM was extracted. The register now carries ``fsm_encoding = "none"``, and
+synthesis keeps its three flops as written (commit 248b3d6). In that run
+the RTL bench and signoff's equiv and gatesim checks passed; the workload
+on the final netlist and the random comparison of the netlist with the RTL
+failed, as above. That layout was stopped, its B0 and clip ECOs and the
+grade's detailed route with it, and the top levels were laid out again from
+commit 248b3d6.
+
+The third layout, from commit 248b3d6 with the lanes of the second, is in
+progress; its results are not yet recorded here.

@@ -34,39 +34,41 @@ after its commit.
 
 ## Status
 
-### AHB slave reset change (after release 1.1)
+### AHB slave reset changes (after release 1.1)
 
-After release 1.1 the AHB slave changed. During a fabric reset
+After release 1.1 the AHB slave changed twice. During a fabric reset
 ahb_hreadyout is high unless a NONSEQ or SEQ transfer of this slave is
 held, and an IDLE or BUSY to this slave seen in the reset with the
 address-phase record set ends the recorded data phase with the two-cycle
-ERROR inside the reset (Specification, Resets; Design review, C5 and C6).
-The change adds two flops to the top and no pin, and neither release holds
-it. The testbench checks both outputs in every cycle of every fabric reset
-and fails every run on the released RTL (run record AHB slave in a fabric
+ERROR inside the reset (Design review, C5 and C6). An ERROR response that
+a fabric reset strikes ends with its second cycle, with no wait state or
+refusal after its first (Design review, C7). The bus state register keeps
+its binary code in synthesis, because a one-hot recoding could power up in
+a code that the reset does not leave. The changes add two flops to the top
+and no pin, and neither release holds them. The testbench checks both
+outputs in every cycle of every fabric reset and every ERROR response, and
+fails on the RTL before each change (run record AHB slave in a fabric
 reset).
 
 Every delivered revision is laid out again from the changed RTL; none takes
 the change by an ECO on a released database, so no ECO script or patch of
-it exists, and every ECO stage of the tree runs in the new layout. The run
-is `make signoff`, `make signoff-900mhz` and `make signoff-clip` in one
-build folder on a newly provisioned machine, with the ECO routing steps and
-A0's ECO settings changed during it (run record AHB slave in a fabric
-reset). Its state when this README was committed:
+it exists, and every ECO stage of the tree runs in the new layout. State at
+commit 248b3d6, from `make signoff` and `make signoff-900mhz` in one build
+folder on a newly provisioned machine (run record AHB slave in a fabric
+reset):
 
 | Level | State |
 |---|---|
-| are_lane | SIGNOFF PASS (28 passed); every recorded figure as in release 1.0 but power, 20.84 mW |
-| are_lane_900mhz | SIGNOFF PASS (28 passed); every recorded figure as in release 1.1 but power, 21.95 mW |
-| are_top (A0) | first signoff run FAIL: setup at SS -15.5 ps (gout_ready to three clock-gate enables of u_clipped_out) and slew at SS 329.5 ps at one pin; its ECO now repairs setup with 40 ps of margin and slew with 15%, and the new ECO is in progress |
+| are_lane | SIGNOFF PASS (28 passed) with the present bench; every recorded figure as in `runs/signoff.csv` |
+| are_lane_900mhz | SIGNOFF PASS (28 passed) with the present bench |
+| are_top (A0) | laid out again from commit 248b3d6, in progress; the layout before the state-register change passed setup, hold and slew at every corner with the ECO's present settings, and its workload on the final netlist failed |
 | are_top_b0 (B0) | waits for A0 |
-| are_top_900mhz | first ECO stopped in its final check of the held wiring on three nets whose connections were written in another order (the check now compares them as a set); ECO in progress again |
+| are_top_900mhz | laid out again from commit 248b3d6, in progress behind A0 |
 | are_top_clip, are_top_b0_clip | wait for A0 |
 
-What is open: signoff's whole run on the present A0 and on every other
-top-level revision, and the project's own checks on them. Until they pass,
-no top-level revision of the present RTL is signed off. `signoff/pending`
-holds A0's two misses of the first run.
+What is open: signoff's whole run on every top-level revision of the
+present RTL, and the project's own checks on them. Until they pass, no
+top-level revision of the present RTL is signed off.
 
 The tables below give the figures of releases 1.0 and 1.1, which are true
 of those commits and not of the present RTL.
