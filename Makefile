@@ -356,15 +356,16 @@ signoff:
 signoff-parts: signoff-lane signoff-a0 signoff-b0 own-a0 own-b0
 
 # the top's levels check reads the lane's whole run, so the lane comes first;
-# it runs again only where the last one did not pass on the lane's present GDS
-lane_passed = $(PYTHON_EXE) -c 'import json, os, sys; report = json.load(open(sys.argv[1])); \
-	sys.exit(not (report.get("verdict") == "PASS" and os.path.getmtime(sys.argv[1]) > os.path.getmtime(sys.argv[2])))' \
-	build/signoff/are_lane$(GRADE)/report.json $(LANE_RESULTS)/6_final.gds 2>/dev/null
+# it runs again only where the last one did not pass on the present content
+# of every input that its report names (the bench's RTL among them)
+lane_passed = $(PYTHON_EXE) -c 'import hashlib, json, sys; report = json.load(open(sys.argv[1])); \
+	sys.exit(not (report.get("verdict") == "PASS" and all(hashlib.sha256(open(name, "rb").read()).hexdigest() == digest \
+	for name, digest in report["inputs"].items())))' build/signoff/are_lane$(GRADE)/report.json 2>/dev/null
 
 signoff-lane: lane-final lane-abstract
 	@mkdir -p $(FAILED)
 	if $(lane_passed); then \
-	  echo "are_lane$(GRADE): signoff's last run passed on this GDS"; \
+	  echo "are_lane$(GRADE): signoff's last run passed on these inputs"; \
 	else \
 	  $(SIGNOFF_RUN) signoff/are_lane$(GRADE).toml || echo "signoff are_lane" > $(FAILED)/signoff_lane; \
 	fi

@@ -164,7 +164,7 @@ endef
 # both; every part runs, and the target fails at the end if any failed.
 # The top's levels check reads the lane's whole run, which make signoff
 # leaves behind: it runs again only where the last one did not pass on the
-# lane's present GDS
+# present content of its inputs
 FAILED_CLIP := build/signoff/failed_clip
 
 .PHONY: signoff-clip signoff-clip-parts signoff-clip-lane signoff-clip-a0 signoff-clip-b0 own-clip-a0 own-clip-b0
@@ -178,7 +178,7 @@ signoff-clip-parts: signoff-clip-a0 signoff-clip-b0 own-clip-a0 own-clip-b0
 signoff-clip-lane: lane-final lane-abstract
 	@mkdir -p $(FAILED_CLIP)
 	if $(lane_passed); then \
-	  echo "are_lane: signoff's last run passed on this GDS"; \
+	  echo "are_lane: signoff's last run passed on these inputs"; \
 	else \
 	  $(SIGNOFF_RUN) signoff/are_lane.toml || echo "signoff are_lane" > $(FAILED_CLIP)/signoff_lane; \
 	fi
