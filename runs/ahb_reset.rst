@@ -194,5 +194,36 @@ failed, as above. That layout was stopped, its B0 and clip ECOs and the
 grade's detailed route with it, and the top levels were laid out again from
 commit 248b3d6.
 
-The third layout, from commit 248b3d6 with the lanes of the second, is in
-progress; its results are not yet recorded here.
+The third layout, from commit 248b3d6 with the lanes of the second,
+routed A0 with no violation. Its ECO found 2 hold and 33 setup endpoints
+and 20 slew nets (15 buffers and 5 hold buffers added, 4 cells resized),
+left none, and its routing rounds ended clean after 3 rounds (45 nets
+routed again, 1 of them held). Signoff's run then failed only its levels
+check::
+
+    fail are_lane: build/signoff/are_lane/report.json says PASS, but changed since: rtl/are_ahb_regs.sv
+
+The lane's bench reads rtl/are_ahb_regs.sv, and make ran signoff on the
+lane again only where its report was older than the lane's GDS. It now
+reruns unless the report's hash of every input matches the file (seen to
+rerun on that report and to skip on the new one). The lane's rerun passed
+(28 passed), but a second A0 run, started beside it, read the lane's
+folder while the rerun was rewriting it, and failed levels again (no run
+of the lane had judged its GDS), with a top power of 49.7 mW in place of
+the first run's 133.09 mW. B0's ECO on the new A0 ran, and its signoff run,
+beside the same lane run, failed only levels as well. In both A0 runs
+every other check passed: setup +40.9 ps and hold +4.96 ps in signoff's
+slack, DRC, LVS, IR drop, the workload on the final netlist and the random
+comparison with the RTL. The project's checks on A0 passed: scan shift
+through 39 chains, reset to known outputs (8), flat setup +40.91 ps at SS
+and hold +0.77 ps at FF, core_clk insertion at most 418.7 ps with 82.9 ps
+of skew at SS, SLVT 0.88% (0.59% for all levels) and 52.51% flat
+utilization.
+
+The grade's top detailed route was killed by the kernel (signal 9) at 80%
+of its second iteration, after 78 minutes at a peak of 20.6 GB, while the
+lane's, A0's and B0's signoff runs and the flat timing script ran beside
+it; it was started again. The clip revisions' functional ECO on the new A0
+was stopped in its routing rounds to leave the cores to A0's signoff.
+A third A0 signoff run, on the lane's finished report, is in progress; its
+result, B0's, the grade's and the clip revisions' are not yet recorded.
