@@ -225,5 +225,19 @@ of its second iteration, after 78 minutes at a peak of 20.6 GB, while the
 lane's, A0's and B0's signoff runs and the flat timing script ran beside
 it; it was started again. The clip revisions' functional ECO on the new A0
 was stopped in its routing rounds to leave the cores to A0's signoff.
-A third A0 signoff run, on the lane's finished report, is in progress; its
-result, B0's, the grade's and the clip revisions' are not yet recorded.
+A third A0 signoff run, on the lane's finished report with nothing else
+beside it but the grade's route, gave SIGNOFF PASS (29 passed) with the
+first run's figures:
+
+==================== ================ ================
+Figure               Release 1.0      Present RTL
+==================== ================ ================
+setup slack at SS    +20.0 ps         +40.9 ps
+hold slack           +4.41 ps         +4.96 ps
+cell area            5,115.61 um2     5,153.74 um2
+synthesized cells    21,876           21,835
+wire length          530,457 um       534,583 um
+power at TT          132.82 mW        133.09 mW
+==================== ================ ================
+
+B0's, the grade's and the clip revisions' results are not yet recorded.

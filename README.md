@@ -12,8 +12,8 @@ review are in `doc/`.
 
 ![Routed top level](runs/top_route.png)
 
-The picture is the routed A0 top after its ECO, from the run of the AHB
-slave reset change (run record AHB slave in a fabric reset), at the frozen
+The picture is the routed A0 top after its ECO, from the signed-off run of
+the present RTL (run record AHB slave in a fabric reset), at the frozen
 outline of 414.72 x 207.36 um: the four lanes as hardened blocks along the south edge,
 the top's own logic and its eight register files in the north strip, and the
 nets to the south pins crossing the lanes through channels 1 and 2, where
@@ -60,7 +60,7 @@ newly provisioned machine (run record AHB slave in a fabric reset):
 |---|---|
 | are_lane | SIGNOFF PASS (28 passed) on the present RTL and bench; every recorded figure as in `runs/signoff.csv` |
 | are_lane_900mhz | SIGNOFF PASS (28 passed) with the bench before the state-register change, whose RTL its bench reads; a new run is open |
-| are_top (A0) | routed clean, ECO done; signoff's whole run gave 28 passed and failed only its levels check, once on a lane report older than the RTL that the lane's bench reads and once because the lane's rerun was rewriting that report while A0's run read it; a third run is in progress. Setup +40.9 ps at SS and hold +4.96 ps in signoff's slack; the project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +40.91 ps at SS and hold +0.77 ps at FF, core_clk insertion 418.7 ps at most and skew 82.9 ps at SS, SLVT 0.88% (0.59% for all levels), 52.51% flat utilization |
+| are_top (A0) | SIGNOFF PASS (29 passed) in its third signoff run, recorded in `runs/signoff.csv`: setup +40.9 ps at SS (+184.5 ps TT, +241.7 ps FF), hold +12.0, +9.4 and +4.96 ps at SS, TT and FF, clock skew 81.8 ps, port skew 43.6 ps, clock-pin slew 58.1 ps at TT, IR drop 0.95%, DRC 0, 33,087 placed cells at the top, 133.09 mW (an estimate on the typical-only macro views). The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +40.91 ps at SS and hold +0.77 ps at FF, core_clk insertion 418.7 ps at most and skew 82.9 ps at SS, SLVT 0.88% (0.59% for all levels), 52.51% flat utilization. The two runs before failed only signoff's levels check, on the lane's report (run record AHB slave in a fabric reset) |
 | are_top_b0 (B0) | ECO on the present A0 done; signoff's run gave 29 passed and failed only its levels check, as A0's second run did; a new run is open |
 | are_top_900mhz | its top's detailed route was killed by the kernel (signal 9) at 80% of its second iteration, with four signoff runs beside it on the 47 GB machine; it is running again, and its ECO, signoff's run and the project's checks are open |
 | are_top_clip, are_top_b0_clip | the functional ECO on the present A0 was started and stopped unfinished; both revisions are open |
