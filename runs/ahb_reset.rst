@@ -240,4 +240,15 @@ wire length          530,457 um       534,583 um
 power at TT          132.82 mW        133.09 mW
 ==================== ================ ================
 
-B0's, the grade's and the clip revisions' results are not yet recorded.
+The grade's lane, run again alone on the present bench, gave SIGNOFF PASS
+(28 passed) with every recorded figure unchanged. B0's ECO on the present
+A0 moved 849 cells and added 3; signoff's run of it, with the lane's
+finished report and no lane run beside it, gave SIGNOFF PASS (30 passed):
+setup +44.7 ps at SS, hold +5.23 ps at FF, clock-pin slew 57.4 ps at TT,
+DRC 0, 132.70 mW. The project's checks on that B0 passed: scan shift
+through 39 chains, reset to known outputs (8), flat setup +44.69 ps at SS
+and hold +5.23 ps at FF, core_clk insertion at most 419.3 ps with 82.4 ps
+of skew at SS, SLVT 0.88% (0.59% for all levels) and 52.51% flat
+utilization. runs/top_b0_route.png now pictures this B0.
+
+The grade's and the clip revisions' results are not yet recorded.

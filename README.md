@@ -59,9 +59,9 @@ newly provisioned machine (run record AHB slave in a fabric reset):
 | Level | State |
 |---|---|
 | are_lane | SIGNOFF PASS (28 passed) on the present RTL and bench; every recorded figure as in `runs/signoff.csv` |
-| are_lane_900mhz | SIGNOFF PASS (28 passed) with the bench before the state-register change, whose RTL its bench reads; a new run is open |
+| are_lane_900mhz | SIGNOFF PASS (28 passed) on the present RTL and bench; every recorded figure as in `runs/signoff.csv` |
 | are_top (A0) | SIGNOFF PASS (29 passed) in its third signoff run, recorded in `runs/signoff.csv`: setup +40.9 ps at SS (+184.5 ps TT, +241.7 ps FF), hold +12.0, +9.4 and +4.96 ps at SS, TT and FF, clock skew 81.8 ps, port skew 43.6 ps, clock-pin slew 58.1 ps at TT, IR drop 0.95%, DRC 0, 33,087 placed cells at the top, 133.09 mW (an estimate on the typical-only macro views). The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +40.91 ps at SS and hold +0.77 ps at FF, core_clk insertion 418.7 ps at most and skew 82.9 ps at SS, SLVT 0.88% (0.59% for all levels), 52.51% flat utilization. The two runs before failed only signoff's levels check, on the lane's report (run record AHB slave in a fabric reset) |
-| are_top_b0 (B0) | ECO on the present A0 done; signoff's run gave 29 passed and failed only its levels check, as A0's second run did; a new run is open |
+| are_top_b0 (B0) | SIGNOFF PASS (30 passed) on the ECO of the present A0, recorded in `runs/signoff.csv`: setup +44.7 ps at SS (+181.9 ps TT, +238.6 ps FF), hold +12.0, +8.1 and +5.23 ps at SS, TT and FF, clock skew 80.4 ps, port skew 44.2 ps, clock-pin slew 57.4 ps at TT, IR drop 0.95%, DRC 0, 852 top cells changed from A0 (3 added, 849 moved), 132.70 mW (an estimate on the typical-only macro views). The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +44.69 ps at SS and hold +5.23 ps at FF, core_clk insertion 419.3 ps at most and skew 82.4 ps at SS, SLVT 0.88% (0.59% for all levels), 52.51% flat utilization |
 | are_top_900mhz | its top's detailed route was killed by the kernel (signal 9) at 80% of its second iteration, with four signoff runs beside it on the 47 GB machine; it is running again, and its ECO, signoff's run and the project's checks are open |
 | are_top_clip, are_top_b0_clip | the functional ECO on the present A0 was started and stopped unfinished; both revisions are open |
 
