@@ -8,7 +8,7 @@ B0_RESULTS := $(WORK_HOME)/results/asap7/are_top/b0
 # take the setup repair of the grade's hold session
 ECO_DIR := flow/are_top$(GRADE)
 ECO_HOLD_SCRIPT := flow/are_top_900mhz/eco_hold.tcl
-ECO_GRADE_STEPS := $(if $(GRADE), $(addprefix $(ECO_DIR)/,eco_steps.tcl eco_hold.tcl eco_route.tcl), $(ECO_HOLD_SCRIPT))
+ECO_GRADE_STEPS := $(if $(GRADE), $(addprefix $(ECO_DIR)/,eco_steps.tcl eco_hold.tcl eco_route.tcl eco_route_repeats.tcl), $(ECO_HOLD_SCRIPT))
 ECO_STEPS := flow/are_top/eco_steps.tcl$(ECO_GRADE_STEPS)
 
 # slew and hold misses left on the routed top, repaired against its

@@ -66,7 +66,8 @@ $(CLIP_RESULTS)/clip_cones.tcl: $(STAMPS)/are_top/clip_netlist.done flow/scripts
 # count)
 CLIP_ECO := ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=5 ECO_SETUP_MARGIN=10
 CLIP_ROUTE := flow/are_top_clip/eco_route.tcl
-CLIP_ROUTE_STEPS := flow/are_top_clip/eco_steps.tcl flow/are_top_900mhz/eco_steps.tcl
+CLIP_ROUTE_STEPS := flow/are_top_clip/eco_steps.tcl flow/are_top_900mhz/eco_steps.tcl flow/are_top_900mhz/eco_route.tcl \
+	flow/are_top_900mhz/eco_route_repeats.tcl
 CLIP_SESSIONS := 60
 
 $(STAMPS)/are_top/clip.hash: FORCE $(STAMPS)/are_top/eco.hash $(STAMPS)/are_top/clip_netlist.hash

@@ -1,0 +1,52 @@
+# sourced by the routing sessions of the grade's ECO and of the clip
+# revisions' ECO, after their ECO steps: a violation between one routed net
+# and a supply's shape that comes back at the same box as in the round
+# before also sends the held nets within 0.5 um of it into the next round,
+# as a repeated short between signal nets or a net's repeated violation
+# with itself does (eco_held_beside_repeats). In the grade's hold ECO of the
+# AHB reset change's layout, the held net u_scalar/_0016_ went into round 2
+# after a short with a rerouted net, and from round 2 to round 12 the
+# router left it within the M3 spacing of a VDD via landing at (239.18,
+# 174.17) um, beside the pins that it serves there, or ran it into the
+# obstruction over that landing: the obstruction was added and dropped in
+# turn, and every wire around the net was held. Returns markers in the form
+# of eco_report_own_sources: {sources layer left bottom right top}
+rename eco_report_own_sources eco_report_own_sources_alone
+proc eco_report_own_sources {report} {
+  return [concat [eco_report_own_sources_alone $report] [eco_report_supply $report]]
+}
+
+# the shorts and spacing violations of one signal net with a supply's shape
+# in a router's report, each as its sources, layer and box as written
+proc eco_report_supply {report} {
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set found {}
+  set type ""
+  set sources ""
+  foreach line $lines {
+    if {[regexp {^\s*violation type:\s*(.+?)\s*$} $line -> type]} {
+      set sources ""
+      continue
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    if {$type ni {Short "Metal Spacing"} || ![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+        $line -> left bottom right top layer]} {
+      continue
+    }
+    set items [lsort -unique [regexp -all -inline {\S+} $sources]]
+    if {[llength $items] != 2} {
+      continue
+    }
+    set supplies [lsearch -all -inline -regexp $items {^net:(VDD|VSS)$}]
+    set signals [lsearch -all -inline -regexp $items {^net:(?!(VDD|VSS)$)\S+$}]
+    if {[llength $supplies] != 1 || [llength $signals] != 1} {
+      continue
+    }
+    lappend found [list $items $layer $left $bottom $right $top]
+  }
+  return $found
+}
