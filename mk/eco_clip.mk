@@ -58,8 +58,9 @@ $(CLIP_RESULTS)/clip_cones.tcl: $(STAMPS)/are_top/clip_netlist.done flow/scripts
 
 # the functional ECO on A0's routed top, its routing rounds, then the A0
 # ECO's slew and hold step on its own fresh extraction, as B0 has it. The
-# rounds are those of the grade's ECO (flow/are_top_900mhz), which allow 30
-# rounds and reroute the held nets beside a short that comes back: in the
+# rounds are those of the grade's ECO (flow/are_top_900mhz), which reroute
+# the held nets beside a short that comes back, with 50 rounds
+# (flow/are_top_clip/eco_steps.tcl): in the
 # first trials 1.0's rounds ended at their bound of ten, once with 159
 # markers of the router's checker and once with one M3 spacing to VDD and
 # one M2 short repeated from round 2 to round 10 (run record Clipped-group
@@ -68,7 +69,7 @@ CLIP_ECO := ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=5 ECO_SETUP
 CLIP_ROUTE := flow/are_top_clip/eco_route.tcl
 CLIP_ROUTE_STEPS := flow/are_top_clip/eco_steps.tcl flow/are_top_900mhz/eco_steps.tcl flow/are_top_900mhz/eco_route.tcl \
 	flow/are_top_900mhz/eco_route_repeats.tcl
-CLIP_SESSIONS := 60
+CLIP_SESSIONS := 100
 
 $(STAMPS)/are_top/clip.hash: FORCE $(STAMPS)/are_top/eco.hash $(STAMPS)/are_top/clip_netlist.hash
 	$(call rehash,$(STAMPS)/are_top/eco.hash $(STAMPS)/are_top/clip_netlist.hash flow/scripts/eco_cones.py flow/are_top/eco_clip.tcl flow/are_top/eco_hold.tcl $(ECO_STEPS) flow/are_top/eco_route.tcl $(CLIP_ROUTE) $(CLIP_ROUTE_STEPS) flow/are_top/final_report.tcl,$(DONT_USE) $(TOP_BACK) $(CLIP_ECO) $(CLIP_REGISTERS) CLIP_HOLD $(TOP_ECO) $(CLIP_SESSIONS))

@@ -1,8 +1,15 @@
-# the grade's ECO steps (30 rounds, held nets beside a repeated short
-# rerouted), and one change: the nets that the functional ECO removed with
-# the gates that drove them are not held nets, so the check of the held
-# wiring leaves them out of the database before the ECO
+# the grade's ECO steps (held nets beside a repeated short rerouted), and
+# two changes: the nets that the functional ECO removed with the gates that
+# drove them are not held nets, so the check of the held wiring leaves them
+# out of the database before the ECO; and 50 rounds, not 30. The count's
+# gates stand among dense cells of the scalar unit and run control: in the
+# fifth trial the router's reports came clean after 23 rounds, and on the
+# A0 of the AHB reset change's layout after 25, when the router's checker
+# found corner spacing markers on 101 nets, of which round 26 left 57 and
+# round 27 left 4 (run record AHB slave in a fabric reset). make allows 100
+# sessions (mk/eco_clip.mk)
 source [file join [file dirname [file normalize [info script]]] ../are_top_900mhz/eco_steps.tcl]
+set ::eco_last_round 50
 
 rename eco_check_held eco_check_held_all
 proc eco_check_held {def before eco rerouted} {
