@@ -50,3 +50,43 @@ proc eco_report_supply {report} {
   }
   return $found
 }
+
+# an obstruction that a routed net's cut runs into is dropped, as one that
+# its wire runs into is (eco_obstruction_shorts): in the same ECO,
+# u_run_control/net6709 put two V5 cuts too close together in rounds 4 and
+# 5 and again in 6 and 7, and the obstruction over the second pair then
+# held a V5 cut of the net from round 8 to round 21, reported as a Cut
+# Short with the obstruction, which the steps did not read
+rename eco_obstruction_shorts eco_obstruction_shorts_metal
+proc eco_obstruction_shorts {report obstructions} {
+  set found [eco_obstruction_shorts_metal $report $obstructions]
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  set type ""
+  set sources ""
+  foreach line $lines {
+    if {[regexp {^\s*violation type:\s*(.+?)\s*$} $line -> type]} {
+      set sources ""
+      continue
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    if {$type ne "Cut Short" || ![string match *obstruction:* $sources] ||
+        ![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+        $line -> left bottom right top layer]} {
+      continue
+    }
+    lassign [lmap value [list $left $bottom $right $top] {expr {round($value * $scale)}}] left bottom right top
+    foreach item $obstructions {
+      lassign $item item_layer item_left item_bottom item_right item_top
+      if {$item_layer eq $layer && $item_left <= $right && $left <= $item_right &&
+          $item_bottom <= $top && $bottom <= $item_top && $item ni $found} {
+        lappend found $item
+      }
+    }
+  }
+  return $found
+}
