@@ -251,4 +251,50 @@ and hold +5.23 ps at FF, core_clk insertion at most 419.3 ps with 82.4 ps
 of skew at SS, SLVT 0.88% (0.59% for all levels) and 52.51% flat
 utilization. runs/top_b0_route.png now pictures this B0.
 
-The grade's and the clip revisions' results are not yet recorded.
+The grade's top, routed again alone, took 1 h 42 min at a peak of 20.9 GB
+and ended with no violation and no antenna. Its hold ECO (setup repaired
+with 40 ps of margin, 11 hold buffers, 19 cells added and 7 resized) sent
+55 nets to routing, and the rounds then stuck twice, each time on a
+violation that came back in every round with every wire around it held:
+
+* round 1 left a short between a rerouted net and the held net
+  u_scalar/_0016_ (48 pins, from u_scalar/slot_valid_q), and from round 2
+  to round 12 the router left that net within the M3 spacing of a VDD via
+  landing at (239.18, 174.17) um, under the M5 strap, beside the OA211 and
+  NAND2 pins that it serves there, or ran it into the obstruction over the
+  landing, which was added and dropped in turn::
+
+      violation type: Metal Spacing  srcs: net:VDD net:u_scalar/_0016_  bbox = (239.1840, 174.1670) - (239.2020, 174.1810) on Layer M3
+
+  The routing sessions of the grade and of the clip revisions now also
+  send the held nets within 0.5 um of a violation of one net with a supply
+  shape that comes back at the same box into the next round, as they did
+  for a repeated short between signal nets (flow/are_top_900mhz,
+  eco_route_repeats.tcl). In the next run round 3 sent 45 held nets, and
+  the violation did not come back;
+* u_run_control/net6709, an 88 um net from a placement buffer to an AO21,
+  which rounds 4 and 6 had taken in beside other repeats, jogged between
+  two M6 tracks over M5 under the M7 VDD strap at x = 176.8 um with its two
+  V5 cuts 64 nm apart, in rounds 4 and 5 and again in 6 and 7. The
+  obstruction over the second pair then held one of its V5 cuts from round
+  8 to round 21, which the router reports as a Cut Short with the
+  obstruction, and the steps dropped an obstruction only on a Short. They
+  now drop it on a Cut Short too.
+
+Each run was stopped once the same violation had come back for ten rounds
+or more, and the ECO was started again from the routed top; the third run was in its
+routing rounds when this was written.
+
+The clip revisions' functional ECO on the present A0 added 258 cells (24
+flops) and removed 100, and sent 865 nets to routing. The router's reports
+came clean after 25 rounds (951 nets routed again, 86 of them held), most
+rounds spent on 11 to 14 nets among the count's new flops beside the
+scalar unit at about (237, 169) um, with shorts and end-of-line spacing on
+M2 to M4 that moved from round to round. The router's checker then found
+92 corner spacing markers on 101 nets across the top's strip; round 26
+left 57 nets and round 27 left 4, three rounds short of the bound of 30.
+The clip ECO now allows 50 rounds and 100 sessions, since its gates stand
+in the densest part of the strip (the fifth trial needed 23 rounds), and
+runs again from its start with the grade's routing
+sessions. B0's ECO on it, signoff's runs of both revisions and the
+project's checks on them are open.

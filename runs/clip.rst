@@ -86,7 +86,9 @@ removed (flow/are_top_clip), and trial 5 was taken on from its last routing
 round with that check, then through the hold step on its own extraction, the
 final report and the GDS. That run had not ended when this record was
 written, so signoff's runs of are_top_clip and are_top_b0_clip, the own
-checks on them and B0's ECO are still to be made.
+checks on them and B0's ECO are still to be made. The ECO on the A0 of
+the AHB slave's reset change is recorded in run record AHB slave in a
+fabric reset.
 
 Trial 1's shorts come from the held wires: the router holds every wire that
 the ECO leaves as a special wire, so a held M2 wire across a new cell's pins
