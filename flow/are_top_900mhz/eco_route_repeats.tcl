@@ -90,3 +90,105 @@ proc eco_obstruction_shorts {report obstructions} {
   }
   return $found
 }
+
+# the held nets taken beside a repeated violation lie within 0.5 um of it
+# the first time that it comes back, and 0.5 um further for each earlier
+# round of this ECO whose report has the same violation, up to 3 um. In the
+# same ECO's third run, u_run_control/net6709's V5 cut spacing at (176.84,
+# 175.07) um came back in rounds 6, 7, 9, 10, 12 and 13 with the same 14
+# held nets routed beside it each time, and the obstruction over it was
+# dropped in rounds 8, 11 and 14
+proc eco_repeat_reach {marker stem round} {
+  set count 0
+  for {set earlier 1} {$earlier < $round - 1} {incr earlier} {
+    set path ${stem}${earlier}.rpt
+    if {![file readable $path]} {
+      continue
+    }
+    if {$marker in [concat [eco_report_shorts $path] [eco_report_own_sources $path]]} {
+      incr count
+    }
+  }
+  return [expr {min(0.5 * (1 + $count), 3.0)}]
+}
+
+proc eco_held_beside_repeats {block failing report} {
+  if {![llength $failing] || ![regexp {^(.*_)([0-9]+)\.rpt$} $report -> stem round]} {
+    return {}
+  }
+  set before ${stem}[expr {$round - 1}].rpt
+  if {![file readable $before]} {
+    return {}
+  }
+  set earlier [concat [eco_report_shorts $before] [eco_report_own_sources $before]]
+  set repeated {}
+  foreach marker [concat [eco_report_shorts $report] [eco_report_own_sources $report]] {
+    if {$marker in $earlier && $marker ni $repeated} {
+      lappend repeated $marker
+    }
+  }
+  if {![llength $repeated]} {
+    return {}
+  }
+  set tech [ord::get_db_tech]
+  set scale [$block getDbUnitsPerMicron]
+  set windows {}
+  foreach marker $repeated {
+    lassign $marker sources layer left bottom right top
+    set reach_um [eco_repeat_reach $marker $stem $round]
+    set reach [expr {round($reach_um * $scale)}]
+    # a cut layer has no routing level of its own: it takes the metal below
+    set tech_layer [$tech findLayer $layer]
+    if {[$tech_layer getType] eq "CUT"} {
+      set tech_layer [$tech_layer getLowerLayer]
+    }
+    lappend windows [list [$tech_layer getRoutingLevel] \
+      [expr {round($left * $scale) - $reach}] [expr {round($bottom * $scale) - $reach}] \
+      [expr {round($right * $scale) + $reach}] [expr {round($top * $scale) + $reach}]]
+    utl::info FLW 1041 "violation at [lrange $marker 1 end] of [lindex $marker 0] again as in the round before;\
+      held nets within $reach_um um of it go with it"
+  }
+  set added {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getName] in $failing} {
+      continue
+    }
+    set near 0
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia]} {
+          set levels {}
+          foreach via_box [[expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}] getBoxes] {
+            if {[$via_box getTechLayer] ne "NULL" && [[$via_box getTechLayer] getRoutingLevel] > 0} {
+              lappend levels [[$via_box getTechLayer] getRoutingLevel]
+            }
+          }
+        } else {
+          set levels [[$shape getTechLayer] getRoutingLevel]
+        }
+        foreach window $windows {
+          lassign $window level left bottom right top
+          if {[$shape xMin] > $right || [$shape xMax] < $left || [$shape yMin] > $top || [$shape yMax] < $bottom} {
+            continue
+          }
+          foreach shape_level $levels {
+            if {abs($shape_level - $level) <= 1} {
+              set near 1
+            }
+          }
+        }
+        if {$near} {
+          break
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {$near} {
+      lappend added [$net getName]
+    }
+  }
+  utl::info FLW 1042 "[llength $added] held nets routed with them in the next round: [lrange $added 0 19]"
+  return $added
+}
