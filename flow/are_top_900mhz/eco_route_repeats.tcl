@@ -192,3 +192,46 @@ proc eco_held_beside_repeats {block failing report} {
   utl::info FLW 1042 "[llength $added] held nets routed with them in the next round: [lrange $added 0 19]"
   return $added
 }
+
+# a round whose last report has a violation that came back in three or
+# more earlier rounds of this ECO runs the router for 12 passes, not 3, so
+# that its later passes, which rip up wider and weigh violations more, can
+# move the violation away. In the same ECO's fourth run, with 91 held nets
+# within 3 um routed beside it, u_run_control/net6709 still jogged between
+# two adjacent M6 tracks under the M7 VDD strap at x = 176.84 um, with its
+# two V5 cuts 64 nm apart, in every third round to round 24
+proc eco_round_passes {report} {
+  if {![regexp {^(.*_)([0-9]+)\.rpt$} $report -> stem round]} {
+    return 3
+  }
+  set before ${stem}[expr {$round - 1}].rpt
+  if {![file readable $before]} {
+    return 3
+  }
+  foreach marker [concat [eco_report_shorts $before] [eco_report_own_sources $before]] {
+    # eco_repeat_reach counts the rounds before $round - 1; from round + 1
+    # it counts those up to the last report as well
+    if {[eco_repeat_reach $marker $stem [expr {$round + 1}]] >= 2.0} {
+      return 12
+    }
+  }
+  return 3
+}
+
+rename eco_detailed_route eco_detailed_route_passes
+proc eco_detailed_route {block names report entries {obstructions {}}} {
+  set ::eco_route_passes [eco_round_passes $report]
+  if {$::eco_route_passes != 3} {
+    utl::info FLW 1120 "a violation came back in three earlier rounds: $::eco_route_passes passes of the router"
+  }
+  return [eco_detailed_route_passes $block $names $report $entries $obstructions]
+}
+
+rename detailed_route eco_detailed_route_command
+proc detailed_route {args} {
+  set at [lsearch -exact $args -droute_end_iter]
+  if {$at >= 0 && [info exists ::eco_route_passes]} {
+    lset args [expr {$at + 1}] $::eco_route_passes
+  }
+  return [eco_detailed_route_command {*}$args]
+}
