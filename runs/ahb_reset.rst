@@ -281,9 +281,31 @@ violation that came back in every round with every wire around it held:
   obstruction, and the steps dropped an obstruction only on a Short. They
   now drop it on a Cut Short too.
 
-Each run was stopped once the same violation had come back for ten rounds
-or more, and the ECO was started again from the routed top; the third run was in its
-routing rounds when this was written.
+In the third run the obstruction dropped on the Cut Short, and the net's
+V5 cut spacing then came back every third round (rounds 6, 7, 9, 10, 12
+and 13) with the same 14 held nets routed beside it. The held nets taken
+beside a repeated violation now lie 0.5 um further from it for each
+earlier round with the same violation, up to 3 um. In the fourth run 91
+held nets within 3 um went with the net from round 24, and it still
+jogged between two adjacent M6 tracks under the M7 VDD strap at x =
+176.84 um with its V5 cuts 64 nm apart. A round whose last report has a
+violation that came back in three or more earlier rounds now runs the
+router for 12 passes, not 3. Each of these runs was stopped once its
+violation had come back for ten rounds or more, and the ECO was started
+again from the routed top.
+
+The fifth run (commit e60fccc) took round 10 with 12 passes, and the
+router's reports were clean from then on (163 nets routed again, 108 of
+them held). The router's checker then found corner spacing markers on 1
+to 4 nets of u_scalar in nearly every check, each sent to one more round
+with an obstruction over the marker (67 obstructions in the end), and the
+ECO stopped after round 30, its bound::
+
+    [ERROR FLW-1027] 3 markers of the router's checker left after the last round on 3 nets: u_scalar/net6702 u_scalar/net7991 u_scalar/_1392_
+
+Not yet tried: the cause of the checker's markers that each round's
+routing of the marker's net leaves or makes anew beside u_scalar, which
+the router's own report does not see; the grade's top is open.
 
 The clip revisions' functional ECO on the present A0 added 258 cells (24
 flops) and removed 100, and sent 865 nets to routing. The router's reports
@@ -296,5 +318,8 @@ left 57 nets and round 27 left 4, three rounds short of the bound of 30.
 The clip ECO now allows 50 rounds and 100 sessions, since its gates stand
 in the densest part of the strip (the fifth trial needed 23 rounds), and
 runs again from its start with the grade's routing
-sessions. B0's ECO on it, signoff's runs of both revisions and the
-project's checks on them are open.
+sessions. The clip ECO was started again with each change to the routing
+sessions above; its run with those of commit e60fccc came clean in the
+router's reports after 25 rounds again and was in the checker's rounds
+when this was written. B0's ECO on it, signoff's runs of both revisions
+and the project's checks on them are open.
