@@ -235,3 +235,100 @@ proc detailed_route {args} {
   }
   return [eco_detailed_route_command {*}$args]
 }
+
+# a check of the router's checker that finds markers after an earlier check
+# of this ECO had found some, or a round from eco_whole_route_round on with
+# nets left to route, routes the whole block once in the ECO's database,
+# with those nets unrouted and every other wire where the rounds left it,
+# in place of more rounds in scratch sessions. In a scratch session every held net is a
+# special wire, and the router keeps plain spacing to it but not the 20 nm
+# corner rule of M2 and M3; the router on the whole block keeps every rule
+# between every pair of nets. In the grade's fifth hold ECO run on the AHB
+# reset change's layout the checker found corner spacing markers beside
+# u_scalar in nearly every check from round 10 to 30, each round's
+# obstruction moving the marker's net against another held line end, and
+# the scratch rounds before had taken 10 rounds to leave no violation in
+# the router's reports (the clip ECO's 25). On the grade's routed lane, the
+# router on the whole block with 30 nets unrouted took every net into track
+# assignment and its first pass, and left 211 violations after that pass,
+# against 7,306 in the lane's own route
+set ::eco_whole_route_round 8
+
+proc eco_whole_route_due {round} {
+  set earlier 0
+  foreach path [glob -nocomplain $::env(REPORTS_DIR)/6_eco_check_*.rpt] {
+    if {![regexp {_([0-9]+)\.rpt$} $path -> number] || $number >= $round} {
+      continue
+    }
+    if {[file size $path] > 0} {
+      incr earlier
+    }
+  }
+  return [expr {$earlier >= 1}]
+}
+
+# the top's detailed route takes its lock (build/top_route.lock, as make
+# does around the flow's route) for as long as the route runs: the router on
+# the whole top peaks at about 21 GB
+proc eco_route_lock {} {
+  set lock [file normalize [file join $::env(WORK_HOME) .. top_route.lock]]
+  set pipe [open [list | flock -x $lock sh -c {echo locked; exec cat}] r+]
+  if {[gets $pipe line] < 0 || $line ne "locked"} {
+    utl::error FLW 1121 "route lock $lock not taken"
+  }
+  utl::info FLW 1122 "route lock $lock taken"
+  return $pipe
+}
+
+proc eco_whole_route {block names} {
+  eco_destroy_wires $block $names
+  utl::info FLW 1123 "the whole block routed, with [llength $names] nets of the checker's markers unrouted"
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set report $::env(REPORTS_DIR)/6_eco_whole_drc.rpt
+  set arguments [list -output_drc $report -verbose 1]
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  file delete -force $report
+  set lock [eco_route_lock]
+  set start [clock seconds]
+  detailed_route {*}$arguments
+  close $lock
+  if {![file readable $report]} {
+    utl::error FLW 1124 "no report of the whole block's route ($report)"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set violations [regexp -all -line {^\s*violation type:} $text]
+  if {$violations > 0} {
+    utl::error FLW 1125 "the whole block's route ended with $violations violations ($report)"
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 1126 "nets left unrouted after the whole block's route"
+  }
+  utl::info FLW 1127 "the whole block routed with no violation in [expr {[clock seconds] - $start}] s"
+  set ::eco_whole_routed 1
+}
+
+# after the whole block's route the held nets' wiring is the router's, so
+# the check of held wiring gives way to one of the supply nets' wiring
+proc eco_check_supplies {def before} {
+  lassign [eco_def_read $def] head
+  lassign [eco_def_read $before] old_head
+  if {[eco_def_supplies $head] ne [eco_def_supplies $old_head]} {
+    utl::error FLW 1128 "the supply nets' wiring in $def differs from $before"
+  }
+  utl::info FLW 1129 "the supply nets' wiring as in $before; held nets routed again by the whole block's route"
+}
+
+rename eco_check_held eco_check_held_rounds
+proc eco_check_held {def before eco rerouted} {
+  if {[info exists ::eco_whole_routed]} {
+    return [eco_check_supplies $def $before]
+  }
+  return [eco_check_held_rounds $def $before $eco $rerouted]
+}
