@@ -3,7 +3,7 @@
 # these changes: after the steps, eco_route_repeats.tcl of the grade's
 # folder, which sends the held nets beside a violation that comes back into
 # the next round; and the whole block is routed once (eco_whole_route) in
-# place of a scratch round from round eco_whole_route_round on, or of a
+# place of a scratch round from round 3 (eco_whole_route_round) on, or of a
 # second check of the router's checker that finds markers. The clip
 # revisions' routing sessions run this file too
 set handle [open [file join [file dirname [file normalize [info script]]] ../are_top/eco_route.tcl]]

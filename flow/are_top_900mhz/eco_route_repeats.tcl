@@ -248,11 +248,12 @@ proc detailed_route {args} {
 # u_scalar in nearly every check from round 10 to 30, each round's
 # obstruction moving the marker's net against another held line end, and
 # the scratch rounds before had taken 10 rounds to leave no violation in
-# the router's reports (the clip ECO's 25). On the grade's routed lane, the
+# the router's reports (the clip ECO's 25): from round 3 on, a round with
+# nets left goes to the whole block. On the grade's routed lane, the
 # router on the whole block with 30 nets unrouted took every net into track
 # assignment and its first pass, and left 211 violations after that pass,
 # against 7,306 in the lane's own route
-set ::eco_whole_route_round 8
+set ::eco_whole_route_round 3
 
 proc eco_whole_route_due {round} {
   set earlier 0
