@@ -272,7 +272,8 @@ proc eco_whole_route_due {round} {
 # does around the flow's route) for as long as the route runs: the router on
 # the whole top peaks at about 21 GB
 proc eco_route_lock {} {
-  set lock [file normalize [file join $::env(WORK_HOME) .. top_route.lock]]
+  # RESULTS_DIR is the build folder's results/asap7/are_top/VARIANT
+  set lock [file normalize [file join $::env(RESULTS_DIR) .. .. .. .. .. top_route.lock]]
   set pipe [open [list | flock -x $lock sh -c {echo locked; exec cat}] r+]
   if {[gets $pipe line] < 0 || $line ne "locked"} {
     utl::error FLW 1121 "route lock $lock not taken"
