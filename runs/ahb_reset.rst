@@ -323,3 +323,45 @@ sessions above; its run with those of commit e60fccc came clean in the
 router's reports after 25 rounds again and was in the checker's rounds
 when this was written. B0's ECO on it, signoff's runs of both revisions
 and the project's checks on them are open.
+
+On a second newly provisioned machine, whose build folder started empty,
+every level was built again from commit ebd78f8, whose flow inputs are
+those of the runs above, and the grade's ECO ran with the routing sessions
+of commit e1cdcd8 below. signoff's runs of are_lane and are_lane_900mhz gave SIGNOFF
+PASS (28 passed each) and left `runs/signoff.csv` unchanged. This machine's
+cores are slower: the grade's top routed with no violation and no antenna
+in 3 h 19 min at a peak of 21.4 GB (1 h 42 min before), alone on the route
+lock, and its hold ECO repeated the fifth run's edits exactly (setup with
+40 ps of margin, 16 slew misses mended by 7 buffers, 11 hold buffers; 19
+cells added, 7 resized, 3 moved; 55 nets to route).
+
+The scratch router, which holds every other net as special wires, keeps
+plain spacing to them but not the 20 nm corner rule of M2 and M3, so a
+check of the router's checker can keep finding corner spacing markers
+against held line ends, as it did beside u_scalar from round 10 to 30 of
+the fifth run, each round's obstruction moving the marker's net against
+another one. The routing sessions of the grade and of the clip revisions
+(flow/are_top_900mhz, eco_route.tcl and eco_route_repeats.tcl) now route
+the whole block once in the ECO's database, with the nets left unrouted
+and every other wire where the rounds left it, in place of a scratch round
+from round 3 on or of a second check that finds markers. The router on
+the whole block keeps every rule between every pair of nets; its report
+must be empty and every net routed, or the ECO stops (FLW-1125, FLW-1126),
+and the check of the held wiring gives way to one of the supply nets'
+wiring, since the router may move held wires. The session takes the
+top's route lock while the router runs. A probe on a copy of the grade's
+routed lane, with 30 nets' wires destroyed and the router run on the whole
+block on four threads, took every net into track assignment and its first
+pass, and left 211 violations after that pass (7,306 in the lane's own
+route), in about 20 minutes; it was stopped in its second pass to leave
+the cores to the top's route, so whether the wires of the untouched nets
+came back unchanged was not measured. How far the whole block's route
+moves the held nets, and with them the timing that the hold ECO repaired
+against, is for the final report and signoff's run to show.
+
+In the grade's ECO with these sessions, round 1 left 4 nets (2 held nets
+routed again) and round 2 left 2, and round 3 went to the whole block's
+route, which took the route lock at once. Its log line (FLW-1123) calls
+the 2 nets left by round 2 nets of the checker's markers, which they are
+not. The whole block's route, the final report, signoff's run and the
+project's checks of the grade's top are open at the commit of this text.
