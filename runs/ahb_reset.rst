@@ -363,5 +363,12 @@ In the grade's ECO with these sessions, round 1 left 4 nets (2 held nets
 routed again) and round 2 left 2, and round 3 went to the whole block's
 route, which took the route lock at once. Its log line (FLW-1123) calls
 the 2 nets left by round 2 nets of the checker's markers, which they are
-not. The whole block's route, the final report, signoff's run and the
-project's checks of the grade's top are open at the commit of this text.
+not. The whole block's route left 1,095 violations after its first pass
+(about 45 min) and 1,069 after its second (about 40 min), against 15,158
+and 2,226 in the top's own route, and was in its third pass at the commit
+of this text. It routes with the 86,450 restored fillers in place, which
+the top's own route did not have; whether they or the held wiring as the
+rounds left it cause the violations that the second pass did not clear
+has not been looked at, since the router writes its report only at its
+end. The whole block's route, the final report, signoff's run and the
+project's checks of the grade's top are open.
