@@ -89,6 +89,12 @@ $(STAMPS)/are_lane/place.done: $(STAMPS)/are_lane/place.hash $(STAMPS)/are_lane/
 # rescale multiplier's middle stage had +0.01 ps at global route and -1.35
 # ps on the routed lane (run record 900 MHz lane)
 LANE_GRADE_BACK := $(if $(GRADE), SETUP_SLACK_MARGIN=25)
+
+# the detailed router of a lane and of the top keeps the design rule
+# manual's tip spacing on M2 and M3, which the technology LEF leaves out
+# (flow/scripts/tip_spacing.tcl); the rule stays in the routed database
+TIP_SPACING := flow/scripts/tip_spacing.tcl
+ROUTE_HOOK := PRE_DETAIL_ROUTE_TCL=$(CURDIR)/$(TIP_SPACING)
 LANE_BACK := CORNERS="slow fast" HOLD_SLACK_MARGIN=15 SKIP_BUFFER_REMOVAL=1$(LANE_GRADE_BACK)
 
 $(STAMPS)/are_lane/cts.hash: FORCE $(STAMPS)/are_lane/place.hash
@@ -106,10 +112,10 @@ $(STAMPS)/are_lane/grt.done: $(STAMPS)/are_lane/grt.hash $(STAMPS)/are_lane/cts.
 	touch $@
 
 $(STAMPS)/are_lane/route.hash: FORCE $(STAMPS)/are_lane/grt.hash
-	$(call rehash,$(STAMPS)/are_lane/grt.hash,$(DONT_USE) $(LANE_BACK))
+	$(call rehash,$(STAMPS)/are_lane/grt.hash $(TIP_SPACING),$(DONT_USE) $(LANE_BACK))
 
 $(STAMPS)/are_lane/route.done: $(STAMPS)/are_lane/route.hash $(STAMPS)/are_lane/grt.done
-	$(call orfs,are_lane,$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(LANE_BACK)
+	$(call orfs,are_lane,$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(LANE_BACK) $(ROUTE_HOOK)
 	touch $@
 
 $(STAMPS)/are_lane/final.hash: FORCE $(STAMPS)/are_lane/route.hash
@@ -211,7 +217,7 @@ $(STAMPS)/are_top/grt.done: $(STAMPS)/are_top/grt.hash $(STAMPS)/are_top/cts.don
 	touch $@
 
 $(STAMPS)/are_top/route.hash: FORCE $(STAMPS)/are_top/grt.hash
-	$(call rehash,$(STAMPS)/are_top/grt.hash,$(DONT_USE) $(TOP_BACK))
+	$(call rehash,$(STAMPS)/are_top/grt.hash $(TIP_SPACING),$(DONT_USE) $(TOP_BACK))
 
 # a top's detailed route peaks at about 25 GB (24.8 GB in release 1.1's
 # run), so two makes in one build folder, such as make signoff beside make
@@ -219,7 +225,7 @@ $(STAMPS)/are_top/route.hash: FORCE $(STAMPS)/are_top/grt.hash
 ROUTE_LOCK ?= build/top_route.lock
 
 $(STAMPS)/are_top/route.done: $(STAMPS)/are_top/route.hash $(STAMPS)/are_top/grt.done
-	flock $(ROUTE_LOCK) $(call orfs,are_top,$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(TOP_BACK)
+	flock $(ROUTE_LOCK) $(call orfs,are_top,$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(TOP_BACK) $(ROUTE_HOOK)
 	touch $@
 
 $(STAMPS)/are_top/final.hash: FORCE $(STAMPS)/are_top/route.hash
@@ -293,7 +299,7 @@ check-floorplan-top: $(STAMPS)/are_top/place.done
 # and those of the clipped-group count (mk/eco_clip.mk)
 .PHONY: test test-800mhz
 test: test-800mhz test-900mhz test-clip
-test-800mhz: bench ci-flow early check-floorplan-lane
+test-800mhz: bench ci-flow early check-floorplan-lane tip-gaps-bad-inputs
 
 # further stages, each in a file of its own
 -include mk/*.mk
@@ -322,8 +328,14 @@ OPENROAD := openroad -no_init -no_splash -threads 3 -exit
 
 # each of the project's own checks, shown failing on a bad input of its own
 .PHONY: own-bad-inputs
-own-bad-inputs:
+own-bad-inputs: tip-gaps-bad-inputs
 	scripts/flat_bad_inputs.sh
+
+# the check of gaps at short edges needs no layout of the design, so CI runs
+# its bad inputs too
+.PHONY: tip-gaps-bad-inputs
+tip-gaps-bad-inputs:
+	PYTHON_EXE=$(PYTHON_EXE) scripts/tip_gaps_bad_inputs.sh
 
 # the own checks of one stepping: its name, results folder and SDC folder
 define own_checks
@@ -345,6 +357,8 @@ define own_checks
 	  $(OPENROAD) scripts/flat_vt.tcl || echo "flat_vt $(1)" >> $(FAILED)/own_$(1)
 	FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb $(FLAT_GRADE)FLAT_OUT=build/flatsta/$(1)$(if $(GRADE), FLAT_UTILIZATION_FROZEN=1) \
 	  $(OPENROAD) scripts/flat_utilization.tcl || echo "flat_utilization $(1)" >> $(FAILED)/own_$(1)
+	$(PYTHON_EXE) scripts/tip_gaps.py --gds $(2)/6_final.gds --out build/tip_gaps/$(1) --threads 4 \
+	  || echo "tip_gaps $(1)" >> $(FAILED)/own_$(1)
 endef
 
 .PHONY: signoff signoff-parts signoff-lane signoff-a0 signoff-b0 own-a0 own-b0
