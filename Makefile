@@ -169,11 +169,15 @@ $(STAMPS)/are_top/synth.done: $(STAMPS)/are_top/synth.hash $(STAMPS)/are_top/net
 	$(call orfs,are_top,$(DONT_USE_SYNTH)) do-1_synth
 	touch $@
 
+# the supply grid's strap pieces under the deck's 44 nm go after pdngen
+# (flow/are_top/pdn_stubs.tcl)
+TOP_PDN_HOOK := POST_PDN_TCL=$(CURDIR)/flow/are_top/pdn_stubs.tcl
+
 $(STAMPS)/are_top/floorplan.hash: FORCE $(STAMPS)/are_top/synth.hash
-	$(call rehash,$(STAMPS)/are_top/synth.hash flow/are_top$(GRADE)/config.mk flow/are_top/macros.tcl flow/are_top/fence.tcl flow/are_top/channel_rows.tcl flow/are_top/pdn.tcl flow/scripts/scan_swap.tcl,$(DONT_USE))
+	$(call rehash,$(STAMPS)/are_top/synth.hash flow/are_top$(GRADE)/config.mk flow/are_top/macros.tcl flow/are_top/fence.tcl flow/are_top/channel_rows.tcl flow/are_top/pdn.tcl flow/are_top/pdn_stubs.tcl flow/scripts/scan_swap.tcl,$(DONT_USE))
 
 $(STAMPS)/are_top/floorplan.done: $(STAMPS)/are_top/floorplan.hash $(STAMPS)/are_top/synth.done
-	$(call orfs,are_top,$(DONT_USE)) do-floorplan
+	$(call orfs,are_top,$(DONT_USE)) do-floorplan $(TOP_PDN_HOOK)
 	touch $@
 
 $(STAMPS)/are_top/place.hash: FORCE $(STAMPS)/are_top/floorplan.hash
@@ -216,8 +220,13 @@ $(STAMPS)/are_top/grt.done: $(STAMPS)/are_top/grt.hash $(STAMPS)/are_top/cts.don
 	$(call orfs,are_top,$(DONT_USE)) do-grt $(TOP_BACK)
 	touch $@
 
+# the top's detailed route alone runs on 12 threads, since nothing else runs
+# beside it in a sign-off build; it repeats exactly at that count, which its
+# hash names
+TOP_ROUTE_CORES := 12
+
 $(STAMPS)/are_top/route.hash: FORCE $(STAMPS)/are_top/grt.hash
-	$(call rehash,$(STAMPS)/are_top/grt.hash $(TIP_SPACING),$(DONT_USE) $(TOP_BACK))
+	$(call rehash,$(STAMPS)/are_top/grt.hash $(TIP_SPACING),$(DONT_USE) $(TOP_BACK) $(TOP_ROUTE_CORES))
 
 # a top's detailed route peaks at about 25 GB (24.8 GB in release 1.1's
 # run), so two makes in one build folder, such as make signoff beside make
@@ -225,7 +234,7 @@ $(STAMPS)/are_top/route.hash: FORCE $(STAMPS)/are_top/grt.hash
 ROUTE_LOCK ?= build/top_route.lock
 
 $(STAMPS)/are_top/route.done: $(STAMPS)/are_top/route.hash $(STAMPS)/are_top/grt.done
-	flock $(ROUTE_LOCK) $(call orfs,are_top,$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(TOP_BACK) $(ROUTE_HOOK)
+	flock $(ROUTE_LOCK) $(call orfs,are_top,$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(TOP_BACK) $(ROUTE_HOOK) NUM_CORES=$(TOP_ROUTE_CORES)
 	touch $@
 
 $(STAMPS)/are_top/final.hash: FORCE $(STAMPS)/are_top/route.hash
