@@ -48,6 +48,9 @@ if {[llength $touched]} {
     read_lef $lef
   }
   read_def $::env(RESULTS_DIR)/6_eco_groute.def
+  # a technology read from the LEF lacks the tip spacing rule that the
+  # top's detailed route kept
+  source [file join [file dirname [file normalize [info script]]] .. scripts tip_spacing.tcl]
   set block [ord::get_db_block]
   set again [eco_route_round $block $touched $round $::env(REPORTS_DIR)/6_eco_drc.rpt $obstructions]
   eco_write_state $again [expr {$round + 1}] [lsort -unique [concat $fresh $touched]]
