@@ -5,11 +5,11 @@ The ASAP7 design rule manual's tip-to-side and tip-to-tip rules (M1-M3 Design
 Rules, M1.S.2 to M1.S.5, for M2 and M3 as well), which the flow's KLayout
 deck does not report (see scripts/tip_gaps.drc). Every rule is measured on
 the whole layout, not on windows. M1.S.2, M1.S.4 and M1.S.5 are counted and
-printed but not judged: the router's vias onto the pins of the kit's cells
-break them (the cells alone do not), in a block routed by the platform's
-stock flow too, and signoff's deck leaves the same rules out for that
-reason; they are a listed miss, with their counts. Every other marker fails
-the check.
+printed but not judged: the router's vias onto the pins of the kit's cells,
+and cells side by side in a row, break them (each cell alone does not), in a
+block routed by the platform's stock flow too, and signoff's deck leaves the
+same rules out for that reason; they are a listed miss, with their counts.
+Every other marker fails the check.
 
 Exit status: 0 when no judged marker is found; 1 on a judged marker, or when
 the check can't run (KLayout fails, the report is missing or lacks a rule,
@@ -28,7 +28,7 @@ import xml.etree.ElementTree as ElementTree
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 DECK = ROOT / "scripts" / "tip_gaps.drc"
 RULES = [f"M{n}.S.{k}" for n in (1, 2, 3) for k in (2, 3, 4, 5)]
-VIAS_ON_PINS = "the router's vias onto the cells' pins break it, as in a stock block; a listed miss"
+VIAS_ON_PINS = "the router's vias onto the cells' pins and abutted cells break it, as in a stock block; a listed miss"
 NOT_JUDGED = {"M1.S.2": VIAS_ON_PINS, "M1.S.4": VIAS_ON_PINS, "M1.S.5": VIAS_ON_PINS}
 LIMITS_NM = {"2": 25, "3": 27, "4": 31, "5": 31}
 NUMBER = r"-?\d+(?:\.\d+)?"
