@@ -53,6 +53,8 @@ are_top   414.7x207.4  hold ECO         +20.0    0       +4.4    .          0   
 are_top   414.7x207.4  B0 ECO           +24.6    0       -1.1    .          0     5,116   top_eighth.rst
 are_top   414.7x207.4  hold ECO         +20.0    0       +4.4    .          0     5,116   release.rst
 are_top   414.7x207.4  B0 ECO           +24.6    0       +4.6    .          0     5,117   release.rst
+are_lane  99.4x135.0   routed, GDS      +22.1    0       +5.3    0          0     3,792   deck_windows.rst
+are_top   414.7x207.4  global route     +11.2    0       +9.5    0          .     .       deck_windows.rst
 ========= ============ ================ ======== ======= ======= ========== ===== ======= ==============================
 
 The last two placement rows and every later row are at RESCALE_MULS = 1, the
@@ -97,6 +99,12 @@ The last two rows are the release run of 1.0's, one ``make signoff`` at
 commit 39f4002 from an empty build folder (run record Release run): signoff's
 whole runs of A0 and B0, B0 with the A0 ECO's hold step on its own
 extraction; the DRC column is signoff's DRC deck.
+
+The rows after them are the tree with the supply grid's strap pieces
+removed and the detailed router's tip rule (run record Faults beyond
+signoff's windows), from an empty build folder: the lane's flow report
+after routing, whose DRC column is the router's, and the top's global
+route (the flow's estimate).
 
 900 MHz grade
 -------------

@@ -1,0 +1,96 @@
+Faults beyond signoff's windows
+===============================
+
+What was found
+--------------
+
+signoff's drc runs the flow's KLayout deck on the die's 10 um windows, and
+on a die of more than 36 windows on 36 of them or a fifth, whichever is
+more; ``--seed`` draws other windows. The layouts of A0 and B0 laid out from
+commit 248b3d6, at SIGNOFF PASS with the default draw, break the deck's
+M6.W.5 (44 nm along M6) at (413.608, 141.993) um, a place that the draw of
+``--only drc --seed 4`` takes in. The deck also reports none of the design
+rule manual's tip-to-side and tip-to-tip rules on M1 to M3. Those
+databases are not on the machine of the runs below, so neither fault was
+measured on them again; both come from the grid script and router rules
+that every layout of the tree used until now, releases 1.0 and 1.1
+included.
+
+The strap piece on M6
+---------------------
+
+The top's floorplan of this tree, before any change, has one M6 shape
+under 44 nm along its layer: a piece of the VSS strap at y 141.849 to
+142.137 um that runs from x 413.608 to 413.640 um, the core's east edge, with
+one V6 array to the M7 VSS strap over it (x 413.208 to 413.752 um). pdngen
+cuts that strap, which runs 69 nm above the lanes' macro grid, over each
+lane and keeps the pieces between the cuts (x 100.008 to 104.040, 206.520
+to 208.552 and 309.120 to 312.416 um); the last cut ends 32 nm short of
+the core's edge. The ASAP7 design rule manual (M6-M7 design rules) gives
+32 nm for M6.W.5, the deck 44 nm; signoff judges the deck.
+
+The piece joins nothing that the M7 strap over it does not join already.
+``flow/are_top/pdn_stubs.tcl`` runs after pdngen (POST_PDN_TCL of the
+top's floorplan) and removes every strap piece of M4 to M7 shorter than
+44 nm along its layer's direction, with the vias of its net on it, and
+stops the flow if one is left. In the top's floorplan of this tree it
+removed that piece and its V6 array, and no other (FLW-1210, FLW-1211); a
+scan of the floorplan database then found no M6 shape under 44 nm in x.
+
+Gaps at short edges
+-------------------
+
+The design rule manual (M1-M3 Design Rules, M1.S.2 to M1.S.5, for M2 and M3
+as well) asks 25 nm from an edge of 36 nm or less to a longer one (tip to
+side), 27 nm between two edges of 24 to 36 nm and 31 nm between two edges of
+which one is under 24 nm (tip to tip). The deck codes each as a spacing
+check whose markers it drops where they touch an edge of the other length
+class, and a line end's marker always touches the long edges that meet it
+at its corners. On the own check's bad input below, which breaks each of
+these rules once on M2 and M3 (and M1.S.3), the deck reported no marker.
+
+``scripts/tip_gaps.py`` (with ``scripts/tip_gaps.drc``) measures the four
+rules on M1, M2 and M3 over the whole GDS, by projection between edges
+classed by their whole length on the merged layer, and fails on any
+marker of M2, M3 or M1.S.3. M1.S.2, M1.S.4 and M1.S.5 are counted and not
+judged, as signoff's deck leaves them out: each cell of the kit's three
+libraries alone has none of them, and in the lane below, of the first 400
+markers of each rule, 370, 400 and 400 touch a via of the router on a
+cell's pin, and the other 30 of M1.S.2 lie between the shapes of two
+cells. Its bad input
+(``tests/cases/tip_gaps_bad.py``: one gap under each judged rule and one at
+it, on each layer) fails with each of the nine judged rules named once, and
+a missing GDS fails as a check that can't run (``make tip-gaps-bad-inputs``,
+in CI).
+
+The platform's technology LEF makes an edge a line end for the router only
+under 25 nm and then asks 18 nm in front of it. The platform's own stock
+block, routed by the platform's flow on this machine, has 8 M3.S.2 markers
+of 21 nm, each an M3 wire beside the 34 nm edge of a via pad of the supply
+grid, and M1 markers of the kinds above (84, 19 and 10). The detailed
+router now gets one more end-of-line rule on M2 and on M3 from
+``flow/scripts/tip_spacing.tcl`` (PRE_DETAIL_ROUTE_TCL of the lane's and
+the top's route, and every ECO routing round): an edge under 37 nm is a
+line end, with 25 nm in front of it to any metal and 31 nm to another line
+end, within 1 nm to either side. The stock block routed with it had no
+marker of M2 or M3, and M1 markers of 78, 18 and 10.
+
+Layouts of this tree
+--------------------
+
+All on one newly provisioned machine (15 cores of 2.0 GHz, 47 GB), with a
+build folder that started empty, from commit 8f1dfbe and later, whose flow
+inputs differ from those of commit 248b3d6 only by the three scripts above.
+
+The lane routed with the tip rule with no violation and no antenna in
+50 min 35 s on 8 threads at a peak of 10.2 GB (9,245 violations after the
+first pass, then 1,623, 1,348, 58, 3, 3 and 0). ``scripts/tip_gaps.py`` on
+its GDS, in 61 s: no marker of M2, M3 or M1.S.3; M1.S.2 5,424 markers
+(least 18 nm), M1.S.4 2,216 (least 19 nm), M1.S.5 1,124 (least 18 nm), not
+judged.
+
+The top's floorplan, with the strap piece removed, placement and clock tree
+reached global route with no overflow, setup +11.2 ps and hold +9.5 ps
+(the flow's estimate, TNS 0). Its detailed route with the tip rule runs on
+12 threads; its hold ECO, B0's ECO, signoff's whole runs and the project's
+checks follow.

@@ -12,8 +12,8 @@ review are in `doc/`.
 
 ![Routed top level](runs/top_route.png)
 
-The picture is the routed A0 top after its ECO, from the signed-off run of
-the present RTL (run record AHB slave in a fabric reset), at the frozen
+The picture is the routed A0 top after its ECO, from the run of commit
+248b3d6 (run record AHB slave in a fabric reset), at the frozen
 outline of 414.72 x 207.36 um: the four lanes as hardened blocks along the south edge,
 the top's own logic and its eight register files in the north strip, and the
 nets to the south pins crossing the lanes through channels 1 and 2, where
@@ -33,6 +33,57 @@ after its commit.
 
 
 ## Status
+
+### Faults beyond signoff's windows (open)
+
+signoff's drc runs the flow's KLayout deck on a fifth of a large die's 10 um
+windows. With another draw of windows (`--only drc --seed 4`) it finds that
+the layouts of A0 and B0 from commit 248b3d6, which it had passed, break the
+deck's M6.W.5 (44 nm along M6; the design rule manual gives 32 nm) at
+(413.608, 141.993) um: a piece of the VSS strap on M6 32 nm long at the
+core's east edge, which pdngen leaves where it cuts that strap over the
+lanes. The deck also reports none of the design rule manual's tip-to-side
+and tip-to-tip rules on M1 to M3 (M1.S.2 to M1.S.5, which hold for M2 and
+M3 as well), so a layout can break them at SIGNOFF PASS. Both faults come
+from the grid script and the router's rules that every layout of the tree
+used until now, releases 1.0 and 1.1 included, and none of those layouts
+is signed off as clean of them; their databases were not measured again
+(run record Faults beyond signoff's windows).
+
+What changed:
+
+* `flow/are_top/pdn_stubs.tcl`, after pdngen in the top's floorplan,
+  removes every strap piece of M4 to M7 shorter than 44 nm along its
+  layer, with the vias on it; in this tree's floorplan it removed that
+  piece and its V6 array and no other;
+* `flow/scripts/tip_spacing.tcl` gives the detailed router the manual's
+  tip spacing on M2 and M3 as one more end-of-line rule (an edge under
+  37 nm keeps 25 nm to any metal and 31 nm to another line end), in the
+  lane's and the top's detailed route and in every ECO routing round;
+  without it the router puts M3 wires 21 nm from the 34 nm edges of the
+  supply grid's via pads;
+* `scripts/tip_gaps.py`, an own check run on A0 and B0 by `make signoff`,
+  measures the four rules on M1 to M3 over the whole GDS and fails on any
+  gap of M2, M3 or M1.S.3 (its bad input fails in CI).
+
+A listed miss: M1.S.2, M1.S.4 and M1.S.5, which signoff's deck leaves out
+as stock rules, are counted by the own check and not judged, since the
+router's vias onto the cells' pins and the shapes of neighbouring cells
+break them (each library cell alone has none). The lane of this tree has
+5,424, 2,216 and 1,124 such gaps (down to 18, 19 and 18 nm).
+
+State of this tree's layouts, all on one newly provisioned machine from an
+empty build folder (commit 8f1dfbe and later):
+
+| Level | State |
+|---|---|
+| are_lane | routed again with the tip rule, no violation (50 min 35 s); the own check finds no gap of M2, M3 or M1.S.3; signoff's whole run is open |
+| are_top (A0) | floorplan without the strap piece; global route with setup +11.2 ps and hold +9.5 ps at the flow's estimate; detailed route with the tip rule running; its hold ECO, signoff's whole run and the own checks are open |
+| are_top_b0 (B0) | open: its ECO waits for A0's |
+
+Until these pass, no level of the present tree is signed off. The tables
+below are of the layouts of commit 248b3d6 and of releases 1.0 and 1.1,
+whose figures stand as measured, with the faults above.
 
 ### AHB slave reset changes (after release 1.1)
 
@@ -68,10 +119,12 @@ reset):
 | are_top_900mhz | not signed off with the repairs; its last finished layout is release 1.1's (commit 70a6280), which has neither. On the first machine it routed with no violation, and its hold ECO's routing did not end clean in five runs: in the fifth (commit e60fccc) the router's reports came clean after round 10, and the router's checker then found corner spacing markers on 1 to 4 nets of u_scalar in each check to round 30, the bound, where it stopped on 3 markers. The ECO's routing sessions now route the whole block once, from round 3 on or at a second check with markers (commit 1734ac4 and later). On the second machine it routed again with no violation (3 h 19 min, 21.4 GB at its peak), its hold ECO repeated the fifth run's edits (11 hold buffers, 55 nets to route), scratch rounds 1 and 2 left 4 and 2 nets, and the whole block's route from round 3 left 1,095 violations after its first pass (45 min) and 1,069 after its second (40 min), and was in its third at the commit of this table; its ECO's end, signoff's run and the project's checks are open |
 | are_top_clip, are_top_b0_clip | not signed off; neither has a finished layout. On the first machine the functional ECO on the present A0 routed clean in the router's reports after 25 rounds, and the router's checker then found corner spacing markers on 101 nets, of which round 27 left 4; a second run with the sessions of commit e60fccc was stopped in its checker's rounds. The clip ECO runs the grade's routing sessions, the whole block's route included. On the second machine A0 is rebuilt through global routing, and its detailed route waits for the grade's ECO. B0's ECO on the clip ECO, signoff's runs of both and the project's checks are open |
 
-What is open: the grade's top and the two revisions with the
-clipped-group count, each through its ECO, signoff's whole run and the
-project's own checks. Until they pass, those revisions of the present RTL
-are not signed off; are_lane, are_lane_900mhz, A0 and B0 are.
+What is open: every level, laid out again with the changes in Faults
+beyond signoff's windows; the rows above for are_lane, are_lane_900mhz, A0
+and B0 are of the layouts of commit 248b3d6, whose SIGNOFF PASS rested on
+the default draw of windows, and A0's and B0's break M6.W.5. The grade's top
+and the two revisions with the clipped-group count are open as well, each
+through its ECO, signoff's whole run and the project's own checks.
 
 The tables below give the figures of releases 1.0 and 1.1, which are true
 of those commits and not of the present RTL.
@@ -313,10 +366,13 @@ the requirements ask beyond the command:
 | `scripts/flat_clock.tcl` | insertion delay and skew of core_clk at every register and macro clock pin of every level |
 | `scripts/flat_vt.tcl` | SLVT share of each level and of all levels |
 | `scripts/flat_utilization.tcl` | area of all cells and macros of every level over the top die, against 52% |
+| `scripts/tip_gaps.py` | gaps at short edges on M1 to M3 over the whole GDS (the design rule manual's tip-to-side and tip-to-tip rules, which the flow's deck does not report); M1.S.2, M1.S.4 and M1.S.5 counted and not judged |
 
 `make own-bad-inputs` shows the flat checks failing on bad inputs of their own
 (a 900 ps clock, a missing SPEF, 700 ps of source latency, half the lane's
-cells in SLVT, a die twice as wide), and `scripts/gatesim/break_netlist.py`
+cells in SLVT, a die twice as wide) and the tip-gap check on a GDS with one
+gap under each judged rule and on a missing GDS (`make
+tip-gaps-bad-inputs`, also in CI), and `scripts/gatesim/break_netlist.py`
 writes the broken netlists (swapped or open scan connections, a scan enable
 tied low, a reset synchronizer tied off) on which the two simulations fail.
 
@@ -327,7 +383,8 @@ at the registers' clock pins.
 The project needs these tools from the machine image: `signoff` (the project's
 sign-off command), OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA,
 Verilator, Icarus Verilog, KLayout, SymbiYosys with z3, flock and Python 3. Generated test vectors in
-`tests/cases/` are written by `model/gen_vectors.py`.
+`tests/cases/` are written by `model/gen_vectors.py`, and the tip-gap check's
+bad input by `tests/cases/tip_gaps_bad.py`.
 
 ## Layout of the repository
 
