@@ -87,7 +87,10 @@ The lane routed with the tip rule with no violation and no antenna in
 first pass, then 1,623, 1,348, 58, 3, 3 and 0). ``scripts/tip_gaps.py`` on
 its GDS, in 61 s: no marker of M2, M3 or M1.S.3; M1.S.2 5,424 markers
 (least 18 nm), M1.S.4 2,216 (least 19 nm), M1.S.5 1,124 (least 18 nm), not
-judged.
+judged. signoff's whole run of this lane gave SIGNOFF PASS (28 passed) and
+wrote its figures to ``runs/signoff.csv``: setup +98.1 ps (+97.4 before),
+hold +4.61 ps (+4.95), 20.84 mW, 129,940 um of wire (130,004), DRC 0 with
+12,219 markers of stock rules on its windows.
 
 The top's floorplan, with the strap piece removed, placement and clock tree
 reached global route with no overflow, setup +11.2 ps and hold +9.5 ps

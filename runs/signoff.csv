@@ -8,13 +8,13 @@ are_lane,core_area_um2,12912
 are_lane,die_area_um2,13413.6
 are_lane,excepted_endpoints,0
 are_lane,exceptions,2
-are_lane,hold_slack_ns,0.004945
+are_lane,hold_slack_ns,0.00461
 are_lane,period_ns,1.25
-are_lane,power_mw,20.8423
-are_lane,setup_slack_ns,0.097413
+are_lane,power_mw,20.8426
+are_lane,setup_slack_ns,0.098089
 are_lane,synth_cells,26279
 are_lane,timed_endpoints,13766
-are_lane,wire_length_um,130004
+are_lane,wire_length_um,129940
 are_lane_900mhz,bench_cut_through_cycles,4
 are_lane_900mhz,bench_rescale_elements_per_cycle,4
 are_lane_900mhz,bench_rescale_muls,1
