@@ -94,6 +94,11 @@ hold +4.61 ps (+4.95), 20.84 mW, 129,940 um of wire (130,004), DRC 0 with
 
 The top's floorplan, with the strap piece removed, placement and clock tree
 reached global route with no overflow, setup +11.2 ps and hold +9.5 ps
-(the flow's estimate, TNS 0). Its detailed route with the tip rule runs on
-12 threads; its hold ECO, B0's ECO, signoff's whole runs and the project's
-checks follow.
+(the flow's estimate, TNS 0). Its detailed route with the tip rule, on 12
+threads, ended with no violation and no antenna in 2 h 51 min 47 s at a
+peak of 21.9 GB (18,823 violations after the first pass, 3,300 after the
+second and 2,684 after the third, then 107, 8, 2, 2 and 0). The hold ECO
+(``make signoff``) repaired setup with 40 ps of margin, found no setup and
+one hold violation, and added 14 cells and resized one; its routing rounds
+were running when this was written. B0's ECO, signoff's whole runs and the
+project's checks follow.
