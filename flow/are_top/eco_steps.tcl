@@ -514,7 +514,10 @@ proc eco_report_own_sources {report} {
 # 3 nm into it, in each of six rounds (run record Top eighth run), and in
 # the run of the AHB reset change it left two nets of u_staging within the
 # spacing of VDD on M3 and M6 in each of ten rounds (run record AHB slave in
-# a fabric reset). The supply's shape on that layer
+# a fabric reset), and in the first hold ECO with the tip spacing rule it
+# left one net's M3 wire 21 nm from the 34 nm edge of a VSS via landing at
+# (292.935, 148.483) um, in each of rounds 3 to 12 (end-of-line spacing,
+# run record Faults beyond signoff's windows). The supply's shape on that layer
 # that the short touches, grown by the layer's spacing, becomes an
 # obstruction in the scratch sessions of later rounds, where the router
 # keeps its wires off it; a short with no such shape takes the short's own
@@ -537,7 +540,7 @@ proc eco_supply_obstructions {block report} {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
       continue
     }
-    if {$type ni {Short "Metal Spacing"} || ![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+    if {$type ni {Short "Metal Spacing" Lef58SpacingEndOfLine} || ![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
         $line -> left bottom right top layer]} {
       continue
     }
