@@ -99,6 +99,18 @@ threads, ended with no violation and no antenna in 2 h 51 min 47 s at a
 peak of 21.9 GB (18,823 violations after the first pass, 3,300 after the
 second and 2,684 after the third, then 107, 8, 2, 2 and 0). The hold ECO
 (``make signoff``) repaired setup with 40 ps of margin, found no setup and
-one hold violation, and added 14 cells and resized one; its routing rounds
-were running when this was written. B0's ECO, signoff's whole runs and the
-project's checks follow.
+one hold violation, and added 14 cells and resized one. Its routing rounds
+left one violation from round 3 to round 12, each time at the same box::
+
+    violation type: Lef58SpacingEndOfLine
+        srcs: net:VSS net:u_clipped_out/net8305
+        bbox = (292.9140, 148.4830) - (292.9350, 148.5170) on Layer M3
+
+an M3 wire 21 nm from the 34 nm edge of a VSS via landing, which the tip
+rule forbids. The rounds put an obstruction over the supply's shape only on
+a short or a plain spacing violation, so every round routed the net the
+same way; the run was stopped in round 12. The rounds now treat an
+end-of-line spacing violation with a supply shape like those two, and
+``make signoff`` was started again from the hold ECO; it was running when
+this was written. B0's ECO, signoff's whole runs and the project's checks
+follow.
