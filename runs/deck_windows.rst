@@ -111,6 +111,11 @@ rule forbids. The rounds put an obstruction over the supply's shape only on
 a short or a plain spacing violation, so every round routed the net the
 same way; the run was stopped in round 12. The rounds now treat an
 end-of-line spacing violation with a supply shape like those two, and
-``make signoff`` was started again from the hold ECO; it was running when
-this was written. B0's ECO, signoff's whole runs and the project's checks
-follow.
+``make signoff`` was started again from the hold ECO. It made the same
+edits (14 cells added, 1 resized); round 2 put the obstruction over the VSS
+landing (FLW-1038, box 292.917 to 293.043 by 148.465 to 148.535 um) and
+round 3 left the router's reports clean (35 nets routed again, 5 of them
+held). The router's checker then found corner spacing markers on 10, 6 and
+4 nets in the checks after rounds 3 to 5, each sent to another round, and
+the ECO was in those rounds when this was written. B0's ECO, signoff's
+whole runs and the project's checks follow.
