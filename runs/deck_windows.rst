@@ -112,10 +112,11 @@ a short or a plain spacing violation, so every round routed the net the
 same way; the run was stopped in round 12. The rounds now treat an
 end-of-line spacing violation with a supply shape like those two, and
 ``make signoff`` was started again from the hold ECO. It made the same
-edits (14 cells added, 1 resized); round 2 put the obstruction over the VSS
-landing (FLW-1038, box 292.917 to 293.043 by 148.465 to 148.535 um) and
-round 3 left the router's reports clean (35 nets routed again, 5 of them
-held). The router's checker then found corner spacing markers on 10, 6 and
-4 nets in the checks after rounds 3 to 5, each sent to another round, and
-the ECO was in those rounds when this was written. B0's ECO, signoff's
+edits (14 cells added, 1 resized), and its first round left the router's
+report clean (30 nets). The router's checker then sent 10 nets with corner
+spacing markers to round 2, which put the obstruction over the VSS landing
+(FLW-1038, box 292.917 to 293.043 by 148.465 to 148.535 um) and left 2 nets;
+round 3 was clean (35 nets routed again, 5 of them held); the checker sent
+6 nets to round 4, which left 4, and the ECO was in the next rounds when
+this was written. B0's ECO, signoff's
 whole runs and the project's checks follow.
