@@ -92,6 +92,16 @@ wrote its figures to ``runs/signoff.csv``: setup +98.1 ps (+97.4 before),
 hold +4.61 ps (+4.95), 20.84 mW, 129,940 um of wire (130,004), DRC 0 with
 12,219 markers of stock rules on its windows.
 
+The flow's KLayout deck was also run over the lane's whole GDS, from a copy
+made at run time outside the repository with its rules from M1 up (its
+front-end rules left out, which the kit's cells alone draw) and in flat
+mode in 25 um tiles in place of its deep mode, which had not passed the
+front-end rules after 40 minutes. It took 1 h 54 min and found 23,928
+markers, every one in a rule that signoff counts as stock: V4.M5.AUX.2
+14,512, V2.M3.AUX.2 4,408, M1.S.2 3,557, V1.S.4 642, M4.S.5 592, M1.S.6
+143, M5.S.5 40, M4.S.3 19, M1.S.4-5 7, M4.S.4 5, V5.M6.AUX.2 3. The same
+run over a top's die was not made in this session.
+
 The top's floorplan, with the strap piece removed, placement and clock tree
 reached global route with no overflow, setup +11.2 ps and hold +9.5 ps
 (the flow's estimate, TNS 0). Its detailed route with the tip rule, on 12
