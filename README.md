@@ -78,7 +78,7 @@ empty build folder (commit 8f1dfbe and later):
 | Level | State |
 |---|---|
 | are_lane | SIGNOFF PASS (28 passed), recorded in `runs/signoff.csv`: routed again with the tip rule with no violation (50 min 35 s), setup +98.1 ps and hold +4.61 ps, DRC 0 on signoff's windows, IR drop 0.41%, 29,944 placed cells, 20.84 mW (an estimate on the typical-only macro views); the own check finds no gap of M2, M3 or M1.S.3 over the whole GDS, and the flow's deck, run over the whole GDS from M1 up, finds markers only in rules that signoff counts as stock |
-| are_top (A0) | floorplan without the strap piece; global route with setup +11.2 ps and hold +9.5 ps at the flow's estimate; detailed route with the tip rule ended with no violation and no antenna (2 h 52 min on 12 threads, 21.9 GB at its peak); its first hold ECO (14 cells added, 1 resized) repeated one end-of-line violation between a net and a VSS via landing on M3 from round 3 to 12 and was stopped; the rounds now put an obstruction over the supply shape in such a violation (commit 1541862). Started again, the ECO made the same edits, its router's reports came clean in round 1 and again in round 3 after the checker's corner spacing markers sent nets back (round 2 put that obstruction), and it was in the rounds after the checker's next markers (6 nets to round 4, which left 4) at the commit of this table; signoff's whole run and the own checks are open |
+| are_top (A0) | floorplan without the strap piece; global route with setup +11.2 ps and hold +9.5 ps at the flow's estimate; detailed route with the tip rule ended with no violation and no antenna (2 h 52 min on 12 threads, 21.9 GB at its peak); its first hold ECO (14 cells added, 1 resized) repeated one end-of-line violation between a net and a VSS via landing on M3 from round 3 to 12 and was stopped; the rounds now put an obstruction over the supply shape in such a violation (commit 1541862). Started again, the ECO made the same edits, its router's reports came clean in round 1 and again in round 3 after the checker's corner spacing markers sent nets back (round 2 put that obstruction), and the checker kept sending 2 to 11 nets back with corner spacing markers; round 14 was clean in the router's report and its check was running at the commit of this table; signoff's whole run and the own checks are open |
 | are_top_b0 (B0) | open: its ECO waits for A0's |
 
 Until these pass, no level of the present tree is signed off. The tables
