@@ -510,18 +510,49 @@ foreach name [dict keys $chains] {
   }
 }
 
-# hold at the scan inputs that the moved transmit registers feed. The
-# resizer, sent to buffer a free net ahead of a held register's scan input,
-# finds no load that it may move and stops (RSZ-3009 on
-# u_scalar/sc_in_data_q[31] SI, -0.92 ps, in the release run's B0 ECO), so
-# each such input short of the ECO's hold margin first gets hold buffers of
-# its own at its register, one at a time and at most four
+# hold at the scan inputs that the moved transmit registers feed, on their
+# output nets or behind the top's own buffers there (a hold buffer of A0
+# between a transmit register and the next register's SI). The resizer,
+# sent to buffer a free net ahead of a held cell, finds no load that it may
+# move and stops with RSZ-3009, so each such input short of the ECO's hold
+# margin first gets hold buffers of its own at its register, one at a time
+# and at most four
+proc scan_inputs_behind {net free_cells} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $iterm
+          }
+          continue
+        }
+        if {[dict exists $free_cells [$inst getName]]
+            || ![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
 set scan_buffers 0
 foreach net_name [lsort -unique $scan_nets] {
-  foreach iterm [[$block findNet $net_name] getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "SI"} {
-      continue
-    }
+  foreach iterm [scan_inputs_behind [$block findNet $net_name] $free_cells] {
     set inst [$iterm getInst]
     set pin "[$inst getName]/SI"
     lassign [$inst getLocation] x y
