@@ -13,11 +13,13 @@ ECO_STEPS := flow/are_top/eco_steps.tcl$(ECO_GRADE_STEPS)
 
 # slew and hold misses left on the routed top, repaired against its
 # extracted wires
-# the grade keeps 10 ps of hold margin at the lanes' inputs, against 5: after
-# its first ECO, flat timing at FF found -0.35 ps from scan_in[23] into lane
-# 2's first scan flop, about 5 ps less than the lane's view gave (run record
-# 900 MHz top)
-ECO_LANE_HOLD := $(if $(GRADE),10,5)
+# 10 ps of hold margin at the lanes' inputs: flat timing at FF reads the
+# paths into a lane's first scan flop about 5 to 7 ps worse than the lane's
+# view. After the grade's first ECO it found -0.35 ps from scan_in[23] into
+# lane 2 (run record 900 MHz top), and after A0's ECO with 5 ps on the
+# layout with the tip rule -1.26 ps from scan_in[28] into lane 3 (run record
+# Faults beyond signoff's windows)
+ECO_LANE_HOLD := 10
 
 # and 15% of slew margin: after the grade's first ECO, signoff found 20
 # scan enables of clock-gate copies at up to 347 ps against 320, on one net
