@@ -308,7 +308,7 @@ check-floorplan-top: $(STAMPS)/are_top/place.done
 # and those of the clipped-group count (mk/eco_clip.mk)
 .PHONY: test test-800mhz
 test: test-800mhz test-900mhz test-clip
-test-800mhz: bench ci-flow early check-floorplan-lane tip-gaps-bad-inputs
+test-800mhz: bench ci-flow early check-floorplan-lane tip-gaps-bad-inputs scalar-equiv scalar-equiv-bad-inputs
 
 # further stages, each in a file of its own
 -include mk/*.mk
@@ -337,8 +337,18 @@ OPENROAD := openroad -no_init -no_splash -threads 3 -exit
 
 # each of the project's own checks, shown failing on a bad input of its own
 .PHONY: own-bad-inputs
-own-bad-inputs: tip-gaps-bad-inputs
+own-bad-inputs: tip-gaps-bad-inputs scalar-equiv-bad-inputs
 	scripts/flat_bad_inputs.sh
+
+# the scalar unit's synthesized registers against the RTL, through the map of
+# its one-hot state recoding; it stands in for signoff's rtl registers item
+# (signoff/pending) and needs only the top's netlist, so CI runs it too
+.PHONY: scalar-equiv scalar-equiv-bad-inputs
+scalar-equiv: $(STAMPS)/are_top/netlist.done
+	$(PYTHON_EXE) scripts/scalar_equiv.py --netlist $(TOP_RESULTS)/1_2_yosys.v --out build/scalar_equiv/base$(GRADE)
+
+scalar-equiv-bad-inputs: $(STAMPS)/are_top/netlist.done
+	$(PYTHON_EXE) tests/cases/scalar_equiv_bad.py --netlist $(TOP_RESULTS)/1_2_yosys.v --out build/scalar_equiv_bad$(GRADE)
 
 # the check of gaps at short edges needs no layout of the design, so CI runs
 # its bad inputs too
@@ -368,6 +378,8 @@ define own_checks
 	  $(OPENROAD) scripts/flat_utilization.tcl || echo "flat_utilization $(1)" >> $(FAILED)/own_$(1)
 	$(PYTHON_EXE) scripts/tip_gaps.py --gds $(2)/6_final.gds --out build/tip_gaps/$(1) --threads 4 \
 	  || echo "tip_gaps $(1)" >> $(FAILED)/own_$(1)
+	$(PYTHON_EXE) scripts/scalar_equiv.py --netlist $(2)/1_2_yosys.v --out build/scalar_equiv/$(1) \
+	  || echo "scalar_equiv $(1)" >> $(FAILED)/own_$(1)
 endef
 
 .PHONY: signoff signoff-parts signoff-lane signoff-a0 signoff-b0 own-a0 own-b0
