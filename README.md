@@ -342,7 +342,7 @@ on the proof of the scalar unit alone (Design review, CC1).
 
 | Command | What it does |
 |---|---|
-| `make -j2 test` | what CI runs (`.ci/run`): for 1.0 (`test-800mhz`), signoff's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, and the floorplan and scan target check; for the grade (`test-900mhz`), its SDC against scripts/grade_sdc.py, signoff's lock, design and bench checks at both grade levels (coverage and mutants, on the same RTL and bench, are left to 1.0's run and to `make signoff-900mhz`), its lane placed with the same checks, and its early checks; for the count (`test-clip`), signoff's lock, design and bench checks of are_top_clip on the patched files and `make clip-proof` (1 min 21 s in development); 8 min 33 s on a clean clone with an empty HOME at commit 9650128, before `test-clip` was added |
+| `make -j2 test` | what CI runs (`.ci/run`): for 1.0 (`test-800mhz`), signoff's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with its checks, signoff's early checks at both levels, the floorplan and scan target check, the tip-gap check's bad inputs, and the scalar unit's check on the top's netlist with its bad inputs; for the grade (`test-900mhz`), its SDC against scripts/grade_sdc.py, signoff's lock, design and bench checks at both grade levels (coverage and mutants, on the same RTL and bench, are left to 1.0's run and to `make signoff-900mhz`), its lane placed with the same checks, and its early checks; for the count (`test-clip`), signoff's lock, design and bench checks of are_top_clip on the patched files and `make clip-proof` (1 min 21 s in development); 8 min 33 s on a clean clone with an empty HOME at commit 9650128, before `test-clip` was added |
 | `make signoff` | every level rebuilt to GDS, A0 through its hold ECO and B0 on it, signoff's whole run of are_lane, are_top and are_top_b0, each recorded in `runs/signoff.csv`, and the project's own checks on A0 and B0, three parts side by side (3 h 48 min from an empty build folder in the release run; not in CI) |
 | `make mutant-proofs` | equivalence proofs of the top's surviving mutants against the design (Specification, Verification); not in CI |
 | `make model` | the Murphi protocol models (needs the Debian package rumur); not in CI |
@@ -367,12 +367,16 @@ the requirements ask beyond the command:
 | `scripts/flat_vt.tcl` | SLVT share of each level and of all levels |
 | `scripts/flat_utilization.tcl` | area of all cells and macros of every level over the top die, against 52% |
 | `scripts/tip_gaps.py` | gaps at short edges on M1 to M3 over the whole GDS (the design rule manual's tip-to-side and tip-to-tip rules, which the flow's deck does not report); M1.S.2, M1.S.4 and M1.S.5 counted and not judged |
+| `scripts/scalar_equiv.py` | the synthesized scalar unit against its RTL in Yosys (equiv_induct): 968 register pairs by name, the five one-hot state flops against the state codes of Yosys's own FSM map, and the 133 output bits; it stands in for signoff's rtl registers item, a tool row of `signoff/pending` (Status). u_issue.scale_ready_q, outside the unit, is not covered |
 
 `make own-bad-inputs` shows the flat checks failing on bad inputs of their own
 (a 900 ps clock, a missing SPEF, 700 ps of source latency, half the lane's
 cells in SLVT, a die twice as wide) and the tip-gap check on a GDS with one
 gap under each judged rule and on a missing GDS (`make
-tip-gaps-bad-inputs`, also in CI), and `scripts/gatesim/break_netlist.py`
+tip-gaps-bad-inputs`, also in CI), the scalar unit's check on netlists with a
+divider gate changed, two state flops' inputs swapped, an output gate
+changed, and on a missing netlist (`make scalar-equiv-bad-inputs`, also in
+CI, with `make scalar-equiv` on the top's netlist), and `scripts/gatesim/break_netlist.py`
 writes the broken netlists (swapped or open scan connections, a scan enable
 tied low, a reset synchronizer tied off) on which the two simulations fail.
 
@@ -384,7 +388,8 @@ The project needs these tools from the machine image: `signoff` (the project's
 sign-off command), OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA,
 Verilator, Icarus Verilog, KLayout, SymbiYosys with z3, flock and Python 3. Generated test vectors in
 `tests/cases/` are written by `model/gen_vectors.py`, and the tip-gap check's
-bad input by `tests/cases/tip_gaps_bad.py`.
+bad input by `tests/cases/tip_gaps_bad.py`; the scalar unit's check writes its
+bad netlists at run time (`tests/cases/scalar_equiv_bad.py`).
 
 ## Layout of the repository
 
