@@ -127,6 +127,91 @@ report clean (30 nets). The router's checker then sent 10 nets with corner
 spacing markers to round 2, which put the obstruction over the VSS landing
 (FLW-1038, box 292.917 to 293.043 by 148.465 to 148.535 um) and left 2 nets;
 round 3 was clean (35 nets routed again, 5 of them held); the checker sent
-6 nets to round 4, which left 4, and the ECO was in the next rounds when
-this was written. B0's ECO, signoff's
-whole runs and the project's checks follow.
+6 nets to round 4, which left 4. The checker's corner spacing markers
+sent 2 to 11 nets back in later rounds, and its check after round 15 found
+none (45 nets routed again over the rounds, 15 of them held); the ECO took
+1 h 56 min.
+
+Sign-off of the first ECO
+-------------------------
+
+signoff's whole run of that A0 passed every check but one (28 passed):
+setup +32.7 ps at SS, hold +5.49 ps at FF, DRC 0 on the default draw of
+windows, and its workload on the final netlist (gatesim). The comparison
+with the RTL proved every output, clock, reset and macro input, and failed
+its registers item::
+
+    fail registers: 314 of 7113 registers' next states differ from the RTL: scale_valid, u_issue.scale_ready_q, u_scalar.adder_a_q[0], ...
+    note: 16 registers of the RTL have no partner: u_scalar.tag_kind_q[3][0], u_scalar.tag_kind_q[4][0], u_scalar.tag_kind_q[0][0], u_scalar.tag_kind_q[1][0], u_scalar.engine_state_q[1] and 11 more
+    note: 17 registers of the final netlist have no partner: u_scalar.engine_state_q[0], ..., u_scalar.engine_state_q[4] and 12 more
+
+Synthesis recodes the scalar unit's state register (three bits in the RTL)
+one-hot in five flops, and names the five two-bit entries of
+``tag_kind_q`` as one ten-bit register; the 314 registers are those of the
+scalar unit whose next state reads them. A netlist synthesized from the
+same RTL and synthesis inputs, with the same count of 21,835 cells, passed
+this check in the run of commit 248b3d6. signoff's help says that recoded
+state machines and renamed registers are handled, so the item is listed as
+a tool row in ``signoff/pending``.
+
+The project's checks passed on that A0 but one: scan shift through 39
+chains, reset to known outputs (8), flat setup +32.70 ps at SS, flat
+clock, SLVT share, utilization and the tip gaps (no marker of M2, M3 or
+M1.S.3 over the whole GDS; M1.S.2 10,703, M1.S.4 6,856 and M1.S.5 2,914
+markers, not judged). Flat timing at FF found one hold miss in both
+modes::
+
+    hold  top  to lane     -1.26  scan_in[28] -> u_lane3/u_sum_squares/squares[64]$_DFF_P_/SI
+
+The ECO had kept 5 ps of hold margin at the lanes' inputs on the lane's
+view, and the grade met the same class of miss (-0.35 ps from scan_in[23]
+into lane 2) and keeps 10. A0 now keeps 10 as well, and its ECO was run
+again.
+
+B0's ECO on that A0 stopped in its hold repair::
+
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_transmit/ltx_data\[245\]$_DFF_P_/QN'.
+
+After the transmit registers move, u_issue/issue_op_q[2] SI read -1.94 ps
+of hold at FF. It is fed from that register's output through A0's hold
+buffer hold11098, which the ECO holds, and the ECO's own hold buffers went
+only to scan inputs on the register's output net. They now also go to
+scan inputs behind the top's buffers on that net (up to four levels). The
+ECO then put one hold buffer at each of the two scan inputs (-1.94 and
+-2.91 ps), its repair found no violation, 863 top cells were added or
+moved, and its routing rounds ended clean. signoff's run of that B0, on
+the first A0, failed only the same registers item (29 passed), and every
+project check passed on it, flat hold +3.45 ps at FF and the tip gaps
+included.
+
+Sign-off of the second ECO
+--------------------------
+
+The A0 ECO with 10 ps of hold margin at the lanes' inputs added 16 cells
+and resized one (14 and one before), found no setup or hold violation
+after its repair, and its routing rounds ended clean in the router's
+checker after round 15 (49 nets routed again, 15 of them held). signoff's
+whole run of it, with the tool row of ``signoff/pending`` for the rtl
+registers item, gave SIGNOFF OPEN (28 passed; open: rtl, with the same 314
+registers) and wrote its figures to ``runs/signoff.csv``:
+
+========================= ============= =============
+Figure                    First ECO     Second ECO
+========================= ============= =============
+setup at SS (ps)          +32.7         +32.7
+hold at FF (ps)           +5.49         +5.49
+flat hold at FF (ps)      -1.26         +3.21
+flat setup at SS (ps)     +32.70        +32.70
+power (mW, estimate)      133.04        133.04
+DRC, default windows      0             0
+========================= ============= =============
+
+``signoff run signoff/are_top.toml --only drc --seed 4``, the draw that
+found M6.W.5, passed on this A0 (4,266 s at four threads), with 149,286
+markers in 19 stock rules, which signoff does not judge. Every project
+check passed on it: scan shift through 39 chains, reset to known outputs
+(8), flat timing in both modes at SS and FF, core_clk insertion at most
+421.0 ps with 78.7 ps of skew at SS, SLVT 0.80% (0.57% for all levels),
+52.50% flat utilization, the tip gaps (no marker of M2, M3 or M1.S.3;
+M1.S.2 10,703, M1.S.4 6,856 and M1.S.5 2,914, not judged) and
+``scripts/scalar_equiv.py`` (1,109 of 1,109 points in 60 s).

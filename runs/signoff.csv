@@ -35,20 +35,20 @@ are_top,bench_cut_through_cycles,4
 are_top,bench_rescale_elements_per_cycle,4
 are_top,bench_rescale_muls,1
 are_top,bench_rs_elements_per_cycle,16
-are_top,cell_area_um2,5153.74
+are_top,cell_area_um2,5143.74
 are_top,core_area_um2,84657.3
 are_top,die_area_um2,85996.3
 are_top,excepted_endpoints,470
 are_top,exceptions,11
-are_top,hold_slack_ns,0.004963
+are_top,hold_slack_ns,0.005491
 are_top,max_delays_ns,1.25
 are_top,period_ns,1.25
-are_top,power_mw,133.092
+are_top,power_mw,133.036
 are_top,rescale_elements_per_multiplier,4
-are_top,setup_slack_ns,0.040908
+are_top,setup_slack_ns,0.032703
 are_top,synth_cells,21835
 are_top,timed_endpoints,32777
-are_top,wire_length_um,534583
+are_top,wire_length_um,529120
 are_top_900mhz,bench_cut_through_cycles,4
 are_top_900mhz,bench_rescale_elements_per_cycle,4
 are_top_900mhz,bench_rescale_muls,1

@@ -78,12 +78,18 @@ empty build folder (commit 8f1dfbe and later):
 | Level | State |
 |---|---|
 | are_lane | SIGNOFF PASS (28 passed), recorded in `runs/signoff.csv`: routed again with the tip rule with no violation (50 min 35 s), setup +98.1 ps and hold +4.61 ps, DRC 0 on signoff's windows, IR drop 0.41%, 29,944 placed cells, 20.84 mW (an estimate on the typical-only macro views); the own check finds no gap of M2, M3 or M1.S.3 over the whole GDS, and the flow's deck, run over the whole GDS from M1 up, finds markers only in rules that signoff counts as stock |
-| are_top (A0) | floorplan without the strap piece; global route with setup +11.2 ps and hold +9.5 ps at the flow's estimate; detailed route with the tip rule ended with no violation and no antenna (2 h 52 min on 12 threads, 21.9 GB at its peak); its first hold ECO (14 cells added, 1 resized) repeated one end-of-line violation between a net and a VSS via landing on M3 from round 3 to 12 and was stopped; the rounds now put an obstruction over the supply shape in such a violation (commit 1541862). Started again, the ECO made the same edits, its router's reports came clean in round 1 and again in round 3 after the checker's corner spacing markers sent nets back (round 2 put that obstruction), and the checker kept sending 2 to 11 nets back with corner spacing markers; round 14 was clean in the router's report and its check was running at the commit of this table; signoff's whole run and the own checks are open |
-| are_top_b0 (B0) | open: its ECO waits for A0's |
+| are_top (A0) | SIGNOFF OPEN (28 passed; open: rtl, on the tool row of `signoff/pending`), its figures in `runs/signoff.csv`: routed with the tip rule with no violation and no antenna (2 h 52 min on 12 threads), its hold ECO with 10 ps of hold margin at the lanes' inputs (16 cells added, 1 resized; its routing rounds clean after round 15), setup +32.7 ps at SS (+185.2 ps TT, +251.8 ps FF), hold +8.8, +9.9 and +5.49 ps at SS, TT and FF, port skew 34.3 ps at SS, clock-pin slew 57.9 ps at TT, IR drop 0.95%, DRC 0 on signoff's windows and on the other draw of `--only drc --seed 4`, 133.04 mW (an estimate on the typical-only macro views). The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +32.70 ps at SS and hold +3.21 ps at FF, core_clk insertion 421.0 ps at most and skew 78.7 ps at SS, SLVT 0.80% (0.57% for all levels), 52.50% flat utilization, no tip gap of M2, M3 or M1.S.3 over the whole GDS, and the scalar unit's registers against the RTL (1,109 of 1,109 points) |
+| are_top_b0 (B0) | its ECO on this A0 ended clean (863 top cells added or moved, two hold buffers at scan inputs behind A0's own buffers); signoff's run, `--only drc --seed 4` and the project's checks were running at the commit of this table |
 
-Until these pass, no level of the present tree is signed off. The tables
-below are of the layouts of commit 248b3d6 and of releases 1.0 and 1.1,
-whose figures stand as measured, with the faults above.
+signoff's rtl check fails one item on A0 and B0 of this tree: it pairs no
+register with the scalar unit's state register, which synthesis recodes
+one-hot, and counts the 314 registers whose next state reads it as
+differing, while it proves every output equal. A netlist of the same inputs
+passed it in the run of commit 248b3d6. The item is a tool row of
+`signoff/pending`, and `scripts/scalar_equiv.py` stands in for it. No level
+but the lane is at SIGNOFF PASS. The tables below are of the layouts of
+commit 248b3d6 and of releases 1.0 and 1.1, whose figures stand as
+measured, with the faults above.
 
 ### AHB slave reset changes (after release 1.1)
 
