@@ -214,4 +214,14 @@ check passed on it: scan shift through 39 chains, reset to known outputs
 421.0 ps with 78.7 ps of skew at SS, SLVT 0.80% (0.57% for all levels),
 52.50% flat utilization, the tip gaps (no marker of M2, M3 or M1.S.3;
 M1.S.2 10,703, M1.S.4 6,856 and M1.S.5 2,914, not judged) and
-``scripts/scalar_equiv.py`` (1,109 of 1,109 points in 60 s).
+``scripts/scalar_equiv.py`` (1,109 of 1,109 points in 71 s).
+
+B0's ECO on this A0 made the same two scan-input hold buffers, added 5
+cells and moved 859 in all, and ended clean. signoff's whole run of B0 gave
+SIGNOFF OPEN (29 passed; open: rtl, the same 314 registers): setup +34.1 ps
+at SS, hold +5.93 ps at FF, port skew 34.6 ps at SS, DRC 0 on its windows,
+132.64 mW. Every project check passed on it: flat setup +34.12 ps at SS and
+hold +5.93 ps at FF in both modes, core_clk insertion at most 414.7 ps with
+71.5 ps of skew at SS, SLVT 0.80%, 52.50% flat utilization, the tip gaps
+(no marker of M2, M3 or M1.S.3) and ``scripts/scalar_equiv.py`` on its
+netlist (1,109 of 1,109 points).

@@ -56,6 +56,7 @@ are_top   414.7x207.4  B0 ECO           +24.6    0       +4.6    .          0   
 are_lane  99.4x135.0   routed, GDS      +22.1    0       +5.3    0          0     3,792   deck_windows.rst
 are_top   414.7x207.4  global route     +11.2    0       +9.5    0          .     .       deck_windows.rst
 are_top   414.7x207.4  hold ECO         +32.7    0       +5.5    .          0     5,144   deck_windows.rst
+are_top   414.7x207.4  B0 ECO           +34.1    0       +5.9    .          0     5,144   deck_windows.rst
 ========= ============ ================ ======== ======= ======= ========== ===== ======= ==============================
 
 The last two placement rows and every later row are at RESCALE_MULS = 1, the

@@ -71,18 +71,18 @@ are_top_b0,bench_cut_through_cycles,4
 are_top_b0,bench_rescale_elements_per_cycle,4
 are_top_b0,bench_rescale_muls,1
 are_top_b0,bench_rs_elements_per_cycle,16
-are_top_b0,cell_area_um2,5154.29
-are_top_b0,cells_changed,852
+are_top_b0,cell_area_um2,5144.25
+are_top_b0,cells_changed,864
 are_top_b0,core_area_um2,84657.3
 are_top_b0,die_area_um2,85996.3
 are_top_b0,excepted_endpoints,470
 are_top_b0,exceptions,11
-are_top_b0,hold_slack_ns,0.005229
+are_top_b0,hold_slack_ns,0.005932
 are_top_b0,max_delays_ns,1.25
 are_top_b0,period_ns,1.25
-are_top_b0,power_mw,132.698
+are_top_b0,power_mw,132.637
 are_top_b0,rescale_elements_per_multiplier,4
-are_top_b0,setup_slack_ns,0.044691
+are_top_b0,setup_slack_ns,0.034124
 are_top_b0,synth_cells,21835
 are_top_b0,timed_endpoints,32777
-are_top_b0,wire_length_um,508247
+are_top_b0,wire_length_um,502454

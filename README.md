@@ -79,7 +79,7 @@ empty build folder (commit 8f1dfbe and later):
 |---|---|
 | are_lane | SIGNOFF PASS (28 passed), recorded in `runs/signoff.csv`: routed again with the tip rule with no violation (50 min 35 s), setup +98.1 ps and hold +4.61 ps, DRC 0 on signoff's windows, IR drop 0.41%, 29,944 placed cells, 20.84 mW (an estimate on the typical-only macro views); the own check finds no gap of M2, M3 or M1.S.3 over the whole GDS, and the flow's deck, run over the whole GDS from M1 up, finds markers only in rules that signoff counts as stock |
 | are_top (A0) | SIGNOFF OPEN (28 passed; open: rtl, on the tool row of `signoff/pending`), its figures in `runs/signoff.csv`: routed with the tip rule with no violation and no antenna (2 h 52 min on 12 threads), its hold ECO with 10 ps of hold margin at the lanes' inputs (16 cells added, 1 resized; its routing rounds clean after round 15), setup +32.7 ps at SS (+185.2 ps TT, +251.8 ps FF), hold +8.8, +9.9 and +5.49 ps at SS, TT and FF, port skew 34.3 ps at SS, clock-pin slew 57.9 ps at TT, IR drop 0.95%, DRC 0 on signoff's windows and on the other draw of `--only drc --seed 4`, 133.04 mW (an estimate on the typical-only macro views). The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +32.70 ps at SS and hold +3.21 ps at FF, core_clk insertion 421.0 ps at most and skew 78.7 ps at SS, SLVT 0.80% (0.57% for all levels), 52.50% flat utilization, no tip gap of M2, M3 or M1.S.3 over the whole GDS, and the scalar unit's registers against the RTL (1,109 of 1,109 points) |
-| are_top_b0 (B0) | its ECO on this A0 ended clean (863 top cells added or moved, two hold buffers at scan inputs behind A0's own buffers); signoff's run, `--only drc --seed 4` and the project's checks were running at the commit of this table |
+| are_top_b0 (B0) | SIGNOFF OPEN (29 passed; open: rtl, on the tool row of `signoff/pending`), its figures in `runs/signoff.csv`: its ECO on this A0 ended clean (5 cells added, 859 moved, among them two hold buffers at scan inputs behind A0's own buffers), setup +34.1 ps at SS (+148.1 ps TT, +205.5 ps FF), hold +8.0, +9.1 and +5.93 ps at SS, TT and FF, port skew 34.6 ps at SS, clock-pin slew 57.6 ps at TT, IR drop 0.95%, DRC 0 on signoff's windows, 132.64 mW (an estimate on the typical-only macro views); `--only drc --seed 4` was running at the commit of this table. The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +34.12 ps at SS and hold +5.93 ps at FF, core_clk insertion 414.7 ps at most and skew 71.5 ps at SS, SLVT 0.80% (0.57% for all levels), 52.50% flat utilization, no tip gap of M2, M3 or M1.S.3 over the whole GDS, and the scalar unit's registers against the RTL |
 
 signoff's rtl check fails one item on A0 and B0 of this tree: it pairs no
 register with the scalar unit's state register, which synthesis recodes
