@@ -223,5 +223,6 @@ at SS, hold +5.93 ps at FF, port skew 34.6 ps at SS, DRC 0 on its windows,
 132.64 mW. Every project check passed on it: flat setup +34.12 ps at SS and
 hold +5.93 ps at FF in both modes, core_clk insertion at most 414.7 ps with
 71.5 ps of skew at SS, SLVT 0.80%, 52.50% flat utilization, the tip gaps
-(no marker of M2, M3 or M1.S.3) and ``scripts/scalar_equiv.py`` on its
-netlist (1,109 of 1,109 points).
+(no marker of M2, M3 or M1.S.3; M1.S.2 10,855, M1.S.4 6,856 and M1.S.5
+2,914, not judged) and ``scripts/scalar_equiv.py`` on its netlist (1,109 of
+1,109 points).

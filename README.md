@@ -70,7 +70,8 @@ A listed miss: M1.S.2, M1.S.4 and M1.S.5, which signoff's deck leaves out
 as stock rules, are counted by the own check and not judged, since the
 router's vias onto the cells' pins and the shapes of neighbouring cells
 break them (each library cell alone has none). The lane of this tree has
-5,424, 2,216 and 1,124 such gaps (down to 18, 19 and 18 nm).
+5,424, 2,216 and 1,124 such gaps (down to 18, 19 and 18 nm), the whole A0
+10,703, 6,856 and 2,914, and the whole B0 10,855, 6,856 and 2,914.
 
 State of this tree's layouts, all on one newly provisioned machine from an
 empty build folder (commit 8f1dfbe and later):
