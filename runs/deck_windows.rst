@@ -226,3 +226,6 @@ hold +5.93 ps at FF in both modes, core_clk insertion at most 414.7 ps with
 (no marker of M2, M3 or M1.S.3; M1.S.2 10,855, M1.S.4 6,856 and M1.S.5
 2,914, not judged) and ``scripts/scalar_equiv.py`` on its netlist (1,109 of
 1,109 points).
+
+``signoff run signoff/are_top_b0.toml --only drc --seed 4`` passed on this
+B0 too (4,142 s at four threads), with 148,342 markers in 19 stock rules.

@@ -34,7 +34,7 @@ after its commit.
 
 ## Status
 
-### Faults beyond signoff's windows (open)
+### Faults beyond signoff's windows
 
 signoff's drc runs the flow's KLayout deck on a fifth of a large die's 10 um
 windows. With another draw of windows (`--only drc --seed 4`) it finds that
@@ -80,7 +80,7 @@ empty build folder (commit 8f1dfbe and later):
 |---|---|
 | are_lane | SIGNOFF PASS (28 passed), recorded in `runs/signoff.csv`: routed again with the tip rule with no violation (50 min 35 s), setup +98.1 ps and hold +4.61 ps, DRC 0 on signoff's windows, IR drop 0.41%, 29,944 placed cells, 20.84 mW (an estimate on the typical-only macro views); the own check finds no gap of M2, M3 or M1.S.3 over the whole GDS, and the flow's deck, run over the whole GDS from M1 up, finds markers only in rules that signoff counts as stock |
 | are_top (A0) | SIGNOFF OPEN (28 passed; open: rtl, on the tool row of `signoff/pending`), its figures in `runs/signoff.csv`: routed with the tip rule with no violation and no antenna (2 h 52 min on 12 threads), its hold ECO with 10 ps of hold margin at the lanes' inputs (16 cells added, 1 resized; its routing rounds clean after round 15), setup +32.7 ps at SS (+185.2 ps TT, +251.8 ps FF), hold +8.8, +9.9 and +5.49 ps at SS, TT and FF, port skew 34.3 ps at SS, clock-pin slew 57.9 ps at TT, IR drop 0.95%, DRC 0 on signoff's windows and on the other draw of `--only drc --seed 4`, 133.04 mW (an estimate on the typical-only macro views). The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +32.70 ps at SS and hold +3.21 ps at FF, core_clk insertion 421.0 ps at most and skew 78.7 ps at SS, SLVT 0.80% (0.57% for all levels), 52.50% flat utilization, no tip gap of M2, M3 or M1.S.3 over the whole GDS, and the scalar unit's registers against the RTL (1,109 of 1,109 points) |
-| are_top_b0 (B0) | SIGNOFF OPEN (29 passed; open: rtl, on the tool row of `signoff/pending`), its figures in `runs/signoff.csv`: its ECO on this A0 ended clean (5 cells added, 859 moved, among them two hold buffers at scan inputs behind A0's own buffers), setup +34.1 ps at SS (+148.1 ps TT, +205.5 ps FF), hold +8.0, +9.1 and +5.93 ps at SS, TT and FF, port skew 34.6 ps at SS, clock-pin slew 57.6 ps at TT, IR drop 0.95%, DRC 0 on signoff's windows, 132.64 mW (an estimate on the typical-only macro views); `--only drc --seed 4` was running at the commit of this table. The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +34.12 ps at SS and hold +5.93 ps at FF, core_clk insertion 414.7 ps at most and skew 71.5 ps at SS, SLVT 0.80% (0.57% for all levels), 52.50% flat utilization, no tip gap of M2, M3 or M1.S.3 over the whole GDS, and the scalar unit's registers against the RTL |
+| are_top_b0 (B0) | SIGNOFF OPEN (29 passed; open: rtl, on the tool row of `signoff/pending`), its figures in `runs/signoff.csv`: its ECO on this A0 ended clean (5 cells added, 859 moved, among them two hold buffers at scan inputs behind A0's own buffers), setup +34.1 ps at SS (+148.1 ps TT, +205.5 ps FF), hold +8.0, +9.1 and +5.93 ps at SS, TT and FF, port skew 34.6 ps at SS, clock-pin slew 57.6 ps at TT, IR drop 0.95%, DRC 0 on signoff's windows, 132.64 mW (an estimate on the typical-only macro views); DRC 0 as well on the other draw of `--only drc --seed 4`. The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +34.12 ps at SS and hold +5.93 ps at FF, core_clk insertion 414.7 ps at most and skew 71.5 ps at SS, SLVT 0.80% (0.57% for all levels), 52.50% flat utilization, no tip gap of M2, M3 or M1.S.3 over the whole GDS, and the scalar unit's registers against the RTL |
 
 signoff's rtl check fails one item on A0 and B0 of this tree: it pairs no
 register with the scalar unit's state register, which synthesis recodes
@@ -126,12 +126,13 @@ reset):
 | are_top_900mhz | not signed off with the repairs; its last finished layout is release 1.1's (commit 70a6280), which has neither. On the first machine it routed with no violation, and its hold ECO's routing did not end clean in five runs: in the fifth (commit e60fccc) the router's reports came clean after round 10, and the router's checker then found corner spacing markers on 1 to 4 nets of u_scalar in each check to round 30, the bound, where it stopped on 3 markers. The ECO's routing sessions now route the whole block once, from round 3 on or at a second check with markers (commit 1734ac4 and later). On the second machine it routed again with no violation (3 h 19 min, 21.4 GB at its peak), its hold ECO repeated the fifth run's edits (11 hold buffers, 55 nets to route), scratch rounds 1 and 2 left 4 and 2 nets, and the whole block's route from round 3 left 1,095 violations after its first pass (45 min) and 1,069 after its second (40 min), and was in its third at the commit of this table; its ECO's end, signoff's run and the project's checks are open |
 | are_top_clip, are_top_b0_clip | not signed off; neither has a finished layout. On the first machine the functional ECO on the present A0 routed clean in the router's reports after 25 rounds, and the router's checker then found corner spacing markers on 101 nets, of which round 27 left 4; a second run with the sessions of commit e60fccc was stopped in its checker's rounds. The clip ECO runs the grade's routing sessions, the whole block's route included. On the second machine A0 is rebuilt through global routing, and its detailed route waits for the grade's ECO. B0's ECO on the clip ECO, signoff's runs of both and the project's checks are open |
 
-What is open: every level, laid out again with the changes in Faults
-beyond signoff's windows; the rows above for are_lane, are_lane_900mhz, A0
-and B0 are of the layouts of commit 248b3d6, whose SIGNOFF PASS rested on
-the default draw of windows, and A0's and B0's break M6.W.5. The grade's top
-and the two revisions with the clipped-group count are open as well, each
-through its ECO, signoff's whole run and the project's own checks.
+The rows above for are_lane, are_lane_900mhz, A0 and B0 are of the layouts
+of commit 248b3d6, whose SIGNOFF PASS rested on the default draw of windows,
+and A0's and B0's break M6.W.5. are_lane, A0 and B0 are laid out again with
+the changes in Faults beyond signoff's windows (its state table gives their
+results). What is open: the grade's lane and top, laid out again with those
+changes, and the two revisions with the clipped-group count, each through
+its ECO, signoff's whole run and the project's own checks.
 
 The tables below give the figures of releases 1.0 and 1.1, which are true
 of those commits and not of the present RTL.
