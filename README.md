@@ -73,8 +73,11 @@ break them (each library cell alone has none). The lane of this tree has
 5,424, 2,216 and 1,124 such gaps (down to 18, 19 and 18 nm), the whole A0
 10,703, 6,856 and 2,914, and the whole B0 10,855, 6,856 and 2,914.
 
-State of this tree's layouts, all on one newly provisioned machine from an
-empty build folder (commit 8f1dfbe and later):
+State of this tree's layouts, all on one newly provisioned machine in a
+build folder that started empty at commit 8f1dfbe. The lane and the routed
+top are of commit 6e5531d, A0's ECO of commit 409bc0e and B0's ECO of
+commit 7e02690 and later, whose flow inputs the commits after them leave
+unchanged; the own checks are of commit af55586:
 
 | Level | State |
 |---|---|
