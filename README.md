@@ -126,8 +126,8 @@ reset):
 | are_lane_900mhz | SIGNOFF PASS (28 passed) on the present RTL and bench, on both machines; every recorded figure as in `runs/signoff.csv` |
 | are_top (A0) | SIGNOFF PASS (29 passed) in its third signoff run, recorded in `runs/signoff.csv`: setup +40.9 ps at SS (+184.5 ps TT, +241.7 ps FF), hold +12.0, +9.4 and +4.96 ps at SS, TT and FF, clock skew 81.8 ps, port skew 43.6 ps, clock-pin slew 58.1 ps at TT, IR drop 0.95%, DRC 0, 33,087 placed cells at the top, 133.09 mW (an estimate on the typical-only macro views). The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +40.91 ps at SS and hold +0.77 ps at FF, core_clk insertion 418.7 ps at most and skew 82.9 ps at SS, SLVT 0.88% (0.59% for all levels), 52.51% flat utilization. The two runs before failed only signoff's levels check, on the lane's report (run record AHB slave in a fabric reset) |
 | are_top_b0 (B0) | SIGNOFF PASS (30 passed) on the ECO of the present A0, recorded in `runs/signoff.csv`: setup +44.7 ps at SS (+181.9 ps TT, +238.6 ps FF), hold +12.0, +8.1 and +5.23 ps at SS, TT and FF, clock skew 80.4 ps, port skew 44.2 ps, clock-pin slew 57.4 ps at TT, IR drop 0.95%, DRC 0, 852 top cells changed from A0 (3 added, 849 moved), 132.70 mW (an estimate on the typical-only macro views). The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +44.69 ps at SS and hold +5.23 ps at FF, core_clk insertion 419.3 ps at most and skew 82.4 ps at SS, SLVT 0.88% (0.59% for all levels), 52.51% flat utilization |
-| are_top_900mhz | not signed off with the repairs; its last finished layout is release 1.1's (commit 70a6280), which has neither. On the first machine it routed with no violation, and its hold ECO's routing did not end clean in five runs: in the fifth (commit e60fccc) the router's reports came clean after round 10, and the router's checker then found corner spacing markers on 1 to 4 nets of u_scalar in each check to round 30, the bound, where it stopped on 3 markers. The ECO's routing sessions now route the whole block once, from round 3 on or at a second check with markers (commit 1734ac4 and later). On the second machine it routed again with no violation (3 h 19 min, 21.4 GB at its peak), its hold ECO repeated the fifth run's edits (11 hold buffers, 55 nets to route), scratch rounds 1 and 2 left 4 and 2 nets, and the whole block's route from round 3 left 1,095 violations after its first pass (45 min) and 1,069 after its second (40 min), and was in its third at the commit of this table; its ECO's end, signoff's run and the project's checks are open |
-| are_top_clip, are_top_b0_clip | not signed off; neither has a finished layout. On the first machine the functional ECO on the present A0 routed clean in the router's reports after 25 rounds, and the router's checker then found corner spacing markers on 101 nets, of which round 27 left 4; a second run with the sessions of commit e60fccc was stopped in its checker's rounds. The clip ECO runs the grade's routing sessions, the whole block's route included. On the second machine A0 is rebuilt through global routing, and its detailed route waits for the grade's ECO. B0's ECO on the clip ECO, signoff's runs of both and the project's checks are open |
+| are_top_900mhz | not signed off with the repairs; its last finished layout is release 1.1's (commit 70a6280), which has neither. On the first machine it routed with no violation, and its hold ECO's routing did not end clean in five runs: in the fifth (commit e60fccc) the router's reports came clean after round 10, and the router's checker then found corner spacing markers on 1 to 4 nets of u_scalar in each check to round 30, the bound, where it stopped on 3 markers. The ECO's routing sessions now route the whole block once, from round 3 on or at a second check with markers (commit 1734ac4 and later). On the second machine it routed again with no violation (3 h 19 min, 21.4 GB at its peak), its hold ECO repeated the fifth run's edits (11 hold buffers, 55 nets to route), scratch rounds 1 and 2 left 4 and 2 nets, and the whole block's route from round 3 left 1,095 violations after its first pass (45 min) and 1,069 after its second (40 min), and was in its third when that machine's runs ended. On the machine of this tree's present layouts, with the strap fix and the tip rule, `make signoff-900mhz` started from an empty grade build folder: the grade's lane routed with no violation (52 min on 8 threads, 10.3 GB at its peak), and its views were being written at the commit of this table. The lane's signoff run, the top's layout through its hold ECO, signoff's run and the project's checks are open |
+| are_top_clip, are_top_b0_clip | not signed off; neither has a finished layout. On the first machine the functional ECO on the present A0 routed clean in the router's reports after 25 rounds, and the router's checker then found corner spacing markers on 101 nets, of which round 27 left 4; a second run with the sessions of commit e60fccc was stopped in its checker's rounds. The clip ECO runs the grade's routing sessions, the whole block's route included. On the second machine A0 was rebuilt through global routing only. On the machine of this tree's present layouts the functional ECO on the new A0 (the layout in Faults beyond signoff's windows) was started, and its routing rounds left 19 and then 16 nets at the commit of this table. Its end, its hold ECO, B0's ECO on it, signoff's runs of both with the frozen checks and the project's checks are open |
 
 The rows above for are_lane, are_lane_900mhz, A0 and B0 are of the layouts
 of commit 248b3d6, whose SIGNOFF PASS rested on the default draw of windows,
