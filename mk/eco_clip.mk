@@ -159,6 +159,10 @@ define own_checks_clip
 	  $(OPENROAD) scripts/flat_vt.tcl || echo "flat_vt $(1)" >> $(FAILED_CLIP)/own_$(1)
 	FLAT_TOP_RESULTS=$(2) FLAT_TOP_ODB=$(2)/6_final.odb FLAT_OUT=build/flatsta/$(1) \
 	  $(OPENROAD) scripts/flat_utilization.tcl || echo "flat_utilization $(1)" >> $(FAILED_CLIP)/own_$(1)
+	$(PYTHON_EXE) scripts/tip_gaps.py --gds $(2)/6_final.gds --out build/tip_gaps/$(1) --threads 4 \
+	  || echo "tip_gaps $(1)" >> $(FAILED_CLIP)/own_$(1)
+	$(PYTHON_EXE) scripts/scalar_equiv.py --netlist $(2)/1_2_yosys.v --design $(CLIP_JSON) --out build/scalar_equiv/$(1) \
+	  || echo "scalar_equiv $(1)" >> $(FAILED_CLIP)/own_$(1)
 endef
 
 # both revisions with the count rebuilt from A0's routed top, in A0's build
