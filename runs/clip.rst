@@ -99,3 +99,52 @@ mean place of all cells on its nets, which lay half-way between the scalar
 unit and run control, by the transmit fence; placed by its own
 unit's cells, every gate of the count stands beside the unit that its
 source names.
+
+The ECO on the A0 with the strap fix and the tip rule
+-----------------------------------------------------
+
+``make signoff-clip`` on the A0 of run record Faults beyond signoff's
+windows, in the same build folder, with the flow inputs of commit e769559.
+The run started in the session before was ended by its stop, and this one
+began again from the functional ECO; at nice 19, beside the grade's top
+route, which had the cores first.
+
+The functional ECO copied 332 cone cells (225 copied, 51 found in the
+database, the rest buffers taken as wires), added the 24 registers and
+moved 28 existing ones onto new cones, swept 100 cells and nets, and added
+263 cells in all, with no setup or hold miss in its view (+34.32 and +5.49
+ps). Its scratch rounds 1 and 2 left 19 and 16 nets, as in the run before;
+round 2 added five obstructions over supply shapes in shorts (15 in all).
+Round 3 went to the whole block's route with the 16 nets unrouted:
+
+=====  ==================  ===========================================
+Pass   Violations after    Time
+=====  ==================  ===========================================
+1      1,235               1 h 1 min
+2      1,130               1 h 32 min
+3      stopped at 90%      DRT-1231: pin u_clipped_out/gen_entry[3].
+                           entry_q[230] SE has no access point
+=====  ==================  ===========================================
+
+The first pass's violations were metal spacing on M1 (346), M2 (600), M3
+(39), M4 (92), M5 (17) and M6 (8), EOL on M2 and M3 (39), shorts (58),
+eolKeepOut (22), cut spacing (6) and corner spacing (2).
+
+Two diagnostic first passes, with the scripts in flow/probes, each stopped
+once it had answered:
+
+* on the round-3 database without the fillers (the ECO's database holds
+  none before it restores them), the first pass stood at 481 violations at
+  20%, as with them; the fillers are not the cause;
+* on A0's routed top as the flow wrote it (5_route.odb, no ECO and no
+  DEF read-back), with 11 of the same nets unrouted, the first pass stood
+  at 436 violations at 20% and 490 at 30%.
+
+The router on a routed top thus routes the whole die again from its first
+pass, with hundreds of violations to clear, as in the top's own route
+(18,823 after its first pass and 2 h 52 min on 12 threads for A0 of that
+record). The whole-block route of the grade's and the clip's ECO sessions
+is a full detailed route in time, and it needs a way past DRT-1231 before
+it can end. Neither clip revision has a finished layout; B0's ECO on it,
+signoff's runs with the frozen checks and the project's checks have not
+been made.

@@ -516,3 +516,51 @@ from a commit with the 40 ps margin should rebuild this trial's top; that
 run, with the 1.0 configurations' at the same commit, makes release 1.1.
 The release run of 1.1 at commit 70a6280 did rebuild it to the last digit
 (run record Release 1.1).
+
+The grade with the strap fix and the tip rule
+---------------------------------------------
+
+The grade's lane and top laid out again with the changes of run record
+Faults beyond signoff's windows (the strap pieces removed from the top's
+floorplan, the router's tip rule), on the machine of that record's layouts
+(15 cores, 47 GB), by ``make signoff-900mhz`` from an empty grade build
+folder, with the flow inputs of commit e769559 (unchanged to the commit of
+this section).
+
+The lane routed with no violation (52 min on 8 threads, 10.3 GB at its
+peak). signoff's whole run of are_lane_900mhz, recorded in
+``runs/signoff.csv``:
+
+===============================  ============================================
+Check                            are_lane_900mhz
+===============================  ============================================
+verdict                          SIGNOFF PASS (28 passed)
+setup func SS, TT, FF            +42.6, +232.3, +265.9 ps
+hold SS, TT, FF                  +22.5, +16.1, +7.18 ps
+clocks                           skew 50.4 ps; port skew 32.9 ps; clock-pin
+                                 slew 21.1 ps
+DRC                              0 (12,380 markers of stock rules)
+IR drop, power                   0.37%; 21.95 mW (an estimate on the
+                                 typical-only macro views)
+placed cells                     30,157
+===============================  ============================================
+
+The top's global route had no overflow, setup -4.6 ps (TNS -47.4 ps) and
+hold +7.3 ps in the flow's estimate (13 min 30 s). Its detailed route ended
+with no violation in 2 h 35 min on 12 threads (21.9 GB at its peak). It ran
+beside the clip ECO's whole-block route, which held the route lock
+(build/top_route.lock): the grade's make was given a lock file of its own
+(``ROUTE_LOCK=build/top_route_grade.lock``) after it had waited 31 minutes,
+and the two routes used up to 41 GB of the 47 together.
+
+The hold ECO on the routed top found no setup and 20 hold misses in its own
+view (setup +23.89 ps, hold -4.03 ps), added 72 cells and resized 6, and
+ended at +42.19 and +5.03 ps in that view. Its two scratch rounds routed
+163 nets with no violation in the router's reports (3 of them held nets);
+the router's checker then found markers on 24 nets, and round 3 went to
+the whole block's route, which was in its first pass when this section was
+written. The clip ECO's whole-block route, on the same scripts, stopped in
+its third pass with DRT-1231, and its first pass is a full detailed route
+of the die (run record Clipped-group count, section The ECO on the A0 with
+the strap fix and the tip rule). signoff's run of the top and the project's
+checks on it have not been made.

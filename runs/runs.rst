@@ -138,6 +138,8 @@ top, grade      setup+hold ECO   -1.6     -1.6    +4.9    0          0     .    
 top, grade      setup+hold ECO   +4.8     0       +4.9    0          0     .       grade_top.rst
 lane, grade     routed, GDS      +41.2    0       +7.4    0          0     3,762   release_1p1.rst
 top, grade      setup+hold ECO   +4.8     0       +4.9    0          0     5,170   release_1p1.rst
+lane, grade     routed, GDS      +42.6    0       +7.2    0          0     3,762   grade_top.rst
+top, grade      global route     -4.6     -47.4   +7.3    0          .     5,310   grade_top.rst
 =============== ================ ======== ======= ======= ========== ===== ======= ==================
 
 The first two rows time release 1.0's databases at the grade's SDC with no
@@ -163,3 +165,10 @@ record passing).
 The last two rows are the release run of 1.1, one clean ``make
 signoff-900mhz`` at commit 70a6280 (run record Release 1.1): signoff's
 whole runs of the grade's lane and top, both at SIGNOFF PASS.
+
+The two rows after them are the grade laid out again with the supply grid's
+strap pieces removed and the detailed router's tip rule, from an empty grade
+build folder (run record 900 MHz top, section The grade with the strap fix
+and the tip rule): signoff's whole run of the lane, and the top's global
+route (the flow's estimate). The top's hold ECO on it had not ended when
+these rows were written.

@@ -24,13 +24,13 @@ are_lane_900mhz,core_area_um2,12912
 are_lane_900mhz,die_area_um2,13413.6
 are_lane_900mhz,excepted_endpoints,0
 are_lane_900mhz,exceptions,2
-are_lane_900mhz,hold_slack_ns,0.007387
+are_lane_900mhz,hold_slack_ns,0.007183
 are_lane_900mhz,period_ns,1.111
-are_lane_900mhz,power_mw,21.9453
-are_lane_900mhz,setup_slack_ns,0.04121
+are_lane_900mhz,power_mw,21.9457
+are_lane_900mhz,setup_slack_ns,0.042635
 are_lane_900mhz,synth_cells,26279
 are_lane_900mhz,timed_endpoints,13766
-are_lane_900mhz,wire_length_um,130980
+are_lane_900mhz,wire_length_um,130962
 are_top,bench_cut_through_cycles,4
 are_top,bench_rescale_elements_per_cycle,4
 are_top,bench_rescale_muls,1

@@ -90,8 +90,13 @@ register with the scalar unit's state register, which synthesis recodes
 one-hot, and counts the 314 registers whose next state reads it as
 differing, while it proves every output equal. A netlist of the same inputs
 passed it in the run of commit 248b3d6. The item is a tool row of
-`signoff/pending`, and `scripts/scalar_equiv.py` stands in for it. No level
-but the lane is at SIGNOFF PASS. The tables below are of the layouts of
+`signoff/pending`, and `scripts/scalar_equiv.py` stands in for it. Tried
+again with signoff 1.6d on this A0 (`--only rtl`), the item failed on the
+same 314 registers. The grade's and the clip revisions' synthesis recode
+that register in the same way, so the same item stands as a tool row for
+are_top_900mhz, are_top_clip and are_top_b0_clip, and the scalar unit's
+proof runs in their own checks (on the clip netlist against the patched
+RTL: 1,125 of 1,125 points). No level but the lanes is at SIGNOFF PASS. The tables below are of the layouts of
 commit 248b3d6 and of releases 1.0 and 1.1, whose figures stand as
 measured, with the faults above.
 
@@ -123,19 +128,23 @@ reset):
 | Level | State |
 |---|---|
 | are_lane | SIGNOFF PASS (28 passed) on the present RTL and bench, on both machines; every recorded figure as in `runs/signoff.csv` |
-| are_lane_900mhz | SIGNOFF PASS (28 passed) on the present RTL and bench, on both machines; every recorded figure as in `runs/signoff.csv` |
+| are_lane_900mhz | SIGNOFF PASS (28 passed) on the present RTL and bench, laid out again with the strap fix and the tip rule of Faults beyond signoff's windows from an empty grade build folder (run record 900 MHz top, section The grade with the strap fix and the tip rule), recorded in `runs/signoff.csv`: routed with no violation (52 min on 8 threads), setup +42.6 ps at SS, hold +7.18 ps at FF, DRC 0 on signoff's windows, IR drop 0.37%, 30,157 placed cells, 21.95 mW (an estimate on the typical-only macro views) |
 | are_top (A0) | SIGNOFF PASS (29 passed) in its third signoff run, recorded in `runs/signoff.csv`: setup +40.9 ps at SS (+184.5 ps TT, +241.7 ps FF), hold +12.0, +9.4 and +4.96 ps at SS, TT and FF, clock skew 81.8 ps, port skew 43.6 ps, clock-pin slew 58.1 ps at TT, IR drop 0.95%, DRC 0, 33,087 placed cells at the top, 133.09 mW (an estimate on the typical-only macro views). The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +40.91 ps at SS and hold +0.77 ps at FF, core_clk insertion 418.7 ps at most and skew 82.9 ps at SS, SLVT 0.88% (0.59% for all levels), 52.51% flat utilization. The two runs before failed only signoff's levels check, on the lane's report (run record AHB slave in a fabric reset) |
 | are_top_b0 (B0) | SIGNOFF PASS (30 passed) on the ECO of the present A0, recorded in `runs/signoff.csv`: setup +44.7 ps at SS (+181.9 ps TT, +238.6 ps FF), hold +12.0, +8.1 and +5.23 ps at SS, TT and FF, clock skew 80.4 ps, port skew 44.2 ps, clock-pin slew 57.4 ps at TT, IR drop 0.95%, DRC 0, 852 top cells changed from A0 (3 added, 849 moved), 132.70 mW (an estimate on the typical-only macro views). The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +44.69 ps at SS and hold +5.23 ps at FF, core_clk insertion 419.3 ps at most and skew 82.4 ps at SS, SLVT 0.88% (0.59% for all levels), 52.51% flat utilization |
-| are_top_900mhz | not signed off with the repairs; its last finished layout is release 1.1's (commit 70a6280), which has neither. On the first machine it routed with no violation, and its hold ECO's routing did not end clean in five runs: in the fifth (commit e60fccc) the router's reports came clean after round 10, and the router's checker then found corner spacing markers on 1 to 4 nets of u_scalar in each check to round 30, the bound, where it stopped on 3 markers. The ECO's routing sessions now route the whole block once, from round 3 on or at a second check with markers (commit 1734ac4 and later). On the second machine it routed again with no violation (3 h 19 min, 21.4 GB at its peak), its hold ECO repeated the fifth run's edits (11 hold buffers, 55 nets to route), scratch rounds 1 and 2 left 4 and 2 nets, and the whole block's route from round 3 left 1,095 violations after its first pass (45 min) and 1,069 after its second (40 min), and was in its third when that machine's runs ended. On the machine of this tree's present layouts, with the strap fix and the tip rule, `make signoff-900mhz` started from an empty grade build folder: the grade's lane routed with no violation (52 min on 8 threads, 10.3 GB at its peak), and its views were being written at the commit of this table. The lane's signoff run, the top's layout through its hold ECO, signoff's run and the project's checks are open |
-| are_top_clip, are_top_b0_clip | not signed off; neither has a finished layout. On the first machine the functional ECO on the present A0 routed clean in the router's reports after 25 rounds, and the router's checker then found corner spacing markers on 101 nets, of which round 27 left 4; a second run with the sessions of commit e60fccc was stopped in its checker's rounds. The clip ECO runs the grade's routing sessions, the whole block's route included. On the second machine A0 was rebuilt through global routing only. On the machine of this tree's present layouts the functional ECO on the new A0 (the layout in Faults beyond signoff's windows) was started, and its routing rounds left 19 and then 16 nets at the commit of this table. Its end, its hold ECO, B0's ECO on it, signoff's runs of both with the frozen checks and the project's checks are open |
+| are_top_900mhz | not signed off with the repairs; its last finished layout is release 1.1's (commit 70a6280), which has neither repair and was laid out with the old grid and rules. With the strap fix and the tip rule (same run record and section) it routed with no violation (2 h 35 min on 12 threads, 21.9 GB at its peak). Its hold ECO (20 hold misses before it, worst -4.03 ps in its view; 72 cells added, 6 resized) routed its 163 nets with no violation in the router's reports in two scratch rounds; the router's checker then found markers on 24 nets, and round 3 went to the whole block's route, which was in its first pass at the commit of this table. It stops there: the whole block's route is a full detailed route of the die (about three hours), and the same route on the clip ECO stopped with DRT-1231 (next row). signoff's run and the project's checks are open |
+| are_top_clip, are_top_b0_clip | not signed off; neither has a finished layout. The functional ECO on this tree's A0 (263 cells added, 100 swept) left 16 nets after two scratch rounds, and its whole block's route from round 3 left 1,235 and 1,130 violations after its first two passes and stopped in its third with DRT-1231, a pin without access point (u_clipped_out/gen_entry[3].entry_q[230] SE), which the route's script does not handle (run record Clipped-group count, section The ECO on the A0 with the strap fix and the tip rule). The ECO's hold step, B0's ECO on it, signoff's runs of both with the frozen checks and the project's checks (the tip gaps and the scalar unit's proof among them) are open |
 
-The rows above for are_lane, are_lane_900mhz, A0 and B0 are of the layouts
-of commit 248b3d6, whose SIGNOFF PASS rested on the default draw of windows,
-and A0's and B0's break M6.W.5. are_lane, A0 and B0 are laid out again with
-the changes in Faults beyond signoff's windows (its state table gives their
-results). What is open: the grade's lane and top, laid out again with those
-changes, and the two revisions with the clipped-group count, each through
-its ECO, signoff's whole run and the project's own checks.
+The rows above for are_lane, A0 and B0 are of the layouts of commit
+248b3d6, whose SIGNOFF PASS rested on the default draw of windows, and A0's
+and B0's break M6.W.5. are_lane, A0 and B0 are laid out again with the
+changes in Faults beyond signoff's windows (its state table gives their
+results); the rows for the grade and the clip revisions are of layouts with
+those changes, from the flow inputs of commit e769559. What is open: the
+grade's top, and the two revisions with the clipped-group count, each
+through its ECO, signoff's whole run and the project's own checks. Both
+ECOs stop at the whole block's route of their routing sessions
+(`flow/are_top_900mhz/eco_route_repeats.tcl`), which takes as long as the
+top's own route and has no way past DRT-1231 as it stands.
 
 The tables below give the figures of releases 1.0 and 1.1, which are true
 of those commits and not of the present RTL.
@@ -412,7 +421,7 @@ bad netlists at run time (`tests/cases/scalar_equiv_bad.py`).
 | tests/cases/ | generated vectors |
 | murphi/ | protocol models |
 | constraints/ | SDC by mode |
-| flow/ | ORFS configurations and Tcl hooks by level |
+| flow/ | ORFS configurations and Tcl hooks by level; flow/probes/ holds diagnostic sessions outside the build and CI, each with the command that runs it (run at commit f6b3fef and after) |
 | scripts/ | the project's own checks |
 | signoff/ | signoff configurations, locked limits, open items |
 | doc/ | specification, interface, design review, integration notes |
