@@ -140,6 +140,11 @@ once it had answered:
   DEF read-back), with 11 of the same nets unrouted, the first pass stood
   at 436 violations at 20% and 490 at 30%.
 
+A third, from the round-3 database's guides with the wires of all 34,305
+signal nets destroyed (flow/probes/whole_destroy_all.tcl, 7 threads), left
+19,290 violations after its first pass, about as many as the top's own
+route (18,823), and had not ended when this section was written.
+
 The router on a routed top thus routes the whole die again from its first
 pass, with hundreds of violations to clear, as in the top's own route
 (18,823 after its first pass and 2 h 52 min on 12 threads for A0 of that

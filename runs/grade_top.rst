@@ -558,8 +558,9 @@ view (setup +23.89 ps, hold -4.03 ps), added 72 cells and resized 6, and
 ended at +42.19 and +5.03 ps in that view. Its two scratch rounds routed
 163 nets with no violation in the router's reports (3 of them held nets);
 the router's checker then found markers on 24 nets, and round 3 went to
-the whole block's route, which was in its first pass when this section was
-written. The clip ECO's whole-block route, on the same scripts, stopped in
+the whole block's route, whose first pass left 1,205 violations (46 min on
+8 threads, beside a diagnostic route of the clip ECO), and which was in its
+second pass when this section was written. The clip ECO's whole-block route, on the same scripts, stopped in
 its third pass with DRT-1231, and its first pass is a full detailed route
 of the die (run record Clipped-group count, section The ECO on the A0 with
 the strap fix and the tip rule). signoff's run of the top and the project's

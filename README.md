@@ -131,7 +131,7 @@ reset):
 | are_lane_900mhz | SIGNOFF PASS (28 passed) on the present RTL and bench, laid out again with the strap fix and the tip rule of Faults beyond signoff's windows from an empty grade build folder (run record 900 MHz top, section The grade with the strap fix and the tip rule), recorded in `runs/signoff.csv`: routed with no violation (52 min on 8 threads), setup +42.6 ps at SS, hold +7.18 ps at FF, DRC 0 on signoff's windows, IR drop 0.37%, 30,157 placed cells, 21.95 mW (an estimate on the typical-only macro views) |
 | are_top (A0) | SIGNOFF PASS (29 passed) in its third signoff run, recorded in `runs/signoff.csv`: setup +40.9 ps at SS (+184.5 ps TT, +241.7 ps FF), hold +12.0, +9.4 and +4.96 ps at SS, TT and FF, clock skew 81.8 ps, port skew 43.6 ps, clock-pin slew 58.1 ps at TT, IR drop 0.95%, DRC 0, 33,087 placed cells at the top, 133.09 mW (an estimate on the typical-only macro views). The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +40.91 ps at SS and hold +0.77 ps at FF, core_clk insertion 418.7 ps at most and skew 82.9 ps at SS, SLVT 0.88% (0.59% for all levels), 52.51% flat utilization. The two runs before failed only signoff's levels check, on the lane's report (run record AHB slave in a fabric reset) |
 | are_top_b0 (B0) | SIGNOFF PASS (30 passed) on the ECO of the present A0, recorded in `runs/signoff.csv`: setup +44.7 ps at SS (+181.9 ps TT, +238.6 ps FF), hold +12.0, +8.1 and +5.23 ps at SS, TT and FF, clock skew 80.4 ps, port skew 44.2 ps, clock-pin slew 57.4 ps at TT, IR drop 0.95%, DRC 0, 852 top cells changed from A0 (3 added, 849 moved), 132.70 mW (an estimate on the typical-only macro views). The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +44.69 ps at SS and hold +5.23 ps at FF, core_clk insertion 419.3 ps at most and skew 82.4 ps at SS, SLVT 0.88% (0.59% for all levels), 52.51% flat utilization |
-| are_top_900mhz | not signed off with the repairs; its last finished layout is release 1.1's (commit 70a6280), which has neither repair and was laid out with the old grid and rules. With the strap fix and the tip rule (same run record and section) it routed with no violation (2 h 35 min on 12 threads, 21.9 GB at its peak). Its hold ECO (20 hold misses before it, worst -4.03 ps in its view; 72 cells added, 6 resized) routed its 163 nets with no violation in the router's reports in two scratch rounds; the router's checker then found markers on 24 nets, and round 3 went to the whole block's route, which was in its first pass at the commit of this table. It stops there: the whole block's route is a full detailed route of the die (about three hours), and the same route on the clip ECO stopped with DRT-1231 (next row). signoff's run and the project's checks are open |
+| are_top_900mhz | not signed off with the repairs; its last finished layout is release 1.1's (commit 70a6280), which has neither repair and was laid out with the old grid and rules. With the strap fix and the tip rule (same run record and section) it routed with no violation (2 h 35 min on 12 threads, 21.9 GB at its peak). Its hold ECO (20 hold misses before it, worst -4.03 ps in its view; 72 cells added, 6 resized) routed its 163 nets with no violation in the router's reports in two scratch rounds; the router's checker then found markers on 24 nets, and round 3 went to the whole block's route, whose first pass left 1,205 violations (46 min) and which was in its second at the commit of this table. It stops there: the whole block's route is a full detailed route of the die (about three hours), and the same route on the clip ECO stopped with DRT-1231 (next row). signoff's run and the project's checks are open |
 | are_top_clip, are_top_b0_clip | not signed off; neither has a finished layout. The functional ECO on this tree's A0 (263 cells added, 100 swept) left 16 nets after two scratch rounds, and its whole block's route from round 3 left 1,235 and 1,130 violations after its first two passes and stopped in its third with DRT-1231, a pin without access point (u_clipped_out/gen_entry[3].entry_q[230] SE), which the route's script does not handle (run record Clipped-group count, section The ECO on the A0 with the strap fix and the tip rule). The ECO's hold step, B0's ECO on it, signoff's runs of both with the frozen checks and the project's checks (the tip gaps and the scalar unit's proof among them) are open |
 
 The rows above for are_lane, A0 and B0 are of the layouts of commit
