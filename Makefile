@@ -203,8 +203,10 @@ top-place: $(STAMPS)/are_top/place.done
 # found none (run record Top closure)
 TOP_BACK := CORNERS="slow fast" HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10 SLEW_MARGIN=30 SKIP_BUFFER_REMOVAL=1
 
-# the grade's tree runs 1.0's cts.tcl through a wrapper of its own
-TOP_CTS_FILES := $(strip flow/are_top/cts_prepare.tcl flow/are_top/cts.tcl $(if $(GRADE),flow/are_top$(GRADE)/cts.tcl) flow/scripts/scan_restitch.tcl)
+# the grade's tree runs 1.0's cts.tcl through a wrapper of its own, and its
+# repairs of the tree and the global route keep more hold at the lanes'
+# inputs (flow/are_top_900mhz/lane_hold.tcl)
+TOP_CTS_FILES := $(strip flow/are_top/cts_prepare.tcl flow/are_top/cts.tcl $(if $(GRADE),flow/are_top$(GRADE)/cts.tcl flow/are_top$(GRADE)/lane_hold.tcl) flow/scripts/scan_restitch.tcl)
 
 $(STAMPS)/are_top/cts.hash: FORCE $(STAMPS)/are_top/place.hash
 	$(call rehash,$(STAMPS)/are_top/place.hash $(TOP_CTS_FILES),$(DONT_USE) $(TOP_BACK))

@@ -44,12 +44,17 @@ TOP_ECO := ECO_SLEW_MARGIN=$(ECO_SLEW) ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=$(
 # one to check
 ECO_SESSIONS := 60
 
+# the grade's routing sessions route the whole block (flow/are_top_900mhz,
+# eco_route_repeats.tcl) on the threads of the top's own route; 1.0's
+# scratch rounds keep the 8 threads of release 1.0
+ECO_ROUTE_CORES = $(if $(GRADE),NUM_CORES=$(TOP_ROUTE_CORES))
+
 # the routed top that the ECO waits for; empty, the ECO runs on the
 # results already in BUILD (make BUILD=... ECO_ROUTED= top-eco)
 ECO_ROUTED ?= $(STAMPS)/are_top/route.done
 
 $(STAMPS)/are_top/eco.hash: FORCE $(STAMPS)/are_top/route.hash
-	$(call rehash,$(STAMPS)/are_top/route.hash flow/are_top/eco_hold.tcl $(ECO_STEPS) flow/are_top/eco_route.tcl flow/are_top/final_report.tcl,$(DONT_USE) $(TOP_BACK) $(TOP_ECO))
+	$(call rehash,$(STAMPS)/are_top/route.hash flow/are_top/eco_hold.tcl $(ECO_STEPS) flow/are_top/eco_route.tcl flow/are_top/final_report.tcl,$(DONT_USE) $(TOP_BACK) $(TOP_ECO)$(if $(GRADE), $(ECO_ROUTE_CORES)))
 
 $(STAMPS)/are_top/eco.done: $(STAMPS)/are_top/eco.hash $(ECO_ROUTED)
 	mkdir -p $(A0_RESULTS)
@@ -61,7 +66,7 @@ $(STAMPS)/are_top/eco.done: $(STAMPS)/are_top/eco.hash $(ECO_ROUTED)
 	for session in $$(seq $(ECO_SESSIONS)); do \
 	  test -f $(A0_RESULTS)/6_1_fill.odb && break; \
 	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_route_$$session $(TOP_BACK) || exit 1; \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$session $(TOP_BACK) $(ECO_ROUTE_CORES) || exit 1; \
 	done
 	test -f $(A0_RESULTS)/6_1_fill.odb
 	$(call orfs,are_top,$(DONT_USE)) do-6_report do-gds FLOW_VARIANT=a0 $(TOP_BACK)

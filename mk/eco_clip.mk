@@ -70,9 +70,12 @@ CLIP_ROUTE := flow/are_top_clip/eco_route.tcl
 CLIP_ROUTE_STEPS := flow/are_top_clip/eco_steps.tcl flow/are_top_900mhz/eco_steps.tcl flow/are_top_900mhz/eco_route.tcl \
 	flow/are_top_900mhz/eco_route_repeats.tcl
 CLIP_SESSIONS := 100
+# the clip's routing sessions route the whole block, on the threads of the
+# top's own route
+CLIP_ROUTE_CORES := NUM_CORES=$(TOP_ROUTE_CORES)
 
 $(STAMPS)/are_top/clip.hash: FORCE $(STAMPS)/are_top/eco.hash $(STAMPS)/are_top/clip_netlist.hash
-	$(call rehash,$(STAMPS)/are_top/eco.hash $(STAMPS)/are_top/clip_netlist.hash flow/scripts/eco_cones.py flow/are_top/eco_clip.tcl flow/are_top/eco_hold.tcl $(ECO_STEPS) flow/are_top/eco_route.tcl $(CLIP_ROUTE) $(CLIP_ROUTE_STEPS) flow/are_top/final_report.tcl,$(DONT_USE) $(TOP_BACK) $(CLIP_ECO) $(CLIP_REGISTERS) CLIP_HOLD $(TOP_ECO) $(CLIP_SESSIONS))
+	$(call rehash,$(STAMPS)/are_top/eco.hash $(STAMPS)/are_top/clip_netlist.hash flow/scripts/eco_cones.py flow/are_top/eco_clip.tcl flow/are_top/eco_hold.tcl $(ECO_STEPS) flow/are_top/eco_route.tcl $(CLIP_ROUTE) $(CLIP_ROUTE_STEPS) flow/are_top/final_report.tcl,$(DONT_USE) $(TOP_BACK) $(CLIP_ECO) $(CLIP_REGISTERS) CLIP_HOLD $(TOP_ECO) $(CLIP_SESSIONS) $(CLIP_ROUTE_CORES))
 
 $(STAMPS)/are_top/clip.done: $(STAMPS)/are_top/clip.hash $(STAMPS)/are_top/eco.done $(CLIP_RESULTS)/clip_cones.tcl
 	rm -f $(CLIP_RESULTS)/6_1_fill.odb
@@ -82,7 +85,7 @@ $(STAMPS)/are_top/clip.done: $(STAMPS)/are_top/clip.hash $(STAMPS)/are_top/eco.d
 	for session in $$(seq $(CLIP_SESSIONS)); do \
 	  test -f $(CLIP_RESULTS)/6_1_fill.odb && break; \
 	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=clip RUN_SCRIPT=$(CURDIR)/$(CLIP_ROUTE) \
-	    RUN_LOG_NAME_STEM=6_0_eco_route_$$session $(TOP_BACK) || exit 1; \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$session $(TOP_BACK) $(CLIP_ROUTE_CORES) || exit 1; \
 	done
 	test -f $(CLIP_RESULTS)/6_1_fill.odb
 	mv -f $(CLIP_RESULTS)/6_1_fill.odb $(CLIP_RESULTS)/6_clip_routed.odb
@@ -92,7 +95,7 @@ $(STAMPS)/are_top/clip.done: $(STAMPS)/are_top/clip.hash $(STAMPS)/are_top/eco.d
 	for session in $$(seq $(CLIP_SESSIONS)); do \
 	  test -f $(CLIP_RESULTS)/6_1_fill.odb && break; \
 	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=clip RUN_SCRIPT=$(CURDIR)/$(CLIP_ROUTE) \
-	    RUN_LOG_NAME_STEM=6_0_eco_hold_route_$$session $(TOP_BACK) || exit 1; \
+	    RUN_LOG_NAME_STEM=6_0_eco_hold_route_$$session $(TOP_BACK) $(CLIP_ROUTE_CORES) || exit 1; \
 	done
 	test -f $(CLIP_RESULTS)/6_1_fill.odb
 	$(call orfs,are_top,$(DONT_USE)) do-6_report do-gds FLOW_VARIANT=clip $(TOP_BACK)

@@ -1,7 +1,9 @@
-# the 1.0 top's tree (cts.tcl of are_top) for the grade, with three changes
+# the 1.0 top's tree (cts.tcl of are_top) for the grade, with four changes
 # (run record 900 MHz top): the first two from the grade's development top,
 # where the core_clk skew through the hierarchy came out at 102.9 ps at SS
-# against 100, the third from the clock-pin slew of the routed tops after them
+# against 100, the third from the clock-pin slew of the routed tops after
+# them, and the fourth from the hold misses at the lanes' inputs that the
+# hold ECO found on the routed top (lane_hold.tcl beside this file)
 
 # 1. a register far from its leaf. The tree builder hung
 # u_scalar/u_divide/low_borrow_q (x = 266 um) on a leaf buffer at x = 388
@@ -250,6 +252,9 @@ bound_leaf_spans [ord::get_db_block] 40
 # estimate said, relative to the top. The grade aims the lanes' estimate 20
 # ps earlier than the top's mean, to within 8 ps, about half of a balancing
 # buffer's delay
+#
+# 4. the tree's repair keeps FLOW_LANE_HOLD_MARGIN more hold at the lanes'
+# inputs than elsewhere (lane_hold.tcl beside this file)
 set ::lane_drift 20.0
 set ::lane_tolerance 8.0
 set handle [open [file join [file dirname [file normalize [info script]]] ../are_top/cts.tcl]]
@@ -260,6 +265,10 @@ foreach {old new} {
   {if {abs($lane - ($top - $::lane_drift)) <= $::lane_tolerance || $stages >= 12}}
   {if {$lane < $top}}
   {if {$lane < $top - $::lane_drift}}
+  {repair_timing_helper -max_buffer_percent 40}
+  "source \[file join \[file dirname \[file normalize \[info script\]\]\] lane_hold.tcl\]
+repair_timing_helper -max_buffer_percent 40
+source \[file join \[file dirname \[file normalize \[info script\]\]\] lane_hold.tcl\]"
 } {
   set count 0
   set at [string first $old $text]

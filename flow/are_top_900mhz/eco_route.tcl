@@ -2,10 +2,11 @@
 # file), which it sources from the folder of the script it runs as, and
 # these changes: after the steps, eco_route_repeats.tcl of the grade's
 # folder, which sends the held nets beside a violation that comes back into
-# the next round; and the whole block is routed once (eco_whole_route) in
-# place of a scratch round from round 3 (eco_whole_route_round) on, or of a
-# second check of the router's checker that finds markers. The clip
-# revisions' routing sessions run this file too
+# the next round; and the whole block is routed once in the ECO's database
+# (eco_whole_route) in place of the scratch rounds from round
+# eco_whole_route_round on (round 1), or of a second check of the router's
+# checker that finds markers. The clip revisions' routing sessions run this
+# file too
 set handle [open [file join [file dirname [file normalize [info script]]] ../are_top/eco_route.tcl]]
 set text [read $handle]
 close $handle

@@ -236,24 +236,22 @@ proc detailed_route {args} {
   return [eco_detailed_route_command {*}$args]
 }
 
-# a check of the router's checker that finds markers after an earlier check
-# of this ECO had found some, or a round from eco_whole_route_round on with
-# nets left to route, routes the whole block once in the ECO's database,
-# with those nets unrouted and every other wire where the rounds left it,
-# in place of more rounds in scratch sessions. In a scratch session every held net is a
-# special wire, and the router keeps plain spacing to it but not the 20 nm
-# corner rule of M2 and M3; the router on the whole block keeps every rule
-# between every pair of nets. In the grade's fifth hold ECO run on the AHB
-# reset change's layout the checker found corner spacing markers beside
-# u_scalar in nearly every check from round 10 to 30, each round's
-# obstruction moving the marker's net against another held line end, and
-# the scratch rounds before had taken 10 rounds to leave no violation in
-# the router's reports (the clip ECO's 25): from round 3 on, a round with
-# nets left goes to the whole block. On the grade's routed lane, the
-# router on the whole block with 30 nets unrouted took every net into track
-# assignment and its first pass, and left 211 violations after that pass,
-# against 7,306 in the lane's own route
-set ::eco_whole_route_round 3
+# the ECO's nets are routed in the ECO's database, on the whole block, from
+# the first round: the nets to route unrouted, every other wire where it
+# is, and the router's single steps (eco_whole_route), in place of rounds
+# in scratch sessions. In a scratch session every held net is a special
+# wire, and the router keeps plain spacing to it but not the 20 nm corner
+# rule of M2 and M3; the router on the whole block keeps every rule between
+# every pair of nets. In the grade's fifth hold ECO run on the AHB reset
+# change's layout the checker found corner spacing markers beside u_scalar
+# in nearly every check from round 10 to 30, each round's obstruction
+# moving the marker's net against another held line end, and the scratch
+# rounds before had taken 10 rounds to leave no violation in the router's
+# reports (the clip ECO's 25). A check of the router's checker that finds
+# markers after an earlier one had found some sends its nets to the whole
+# block's route as well (eco_whole_route_due); with the whole block routed
+# from round 1 no check of that kind runs
+set ::eco_whole_route_round 1
 
 proc eco_whole_route_due {round} {
   set earlier 0
@@ -282,12 +280,60 @@ proc eco_route_lock {} {
   return $pipe
 }
 
+# the router's own schedule is slow on a routed block: in the whole top's
+# route of the grade's hold ECO on the strap fix and tip rule's layout its
+# first pass left 1,205 violations (46 min on 8 threads) and its second
+# 1,130 (1 h 32 min beside another route), and in the clip ECO's its third
+# pass stopped at 90% with DRT-1231, a pin of an untouched net without
+# access point (run record Clipped-group count). eco_whole_route runs the
+# router in single steps instead (-single_step_dr, drt::step_dr): a first
+# pass in rip-up mode 3, then passes in rip-up mode 0, up to
+# eco_step_passes. On the grade's routed lane of the same layout with 20
+# nets unrouted (flow/probes/step_route.tcl, four threads beside two other
+# routes), a first pass in mode 0 did nothing (0 s, the nets left
+# unrouted); a first pass in mode 3 routed them and left 175 violations
+# (43 min; 22 min with less beside it), and a second in mode 0 left none
+# (30 min). Every net was routed, and 115 of the 30,561 nets came out with
+# other wiring: the 20, 30 clock nets whose pin accesses were drawn again,
+# and 65 other signal nets (run record 900 MHz top)
+set ::eco_step_passes 40
+
+# one pass of the router's search and repair: the window size, offset and
+# maze iterations of the router's own later passes, and costs that double
+# every four passes
+proc eco_step_pass {pass mode} {
+  set offsets {0 -2 -4 -1 -3 -5}
+  set offset [lindex $offsets [expr {($pass - 1) % [llength $offsets]}]]
+  set scale [expr {1 << min(($pass - 1) / 4, 4)}]
+  # size, offset, maze iterations, violation cost, marker cost, fixed shape
+  # cost, marker decay, rip-up mode, follow the guides
+  drt::step_dr 7 $offset 8 [expr {8 * $scale}] [expr {32 * $scale}] 8 0.95 $mode 0
+  return [drt::detailed_route_num_drvs]
+}
+
+# the net of the pin that a DRT-1231 error names, or "" if none is found
+proc eco_access_net {block message} {
+  foreach word [regexp -all -inline {\S+} $message] {
+    set word [string trim $word {.,;:()'"}]
+    if {[string first / $word] < 0} {
+      continue
+    }
+    foreach name [list $word [string map {\\ {}} $word]] {
+      set iterm [$block findITerm $name]
+      if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
+        return [[$iterm getNet] getName]
+      }
+    }
+  }
+  return ""
+}
+
 proc eco_whole_route {block names} {
   eco_destroy_wires $block $names
-  utl::info FLW 1123 "the whole block routed, with [llength $names] nets of the checker's markers unrouted"
+  utl::info FLW 1123 "the whole block routed in single steps, with [llength $names] nets unrouted"
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set report $::env(REPORTS_DIR)/6_eco_whole_drc.rpt
-  set arguments [list -output_drc $report -verbose 1]
+  set arguments [list -output_drc $report -verbose 1 -single_step_dr]
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments OR_SEED -or_seed 1
   append_env_var arguments OR_K -or_k 1
@@ -297,17 +343,46 @@ proc eco_whole_route {block names} {
   file delete -force $report
   set lock [eco_route_lock]
   set start [clock seconds]
-  detailed_route {*}$arguments
+  # a pin without access point stops the router (DRT-1231): its net's wires
+  # are destroyed as well, and the next session routes the whole block again
+  set failed [catch {
+    detailed_route {*}$arguments
+    utl::info FLW 1132 "router set up in [expr {[clock seconds] - $start}] s"
+    set violations -1
+    for {set pass 1} {$pass <= $::eco_step_passes} {incr pass} {
+      set mode [expr {$pass == 1 ? 3 : 0}]
+      set pass_start [clock seconds]
+      set violations [eco_step_pass $pass $mode]
+      utl::info FLW 1133 "pass $pass (rip-up mode $mode): $violations violations, [expr {[clock seconds] - $pass_start}] s"
+      if {$violations == 0} {
+        break
+      }
+    }
+    drt::step_end
+  } message]
   close $lock
+  if {$failed} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set net [eco_access_net $block $message]
+    if {$net eq "" || $net in $names} {
+      utl::error FLW 1134 "the whole block's route stopped with DRT-1231 on no net that can be routed again: $message"
+    }
+    utl::warn FLW 1135 "the whole block's route stopped with DRT-1231 on $net: its wires go with the ECO's nets into the next session"
+    global round fresh
+    eco_write_state [concat $names [list $net]] $round $fresh
+    exit 0
+  }
   if {![file readable $report]} {
     utl::error FLW 1124 "no report of the whole block's route ($report)"
   }
   set handle [open $report]
   set text [read $handle]
   close $handle
-  set violations [regexp -all -line {^\s*violation type:} $text]
-  if {$violations > 0} {
-    utl::error FLW 1125 "the whole block's route ended with $violations violations ($report)"
+  set reported [regexp -all -line {^\s*violation type:} $text]
+  if {$violations != 0 || $reported > 0} {
+    utl::error FLW 1125 "the whole block's route ended with $violations violations after $::eco_step_passes passes, $reported in its report ($report)"
   }
   if {![design_is_routed]} {
     utl::error FLW 1126 "nets left unrouted after the whole block's route"
