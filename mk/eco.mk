@@ -45,9 +45,11 @@ TOP_ECO := ECO_SLEW_MARGIN=$(ECO_SLEW) ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=$(
 ECO_SESSIONS := 60
 
 # the grade's routing sessions route the whole block (flow/are_top_900mhz,
-# eco_route_repeats.tcl) on the threads of the top's own route; 1.0's
-# scratch rounds keep the 8 threads of release 1.0
-ECO_ROUTE_CORES = $(if $(GRADE),NUM_CORES=$(TOP_ROUTE_CORES))
+# eco_route_repeats.tcl), each pass through every window of the die, on 14
+# threads, one core left to the machine; 1.0's scratch rounds keep the 8
+# threads of release 1.0
+ECO_WHOLE_ROUTE_CORES := 14
+ECO_ROUTE_CORES = $(if $(GRADE),NUM_CORES=$(ECO_WHOLE_ROUTE_CORES))
 
 # the routed top that the ECO waits for; empty, the ECO runs on the
 # results already in BUILD (make BUILD=... ECO_ROUTED= top-eco)

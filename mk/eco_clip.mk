@@ -71,8 +71,8 @@ CLIP_ROUTE_STEPS := flow/are_top_clip/eco_steps.tcl flow/are_top_900mhz/eco_step
 	flow/are_top_900mhz/eco_route_repeats.tcl
 CLIP_SESSIONS := 100
 # the clip's routing sessions route the whole block, on the threads of the
-# top's own route
-CLIP_ROUTE_CORES := NUM_CORES=$(TOP_ROUTE_CORES)
+# grade's (mk/eco.mk)
+CLIP_ROUTE_CORES := NUM_CORES=$(ECO_WHOLE_ROUTE_CORES)
 
 $(STAMPS)/are_top/clip.hash: FORCE $(STAMPS)/are_top/eco.hash $(STAMPS)/are_top/clip_netlist.hash
 	$(call rehash,$(STAMPS)/are_top/eco.hash $(STAMPS)/are_top/clip_netlist.hash flow/scripts/eco_cones.py flow/are_top/eco_clip.tcl flow/are_top/eco_hold.tcl $(ECO_STEPS) flow/are_top/eco_route.tcl $(CLIP_ROUTE) $(CLIP_ROUTE_STEPS) flow/are_top/final_report.tcl,$(DONT_USE) $(TOP_BACK) $(CLIP_ECO) $(CLIP_REGISTERS) CLIP_HOLD $(TOP_ECO) $(CLIP_SESSIONS) $(CLIP_ROUTE_CORES))
