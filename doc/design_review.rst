@@ -518,7 +518,13 @@ Specification, section Directed cases, and signoff checks by their name.
        in mk/eco.mk). 1.0's step and bound are unchanged. The run at
        4f6f5ce ended with no marker after round 19, one round inside its
        bound of 20, which was then raised to 30; a different placement
-       could need more still, and this is listed as a weakness.
+       could need more still, and this is listed as a weakness. After
+       release 1.1 the scratch rounds left corner spacing markers of the
+       router's checker round after round beside u_scalar (30 rounds), and
+       the grade's and the clip revisions' routing sessions now route the
+       ECO's nets on the whole block from round 1, in the router's single
+       steps (flow/are_top_900mhz/eco_route_repeats.tcl); open until an
+       ECO of the grade has ended that way.
      - the grade's ECO of the run at 4f6f5ce, continued in the clean run's
        build folder from the routed top (run record 900 MHz top); the
        release run of 1.1, whose ECO ended with no marker after round 3 of

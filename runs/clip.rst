@@ -153,3 +153,29 @@ is a full detailed route in time, and it needs a way past DRT-1231 before
 it can end. Neither clip revision has a finished layout; B0's ECO on it,
 signoff's runs with the frozen checks and the project's checks have not
 been made.
+
+On the third machine
+--------------------
+
+The diagnostic from the guides alone (flow/probes/whole_destroy_all.tcl)
+was ended by the stop of the session in its second pass, at 30% with
+14,306 violations, so whether that route ends without DRT-1231 is not
+known. On the third machine, whose build folder started empty, the probe
+of run record 900 MHz top (section The grade on a third machine, its ECO
+routed in single steps) showed that a pass of the router works through
+every window of the die whether or not it routes there, and that in the
+router's single steps a first pass in rip-up mode 3 routed the unrouted
+nets and a second in mode 0 cleared its violations, with the rest of the
+wiring nearly as it was (115 of 30,561 nets with other wiring on the
+grade's lane), where the router's own
+schedule follows it with passes that took 1 h 32 min on the whole top. The
+clip revisions' routing sessions run the grade's (mk/eco_clip.mk), so they
+now route the ECO's nets on the whole block from round 1 in those single
+steps, on 14 threads, and send the net of a DRT-1231 pin into the next
+session.
+
+A0's lane and top were built there beside the grade at nice 19 with the
+flow inputs of commit c91c091: the lane to its views, the top through its
+global route. The top's detailed route was stopped in its first pass to
+give the grade's route the cores, so neither A0's ECO nor the clip ECO ran
+on that machine, and neither clip revision has a finished layout.

@@ -565,3 +565,95 @@ its third pass with DRT-1231, and its first pass is a full detailed route
 of the die (run record Clipped-group count, section The ECO on the A0 with
 the strap fix and the tip rule). signoff's run of the top and the project's
 checks on it have not been made.
+
+The grade on a third machine, its ECO routed in single steps
+--------------------------------------------------------------
+
+The grade laid out again on a newly provisioned machine of the same size
+(15 cores, 47 GB), from an empty build folder, with the flow inputs of
+commit c91c091: ``make GRADE=_900mhz lane-abstract``, ``make
+GRADE=_900mhz signoff-lane`` and ``make GRADE=_900mhz top-route``, then
+``make signoff-900mhz``. A0's lane and top were built beside it at nice 19
+in A0's build folder, for the clip revisions.
+
+The lane routed with no violation in 48 min 32 s on 8 threads (10.4 GB at
+its peak), and signoff's whole run of are_lane_900mhz gave SIGNOFF PASS (28
+passed) with every recorded figure as in the run of the section before, so
+``runs/signoff.csv`` did not change.
+
+From this commit on, the grade's repairs before routing (the tree's, in
+cts.tcl beside the grade's configuration, and the global route's, through
+PRE_ and POST_GLOBAL_ROUTE_TCL) keep 10 ps more hold at the lanes' inputs,
+as the hold ECO does (flow/are_top_900mhz/lane_hold.tcl). The tree's repair
+found 2,071 hold misses and added 6,259 hold buffers (A0's tree in this
+build, without the lanes' margin: 1,995 and 6,075), most of them at the
+register files' write data and the scan inputs. The global route then gave
+the figures of the run before to the last digit: no overflow, setup -4.64
+ps, TNS -47.44 ps and hold +7.26 ps in the flow's estimate, with 209 hold
+buffers added in its repair. At the stages before routing the lanes'
+inputs had the margin already, so the change has not yet shown an effect.
+
+The ECO's routing sessions changed as well. The router's own schedule on a
+routed top had taken 46 min and 1 h 32 min for its first two passes on the
+ECO's database in the section before, with 1,205 and 1,130 violations
+after them, and stopped in its third pass on the clip ECO with DRT-1231.
+A diagnostic on this machine's routed grade lane (flow/probes/step_route.tcl,
+four threads, at nice 5 beside the two tops' flows; no database written)
+destroyed the wires of 20 signal nets in the middle of the lane and ran
+the router in single steps (``detailed_route -single_step_dr``, then
+``drt::step_dr``):
+
+=============================  ==========================================
+Steps                          Result
+=============================  ==========================================
+set-up (pin access, tracks)    7 min to 8 min
+pass 1 in rip-up mode 0        0 s, no violation reported, the 20 nets
+                               left unrouted
+pass 1 in rip-up mode 3        175 violations (metal spacing on M1 and M2
+                               most), 21 min 36 s and 42 min 38 s in two
+                               runs with more and less beside them
+pass 2 in rip-up mode 0        0 violations, 29 min 30 s
+after the router's end         every net routed; 115 of 30,561 nets with
+                               other wiring: the 20, 30 clock nets whose
+                               pin accesses were drawn again, 65 others
+=============================  ==========================================
+
+A pass of the steps works through every window of the die, as each pass of
+the router's own schedule does (the lane's own route: 10 min 58 s, 14 min
+27 s, 11 min 20 s and 6 min 2 s for its first four passes on 8 threads),
+so the steps save the passes, not the time of each. The grade's and the
+clip's routing sessions (flow/are_top_900mhz/eco_route_repeats.tcl) now
+route the ECO's nets on the whole block from round 1, in the ECO's
+database with every other wire in place: one pass in mode 3, then passes in
+mode 0 until none is left (at most 40), on 14 threads. A
+DRT-1231 stop sends the named pin's net, with its wires destroyed, into
+the next session, which routes the whole block again. The scratch rounds
+and the checks of the router's checker between them no longer run in
+these sessions; the router's report after the last pass must be empty and
+every net routed, or the ECO stops. The A0 ECO of release 1.0 and B0's
+ECOs keep their scratch rounds.
+
+The top's detailed route (12 threads, beside A0's top route at nice 19):
+
+=====  =====================  ==============
+Pass   Violations after       Time
+=====  =====================  ==============
+0      18,875                 47 min 55 s
+1      3,515                  58 min 51 s
+2      2,697                  45 min 26 s
+3      131                    29 min 54 s
+4      6                      10 min 46 s
+5-7    5, 1, 0                1 min 46 s
+=====  =====================  ==============
+
+The route took 3 h 19 min in all (23.8 GB at its peak), against 2 h 35 min
+in the run before; A0's top route ran beside it at nice 19 until the
+grade's pass 3, when it was stopped.
+
+The hold ECO on the routed top repeated the run before to the last digit:
+no setup and 20 hold misses in its view (setup +23.89 ps, hold -4.03 ps,
+with the lanes' 10 ps), 13 slew buffers on 15 nets, setup repair with 40 ps
+of margin on 16 endpoints (5 cells resized), 25 hold buffers, 72 cells
+added and 6 resized in all, +42.19 and +5.03 ps after it in its view, and
+160 nets to route. Its first routing session routed the whole block in
+single steps: the router's set-up took 3 min 7 s.

@@ -140,6 +140,9 @@ lane, grade     routed, GDS      +41.2    0       +7.4    0          0     3,762
 top, grade      setup+hold ECO   +4.8     0       +4.9    0          0     5,170   release_1p1.rst
 lane, grade     routed, GDS      +42.6    0       +7.2    0          0     3,762   grade_top.rst
 top, grade      global route     -4.6     -47.4   +7.3    0          .     5,310   grade_top.rst
+lane, grade     routed, GDS      +42.6    0       +7.2    0          0     3,762   grade_top.rst
+top, grade      global route     -4.6     -47.4   +7.3    0          .     5,310   grade_top.rst
+top, grade      routed           +23.9    .       -4.0    0          0     .       grade_top.rst
 =============== ================ ======== ======= ======= ========== ===== ======= ==================
 
 The first two rows time release 1.0's databases at the grade's SDC with no
@@ -172,3 +175,10 @@ build folder (run record 900 MHz top, section The grade with the strap fix
 and the tip rule): signoff's whole run of the lane, and the top's global
 route (the flow's estimate). The top's hold ECO on it had not ended when
 these rows were written.
+
+The last three rows are the grade laid out again on a third machine from an
+empty build folder (run record 900 MHz top, section The grade on a third
+machine, its ECO routed in single steps): signoff's whole run of the lane,
+the top's global route (the flow's estimate), both as in the two rows
+before, and the routed top in the hold ECO's view before its edits (its
+hold column counts the lanes' 10 ps margin).

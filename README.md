@@ -121,30 +121,37 @@ the change by an ECO on a released database, so no ECO script or patch of
 it exists, and every ECO stage of the tree runs in the new layout. State
 from the runs of the present RTL (commit 248b3d6); A0 and B0 were signed
 off in one build folder on a newly provisioned machine, and the lanes were
-signed off again, and the grade's top is being laid out again, on a second
-one whose build folder started empty (run record AHB slave in a fabric
-reset):
+signed off again on a second one whose build folder started empty (run
+record AHB slave in a fabric reset); the grade is laid out again on a third,
+whose build folder started empty as well (run record 900 MHz top, section
+The grade on a third machine, its ECO routed in single steps):
 
 | Level | State |
 |---|---|
 | are_lane | SIGNOFF PASS (28 passed) on the present RTL and bench, on both machines; every recorded figure as in `runs/signoff.csv` |
-| are_lane_900mhz | SIGNOFF PASS (28 passed) on the present RTL and bench, laid out again with the strap fix and the tip rule of Faults beyond signoff's windows from an empty grade build folder (run record 900 MHz top, section The grade with the strap fix and the tip rule), recorded in `runs/signoff.csv`: routed with no violation (52 min on 8 threads), setup +42.6 ps at SS, hold +7.18 ps at FF, DRC 0 on signoff's windows, IR drop 0.37%, 30,157 placed cells, 21.95 mW (an estimate on the typical-only macro views) |
+| are_lane_900mhz | SIGNOFF PASS (28 passed) on the present RTL and bench, laid out again with the strap fix and the tip rule of Faults beyond signoff's windows from an empty grade build folder (run record 900 MHz top, section The grade with the strap fix and the tip rule), recorded in `runs/signoff.csv`: routed with no violation (52 min on 8 threads), setup +42.6 ps at SS, hold +7.18 ps at FF, DRC 0 on signoff's windows, IR drop 0.37%, 30,157 placed cells, 21.95 mW (an estimate on the typical-only macro views). Laid out again on the third machine from an empty build folder with the flow inputs of commit c91c091 (routed in 48 min 32 s), its signoff run gave SIGNOFF PASS with every recorded figure the same |
 | are_top (A0) | SIGNOFF PASS (29 passed) in its third signoff run, recorded in `runs/signoff.csv`: setup +40.9 ps at SS (+184.5 ps TT, +241.7 ps FF), hold +12.0, +9.4 and +4.96 ps at SS, TT and FF, clock skew 81.8 ps, port skew 43.6 ps, clock-pin slew 58.1 ps at TT, IR drop 0.95%, DRC 0, 33,087 placed cells at the top, 133.09 mW (an estimate on the typical-only macro views). The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +40.91 ps at SS and hold +0.77 ps at FF, core_clk insertion 418.7 ps at most and skew 82.9 ps at SS, SLVT 0.88% (0.59% for all levels), 52.51% flat utilization. The two runs before failed only signoff's levels check, on the lane's report (run record AHB slave in a fabric reset) |
 | are_top_b0 (B0) | SIGNOFF PASS (30 passed) on the ECO of the present A0, recorded in `runs/signoff.csv`: setup +44.7 ps at SS (+181.9 ps TT, +238.6 ps FF), hold +12.0, +8.1 and +5.23 ps at SS, TT and FF, clock skew 80.4 ps, port skew 44.2 ps, clock-pin slew 57.4 ps at TT, IR drop 0.95%, DRC 0, 852 top cells changed from A0 (3 added, 849 moved), 132.70 mW (an estimate on the typical-only macro views). The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +44.69 ps at SS and hold +5.23 ps at FF, core_clk insertion 419.3 ps at most and skew 82.4 ps at SS, SLVT 0.88% (0.59% for all levels), 52.51% flat utilization |
-| are_top_900mhz | not signed off with the repairs; its last finished layout is release 1.1's (commit 70a6280), which has neither repair and was laid out with the old grid and rules. With the strap fix and the tip rule (same run record and section) it routed with no violation (2 h 35 min on 12 threads, 21.9 GB at its peak). Its hold ECO (20 hold misses before it, worst -4.03 ps in its view; 72 cells added, 6 resized) routed its 163 nets with no violation in the router's reports in two scratch rounds; the router's checker then found markers on 24 nets, and round 3 went to the whole block's route, whose first pass left 1,205 violations (46 min) and which was in its second at the commit of this table. It stops there: the whole block's route is a full detailed route of the die (about three hours), and the same route on the clip ECO stopped with DRT-1231 (next row). signoff's run and the project's checks are open |
-| are_top_clip, are_top_b0_clip | not signed off; neither has a finished layout. The functional ECO on this tree's A0 (263 cells added, 100 swept) left 16 nets after two scratch rounds, and its whole block's route from round 3 left 1,235 and 1,130 violations after its first two passes and stopped in its third with DRT-1231, a pin without access point (u_clipped_out/gen_entry[3].entry_q[230] SE), which the route's script does not handle (run record Clipped-group count, section The ECO on the A0 with the strap fix and the tip rule). The ECO's hold step, B0's ECO on it, signoff's runs of both with the frozen checks and the project's checks (the tip gaps and the scalar unit's proof among them) are open |
+| are_top_900mhz | not signed off with the repairs; its last finished layout is release 1.1's (commit 70a6280), which has neither repair and was laid out with the old grid and rules. Laid out again on the third machine from an empty build folder with the flow inputs of commit c91c091 and fa71453 (run record 900 MHz top, section The grade on a third machine, its ECO routed in single steps): global route with no overflow (setup -4.64 ps, TNS -47.44 ps, hold +7.26 ps in the flow's estimate, as in the run before), and a detailed route with no violation in 3 h 19 min on 12 threads (23.8 GB at its peak; 18,875, 3,515, 2,697, 131, 6, 5, 1 and 0 violations after its passes). Its hold ECO repeated the run before exactly (20 hold misses before it, worst -4.03 ps in its view; 72 cells added, 6 resized; 160 nets to route), and its first routing session, the whole block in the router's single steps on 14 threads, was in its first pass at the commit of this table. signoff's run and the project's checks are open |
+| are_top_clip, are_top_b0_clip | not signed off; neither has a finished layout. On the machine of the run before, the functional ECO on this tree's A0 (263 cells added, 100 swept) left 16 nets after two scratch rounds, and its whole block's route under the router's own schedule stopped in its third pass with DRT-1231 on u_clipped_out/gen_entry[3].entry_q[230] SE (run record Clipped-group count, section The ECO on the A0 with the strap fix and the tip rule). Their routing sessions now route the whole block in single steps, as the grade's do, and send a DRT-1231 pin's net into the next session. On the third machine A0's lane and top were built beside the grade at nice 19 to the top's global route, and the top's detailed route was stopped in its first pass to leave the cores to the grade's (same record, section On the third machine), so neither A0's ECO nor the clip ECO ran there. The clip ECO, its hold step, B0's ECO on it, signoff's runs of both with the frozen checks and the project's checks (the tip gaps and the scalar unit's proof among them) are open |
 
 The rows above for are_lane, A0 and B0 are of the layouts of commit
 248b3d6, whose SIGNOFF PASS rested on the default draw of windows, and A0's
 and B0's break M6.W.5. are_lane, A0 and B0 are laid out again with the
 changes in Faults beyond signoff's windows (its state table gives their
 results); the rows for the grade and the clip revisions are of layouts with
-those changes, from the flow inputs of commit e769559. What is open: the
-grade's top, and the two revisions with the clipped-group count, each
-through its ECO, signoff's whole run and the project's own checks. Both
-ECOs stop at the whole block's route of their routing sessions
-(`flow/are_top_900mhz/eco_route_repeats.tcl`), which takes as long as the
-top's own route and has no way past DRT-1231 as it stands.
+those changes, the grade's from the flow inputs of commit c91c091 and
+fa71453 and the clip revisions' from those of commit e769559. What is open:
+the grade's top, and the two revisions with the clipped-group count, each
+through its ECO, signoff's whole run and the project's own checks. The
+routing sessions of both ECOs (`flow/are_top_900mhz/eco_route_repeats.tcl`)
+now route the ECO's nets on the whole block from their first round, in the
+router's single steps (one pass that routes the unrouted nets, then passes
+that route again the nets in a violation), and send the net of a DRT-1231
+pin into the next session; each pass works through every window of the
+die. On the grade's routed lane with 20 nets unrouted two passes routed every
+net with no violation (flow/probes/step_route.tcl); on a top they have not
+yet ended (the grade's row above).
 
 The tables below give the figures of releases 1.0 and 1.1, which are true
 of those commits and not of the present RTL.
@@ -314,7 +321,8 @@ row. Limits of what is signed off, besides those of 1.0 above:
   top; another placement could err by more (Design review, G10);
 * the grade's ECO routing is bounded at 30 rounds; this top needed 3, an
   earlier one 19, and another placement could need more (Design review,
-  G8);
+  G8); in the present tree the grade's ECO routes the whole block in the
+  router's single steps instead (AHB slave reset changes, above);
 * the top's worst setup path at SS keeps 4.8 ps, the least margin of any
   signed-off level.
 
