@@ -58,19 +58,28 @@ ECO_ROUTED ?= $(STAMPS)/are_top/route.done
 $(STAMPS)/are_top/eco.hash: FORCE $(STAMPS)/are_top/route.hash
 	$(call rehash,$(STAMPS)/are_top/route.hash flow/are_top/eco_hold.tcl $(ECO_STEPS) flow/are_top/eco_route.tcl flow/are_top/final_report.tcl,$(DONT_USE) $(TOP_BACK) $(TOP_ECO)$(if $(GRADE), $(ECO_ROUTE_CORES)))
 
+# the routed ECO database keeps, in 6_1_fill.hash, the hash of the inputs
+# it was made from; a later make whose inputs have the same content goes on
+# from it to the final report and the GDS, so that a stop between the
+# ECO's routing and its GDS costs no second ECO
 $(STAMPS)/are_top/eco.done: $(STAMPS)/are_top/eco.hash $(ECO_ROUTED)
 	mkdir -p $(A0_RESULTS)
-	rm -f $(A0_RESULTS)/6_1_fill.odb
-	cp $(TOP_RESULTS)/1_2_yosys.v $(A0_RESULTS)/
-	$(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/$(ECO_HOLD_SCRIPT) \
-		RUN_LOG_NAME_STEM=6_0_eco_hold ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(CONSTRAINTS)/are_top.sdc \
-		$(TOP_BACK) $(TOP_ECO)
-	for session in $$(seq $(ECO_SESSIONS)); do \
-	  test -f $(A0_RESULTS)/6_1_fill.odb && break; \
-	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_route_$$session $(TOP_BACK) $(ECO_ROUTE_CORES) || exit 1; \
-	done
-	test -f $(A0_RESULTS)/6_1_fill.odb
+	if test -f $(A0_RESULTS)/6_1_fill.odb && cmp -s $(STAMPS)/are_top/eco.hash $(A0_RESULTS)/6_1_fill.hash; then \
+	  echo "$(A0_RESULTS)/6_1_fill.odb: routed from inputs of the same content"; \
+	else \
+	  rm -f $(A0_RESULTS)/6_1_fill.odb $(A0_RESULTS)/6_1_fill.hash && \
+	  cp $(TOP_RESULTS)/1_2_yosys.v $(A0_RESULTS)/ && \
+	  $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/$(ECO_HOLD_SCRIPT) \
+	    RUN_LOG_NAME_STEM=6_0_eco_hold ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(CONSTRAINTS)/are_top.sdc \
+	    $(TOP_BACK) $(TOP_ECO) || exit 1; \
+	  for session in $$(seq $(ECO_SESSIONS)); do \
+	    test -f $(A0_RESULTS)/6_1_fill.odb && break; \
+	    $(call orfs,are_top,$(DONT_USE)) run FLOW_VARIANT=a0 RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco_route.tcl \
+	      RUN_LOG_NAME_STEM=6_0_eco_route_$$session $(TOP_BACK) $(ECO_ROUTE_CORES) || exit 1; \
+	  done; \
+	  test -f $(A0_RESULTS)/6_1_fill.odb || exit 1; \
+	  cp $(STAMPS)/are_top/eco.hash $(A0_RESULTS)/6_1_fill.hash; \
+	fi
 	$(call orfs,are_top,$(DONT_USE)) do-6_report do-gds FLOW_VARIANT=a0 $(TOP_BACK)
 	touch $@
 
