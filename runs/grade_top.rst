@@ -656,4 +656,32 @@ with the lanes' 10 ps), 13 slew buffers on 15 nets, setup repair with 40 ps
 of margin on 16 endpoints (5 cells resized), 25 hold buffers, 72 cells
 added and 6 resized in all, +42.19 and +5.03 ps after it in its view, and
 160 nets to route. Its first routing session routed the whole block in
-single steps: the router's set-up took 3 min 7 s.
+single steps on 14 threads, with its route lock and nothing else beside it
+but, for its first half hour, A0's lane sign-off at nice 19:
+
+=====  ===========  =================  ============================
+Pass   Rip-up mode  Violations after   Time
+=====  ===========  =================  ============================
+set-up .            .                  3 min 7 s
+1      3            1,478              37 min 34 s
+2      0            39                 51 min 0 s
+3      0            7                  14 min 55 s
+4      0            5                  2 min 31 s
+5      0            5                  2 min 19 s
+6      0            (running)          the router's stubborn-tiles
+                                       pass
+=====  ===========  =================  ============================
+
+The first pass's violations were metal spacing (984, of which 351 on M1
+and 613 on M2), shorts (318, 149 of them on M4 and 70 on M6), cut spacing
+(60), end-of-line and keep-out (73) and rechecks (43); the five left after pass
+4 are three V5 cut spacing markers and two M2 metal spacing markers. The
+session was running pass 6 when this section was written; it stops with
+FLW-1125 after 40 passes with any violation left. The ECO's final report
+and GDS, signoff's whole run and the project's checks have not been made on
+this machine.
+
+mk/eco.mk now keeps the hash of the ECO's inputs beside its routed
+database (6_1_fill.hash), so that a later make with inputs of the same
+content goes on from that database to the final report and the GDS; the
+make of this run read the rule before that change.
