@@ -523,8 +523,10 @@ Specification, section Directed cases, and signoff checks by their name.
        router's checker round after round beside u_scalar (30 rounds), and
        the grade's and the clip revisions' routing sessions now route the
        ECO's nets on the whole block from round 1, in the router's single
-       steps (flow/are_top_900mhz/eco_route_repeats.tcl); open until an
-       ECO of the grade has ended that way.
+       steps (flow/are_top_900mhz/eco_route_repeats.tcl). On the grade's
+       top of the tree after 1.1 its hold ECO's 160 nets routed that way
+       with no violation in six passes (run record 900 MHz top); open
+       until the grade's signoff run on that ECO has passed.
      - the grade's ECO of the run at 4f6f5ce, continued in the clean run's
        build folder from the routed top (run record 900 MHz top); the
        release run of 1.1, whose ECO ended with no marker after round 3 of

@@ -668,20 +668,23 @@ set-up .            .                  3 min 7 s
 3      0            7                  14 min 55 s
 4      0            5                  2 min 31 s
 5      0            5                  2 min 19 s
-6      0            (running)          the router's stubborn-tiles
-                                       pass
+6      0            0                  12 min 44 s, the router's
+                                       stubborn-tiles pass
 =====  ===========  =================  ============================
 
 The first pass's violations were metal spacing (984, of which 351 on M1
 and 613 on M2), shorts (318, 149 of them on M4 and 70 on M6), cut spacing
 (60), end-of-line and keep-out (73) and rechecks (43); the five left after pass
-4 are three V5 cut spacing markers and two M2 metal spacing markers. The
-session was running pass 6 when this section was written; it stops with
-FLW-1125 after 40 passes with any violation left. The ECO's final report
-and GDS, signoff's whole run and the project's checks have not been made on
-this machine.
+4 are three V5 cut spacing markers and two M2 metal spacing markers, which
+the router's stubborn-tiles pass cleared. The session routed the whole
+block with no violation in 7,452 s (2 h 4 min) and every net routed, found
+the supply nets' wiring as before the ECO and no antenna violation, and
+wrote the ECO's database in its first session. The ECO's final report and
+GDS were running when this section was written; signoff's whole run of
+are_top_900mhz and the project's checks on it have not been made.
 
 mk/eco.mk now keeps the hash of the ECO's inputs beside its routed
 database (6_1_fill.hash), so that a later make with inputs of the same
 content goes on from that database to the final report and the GDS; the
-make of this run read the rule before that change.
+make of this run read the rule before that change, and the hash was copied
+beside its routed database by hand once the session had written it.
