@@ -150,8 +150,9 @@ router's single steps (one pass that routes the unrouted nets, then passes
 that route again the nets in a violation), and send the net of a DRT-1231
 pin into the next session; each pass works through every window of the
 die. On the grade's routed lane with 20 nets unrouted two passes routed every
-net with no violation (flow/probes/step_route.tcl); on a top they have not
-yet ended (the grade's row above).
+net with no violation (flow/probes/step_route.tcl), and on the grade's top
+six passes routed its hold ECO's 160 nets with no violation in 2 h 4 min
+(the grade's row above).
 
 The tables below give the figures of releases 1.0 and 1.1, which are true
 of those commits and not of the present RTL.
