@@ -679,9 +679,12 @@ and 613 on M2), shorts (318, 149 of them on M4 and 70 on M6), cut spacing
 the router's stubborn-tiles pass cleared. The session routed the whole
 block with no violation in 7,452 s (2 h 4 min) and every net routed, found
 the supply nets' wiring as before the ECO and no antenna violation, and
-wrote the ECO's database in its first session. The ECO's final report and
-GDS were running when this section was written; signoff's whole run of
-are_top_900mhz and the project's checks on it have not been made.
+wrote the ECO's database in its first session. The ECO's final report
+(setup +34.50 ps and TNS 0 in the flow's estimate) and GDS followed, and
+``make signoff-900mhz`` went on to signoff's whole run of are_top_900mhz,
+which had passed its lock, placement and size checks and was running the
+rest when this section was written; it has no verdict, and the project's
+checks on this top have not been made.
 
 mk/eco.mk now keeps the hash of the ECO's inputs beside its routed
 database (6_1_fill.hash), so that a later make with inputs of the same
