@@ -683,8 +683,9 @@ wrote the ECO's database in its first session. The ECO's final report
 (setup +34.50 ps and TNS 0 in the flow's estimate) and GDS followed, and
 ``make signoff-900mhz`` went on to signoff's whole run of are_top_900mhz,
 which had passed its lock, placement, size, structure, design, grid,
-equiv, bench, parasitics, electrical, slack, corners, crossings, clocks,
-constrained, exceptions and sdc checks and was running the rest when this
+equiv, bench, parasitics, electrical, slack, corners, crossings, lvs,
+coverage, power, clocks, constrained, exceptions and sdc checks and was
+running the rest when this
 section was written; it has no verdict.
 Two of the project's checks were run by hand beside it, with make's
 commands: scripts/tip_gaps.py on the ECO's GDS (no gap of M2, M3 or

@@ -132,7 +132,7 @@ The grade on a third machine, its ECO routed in single steps):
 | are_lane_900mhz | SIGNOFF PASS (28 passed) on the present RTL and bench, laid out again with the strap fix and the tip rule of Faults beyond signoff's windows from an empty grade build folder (run record 900 MHz top, section The grade with the strap fix and the tip rule), recorded in `runs/signoff.csv`: routed with no violation (52 min on 8 threads), setup +42.6 ps at SS, hold +7.18 ps at FF, DRC 0 on signoff's windows, IR drop 0.37%, 30,157 placed cells, 21.95 mW (an estimate on the typical-only macro views). Laid out again on the third machine from an empty build folder with the flow inputs of commit c91c091 (routed in 48 min 32 s), its signoff run gave SIGNOFF PASS with every recorded figure the same |
 | are_top (A0) | SIGNOFF PASS (29 passed) in its third signoff run, recorded in `runs/signoff.csv`: setup +40.9 ps at SS (+184.5 ps TT, +241.7 ps FF), hold +12.0, +9.4 and +4.96 ps at SS, TT and FF, clock skew 81.8 ps, port skew 43.6 ps, clock-pin slew 58.1 ps at TT, IR drop 0.95%, DRC 0, 33,087 placed cells at the top, 133.09 mW (an estimate on the typical-only macro views). The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +40.91 ps at SS and hold +0.77 ps at FF, core_clk insertion 418.7 ps at most and skew 82.9 ps at SS, SLVT 0.88% (0.59% for all levels), 52.51% flat utilization. The two runs before failed only signoff's levels check, on the lane's report (run record AHB slave in a fabric reset) |
 | are_top_b0 (B0) | SIGNOFF PASS (30 passed) on the ECO of the present A0, recorded in `runs/signoff.csv`: setup +44.7 ps at SS (+181.9 ps TT, +238.6 ps FF), hold +12.0, +8.1 and +5.23 ps at SS, TT and FF, clock skew 80.4 ps, port skew 44.2 ps, clock-pin slew 57.4 ps at TT, IR drop 0.95%, DRC 0, 852 top cells changed from A0 (3 added, 849 moved), 132.70 mW (an estimate on the typical-only macro views). The project's checks pass: scan shift through 39 chains, reset to known outputs (8), flat setup +44.69 ps at SS and hold +5.23 ps at FF, core_clk insertion 419.3 ps at most and skew 82.4 ps at SS, SLVT 0.88% (0.59% for all levels), 52.51% flat utilization |
-| are_top_900mhz | not signed off with the repairs; its last finished layout is release 1.1's (commit 70a6280), which has neither repair and was laid out with the old grid and rules. Laid out again on the third machine from an empty build folder with the flow inputs of commit c91c091 and fa71453 (run record 900 MHz top, section The grade on a third machine, its ECO routed in single steps): global route with no overflow (setup -4.64 ps, TNS -47.44 ps, hold +7.26 ps in the flow's estimate, as in the run before), and a detailed route with no violation in 3 h 19 min on 12 threads (23.8 GB at its peak; 18,875, 3,515, 2,697, 131, 6, 5, 1 and 0 violations after its passes). Its hold ECO repeated the run before exactly (20 hold misses before it, worst -4.03 ps in its view; 72 cells added, 6 resized; 160 nets to route), and its first routing session routed the whole block in the router's single steps on 14 threads: set-up 3 min, then 1,478 violations after the first pass (rip-up mode 3, 37 min 34 s), 39, 7, 5 and 5 after passes 2 to 5 (mode 0; 51 min, 15 min, 2 min 31 s, 2 min 19 s), and none after the router's stubborn-tiles pass 6 on the last 5 (12 min 44 s): every net routed with no violation in 2 h 4 min in all, the supply nets' wiring as before the ECO, and no antenna violation. The ECO's final report (setup +34.50 ps and TNS 0 in the flow's estimate) and GDS followed. signoff's whole run of are_top_900mhz on it had begun when this table was written and has no verdict (its lock, placement, size, structure, design, grid, equiv, bench, parasitics, electrical, slack, corners, crossings, clocks, constrained, exceptions and sdc checks had passed, the rest were running). Of the project's checks, two were run by hand beside it: no tip gap of M2, M3 or M1.S.3 over the whole GDS (M1.S.2, M1.S.4 and M1.S.5 counted, not judged: 10,964, 6,815 and 2,889), and the scalar unit's registers against the RTL (1,109 of 1,109 points). signoff's verdict and the other project checks are open |
+| are_top_900mhz | not signed off with the repairs; its last finished layout is release 1.1's (commit 70a6280), which has neither repair and was laid out with the old grid and rules. Laid out again on the third machine from an empty build folder with the flow inputs of commit c91c091 and fa71453 (run record 900 MHz top, section The grade on a third machine, its ECO routed in single steps): global route with no overflow (setup -4.64 ps, TNS -47.44 ps, hold +7.26 ps in the flow's estimate, as in the run before), and a detailed route with no violation in 3 h 19 min on 12 threads (23.8 GB at its peak; 18,875, 3,515, 2,697, 131, 6, 5, 1 and 0 violations after its passes). Its hold ECO repeated the run before exactly (20 hold misses before it, worst -4.03 ps in its view; 72 cells added, 6 resized; 160 nets to route), and its first routing session routed the whole block in the router's single steps on 14 threads: set-up 3 min, then 1,478 violations after the first pass (rip-up mode 3, 37 min 34 s), 39, 7, 5 and 5 after passes 2 to 5 (mode 0; 51 min, 15 min, 2 min 31 s, 2 min 19 s), and none after the router's stubborn-tiles pass 6 on the last 5 (12 min 44 s): every net routed with no violation in 2 h 4 min in all, the supply nets' wiring as before the ECO, and no antenna violation. The ECO's final report (setup +34.50 ps and TNS 0 in the flow's estimate) and GDS followed. signoff's whole run of are_top_900mhz on it had begun when this table was written and has no verdict (its lock, placement, size, structure, design, grid, equiv, bench, parasitics, electrical, slack, corners, crossings, lvs, coverage, power, clocks, constrained, exceptions and sdc checks had passed, the rest were running). Of the project's checks, two were run by hand beside it: no tip gap of M2, M3 or M1.S.3 over the whole GDS (M1.S.2, M1.S.4 and M1.S.5 counted, not judged: 10,964, 6,815 and 2,889), and the scalar unit's registers against the RTL (1,109 of 1,109 points). signoff's verdict and the other project checks are open |
 | are_top_clip, are_top_b0_clip | not signed off; neither has a finished layout. On the machine of the run before, the functional ECO on this tree's A0 (263 cells added, 100 swept) left 16 nets after two scratch rounds, and its whole block's route under the router's own schedule stopped in its third pass with DRT-1231 on u_clipped_out/gen_entry[3].entry_q[230] SE (run record Clipped-group count, section The ECO on the A0 with the strap fix and the tip rule). Their routing sessions now route the whole block in single steps, as the grade's do, and send a DRT-1231 pin's net into the next session. On the third machine A0's lane and top were built beside the grade at nice 19 to the top's global route, and the top's detailed route was stopped in its first pass to leave the cores to the grade's (same record, section On the third machine), so neither A0's ECO nor the clip ECO ran there. The clip ECO, its hold step, B0's ECO on it, signoff's runs of both with the frozen checks and the project's checks (the tip gaps and the scalar unit's proof among them) are open |
 
 The rows above for are_lane, A0 and B0 are of the layouts of commit
